@@ -101,7 +101,7 @@ Write responses. Every write gets exactly one response, two cycles after its bea
 Read channel and responses
 --------------------------
 
-A read is one transfer on ``tp_rd``. Reads are never declined. ``tp_rd_ready`` is low while the block has no room for a read of the partition that the request names, and while the core domain is in reset. The tag pipeline must not re-use an ID until both beats of the previous read with that ID have returned.
+A read is one transfer on ``tp_rd``. Reads are never declined. ``tp_rd_ready`` is low while the block has no room for a read of the partition that the request names, while an earlier write to the same line must reach its partition first, and while the core domain is in reset. It is also low in the cycle after every read transfer, so the block takes at most one read every two cycles, which matches the two response beats of each read. The tag pipeline must not re-use an ID until both beats of the previous read with that ID have returned.
 
 Each read returns exactly two beats on ``tp_rsp``, one with ``tp_rsp_beat`` = 0 and one with ``tp_rsp_beat`` = 1, in any order and not always in consecutive cycles. Beats of different reads may interleave, and reads may complete in any order. A beat whose data could not be corrected is returned with ``tp_rsp_error`` set and its data as received.
 
@@ -132,7 +132,7 @@ These rules decide every case where two requests meet on one line or one resourc
 3. Two writes to one line. The later one wins in MRAM, whether or not the earlier one has been written yet. Each gets its own response.
 4. Requests to different lines, and reads of one line by themselves, are not ordered: their responses and MRAM accesses may come in any order.
 5. Restores. A line read with a corrected beat, by the tag pipeline or by the scrubber, is written back corrected, unless a write to that line was accepted after the read, or either beat was uncorrectable. A restore never overwrites a write accepted after the read that caused it. Whether a restore reaches MRAM before or after a later read of the same line is free, since both give the same data.
-6. Scrubs. A scrub read is ordered like any read. It returns nothing on ``tp_rsp``. A scrub of a line that the write buffer holds is skipped.
+6. Scrubs. A scrub read returns nothing on ``tp_rsp``, and a scrub of a line that the write buffer holds is skipped. A scrub read is not held behind writes in the ingress queue; a write that reaches its partition after the scrub read drops that scrub's restore or drains after it, so the line ends with the write's data as rule 5 requires.
 7. Bank busy. When a read and a write both wait for one bank, the order is free, subject to rules 1 and 5.
 8. Resources. The response bus, the write bus, the SRAM ports and the MRAM command port are shared by arbitration inside the block. None of these choices can be seen at the ports except as timing.
 
@@ -154,7 +154,7 @@ offset name                access fields
 0x014  UNCORRECTABLE_COUNT RO     [31:0] uncorrectable beats, tag-pipeline and scrub reads
 0x018  ERROR_LOG           RO     first uncorrectable beat since STATUS.UNCORRECTABLE was
                                   last clear: [10:0] SET, [14:11] WAY, [15] BEAT, [16] SCRUB,
-                                  [31] VALID
+                                  [31] VALID; the fields read 0 while VALID is 0
 0x01C  DECLINE_COUNT       RO     [15:0] declined writebacks, [31:16] declined fills
 0x020  OCCUPANCY0          RO     [6:0] lines held by partition 0, ingress queue and write
                                   buffer

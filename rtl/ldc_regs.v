@@ -326,7 +326,7 @@ module ldc_regs (
 
     // Error log
     // ERROR_LOG.VALID is STATUS.UNCORRECTABLE itself, as both are set by the
-    // same beats and cleared by the same write. Of simultaneous uncorrectable
+    // same beats and cleared by the same write, which also zeroes the fields. Of simultaneous uncorrectable
     // beats, the lowest partition is logged.
     reg [1:0] first_partition;
     reg [12:0] first_line;
@@ -372,6 +372,11 @@ module ldc_regs (
             log_way <= first_line[3:0];
             log_beat <= first_beat;
             log_scrub <= first_scrub;
+        end else if (clear_now[0]) begin
+            log_set <= 11'd0;
+            log_way <= 4'd0;
+            log_beat <= 1'b0;
+            log_scrub <= 1'b0;
         end
     end
 

@@ -481,6 +481,8 @@ module tb_regs;
             end
             if (first >= 0 && (!model_status[0] || clear_uncorrectable)) begin
                 model_log = {14'd0, scrub[first], beat[first], line[13 * first +: 4], line[13 * first + 4 +: 9], first[1:0]};
+            end else if (clear_uncorrectable) begin
+                model_log = 31'd0;
             end
             if (clear_uncorrectable) begin
                 model_status[0] = 1'b0;
@@ -1006,16 +1008,19 @@ module tb_regs;
         check_all_registers;
         axi_write(STATUS, 32'h1, 4'hf, OKAY);
         model_status = 2'b10;
+        model_log = 31'd0;
         settle;
         check_all_registers;
         axi_write(STATUS, 32'h2, 4'hf, OKAY);
         model_status = 2'b00;
+        model_log = 31'd0;
         settle;
         check_all_registers;
         drive_events(4'b0011, 4'b0001, 4'd0, 4'd0, 52'd0);
         settle;
         axi_write(STATUS, 32'hffff_ffff, 4'hf, OKAY);
         model_status = 2'b00;
+        model_log = 31'd0;
         settle;
         check_all_registers;
 
@@ -1041,6 +1046,7 @@ module tb_regs;
         section("Error log: first beat only, lowest partition, SET and WAY");
         axi_write(STATUS, 32'h3, 4'hf, OKAY);
         model_status = 2'b00;
+        model_log = 31'd0;
         settle;
         for (index = 0; index < 4; index = index + 1) begin
             line = {$random(seed), $random(seed)};
@@ -1055,6 +1061,7 @@ module tb_regs;
             check_all_registers;
             axi_write(STATUS, 32'h1, 4'hf, OKAY);
             model_status[0] = 1'b0;
+            model_log = 31'd0;
             settle;
             check_all_registers;
         end
@@ -1065,6 +1072,7 @@ module tb_regs;
                 check_all_registers;
                 axi_write(STATUS, 32'h1, 4'hf, OKAY);
                 model_status[0] = 1'b0;
+                model_log = 31'd0;
                 settle;
                 check_all_registers;
             end
@@ -1075,6 +1083,7 @@ module tb_regs;
         for (step = 0; step < 16; step = step + 1) begin
             axi_write(STATUS, 32'h3, 4'hf, OKAY);
             model_status = 2'b00;
+            model_log = 31'd0;
             axi_write(CONTROL, {29'd0, step[1:0], 1'b0}, 4'hf, OKAY);
             model_control = {step[1:0], 1'b0};
             if (step[2]) begin
@@ -1091,6 +1100,7 @@ module tb_regs;
         end
         axi_write(STATUS, 32'h3, 4'hf, OKAY);
         model_status = 2'b00;
+        model_log = 31'd0;
         settle;
         @(posedge ctrl_clk);
         @(posedge ctrl_clk);
