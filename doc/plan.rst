@@ -17,7 +17,7 @@ Resets
 
 Each domain has its own reset pin. ``ldc_reset_sync`` (two flops with asynchronous reset) asserts asynchronously and releases on the domain's clock. Its output then passes two more flops without asynchronous reset before any synchronous use, so that assertion is synchronized too. Without them, an assertion just before an edge would reach some synchronously reset flops inside their setup window, and register values such as the scrub interval could be corrupted while the core keeps running. In test mode the synchronized resets are taken from the pins.
 
-Every other flop has a synchronous reset, or none where its value does not matter (data registers), because ASAP7 scan flops have no asynchronous reset. The core reset reaches the partitions through ``RESET_STAGES`` pipeline registers, and reaches the top's own units through the same number, so the whole core domain enters and leaves reset at one edge.
+Every other flop has a synchronous reset, or none where its value does not matter (data registers), because ASAP7 scan flops have no asynchronous reset. The core reset reaches the top's own units through ``RESET_STAGES`` pipeline registers, and the partitions through one fewer plus the partition's own input register, so the whole core domain enters and leaves reset at one edge. The ready outputs are loaded from the reset one stage ahead, so they fall one edge before the units see the reset and rise at the edge at which they leave it.
 
 Units
 -----
@@ -111,7 +111,7 @@ G+6   beat 0 in the input register (stage 1)
 G+7   beat 0 in the syndrome register (stage 2)
 G+8   beat 0 in the return output register (stage 3), on ``ret_*``
 G+9   beat 1 on ``ret_*``
-G+10  beat 0 in the top's merge register (stage 4)
+G+9   beat 0 in the top's merge register (stage 4); beat 1 in G+10
 ===== ===========================================================================
 
 Partition
@@ -124,22 +124,17 @@ Write buffer
 
 Sixty-four entries hold whole lines. Even entries live in one ``ldc_sram_64x256`` and odd entries in the other, both beats of an entry in one SRAM at addresses ``{entry[5:1], beat}``. Beside the SRAMs, flops hold for each entry: valid, line, newest (no later entry of its line exists), restore, staged, and a pin count of the reads that will forward from it.
 
-Writes from the bus. Beat 0 searches the CAM for the newest entry of its line.
+Writes from the bus. Every write takes a free entry, which becomes the newest for its line, and retires the line's previous newest entry if there is one. A retired entry that is neither pinned nor staged is freed at once and its credit returned, two to three cycles after beat 0: this is the coalescing of the plan, done without rewriting an entry in place, which keeps the CAM off the SRAM address path. A retired entry that is pinned or staged is superseded: it is freed once it is unpinned, or once its write command has issued. A restore entry that a write retires is dropped in the same way, so a tag-pipeline write never merges into a restore (review case D1). A superseded, unstaged entry is never written to MRAM, because the newer entry holds the whole line. A staged one is written first and the newer entry drains after it.
 
-- No entry: allocate a free entry.
-- A newest entry that is neither pinned, staged nor a restore: coalesce, overwrite it in place and return the credit at once.
-- A newest entry that is pinned or staged: allocate a new entry, which becomes the newest; the old one is superseded.
-- A newest entry that is a restore and not staged: the restore is dropped and freed, and the write takes a new entry. If it is staged, as above.
+The two beats are written to the SRAM in the cycle they arrive: bus writes have the highest priority on the SRAM ports and never wait. Allocation keeps the lowest and highest free entry of each SRAM registered a cycle ahead, and prefers the SRAM with no restore, forward or drain copy pending.
 
-A superseded entry is never written to MRAM, because the newer entry holds the whole line. It is freed once it is unpinned and not staged. The two beats are written to the SRAM in the cycle they arrive: bus writes have the highest priority on the SRAM ports and never wait. Allocation prefers a free entry in the SRAM that has no restore or forward waiting for it.
-
-Reads. A read's line searches the CAM on arrival. A hit pins the newest entry for its line (pin count up) and the read is answered from it. A miss leaves the read for MRAM. A scrub read that hits is completed at once without any access.
+Reads. A read's line searches the CAM on arrival. A hit pins the newest entry for its line and the read is answered from it. The pin is a flag: when a forward has read its entry, the read queue is searched and the flag stays set if another hit read of that entry still waits. A miss leaves the read for MRAM. A scrub read that hits is completed at once without any access.
 
 Forwarding. One forward at a time: a hit read, chosen by rotating priority, has both beats of its entry copied into a one-line forward buffer (two SRAM reads), which unpins the entry, and then asks for a line slot. The forward buffer drives ``ret_*`` in the slot.
 
-Draining. The write buffer offers the scheduler one candidate entry at a time for staging: a valid, newest, unpinned, unstaged entry, chosen by rotating priority, whose bank is neither busy nor reserved by the scheduler, and, unless it is a restore, with no read of its line waiting in the read queue that missed (ordering rule: a write is never issued to MRAM ahead of an older read of its line that missed). Restores are exempt from that last condition because they write back the data that such a read will return anyway; without the exemption, four lines read twice can deadlock the partition (review case D1). Staging copies both beats into the staging register (two SRAM reads) and marks the entry staged. The entry is freed, and its credit returned, when its write command issues. Free restore entries go back to the restore reserve, not to the top's credits.
+Draining. The write buffer offers the scheduler one candidate entry at a time for staging: a valid, newest, unpinned, unstaged entry, chosen by rotating priority, whose bank is ready, and, unless it is a restore, with no read of its line waiting in the read queue that missed (ordering rule: a write is never issued to MRAM ahead of an older read of its line that missed). Restores are exempt from that last condition because they write back the data that such a read will return anyway; without the exemption, four lines read twice can deadlock the partition (review case D1). Staging copies both beats into the staging register (two SRAM reads) and marks the entry staged. The entry is freed, and its credit returned, when its write command issues. Free restore entries go back to the restore reserve, not to the top's credits.
 
-Restores. The top's 60 credits leave four entries for restores, which take no credit. A restore needs a reserved entry and the SRAM's write port for two cycles, and has priority over forward and drain reads.
+Restores. The top's 60 credits leave four entries for restores, which take no credit. A restore copies its line through a holding register and writes the SRAM only in cycles with no bus beat, because both SRAMs share one write-data path; it has priority over forward and drain reads. A restore entry becomes visible to the CAM once both beats are written, and then supersedes older missed reads of its line, so a second read of the line cannot create a second newest entry.
 
 SRAM port priority, per SRAM: bus write, restore write, forward read, drain read.
 
@@ -181,23 +176,23 @@ Write beats are registered at the pins. Beat 0 decides the decline from the part
 
 Each partition has a 16-line queue in two ``ldc_sram_64x256``: beat 0 in one, beat 1 in the other, at address ``{partition, slot}``. Line headers sit in flops. A line joins its queue when beat 1 is written. Write beats are written to the SRAMs in the cycle after they arrive at the pins.
 
-Drain. The write bus carries one beat a cycle. A line leaves a queue by reading beat 0 from the first SRAM and beat 1 from the second in the next cycle. The first SRAM is free in a cycle in which the input register does not hold a beat 0, and then the second is free in the next cycle as well, so the drain starts only in such cycles. Under a steady stream of writes the input alternates and the drain locks into the opposite phase, at one beat a cycle. The queues are served in turn, each only while it holds a write-buffer credit for its partition and its head is not held by an earlier read.
+Drain. The write bus carries one beat a cycle. A line leaves a queue by reading beat 0 from the first SRAM and beat 1 from the second in the next cycle. The first SRAM is free in a cycle in which the input register does not hold a beat 0. The second is then free in the next cycle too, unless a line is between its beats (the tag pipeline may leave idle cycles there), so the drain starts only in a cycle with no beat 0 in the input register and no line waiting for its beat 1. Under a steady stream of writes the input alternates and the drain locks into the opposite phase, at one beat a cycle. The drain's choice of queue is registered a cycle ahead. The queues are served in turn, each only while it holds a write-buffer credit for its partition and its head is not held by an earlier read.
 
 The bus leaves the SRAMs through a register at the west end and a second register at the strip centre, from which all four partitions are fed, so every partition sees a write at the same latency.
 
-Write responses and credits. The write response is registered and leaves two cycles after beat 1. Tag-pipeline credits and the credit counts in front of ``tp_credit`` are here.
+Write responses and credits. The write response is registered and leaves two cycles after beat 1. Tag-pipeline credits and the credit counts in front of ``tp_credit`` are here. The partitions' ``wb_credit`` and ``rd_credit`` are registered at the strip centre, which adds one cycle to each credit loop; occupancy therefore lags a partition's credit pulse by two cycles.
 
 Request router
 ~~~~~~~~~~~~~~
 
-Reads are registered at the pins and wait in that register until the read's partition has a read-queue credit and no hold applies; ``tp_rd_ready`` is low meanwhile. A waiting scrub read has priority over the next tag-pipeline read. The router output register feeds all partitions.
+Reads are registered at the pins and wait in that register until the read's partition has a read-queue credit and no hold applies; ``tp_rd_ready`` is low meanwhile, and in the cycle after every transfer, since a ready that followed ``tp_rd_valid`` in the same cycle would need logic after the pin. The register is clocked through a clock gate enabled by the ready, so a waiting read holds without a multiplexer. A waiting scrub read has priority over the next tag-pipeline read. The router output register feeds all partitions.
 
-Holds. A read is held while a write to its line, accepted before it, is in the ingress queue or has left the queue so recently that it could reach the partition's CAM after the read would. A write's beat 0 that arrives while a read of its line waits in the router (or arrives in the same cycle as it) is marked held, and cannot leave the queue until that read has left the router. Because a write takes longer from leaving the queue to the CAM than a read takes from leaving the router, a write released when the read leaves always searches the CAM after it. The router keeps the lines of departed writes in a delay line as long as the difference between the two path lengths, so each hold ends only when the earlier request is sure to reach the CAM first. Both path lengths are parameters of ``shale_ldc``, so adding a bus register changes the delay line with it (review case D4).
+Holds. A read is held while a write to its line, accepted before it, is in the ingress queue or has left the queue so recently that it could reach the partition's CAM after the read would. A write's beat 0 that arrives while a read of its line waits in the router (or arrives in the same cycle as it) is marked held, and cannot leave the queue until that read has left the router. Because a write takes longer from leaving the queue to the CAM than a read takes from leaving the router, a write released when the read leaves always searches the CAM after it. The router keeps the lines of departed writes in a delay line as long as the difference between the two path lengths, so each hold ends only when the earlier request is sure to reach the CAM first. Both path lengths are parameters of ``shale_ldc``, so adding a bus register changes the delay line with it (review case D4). The write path must be at least as long as the read path (``WR_BUS_STAGES`` at least ``RD_BUS_STAGES``). Scrub reads are not held behind queued writes (interface specification, ordering rule 6), but they do wait while a write of their line is in the delay line, so the two never reach the CAM in the same cycle.
 
 Return merge
 ~~~~~~~~~~~~
 
-The slot allocator sits at the strip centre. It counts each partition's outstanding line and beat requests, grants one slot a cycle to the partitions in turn, and grants nothing in the cycle after a line slot, so the merge register carries at most one beat a cycle. A grant leaves a register at the centre and reaches the partition's input register one cycle later. Ten cycles after the grant leaves, the merge register takes the beat: an OR of the four partitions' return buses, only one of which is valid. The merge register feeds the response leg register, halfway to the response pins, and then the ``tp_rsp`` output register beside them. The leg and output registers hold nothing but the leg, so the interface ECO can move them without changing logic.
+The slot allocator sits at the strip centre. Slot requests are registered at the centre. It counts each partition's outstanding line and beat requests, grants one slot a cycle to the partitions in turn (beat slots before line slots within a partition), and grants nothing in the cycle after a line slot, so the merge register carries at most one beat a cycle. A grant leaves a register at the centre and reaches the partition's input register one cycle later. Ten cycles after the grant leaves, the merge register takes the beat: an OR of the four partitions' return buses, only one of which is valid. The merge register feeds the response leg register, halfway to the response pins, and then the ``tp_rsp`` output register beside them. The leg and output registers hold nothing but the leg, so the interface ECO can move them without changing logic.
 
 Scrubber, registers, clock and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -315,13 +315,16 @@ module ldc_ingress_queue (
         end
     end
 
+    // The departing line is picked from the chosen slot's registers, so the
+    // router's delay-line compare starts from a register
+    reg [12:0] a_line;
+
     always @(posedge clk) begin
         a_partition <= drain_partition;
         a_slot <= drain_slot;
+        a_line <= queue_line[{drain_partition, drain_slot} * 13 +: 13];
         b_partition <= a_partition;
     end
-
-    wire [12:0] a_line = queue_line[{a_partition, a_slot} * 13 +: 13];
 
     // Queue SRAMs
     // A drain never starts in a cycle with a beat 0 write, so the port

@@ -3,7 +3,7 @@
 // the boundary (the reset too, so the logic leaves reset one cycle after the
 // pin) and every output comes from a register.
 module ldc_partition #(
-    parameter LOCATOR_WIDTH = 64
+    parameter LOCATOR_WIDTH = 32
 ) (
     input clk,
     input rst,

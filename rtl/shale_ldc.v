@@ -217,6 +217,29 @@ module shale_ldc #(
         evt_line_centre <= evt_line;
     end
 
+    // A second event register beside the register block, because the
+    // error log's capture logic leaves no time for the 300 um from the centre
+    reg [3:0] evt_valid_west;
+    reg [3:0] evt_uncorrectable_west;
+    reg [3:0] evt_scrub_west;
+    reg [3:0] evt_beat_west;
+    reg [51:0] evt_line_west;
+
+    always @(posedge clk) begin
+        if (top_rst) begin
+            evt_valid_west <= 4'd0;
+        end else begin
+            evt_valid_west <= evt_valid_centre;
+        end
+    end
+
+    always @(posedge clk) begin
+        evt_uncorrectable_west <= evt_uncorrectable_centre;
+        evt_scrub_west <= evt_scrub_centre;
+        evt_beat_west <= evt_beat_centre;
+        evt_line_west <= evt_line_centre;
+    end
+
     // Register block
     wire scrub_enable;
     wire [15:0] scrub_interval;
@@ -257,11 +280,11 @@ module shale_ldc #(
         .occupancy(occupancy),
         .scrub_position(scrub_position),
         .scrub_passes(scrub_passes),
-        .evt_valid(evt_valid_centre),
-        .evt_uncorrectable(evt_uncorrectable_centre),
-        .evt_scrub(evt_scrub_centre),
-        .evt_beat(evt_beat_centre),
-        .evt_line(evt_line_centre),
+        .evt_valid(evt_valid_west),
+        .evt_uncorrectable(evt_uncorrectable_west),
+        .evt_scrub(evt_scrub_west),
+        .evt_beat(evt_beat_west),
+        .evt_line(evt_line_west),
         .declined_writeback(declined_writeback),
         .declined_fill(declined_fill)
     );
