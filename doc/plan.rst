@@ -132,7 +132,7 @@ Reads. A read's line searches the CAM on arrival. A hit pins the newest entry fo
 
 Forwarding. One forward at a time: a hit read, chosen by rotating priority, has both beats of its entry copied into a one-line forward buffer (two SRAM reads), which unpins the entry, and then asks for a line slot. The forward buffer drives ``ret_*`` in the slot.
 
-Draining. The write buffer offers the scheduler one candidate entry at a time for staging: a valid, newest, unpinned, unstaged entry, chosen by rotating priority, whose bank is ready, and, unless it is a restore, with no read of its line waiting in the read queue that missed (ordering rule: a write is never issued to MRAM ahead of an older read of its line that missed). Restores are exempt from that last condition because they write back the data that such a read will return anyway; without the exemption, four lines read twice can deadlock the partition (review case D1). Staging copies both beats into the staging register (two SRAM reads) and marks the entry staged. The entry is freed, and its credit returned, when its write command issues. Free restore entries go back to the restore reserve, not to the top's credits.
+Draining. The write buffer offers the scheduler one candidate entry at a time for staging: a valid, newest, unpinned, unstaged entry, chosen by rotating priority, whose bank is ready, and, unless it is a restore, with no read of its line waiting in the read queue that missed (ordering rule: a write is never issued to MRAM ahead of an older read of its line that missed). Restores are exempt from that last condition because they write back the data that such a read will return anyway; without the exemption, four lines read twice can deadlock the partition (review case D1). Staging copies both beats into the staging register (two SRAM reads) and marks the entry staged from the first of them. The entry is freed, and its credit returned, once its write command has issued and no read is pinned to it; freed at the command, it could be taken by another write before a forward that hit it has read it. Free restore entries go back to the restore reserve, not to the top's credits.
 
 Restores. The top's 60 credits leave four entries for restores, which take no credit. A restore copies its line through a holding register and writes the SRAM only in cycles with no bus beat, because both SRAMs share one write-data path; it has priority over forward and drain reads. A restore entry becomes visible to the CAM once both beats are written, and then supersedes older missed reads of its line, so a second read of the line cannot create a second newest entry.
 
@@ -154,7 +154,7 @@ Bank busy. A read loads its bank's counter with 4, a write with 12; a bank is re
 
 Returning beats. Clean beats of tag-pipeline reads go from the syndrome register straight into the return register in their slot. Every beat is also written into the read's corrected-line buffer line. A beat that is not clean gives up its place in the slot; when the decoder has finished it, the scheduler asks for a beat slot and returns it from the buffer (``ret_error`` set if uncorrectable). Read data that arrives with no read outstanding is dropped.
 
-Restore decision. When both beats of a read are final and at least one was corrected: if either was uncorrectable, or the read is superseded, the restore is dropped; otherwise the line is copied from the corrected-line buffer into a reserved write-buffer entry with the restore flag. A write's beat 0 that arrives in the same cycle as the restore takes its entry drops the restore.
+Restore decision. A read keeps its read-queue entry and its corrected-line buffer line until its restore is in the CAM, so that a write of its line that arrives during the copy still marks it superseded and drops the restore. When both beats of a read are final and at least one was corrected: if either was uncorrectable, or the read is superseded, the restore is dropped; otherwise the line is copied from the corrected-line buffer into a reserved write-buffer entry with the restore flag. A write's beat 0 that arrives in the same cycle as the restore takes its entry drops the restore.
 
 Decoder and encoder
 ~~~~~~~~~~~~~~~~~~~
@@ -187,7 +187,7 @@ Request router
 
 Reads are registered at the pins and wait in that register until the read's partition has a read-queue credit and no hold applies; ``tp_rd_ready`` is low meanwhile, and in the cycle after every transfer, since a ready that followed ``tp_rd_valid`` in the same cycle would need logic after the pin. The register is clocked through a clock gate enabled by the ready, so a waiting read holds without a multiplexer. A waiting scrub read has priority over the next tag-pipeline read. The router output register feeds all partitions.
 
-Holds. A read is held while a write to its line, accepted before it, is in the ingress queue or has left the queue so recently that it could reach the partition's CAM after the read would. A write's beat 0 that arrives while a read of its line waits in the router (or arrives in the same cycle as it) is marked held, and cannot leave the queue until that read has left the router. Because a write takes longer from leaving the queue to the CAM than a read takes from leaving the router, a write released when the read leaves always searches the CAM after it. The router keeps the lines of departed writes in a delay line as long as the difference between the two path lengths, so each hold ends only when the earlier request is sure to reach the CAM first. Both path lengths are parameters of ``shale_ldc``, so adding a bus register changes the delay line with it (review case D4). The write path must be at least as long as the read path (``WR_BUS_STAGES`` at least ``RD_BUS_STAGES``). Scrub reads are not held behind queued writes (interface specification, ordering rule 6), but they do wait while a write of their line is in the delay line, so the two never reach the CAM in the same cycle.
+Holds. A read is held while a write to its line, accepted before it, is in the ingress queue, counted from the write's beat 0 (a line joins the queue only with beat 1, and a hold on queued lines alone lets the read pass while beat 1 is still to come), or has left the queue so recently that it could reach the partition's CAM after the read would. A write's beat 0 that arrives while a read of its line waits in the router (or arrives in the same cycle as it) is marked held, and cannot leave the queue until that read has left the router. Because a write takes longer from leaving the queue to the CAM than a read takes from leaving the router, a write released when the read leaves always searches the CAM after it. The router keeps the lines of departed writes in a delay line as long as the difference between the two path lengths, so each hold ends only when the earlier request is sure to reach the CAM first. Both path lengths are parameters of ``shale_ldc``, so adding a bus register changes the delay line with it (review case D4). The write path must be at least as long as the read path (``WR_BUS_STAGES`` at least ``RD_BUS_STAGES``). Scrub reads are not held behind queued writes (interface specification, ordering rule 6), but they do wait while a write of their line is in the delay line, so the two never reach the CAM in the same cycle.
 
 Return merge
 ~~~~~~~~~~~~
