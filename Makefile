@@ -1,0 +1,36 @@
+# Shale-LDC build, test and sign-off
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+
+SIGNOFF_CORES ?= 4
+
+.PHONY: help model unit bench mutants function early ci clean
+
+help:
+	@echo "make bench      lock, design and bench checks of the top level"
+	@echo "make mutants    mutants of the RTL against the bench"
+	@echo "make unit       unit benches of the BCH units, partition, top units and registers"
+	@echo "make model      Murphi models of the ordering rules (outside CI)"
+	@echo "make partition-gate partition-early top-early   flow checks through placement"
+	@echo "make ci         everything CI runs"
+
+# Function
+bench:
+	signoff run signoff/shale_ldc.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+mutants:
+	signoff run signoff/shale_ldc.toml --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+
+unit:
+	$(MAKE) -C tests/unit/bch test
+	tests/unit/partition/run.sh
+	tests/unit/top/run
+	$(MAKE) -C tests/unit/regs
+
+model:
+	$(MAKE) -C model
+
+include flow/flow.mk
+
+clean:
+	rm -rf build/signoff build/unit build/flow build/tb build/model

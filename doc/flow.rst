@@ -1,0 +1,128 @@
+Shale-LDC physical flow
+=======================
+
+The block is built bottom-up with OpenROAD-flow-scripts (ORFS). ``ldc_partition`` is hardened once, and ``shale_ldc`` then places its four copies as macros, seen through an abstract LEF and one Liberty view a corner. Both levels use the stock ORFS stages. Our own part is the configuration of each level (``flow/ldc_partition.mk``, ``flow/shale_ldc.mk``), the constraints (described in the constraints document), and Tcl hooks in ``flow/tcl/`` that place the pins and macros, build the power grid, insert and stitch scan, and check the result. Each hook finds its objects by query (macros by master type or name, ports by pattern, flops by cell), so none of them holds an instance list.
+
+Running it
+----------
+
+``flow/flow.mk`` holds the targets. It runs from the project's root, writes everything under ``build/flow/``, and calls ORFS with ``NUM_CORES=8`` and our ``DONT_USE_CELLS`` on the command line, since the platform's configuration would overwrite that list. ORFS writes a database after every stage (``results/asap7/NAME/base/``), so a change restarts from the stage that it touches.
+
+=================== ==================================================================
+target              what it does
+=================== ==================================================================
+partition-synth     synthesis of the partition
+partition-floorplan floorplan, pins, SRAMs, taps, power grid and scan flops
+partition-gp        up to global placement and the scan stitch (``3_3_place_gp.odb``)
+partition-place     resizing and detailed placement (``3_5_place_dp.odb``)
+partition-gate      the flow gate on the global placement (see Checks)
+partition-check     ``scripts/check_floorplan.tcl`` on the detailed placement
+partition-early     ``signoff run --early`` on the global placement
+partition-report    area, cells by module and threshold voltage, timing at both corners, trial global route
+partition-abstract  the partition's LEF and its slow, typical and fast Liberty, one session a corner
+top-floorplan       as for the partition, with the views of the partition
+top-gp, top-place   placement of the top
+top-gate            the flow gate on the top's global placement
+top-report          as partition-report, for the top
+top-early           ``signoff run --early`` on the top's global placement
+top-early-synth     the same on the top's synthesized netlist, a quicker check of its constraints
+=================== ==================================================================
+
+The top's targets use the partition's views as they stand and build them only when they are missing. ``partition-abstract`` writes them again.
+
+``FLOW_ARGS`` passes further ORFS variables, for a trial run (``make -f flow/flow.mk partition-place FLOW_ARGS="PLACE_DENSITY=0.6"``), and ``FLOW_BUILD`` moves the output. The placement pictures of the run records come from ``flow/tcl/picture_boxes.tcl``, which lists cells by module, macros, blockages, pins and the overflowing gcells of a trial route, and ``flow/picture.py``, which draws them with KLayout::
+
+    PICTURE_ODB=build/flow/results/asap7/ldc_partition/base/3_5_place_dp.odb PICTURE_BOXES=boxes.txt \
+        openroad -exit flow/tcl/picture_boxes.tcl
+    klayout -zz -r flow/picture.py -rd boxes=boxes.txt -rd image=place.png
+
+Partition
+---------
+
+Synthesis
+~~~~~~~~~
+
+Yosys keeps the large modules as hierarchy (``SYNTH_HIERARCHICAL = 1``), so that the write buffer, bank scheduler and encoder can be told apart in reports and pictures. The decoder is a parameterized module and is flattened into the partition, and its flops keep the prefix ``u_decoder.``. Synthesis maps for the slow corner (``CORNER = WC``) at 943 ps, with the stock adder map left out and Yosys's own ABC pass skipped (``ADDER_MAP_FILE`` empty, ``SYNTH_ARGS = -noabc``). Against the stock settings that gave the worst path 46 ps more slack after placement, for 1% more cell area (partition run 3). ``ASAP7_USE_VT = LVT RVT SLVT`` puts flops and clock buffers on LVT and lets ABC and repair choose the others. SLVT is held to at most 35% of the cells and came out at 18%.
+
+``DFFHQx4`` is kept out because it has no scan twin. The flow then maps every flop to ``DFFHQNx1`` and an inverter.
+
+Both corners are loaded from the start (``CORNERS = slow fast`` with the WC and BC Liberty lists), so that every repair sees hold at the fast corner as well as setup at the slow one. The SRAM (``fakeram7_64x256``) has a typical view only, which serves both corners and is derated by 10% in the constraints.
+
+Size
+~~~~
+
+The core is sized for 52% utilization after placement, counting standard cells without taps and fill, and the SRAMs, over the core area. The first run used the plan's 150 x 87 um and measured 5,747 um2 of standard cells (33,514 cells) and 3,112 um2 of SRAM, which is 67.9% (partition run 1 in ``runs/``). The core for 52% is then (5,747 + 3,112) / 0.52 = 17,036 um2.
+
+We grew both sides, to keep the strip near 4.5:1. The top adds a 5.4 um band of port buffers under the partitions and a 55 um top region above them, so a partition of width W and height H gives a die of about (4W + 36) x (H + 62) um. Setting that to 4.5:1 with W x H = 17,036 um2 gives H of about 100 um and W of about 170 um. On the row and site grid the core is 170.532 x 99.9 um (3158 sites of 0.054 um by 370 rows of 0.27 um), with 0.54 um to the die edge on every side, so the die is 171.612 x 100.98 um. The second run measured 52.2% there.
+
+Floorplan
+~~~~~~~~~
+
+``flow/tcl/partition_macros.tcl`` puts the two write-buffer SRAMs in the north-west and north-east corners, flush with the core's top and sides. Their pins lie on one edge of the macro (M4, at x = 0 in the LEF), so the west SRAM is mirrored (``MY``) and the east one is not, and both face the centre. The SRAMs' bottom edges sit on an M4 track, so that their pins land on tracks. The rows within 2 um of each SRAM are cut (``MACRO_ROWS_HALO``), and a soft placement blockage covers the 10 um in front of each SRAM's pins over its whole height. Global placement leaves that band empty, and repair can still put the buffers of the 521 SRAM pins there.
+
+``flow/tcl/partition_pins.tcl`` places every signal pin on M5 at the north or south edge, spread evenly on the M5 track grid with 1 um kept free at each corner:
+
+- North edge, west to east: ``scan_in``, ``scan_out``, ``scan_en`` and ``rst`` at the west end, towards the top's west-edge control and scan pins; the write bus (``wr_*``, ``wb_credit``), which fills both SRAMs; read requests (``rd_*``) and slots (``slot_*``) near the CAM and the scheduler; ``clk`` near the centre; events (``evt_*``) and return data (``ret_*``) on the east side, beside the decoder and the return register.
+- South edge: the bank group in the order of the top's ``mram<p>`` ports (``cmd_valid``, ``cmd_write``, ``cmd_bank``, ``cmd_row``, ``wdata``, ``rdata``, ``rvalid``), bit 0 first, so that the top wires them straight down.
+
+The script stops if a port has no place. Placement then follows the pins: the encoder and write staging settle at the south-west beside ``mram_wdata``, the decoder on the east side above ``mram_rdata``, the scheduler on the west side, and the write buffer between the SRAMs.
+
+The partition routes on M2 to M6 (``MAX_ROUTING_LAYER = M6``), so the top can cross it on M7.
+
+Power grid
+~~~~~~~~~~
+
+``flow/tcl/partition_pdn.tcl`` builds M1 and M2 rails on every row, M5 straps (0.12 um, in pairs, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch), with vias from M2 to M5 and from M5 to M6. Over each SRAM a macro grid adds M5 straps that meet the SRAM's M4 supply bars, and the core's M6 straps join those. The M6 straps are the partition's supply pins, so the abstract carries VDD and VSS on M6 across its whole width. The top joins them from its M7 straps with a cut pitch of 0.078 um, because pdngen's own V6 arrays stand 34 nm apart where the rules want 45 nm.
+
+Taps use the platform's script (every 25 um, inside the kit's 30 um).
+
+Scan
+~~~~
+
+Scan is inserted on the database, after the floorplan. ``flow/tcl/scan_swap.tcl`` replaces every ``DFFHQN`` by the ``SDFH`` of the same drive and threshold voltage, under the same name and in the same module, and connects its SE pin to ``scan_en``. ``SDFH`` has only the inverted output, like ``DFFHQN``, so the function is unchanged and the chains invert. Flops with an asynchronous reset (``DFFASRHQN``) have no scan twin. Only the top's reset synchronizers use them, and they stay out of the chains. Any other flop stops the script.
+
+After global placement ``flow/tcl/scan_stitch.tcl`` orders the scan flops in one serpentine over columns 5 um wide, west to east, and cuts that order into ``SCAN_CHAINS`` chains of equal length (within one flop). Each chain runs from ``scan_in[k]`` through QN to SI to ``scan_out[k]``. The RTL declares the scan ports and ties ``scan_out`` low, so the script takes each ``scan_out`` off its tie and removes the tie, or the port buffer, once it drives nothing. Since the synchronizers' flops stay out of every chain, no chain can end on a synchronizer's first stage. On the RTL of the run records the partition has four chains of 1,931 flops, and the top four of its own (chains 16 to 19) of 814 or 815.
+
+The flow's constraints leave ``scan_en`` free, so shift paths are timed and get hold repair beside the functional ones.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing- and routability-driven, at a target density of 0.55 in the partition and 0.60 at the top. The ports are buffered there. After it the scan chains are stitched and every new cell is connected to the supply nets, which ORFS does only at the power grid step. ``repair_design`` and detailed placement follow, and the supplies are connected once more.
+
+Top
+---
+
+The top is synthesized with the partition as a black box (its Liberty view), and floorplanned by ``flow/tcl/top_floorplan.tcl``:
+
+- The four partitions stand in a row, ``u_partition0`` to ``u_partition3`` west to east by name, 10 um apart and centred on the core. Under them a band of 20 rows (5.4 um) takes the buffers of the ``mram<p>`` ports: 12 rows for the buffers and 8 that the 2 um macro halo cuts.
+- The two ingress SRAMs stand side by side at the west end of the top region, both mirrored so that their pins face east, each with a 10 um soft band in front of its pins. The west SRAM faces the back of the east one, so they stand 20 um apart. 6 um of rows between them and the north edge (4 um once the halo is cut) take the write-channel port registers.
+- ``flow/tcl/top_regions.tcl`` holds the return merge (the merge register and the 930 cells in front of it, found as the fan-in of the ``merge_*`` flops) in a 60 um wide region at the centre of the top region, before global placement. ``improve_placement`` does not keep cells in their regions, so the top runs detailed placement without it (``ENABLE_DPO = 0``).
+- ``flow/tcl/top_pins.tcl`` then puts the write channel, write responses, credits and read requests over the west half of the north edge, ``clk`` at its centre and the responses over its east 200 um. Each ``mram<p>`` port stands on M5 straight under the matching pin of partition *p*. Control, reset and scan pins go on M6 on the west edge, above the west partition, so that they cross the SRAMs on a layer that the SRAMs leave free.
+
+With partitions of 171.612 x 100.98 um the die is 722.142 x 162.54 um (4.44:1): 4 x 171.612 + 3 x 10 = 716.4 um of partitions plus 2.3 um at each end and the 0.54 um core margin, and 0.54 + 5.4 + 100.98 + 55.08 + 0.54 um from south to north. The top region above the partitions is 55.08 um.
+
+The top's grid (``flow/tcl/top_pdn.tcl``) has the partition's rails and M5 and M6 straps in the top region and the channels, and M7 straps (0.544 um, 10.8 um pitch) over the whole die, the partitions included. A macro grid on each partition only adds the vias from those straps to its M6 pins. Given M7 straps of its own, that grid cut the core's straps at the partition's edge and left each partition on an island of the grid, which the flow gate found (top run 3). M8 and M9, and the bumps that feed them, are still to come. The top routes up to M7.
+
+The partition's views come from ``flow/tcl/abstract.tcl``: the abstract LEF and a Liberty timing model for each of the slow, typical and fast corners, each written in a session with only that corner loaded, since with several loaded the fast view gets the slow clock-to-output. The typical view serves sign-off, which reads every corner. They are written from the partition's own constraints with ``ABSTRACT_VIEW`` set, which leaves out the driving cell of ``clk``. A placed partition has no clock tree, so these views have ideal clocks and estimated parasitics. Figures that rest on them are estimates.
+
+Checks
+------
+
+Three checks hold the flow's output. The first two were each seen to fail on a deliberately wrong copy of a placed partition and of its constraints (an SRAM turned and moved, a pin on the wrong edge, a cell off its supply, a scan link cut, a port that does not exist and an output left without a delay).
+
+``flow/tcl/gate.tcl`` (the flow gate) reads a database afresh with both corners, and fails on:
+
+- a constraint that matches nothing (an OpenSTA "not found", "no valid objects", "ignored" or "unknown" warning while the constraints are read);
+- an unconstrained endpoint, an unclocked register, a combinational loop or a generated clock without a source (``check_setup``, ``report_checks -unconstrained``);
+- a macro that is not fixed, lies outside the core, overlaps another, has an orientation that its LEF does not allow, or has pins off the routing tracks;
+- a supply pin that is on no net of its kind, a supply net with no pin, or a grid that ``check_power_grid`` finds broken (before detailed placement only the grid and macros are traced, since no cell sits on a rail yet).
+
+``scripts/check_floorplan.tcl`` holds the placed partition to its targets: utilization within 2 points of 52%, the SRAMs in the north corners with their pins facing the centre (``MY`` west, ``R0`` east), no cell within 2 um of an SRAM and a 10 um band in front of its pins, the bank group on the south edge and every other pin on the north edge, pins and grid on M6 or below and ``MAX_ROUTING_LAYER`` at M6, and four chains traced from ``scan_in`` to ``scan_out`` (through any buffers) that hold every scan flop once, differ in length by one flop at most, and have every SE pin on ``scan_en``.
+
+``signoff run signoff/ldc_partition.toml --early`` on the global placement judges the constraints in both sign-off modes and the tap rule.
+
+Status
+------
+
+The partition runs through detailed placement with every check passing, and the top through its floorplan and placement, on views of the placed partition. The clock tree, routing and sign-off of either level are not done yet. The run records in ``runs/`` hold the figures.

@@ -1,0 +1,105 @@
+# Physical flow targets, for inclusion by the top-level Makefile
+# Every target runs from the project's root and writes under build/flow.
+
+LDC_ROOT ?= $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(LDC_ROOT)/build/flow
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on make's command
+# line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_CORES = 8
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(LDC_ROOT)/flow/$(1).mk WORK_HOME=$(FLOW_BUILD) \
+    NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+    PARTITION_VIEWS=$(PARTITION_VIEWS) $(FLOW_ARGS)
+
+PARTITION_RESULTS = $(FLOW_BUILD)/results/asap7/ldc_partition/base
+TOP_RESULTS = $(FLOW_BUILD)/results/asap7/shale_ldc/base
+
+PARTITION_VIEWS = $(FLOW_BUILD)/views/ldc_partition
+
+.PHONY: partition-synth partition-floorplan partition-gp partition-place \
+    partition-gate partition-check partition-early partition-report \
+    partition-abstract top-synth top-floorplan top-gp top-place top-gate \
+    top-report top-early top-early-synth flow-clean
+
+partition-synth:
+	$(call orfs,ldc_partition) synth
+
+partition-floorplan:
+	$(call orfs,ldc_partition) floorplan
+
+partition-gp:
+	$(call orfs,ldc_partition) $(PARTITION_RESULTS)/3_3_place_gp.odb
+
+partition-place:
+	$(call orfs,ldc_partition) place
+
+# Unconstrained endpoints, unmatched constraints, macro legality, supplies
+partition-gate: partition-gp
+	$(call orfs,ldc_partition) run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/gate.tcl \
+	    GATE_ODB=$(PARTITION_RESULTS)/3_3_place_gp.odb
+
+partition-check: partition-place
+	$(call orfs,ldc_partition) run RUN_SCRIPT=$(LDC_ROOT)/scripts/check_floorplan.tcl \
+	    CHECK_ODB=$(PARTITION_RESULTS)/3_5_place_dp.odb
+
+partition-early: partition-gp
+	signoff run signoff/ldc_partition.toml --early $(PARTITION_RESULTS)/3_3_place_gp.odb
+
+partition-report: partition-place
+	$(call orfs,ldc_partition) run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/report_place.tcl \
+	    REPORT_ODB=$(PARTITION_RESULTS)/3_5_place_dp.odb
+	$(call orfs,ldc_partition) run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/congestion.tcl \
+	    REPORT_ODB=$(PARTITION_RESULTS)/3_5_place_dp.odb
+
+# Views for the top, one session a corner
+abstract = for corner in slow typical fast; do \
+	    $(call orfs,ldc_partition) run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/abstract.tcl \
+	        CORNERS=$$corner ABSTRACT_VIEW=1 ABSTRACT_DIR=$(PARTITION_VIEWS) \
+	        ABSTRACT_ODB=$(PARTITION_RESULTS)/3_5_place_dp.odb || exit 1; \
+	done
+
+partition-abstract: partition-place
+	$(abstract)
+
+# The top takes the views as they stand, and builds them only when missing.
+$(PARTITION_RESULTS)/3_5_place_dp.odb:
+	$(call orfs,ldc_partition) place
+
+$(PARTITION_VIEWS)/ldc_partition.lef: $(PARTITION_RESULTS)/3_5_place_dp.odb
+	$(abstract)
+
+top-synth: $(PARTITION_VIEWS)/ldc_partition.lef
+	$(call orfs,shale_ldc) synth
+
+top-floorplan: $(PARTITION_VIEWS)/ldc_partition.lef
+	$(call orfs,shale_ldc) floorplan
+
+top-gp: $(PARTITION_VIEWS)/ldc_partition.lef
+	$(call orfs,shale_ldc) $(TOP_RESULTS)/3_3_place_gp.odb
+
+top-place: $(PARTITION_VIEWS)/ldc_partition.lef
+	$(call orfs,shale_ldc) place
+
+top-gate: top-gp
+	$(call orfs,shale_ldc) run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/gate.tcl \
+	    GATE_ODB=$(TOP_RESULTS)/3_3_place_gp.odb
+
+top-report: top-place
+	$(call orfs,shale_ldc) run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/report_place.tcl \
+	    REPORT_ODB=$(TOP_RESULTS)/3_5_place_dp.odb
+	$(call orfs,shale_ldc) run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/congestion.tcl \
+	    REPORT_ODB=$(TOP_RESULTS)/3_5_place_dp.odb
+
+top-early: top-gp
+	signoff run signoff/shale_ldc.toml --early $(TOP_RESULTS)/3_3_place_gp.odb
+
+# On the synthesized netlist, for a quick check of the top's constraints
+top-early-synth: top-synth
+	signoff run signoff/shale_ldc.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports

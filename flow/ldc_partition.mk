@@ -1,0 +1,62 @@
+# ORFS design configuration of the hardened partition
+
+export LDC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = ldc_partition
+export DESIGN_NICKNAME = ldc_partition
+
+# Sources and constraints
+PARTITION_MODULES = ldc_partition ldc_write_buffer ldc_bank_scheduler \
+    ldc_bch_encoder ldc_bch_decoder ldc_bch_locator \
+    ldc_first_pick ldc_priority_pick ldc_sram_64x256 ldc_clock_gate
+export VERILOG_FILES ?= $(foreach module,$(PARTITION_MODULES),$(LDC_ROOT)/rtl/$(module).v)
+export SDC_FILE = $(LDC_ROOT)/flow/ldc_partition.sdc
+export LDC_SDC_FILE = $(SDC_FILE)
+
+# SRAM views, typical only
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Libraries and corners
+# LVT comes first, so flops and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner serves only the views for the top, which sign-off
+# reads at every corner.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# 3158 sites by 370 rows, with 0.54 um to the die edge on every side. The
+# sizes are derived in the flow document.
+export DIE_AREA = 0 0 171.612 100.98
+export CORE_AREA = 0.54 0.54 171.072 100.44
+export FOOTPRINT_TCL = $(LDC_ROOT)/flow/tcl/partition_pins.tcl
+export MACRO_PLACEMENT_TCL = $(LDC_ROOT)/flow/tcl/partition_macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(LDC_ROOT)/flow/tcl/partition_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+# Flops become scan flops after the floorplan and are stitched after global
+# placement.
+export POST_FLOORPLAN_TCL = $(LDC_ROOT)/flow/tcl/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(LDC_ROOT)/flow/tcl/post_global_place.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 0
+
+# Placement
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/tcl/supplies.tcl

@@ -1,0 +1,64 @@
+# ORFS design configuration of the top
+
+export LDC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = shale_ldc
+export DESIGN_NICKNAME = shale_ldc
+
+# Sources and constraints
+# The partition enters as its abstract and Liberty views, so its RTL stays out.
+TOP_MODULES = shale_ldc ldc_clock_reset ldc_reset_sync ldc_clock_gate \
+    ldc_regs ldc_event_counter ldc_scrubber ldc_ingress_queue \
+    ldc_request_router ldc_return_merge ldc_round_robin ldc_sram_64x256
+export VERILOG_FILES ?= $(foreach module,$(TOP_MODULES),$(LDC_ROOT)/rtl/$(module).v)
+export SDC_FILE = $(LDC_ROOT)/flow/shale_ldc.sdc
+export LDC_SDC_FILE = $(SDC_FILE)
+
+# Macro views: the SRAM (typical only) and the partition, one Liberty a corner
+PARTITION_VIEWS ?= $(LDC_ROOT)/build/flow/views/ldc_partition
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PARTITION_VIEWS)/ldc_partition.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PARTITION_VIEWS)/ldc_partition_slow.lib
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PARTITION_VIEWS)/ldc_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PARTITION_VIEWS)/ldc_partition_fast.lib
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export ABC_CLOCK_PERIOD_IN_PS = 943
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# Four partitions with 10 um channels along the south edge, a band of port
+# buffers under them and the top region above. The sizes are derived in the
+# flow document.
+export DIE_AREA = 0 0 722.142 162.54
+export CORE_AREA = 0.54 0.54 721.602 162.0
+export FOOTPRINT_TCL = $(LDC_ROOT)/flow/tcl/top_floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(LDC_ROOT)/flow/tcl/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan
+# Flops become scan flops after the floorplan and are stitched after global
+# placement.
+export POST_FLOORPLAN_TCL = $(LDC_ROOT)/flow/tcl/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(LDC_ROOT)/flow/tcl/post_global_place.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 16
+
+# Placement
+# The return merge is held at the strip centre.
+export PRE_GLOBAL_PLACE_TCL = $(LDC_ROOT)/flow/tcl/top_regions.tcl
+# improve_placement ignores regions and moved 30 merge cells out of theirs.
+export ENABLE_DPO = 0
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/tcl/supplies.tcl

@@ -1,0 +1,76 @@
+# Top floorplan: partitions along the south edge, ingress SRAMs at the west
+# end of the top region, then the pins, which follow the partitions' pins
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($micron)}]
+set core_right [expr {[$core xMax] / double($micron)}]
+set core_bottom [expr {[$core yMin] / double($micron)}]
+set core_top [expr {[$core yMax] / double($micron)}]
+
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "ldc_partition"} {
+        lappend partitions $inst
+    } elseif {$master eq "fakeram7_64x256"} {
+        lappend srams $inst
+    }
+}
+if {[llength $partitions] != 4 || [llength $srams] != 2} {
+    error "expected four partitions and two SRAMs, found [llength $partitions] and [llength $srams]"
+}
+set by_name {apply {{a b} {string compare [$a getName] [$b getName]}}}
+set partitions [lsort -command $by_name $partitions]
+set srams [lsort -command $by_name $srams]
+
+# Partitions, west to east
+# 12 rows under them hold the buffers of the mram<p> ports, below the rows
+# that the macro halo cuts, and the channels between them are 10 um. With
+# the halo inside the band, the buffers had no room there and spread into
+# the channels, and their wires overflowed the partitions.
+set channel 10.0
+set buffer_band [expr {(12 + ceil($::env(MACRO_ROWS_HALO_Y) / 0.27)) * 0.27}]
+set master [[lindex $partitions 0] getMaster]
+set partition_width [expr {[$master getWidth] / double($micron)}]
+set partition_height [expr {[$master getHeight] / double($micron)}]
+set row_width [expr {4 * $partition_width + 3 * $channel}]
+set first [expr {$core_left + floor(($core_right - $core_left - $row_width) / 2 / 0.054) * 0.054}]
+set partition_bottom [expr {$core_bottom + $buffer_band}]
+set index 0
+foreach partition $partitions {
+    set x [expr {$first + $index * ($partition_width + $channel)}]
+    place_macro -macro_name [$partition getName] -location [list $x $partition_bottom] -orientation R0
+    incr index
+}
+set partition_top [expr {$partition_bottom + $partition_height}]
+
+# Ingress SRAMs
+# Side by side at the west end, pins facing east, each with a 10 um band
+# for buffers in front of its pins. The west SRAM faces the back of the east
+# one, so they stand 20 um apart: the band, and rows for the logic at its
+# pins, whose wires can cross the east SRAM only on M5 and M6. A band of rows
+# above them, 6 um less the halo, takes the write-channel port registers.
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [expr {[$sram_master getWidth] / double($micron)}]
+set sram_height [expr {[$sram_master getHeight] / double($micron)}]
+set register_band 6.0
+set band 10.0
+set spacing 20.0
+set sram_bottom [expr {floor(($core_top - $register_band - $sram_height) / 0.048) * 0.048}]
+if {$sram_bottom < $partition_top + 2} {
+    error "the top region is too low for the ingress SRAMs"
+}
+set x $core_left
+foreach sram $srams {
+    place_macro -macro_name [$sram getName] -location [list $x $sram_bottom] -orientation MY
+    set pins [expr {$x + $sram_width}]
+    lassign [lmap value [list $pins $sram_bottom [expr {$pins + $band}] [expr {$sram_bottom + $sram_height}]] \
+        {expr {round($value * $micron)}}] x1 y1 x2 y2
+    [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+    set x [expr {ceil(($pins + $spacing) / 0.054) * 0.054}]
+}
+
+source $::env(LDC_ROOT)/flow/tcl/top_pins.tcl

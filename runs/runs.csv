@@ -1,0 +1,8 @@
+run,level,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,core_um2,utilization_pct,cells
+partition_01_plan_outline,ldc_partition,3_5_place_dp,-39.8,-2183.1,-0.4,0,,13042,67.9,33514
+partition_02_core_for_52pct,ldc_partition,3_5_place_dp,0.0,0.0,-0.4,0,,17036,52.2,33855
+partition_03_synthesis_settings,ldc_partition,3_5_place_dp,0.0,0.0,-0.5,,,17036,51.9,33360
+partition_04_pins_spread,ldc_partition,3_5_place_dp,0.0,0.0,-0.5,0,,17036,52.1,33751
+top_01_first_placement,shale_ldc,3_5_place_dp,-120.9,-11067.1,-8483.9,2146,,114865,65.5,21632
+top_02_port_buffers_and_merge,shale_ldc,3_5_place_dp,-358.0,-64761.0,-2.4,93016,,114865,65.6,22155
+top_03_merge_region,shale_ldc,3_5_place_dp,-154.2,-16689.2,-8.4,894,,116423,64.8,23585
