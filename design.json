@@ -23,15 +23,36 @@
     "rtl/shale_ldc.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "shale_ldc_tb",
-    "files": ["tb/ldc_tb_common.sv", "tb/ldc_ref_model.sv", "tb/ldc_mram_model.sv", "tb/shale_ldc_tb.sv"],
+    "files": [
+      "tb/ldc_tb_common.sv",
+      "tb/ldc_ref_model.sv",
+      "tb/ldc_mram_model.sv",
+      "tb/shale_ldc_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -44,14 +65,29 @@
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=ctrl_clk_en_stuck",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/ldc_ref_model.sv",
-  "macros": ["fakeram7_64x256", "ldc_partition"],
+  "macros": [
+    "fakeram7_64x256",
+    "ldc_partition"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/shale_ldc.mk", "sdc": ["flow/shale_ldc.sdc"]},
-  "goal": {"figure": "bench_read_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/shale_ldc.mk",
+    "sdc": [
+      "flow/shale_ldc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_read_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

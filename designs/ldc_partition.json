@@ -56,10 +56,11 @@
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=ctrl_clk_en_stuck",
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 40
+    "seconds": 10
   },
   "spec": "doc/plan.rst",
   "model": "tb/ldc_ref_model.sv",
