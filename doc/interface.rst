@@ -94,7 +94,7 @@ A write is two transfers: beat 0 with ``tp_wr_last`` = 0 and the header (``tp_wr
 
 Credits. The tag pipeline holds 16 line credits for each partition's ingress queue and starts a write to partition *p* only with a credit for *p*. After a reset of the core domain it holds 16 again. ``tp_credit[p]`` is high for one cycle for each credit returned: once when a line leaves queue *p* for its partition, and once when a line for *p* is declined. A count behind each bit returns at most one credit a cycle, so credits that fall due in the same cycle are returned in later cycles and never lost. ``tp_wr_ready`` is high whenever the core domain is out of reset, because credits guarantee room.
 
-Declines. On beat 0, the block declines the line if the lines that partition *p* holds and has not yet written to MRAM (its ingress queue and its write buffer, as reported in ``OCCUPANCY``) are at or above ``DECLINE_THRESHOLD``. Both beats of a declined write are still taken and then dropped. A declined write has no effect on data or ordering: later reads of its line return the latest write that was not declined.
+Declines. On beat 0, the block declines the line if the lines that partition *p* holds and has not yet written to MRAM (its ingress queue and its write buffer, as reported in ``OCCUPANCY``) are at or above ``DECLINE_THRESHOLD``. Occupancy counts a line from its beat 0 and stops counting it a few cycles after its write-buffer entry is freed (the credit's return crosses two registers); restore entries are not counted. A new threshold applies from a few cycles after the register write's response. Both beats of a declined write are still taken and then dropped. A declined write has no effect on data or ordering: later reads of its line return the latest write that was not declined.
 
 Write responses. Every write gets exactly one response, two cycles after its beat 1 transfer: ``tp_wrsp_valid`` with ``tp_wrsp_id`` and ``tp_wrsp_declined``. A write is accepted at its beat 0 transfer. A tag pipeline that must know whether a read will see a write waits for that write's response.
 
@@ -139,7 +139,7 @@ These rules decide every case where two requests meet on one line or one resourc
 Registers
 ---------
 
-The register block is on the control clock. Reserved bits read 0 and ignore writes. A write to a read-only register is ignored with an OKAY response; an access to an unmapped address returns SLVERR and reads 0. ``axil_wstrb`` selects the bytes written. Counts saturate at their maximum.
+The register block is on the control clock. Reserved bits read 0 and ignore writes. Address bits [1:0] are ignored, so an unaligned address reaches its word; 0x034 to 0xFFF are unmapped. A write to a read-only register is ignored with an OKAY response; an access to an unmapped address returns SLVERR and reads 0. ``axil_wstrb`` selects the bytes written. Counts saturate at their maximum.
 
 ====== =================== ====== ===========================================================
 offset name                access fields
@@ -164,20 +164,20 @@ offset name                access fields
 0x030  SCRUB_STATUS        RO     [14:0] next patrol position, [31:16] completed passes
 ====== =================== ====== ===========================================================
 
-``ctrl_irq`` is high while (``STATUS.UNCORRECTABLE`` and ``IRQ_UNCORRECTABLE_ENABLE``) or (``STATUS.CORRECTED`` and ``IRQ_CORRECTED_ENABLE``), and changes only at a control edge.
+``ctrl_irq`` is high while (``STATUS.UNCORRECTABLE`` and ``IRQ_UNCORRECTABLE_ENABLE``) or (``STATUS.CORRECTED`` and ``IRQ_CORRECTED_ENABLE``). It is registered at each control edge, so it follows ``STATUS`` and the enables by one control cycle, and changes only at a control edge.
 
 Counts, ``STATUS`` and ``ERROR_LOG`` are kept in the core domain, so that events of one core cycle, and events of several partitions in the same cycle, all count. A write of 1 to a ``STATUS`` bit clears it in exactly one core cycle; an event in that cycle sets it again. Clearing ``UNCORRECTABLE`` also clears ``ERROR_LOG.VALID``. The error log holds the line as the tag pipeline names it: ``SET`` and ``WAY``.
 
-The scrubber patrols every line in the order of the patrol position ``{row[9:0], bank[2:0], partition[1:0]}``, partition fastest. Its line is set ``{row[9:4], bank, partition}``, way ``row[3:0]``. When ``SCRUB_ENABLE`` is set, it requests a scrub read ``SCRUB_INTERVAL`` cycles after its previous scrub read was accepted. A completed pass is counted when the position wraps to 0.
+The scrubber patrols every line in the order of the patrol position ``{row[9:0], bank[2:0], partition[1:0]}``, partition fastest. Its line is set ``{row[9:4], bank, partition}``, way ``row[3:0]``. When ``SCRUB_ENABLE`` is set, it requests a scrub read ``SCRUB_INTERVAL`` cycles after its previous scrub read was accepted; the first scrub read after a core reset is requested as soon as ``SCRUB_ENABLE`` is set, whatever the interval. A change of ``SCRUB_INTERVAL`` takes effect at once, also on a wait in progress. A completed pass is counted when the position wraps to 0.
 
 Resets
 ------
 
 Each clock domain has its own reset, asserted asynchronously at the pin and then synchronized in its own domain, so that both assertion and release take effect at a clock edge. A domain is "in reset" from the first edge at which its logic sees the reset until the edge at which its ready outputs rise again.
 
-Core reset alone (``rst_n``). ``tp_wr_ready`` and ``tp_rd_ready`` fall no later than the edge at which the logic behind them enters reset, and rise only once every part of the core domain, the partitions included, has left reset. No ``tp_rsp``, ``tp_wrsp``, ``tp_credit`` or MRAM command is driven in reset. Every queue is emptied and requests in flight are dropped without a response. The tag pipeline, which shares the core reset, treats the slice as empty after it and holds 16 credits for each partition. A line being written to MRAM when the reset asserts is undefined there. After the release every bank is taken as write-busy for 12 cycles, and read data with no read outstanding is dropped. The control registers keep their values. The counts, ``STATUS``, ``ERROR_LOG`` and the scrubber's position return to 0.
+Core reset alone (``rst_n``). The core domain enters reset within four ``clk`` edges after ``rst_n`` falls (two plain stages behind the synchronizer and two pipeline stages) and leaves it six edges after ``rst_n`` rises (the synchronizer's two stages in addition). ``tp_wr_ready`` and ``tp_rd_ready`` fall one edge before the logic behind them enters reset, and rise only once every part of the core domain, the partitions included, has left reset. No ``tp_rsp``, ``tp_wrsp``, ``tp_credit`` or MRAM command is driven in reset. Every queue is emptied and requests in flight are dropped without a response. The tag pipeline, which shares the core reset, treats the slice as empty after it and holds 16 credits for each partition. A line being written to MRAM when the reset asserts is undefined there. After the release every bank is taken as write-busy for 12 cycles, and read data with no read outstanding is dropped. The control registers keep their values. The counts, ``STATUS``, ``ERROR_LOG`` and the scrubber's position return to 0.
 
-Control reset alone (``ctrl_rst_n``). The AXI4-Lite port is held not ready (``axil_awready``, ``axil_wready`` and ``axil_arready`` low, no ``axil_bvalid`` or ``axil_rvalid``), ``ctrl_irq`` is low, and ``CONTROL``, ``SCRUB_INTERVAL`` and ``DECLINE_THRESHOLD`` return to their reset values, which the core then uses at once. The core keeps running, and the counts, ``STATUS`` and ``ERROR_LOG`` keep their values.
+Control reset alone (``ctrl_rst_n``). The control domain enters reset within two control edges after ``ctrl_rst_n`` falls and leaves it four control edges after it rises, so the chip's clock controller must keep ``ctrl_clk_en`` running through the reset. The AXI4-Lite port is held not ready (``axil_awready``, ``axil_wready`` and ``axil_arready`` low, no ``axil_bvalid`` or ``axil_rvalid``), ``ctrl_irq`` is low, and ``CONTROL``, ``SCRUB_INTERVAL`` and ``DECLINE_THRESHOLD`` return to their reset values, which the core then uses at once. The core keeps running, and the counts, ``STATUS`` and ``ERROR_LOG`` keep their values.
 
 The first transfer after a reset may come in the first cycle in which the ready output is high.
 

@@ -1,5 +1,5 @@
 # Placement picture from picture_boxes.tcl's box list, drawn by KLayout
-# klayout -zz -r flow/picture.py -rd boxes=FILE -rd image=FILE.png
+# klayout -zz -r flow/picture.py -rd boxes=FILE -rd image=FILE.png [-rd width=PIXELS -rd height=PIXELS]
 
 import pya
 
@@ -51,4 +51,5 @@ view.set_config("grid-visible", "false")
 view.set_config("cell-frame-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image(image, 1800, 1100)
+# width and height may be given with -rd, for example to fit a strip
+view.save_image(image, int(globals().get("width", 1800)), int(globals().get("height", 1100)))

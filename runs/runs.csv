@@ -6,3 +6,6 @@ partition_04_pins_spread,ldc_partition,3_5_place_dp,0.0,0.0,-0.5,0,,17036,52.1,3
 top_01_first_placement,shale_ldc,3_5_place_dp,-120.9,-11067.1,-8483.9,2146,,114865,65.5,21632
 top_02_port_buffers_and_merge,shale_ldc,3_5_place_dp,-358.0,-64761.0,-2.4,93016,,114865,65.6,22155
 top_03_merge_region,shale_ldc,3_5_place_dp,-154.2,-16689.2,-8.4,894,,116423,64.8,23585
+partition_05_integration,ldc_partition,3_5_place_dp,0.0,0.0,-0.3,0,,17036,51.0,32138
+top_04_integration,shale_ldc,3_5_place_dp,-34.1,-65.7,-4.2,2301,,116423,64.7,20492
+synthesis_locator_width,ldc_partition,1_synth,,,,,,,,31637
