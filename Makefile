@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: help model unit bench mutants function early ci clean
+.PHONY: help model unit bench mutants ci-function ci-flow ci clean
 
 help:
 	@echo "make bench      lock, design and bench checks of the top level"
@@ -29,6 +29,19 @@ unit:
 
 model:
 	$(MAKE) -C model
+
+# CI: the bench, mutants and unit benches; the flow through placement with
+# its gate and the early sign-off of both levels
+ci-function:
+	signoff run signoff/shale_ldc.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+	$(MAKE) unit
+
+ci-flow: partition-gate partition-check partition-early
+	$(MAKE) partition-abstract
+	$(MAKE) top-early-synth
+
+ci:
+	bash .ci/run
 
 include flow/flow.mk
 
