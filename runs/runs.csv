@@ -9,3 +9,4 @@ top_03_merge_region,shale_ldc,3_5_place_dp,-154.2,-16689.2,-8.4,894,,116423,64.8
 partition_05_integration,ldc_partition,3_5_place_dp,0.0,0.0,-0.3,0,,17036,51.0,32138
 top_04_integration,shale_ldc,3_5_place_dp,-34.1,-65.7,-4.2,2301,,116423,64.7,20492
 synthesis_locator_width,ldc_partition,1_synth,,,,,,,,31637
+top_05_eco_leg_trial,shale_ldc,trial_grt,,,,12234,,116423,,
