@@ -64,6 +64,11 @@ package ldc_mram_model_pkg;
     longint scrub_cycles [$];
     longint write_cycle_of_line [int];
 
+    // Command cycles by line, and the first MRAM write of every version
+    longint read_log [int][$];
+    longint restore_log [int][$];
+    longint version_write_cycle [longint];
+
     // Statistics
     longint reads_issued;
     longint writes_issued;
@@ -214,6 +219,7 @@ package ldc_mram_model_pkg;
           write_in_window[partition] = reset_window;
         end else begin
           reads_issued++;
+          read_log[line].push_back(now);
           entry.line = line;
           entry.version = stored_version(line);
           entry.epoch = epoch;
@@ -314,8 +320,10 @@ package ldc_mram_model_pkg;
       restore = found == VERSION_BASE || version_written.exists(found);
       if (restore) begin
         restore_writes++;
+        restore_log[line].push_back(now - 1);
       end else begin
         version_written[found] = 1;
+        version_write_cycle[found] = now - 1;
         drained_version.push_back(found);
         drained_cycle.push_back(now - 1);
         drained_partition.push_back(partition);
@@ -334,6 +342,21 @@ package ldc_mram_model_pkg;
       version[line] = content_version;
       if (undefined.exists(line)) undefined.delete(line);
       clear_errors(line);
+    endfunction
+
+    // Reads of a line issued in a window of cycles
+    function int reads_between(int line, longint first, longint last);
+      int count;
+      count = 0;
+      if (read_log.exists(line)) foreach (read_log[line][i]) if (read_log[line][i] >= first && read_log[line][i] <= last) count++;
+      return count;
+    endfunction
+
+    function int restores_between(int line, longint first, longint last);
+      int count;
+      count = 0;
+      if (restore_log.exists(line)) foreach (restore_log[line][i]) if (restore_log[line][i] >= first && restore_log[line][i] <= last) count++;
+      return count;
     endfunction
 
     function bit reads_in_flight();

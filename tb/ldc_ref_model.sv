@@ -399,6 +399,15 @@ package ldc_ref_model_pkg;
       return deferred.size();
     endfunction
 
+    // Which write carried a beat, for failure messages
+    function string data_source(beat_t data);
+      foreach (writes[serial]) begin
+        if (writes[serial].data0 == data) return $sformatf(" (beat 0 of version %0d, %s)", serial, line_name(writes[serial].line));
+        if (writes[serial].complete && writes[serial].data1 == data) return $sformatf(" (beat 1 of version %0d, %s)", serial, line_name(writes[serial].line));
+      end
+      return "";
+    endfunction
+
     function bit check_beat(response_t response);
       longint version;
       bit saw_declined;
@@ -438,8 +447,9 @@ package ldc_ref_model_pkg;
         return 1;
       end
       if (response.data != expected) begin
-        bench_fail($sformatf("ID %0d beat %0d of %s: data %h, expected version %0d %h",
-                             response.id, response.beat, line_name(response.line), response.data, version, expected));
+        bench_fail($sformatf("ID %0d beat %0d of %s: data %h, expected version %0d %h%s",
+                             response.id, response.beat, line_name(response.line), response.data, version, expected,
+                             data_source(response.data)));
         return 1;
       end
 

@@ -275,6 +275,9 @@ module shale_ldc_tb;
   longint accepted_cycle [int];
   longint completed_cycle [int];
   bit declined_tag [int];
+  longint offered_cycle [int];
+  longint serial_of_tag [int];
+  longint credit_log [4][$];
   int next_tag = 1;
 
   int credits [4];
@@ -314,8 +317,6 @@ module shale_ldc_tb;
   longint writes_declined = 0;
   longint declined_in_partition [4] = '{0, 0, 0, 0};
   longint read_beats = 0;
-  longint reads_waited = 0;
-  bit read_waited [int];
   int last_read_tag = 0;
 
   // Reset state
@@ -453,13 +454,12 @@ module shale_ldc_tb;
   // read first, so the read side is evaluated first.
   function automatic void drive_read();
     int id;
-    // A read followed by a low ready waits in the block for room
-    if (last_read_accept == cycle_now - 1 && tp_rd_ready !== 1'b1) read_waited[last_read_tag] = 1;
     if (!read_active && read_queue.size() > 0) begin
       if (read_start_allowed(read_queue[0])) begin
         id = free_id();
         if (id >= 0) begin
           current_read = read_queue.pop_front();
+          offered_cycle[current_read.tag] = cycle_now;
           read_armed_cycle = -1;
           current_read_id = id;
           id_busy[id] = 1;
@@ -474,9 +474,8 @@ module shale_ldc_tb;
       tp_rd_set = 11'(current_read.line >> 4);
       tp_rd_way = 4'(current_read.line & 15);
       if (tp_rd_ready === 1'b1) begin
-        void'(reference.accept_read(current_read_id, current_read.line, cycle_now));
+        serial_of_tag[current_read.tag] = reference.accept_read(current_read_id, current_read.line, cycle_now);
         if (trace) $display("trace %0d: read ID %0d %s", cycle_now, current_read_id, line_name(current_read.line));
-        if (read_waited.exists(current_read.tag)) reads_waited++;
         accepted_cycle[current_read.tag] = cycle_now;
         id_accepted[current_read_id] = 1;
         tag_of_id[current_read_id] = current_read.tag;
@@ -485,8 +484,6 @@ module shale_ldc_tb;
         last_read_tag = current_read.tag;
         reads_accepted++;
         read_active = 0;
-      end else begin
-        read_waited[current_read.tag] = 1;
       end
     end else begin
       tp_rd_valid = 1'b0;
@@ -524,7 +521,9 @@ module shale_ldc_tb;
           credits[p]--;
           current_write_serial = reference.accept_write(current_write.line, current_write.fill,
                                                           current_write.data0, cycle_now);
+          if (trace) $display("trace %0d: write ID %0d %s", cycle_now, current_write_id, line_name(current_write.line));
           accepted_cycle[current_write.tag] = cycle_now;
+          serial_of_tag[current_write.tag] = current_write_serial;
           occupancy_accept(p, current_write_serial, current_write.line, cycle_now);
           count_write_beat();
           write_gap_count = current_write.gap;
@@ -608,6 +607,7 @@ module shale_ldc_tb;
     for (int p = 0; p < 4; p++) begin
       if (tp_credit[p] === 1'b1) begin
         credits[p]++;
+        credit_log[p].push_back(cycle_now);
         credit_pulses[p]++;
         if (credits[p] > CREDITS) bench_fail($sformatf("tp_credit[%0d] returns a 17th credit", p));
       end
@@ -1483,7 +1483,6 @@ module shale_ldc_tb;
     int pairs_same_cycle;
     int read_then_write;
     int write_then_read;
-    int full_queue_hits;
     int credit_reads;
     int tags_read [$];
     int tags_write [$];
@@ -1539,23 +1538,7 @@ module shale_ldc_tb;
     foreach (tags_read[i]) if (accepted_cycle[tags_read[i]] == accepted_cycle[tags_write[i]] + offsets[i]) write_then_read++;
     require_reached("read at a fixed offset after a second write", write_then_read);
 
-    // Read then fill of one line in consecutive cycles, read queues full
-    full_queue_hits = 0;
-    for (int round = 0; round < 4; round++) begin
-      used.delete();
-      partition = $urandom_range(3, 0);
-      bank = $urandom_range(7, 0);
-      line = distinct_line(partition, round[0] ? bank : (bank + 1 + round) & 7, used);
-      void'(push_write(line));
-      wait_idle();
-      for (pile = 0; pile < 24; pile++) void'(push_read(distinct_line(partition, bank, used)));
-      read_tag = push_read(line);
-      write_tag = push_write(line, 1'b1, read_tag, 1);
-      wait_idle();
-      if (accepted_cycle[write_tag] == accepted_cycle[read_tag] + 1 && read_waited.exists(read_tag)) full_queue_hits++;
-      if (trace) $display("trace: read %0d at %0d waited %0d, fill at %0d", read_tag, accepted_cycle[read_tag], read_waited.exists(read_tag), accepted_cycle[write_tag]);
-    end
-    require_reached("read then fill in consecutive cycles behind full read queues", full_queue_hits);
+    case_c1();
 
     // A read of a line whose write has just left the ingress queue
     credit_reads = 0;
@@ -1615,6 +1598,16 @@ module shale_ldc_tb;
       wait_idle();
       void'(push_read(line));
     end
+
+    case_c2();
+    case_c3();
+    forward_pin_all();
+    case_c4();
+    case_c5();
+    case_c13();
+    case_c14();
+    case_c15();
+    case_c16();
     check_idle_state("after the ordering cases");
   endtask
 
@@ -1631,6 +1624,8 @@ module shale_ldc_tb;
     int first_position;
     int target;
     longint seen;
+    int tags [$];
+    int overlapped;
 
     // Errors of 1, 2 and 3 bits on tag-pipeline reads
     for (int i = 0; i < 24; i++) lines.push_back(random_line());
@@ -1660,6 +1655,7 @@ module shale_ldc_tb;
     wait_idle();
     mram.check_contents();
     check_counters("after the second error reads");
+    uncorrectable_many();
 
     // STATUS clear, then a single uncorrectable beat for the log
     reg_write(REG_CONTROL, 32'h6);
@@ -1697,8 +1693,10 @@ module shale_ldc_tb;
       wait_idle();
     end
     require_reached("tag-pipeline read of an erroneous line issued after a later write was accepted", mram.late_corrected_reads);
+    case_c6();
+    case_c11();
 
-    // The same by the scrubber: writes timed from the scrub reads
+    // C6 with scrub reads: writes timed from the scrub reads
     reg_read(REG_SCRUB_STATUS, value);
     first_position = int'(value[14:0]) + 4;
     lines.delete();
@@ -1732,19 +1730,23 @@ module shale_ldc_tb;
     require_reached("scrub read of an erroneous line issued after a later write was accepted",
                     mram.late_corrected_scrub_reads - seen);
 
-    // Lines A..H read, then A..D again, a 1-bit error in each
+    // C10: lines A to H of partition 0 read, then A to D again before
+    // their first reads complete, a 1-bit error in each
+    overlapped = 0;
     for (int round = 0; round < 2; round++) begin
       used.delete();
-      partition = $urandom_range(3, 0);
       bank = $urandom_range(7, 0);
       lines.delete();
-      for (int i = 0; i < 8; i++) lines.push_back(distinct_line(partition, round == 0 ? bank : i, used));
+      tags.delete();
+      for (int i = 0; i < 8; i++) lines.push_back(distinct_line(0, round == 0 ? bank : i, used));
       write_and_drain(lines);
       foreach (lines[i]) mram.inject(lines[i], $urandom_range(1, 0), 1);
-      foreach (lines[i]) void'(push_read(lines[i]));
-      for (int i = 0; i < 4; i++) void'(push_read(lines[i]));
+      foreach (lines[i]) tags.push_back(push_read(lines[i]));
+      for (int i = 0; i < 4; i++) tags.push_back(push_read(lines[i]));
       wait_idle(5000);
+      for (int i = 0; i < 4; i++) if (accepted_cycle[tags[8 + i]] < completed_cycle[tags[i]]) overlapped++;
     end
+    require_reached("C10 second read of a corrected line before its first completed", overlapped);
     check_idle_state("after the error cases");
   endtask
 
@@ -1832,6 +1834,7 @@ module shale_ldc_tb;
     require_reached("scrub of a line held in the write buffer", skipped);
     check_counters("after the scrub pass over errors");
     mram.check_contents();
+    case_c7();
 
     // Interval
     reg_write(REG_SCRUB_INTERVAL, 32'd150);
@@ -2099,6 +2102,7 @@ module shale_ldc_tb;
     axi_sync();
     wait_idle();
     check_counters("after a core reset");
+    first_scrub_after_reset();
 
     // One-cycle resets during writes, an access in the first cycle after
     for (int round = 0; round < 8; round++) begin
@@ -2228,6 +2232,661 @@ module shale_ldc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Cases found by the protocol models, C1 to C16
+
+  // The write path from the ingress queue to the write-buffer search, with
+  // margin. A read of a line issued this long after the credit of a write
+  // of that line was returned found the write buffered.
+  localparam int BUFFER_ARRIVAL = 8;
+
+  function automatic longint first_credit_after(int partition, longint cycle);
+    foreach (credit_log[partition][i]) if (credit_log[partition][i] >= cycle) return credit_log[partition][i];
+    return -1;
+  endfunction
+
+  function automatic longint first_read_after(int line, longint cycle);
+    if (mram.read_log.exists(line)) begin
+      foreach (mram.read_log[line][i]) if (mram.read_log[line][i] >= cycle) return mram.read_log[line][i];
+    end
+    return -1;
+  endfunction
+
+  // A read answered with no MRAM read of its line between its acceptance
+  // and its last beat was answered from the write buffer
+  function automatic bit read_from_buffer(int tag, int line);
+    if (!accepted_cycle.exists(tag) || !completed_cycle.exists(tag)) return 0;
+    return mram.reads_between(line, accepted_cycle[tag], completed_cycle[tag]) == 0;
+  endfunction
+
+  function automatic longint write_command_cycle(int tag);
+    if (!serial_of_tag.exists(tag) || !mram.version_write_cycle.exists(serial_of_tag[tag])) return -1;
+    return mram.version_write_cycle[serial_of_tag[tag]];
+  endfunction
+
+  function automatic int held_at_port(int tag);
+    if (!offered_cycle.exists(tag) || !accepted_cycle.exists(tag)) return 0;
+    return int'(accepted_cycle[tag] - offered_cycle[tag]);
+  endfunction
+
+  task automatic wait_writes_sent();
+    while (write_queue.size() > 0 || write_phase != W_IDLE) @(posedge clk);
+  endtask
+
+  task automatic wait_credits_home(input int partition);
+    wait_writes_sent();
+    while (credits[partition] != CREDITS) @(posedge clk);
+  endtask
+
+  // Every case ends idle, reads back each line it touched and finds every
+  // credit home and OCCUPANCY at 0
+  task automatic finish_case(input string label, ref int lines [$]);
+    bit seen [int];
+    wait_idle();
+    foreach (lines[i]) begin
+      if (seen.exists(lines[i])) continue;
+      seen[lines[i]] = 1;
+      void'(push_read(lines[i]));
+    end
+    wait_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (credits[p] != CREDITS) bench_fail($sformatf("%s: %0d of partition %0d's credits home when idle", label, credits[p], p));
+      queue_expect(REG_OCCUPANCY0 + 12'(4 * p), 32'd0, $sformatf("OCCUPANCY%0d after %s", p, label));
+    end
+    axi_sync();
+    mram.check_contents();
+  endtask
+
+  // C1: a read held at the port by partition 0's full read queue, then a
+  // fill of its line in the same or the next cycle
+  task automatic case_c1();
+    int touched [$];
+    bit used [int];
+    int line;
+    int bank;
+    int read_tag;
+    int fill_tag;
+    int reached;
+    reached = 0;
+    for (int round = 0; round < 4; round++) begin
+      used.delete();
+      bank = $urandom_range(7, 0);
+      line = distinct_line(0, bank, used);
+      touched.push_back(line);
+      void'(push_write(line));
+      wait_idle();
+      for (int pile = 0; pile < 24; pile++) void'(push_read(distinct_line(0, bank, used)));
+      read_tag = push_read(line);
+      fill_tag = push_write(line, 1'b1, read_tag, round & 1);
+      wait_idle();
+      if (held_at_port(read_tag) >= 4 && accepted_cycle[fill_tag] == accepted_cycle[read_tag] + (round & 1)) reached++;
+    end
+    require_reached("C1 read held by a full read queue, fill of its line in the same or next cycle", reached);
+    finish_case("C1", touched);
+  endtask
+
+  // C2: a read waits for its bank behind writes to other lines of the
+  // bank while a write of its line, one cycle later, reaches the buffer
+  task automatic case_c2();
+    int touched [$];
+    bit used [int];
+    int line;
+    int bank;
+    int read_tag;
+    int write_tag;
+    longint departed;
+    longint issued;
+    int reached;
+    reached = 0;
+    for (int round = 0; round < 6; round++) begin
+      used.delete();
+      bank = $urandom_range(7, 0);
+      line = distinct_line(0, bank, used);
+      touched.push_back(line);
+      void'(push_write(line));
+      wait_idle();
+      for (int pile = 0; pile < 2 + 2 * round; pile++) void'(push_write(distinct_line(0, bank, used)));
+      wait_credits_home(0);
+      read_tag = push_read(line);
+      write_tag = push_write(line, 0, read_tag, 1);
+      wait_idle();
+      departed = first_credit_after(0, accepted_cycle[write_tag]);
+      issued = first_read_after(line, accepted_cycle[read_tag]);
+      $display("C2 round %0d: read %0d, write %0d, credit %0d, MRAM read %0d", round, accepted_cycle[read_tag], accepted_cycle[write_tag], departed, issued);
+      if (accepted_cycle[write_tag] == accepted_cycle[read_tag] + 1 && departed >= 0 && issued >= departed + BUFFER_ARRIVAL) reached++;
+    end
+    require_reached("C2 read issued after a write of its line one cycle later was buffered", reached);
+    finish_case("C2", touched);
+  endtask
+
+  // Two reads of line L forward from one entry, the second accepted with
+  // beat 0 of a write that retires the entry. A pile of writes to L's bank
+  // keeps the entry buffered and the buffer nearly full, reads of other
+  // partitions just before take the response slots, and writes to other
+  // lines of the partition follow to take freed entries. Used by C3 and by
+  // the test of the pin held for a waiting forward.
+  task automatic pinned_forward(input int partition, input int pile, input int neighbours, input int reads,
+                                input int churn, input int offset, input int second_offset,
+                                ref int touched [$], output int forwarded);
+    bit used [int];
+    int piled [$];
+    int line;
+    int bank;
+    int first_tag;
+    int read_tag [$];
+    int second_tag;
+    bank = $urandom_range(7, 0);
+    for (int i = 0; i < pile; i++) begin
+      piled.push_back(distinct_line(partition, (bank + 4) & 7, used));
+      void'(push_write(piled[i]));
+    end
+    line = distinct_line(partition, bank, used);
+    touched.push_back(line);
+    first_tag = push_write(line);
+    for (int i = 0; i < neighbours; i++) void'(push_read(piled[pile - 1 - i], first_tag, offset));
+    read_tag.push_back(push_read(line, first_tag, offset));
+    for (int i = 1; i < reads; i++) begin
+      if (neighbours + i < pile) void'(push_read(piled[pile - 1 - neighbours - i]));
+      read_tag.push_back(push_read(line));
+    end
+    second_tag = push_write(line, 0, read_tag[1], second_offset);
+    for (int i = 0; i < churn; i++) void'(push_write(distinct_line(partition, (bank + 1 + i % 3) & 7, used)));
+    wait_idle();
+    forwarded = accepted_cycle[second_tag] == accepted_cycle[read_tag[1]] + second_offset;
+    foreach (read_tag[i]) if (!read_from_buffer(read_tag[i], line)) forwarded = 0;
+    $display("pinned forward, partition %0d offset %0d: reads %0d %0d done %0d %0d, second write %0d, from buffer %0d",
+             partition, offset, accepted_cycle[read_tag[0]], accepted_cycle[read_tag[1]], completed_cycle[read_tag[0]],
+             completed_cycle[read_tag[reads - 1]], accepted_cycle[second_tag], forwarded);
+  endtask
+
+  task automatic explore_pin();
+    bit used [int];
+    int partition;
+    int bank;
+    int hot;
+    int hot2;
+    int line;
+    int first_tag;
+    int read_tag;
+    int queued;
+    watchdog_cycles = 400000;
+    if (!$value$plusargs("partition=%d", partition)) partition = 1;
+    if (!$value$plusargs("queued=%d", queued)) queued = 6;
+    for (int pile = 6; pile <= 9; pile++) for (int churn = 0; churn <= 2; churn++) begin
+      used.delete();
+      bank = $urandom_range(7, 0);
+      for (int i = 0; i < pile; i++) void'(push_write(distinct_line(partition, bank, used)));
+      hot = distinct_line(partition, bank, used);
+      hot2 = distinct_line(partition, bank, used);
+      line = distinct_line(partition, bank, used);
+      first_tag = push_write(hot);
+      void'(push_write(hot2));
+      void'(push_write(line));
+      for (int i = 0; i < queued; i++) void'(push_read(i % 2 ? hot2 : hot, first_tag, 8));
+      void'(push_read(line));
+      read_tag = push_read(line);
+      void'(push_write(line, 0, read_tag, 0));
+      for (int i = 0; i < churn; i++) void'(push_write(distinct_line(partition, (bank + 1 + i) & 7, used)));
+      void'(push_write(hot));
+      for (int i = 0; i < 6; i++) void'(push_write(distinct_line(partition, (bank + 1 + i) & 7, used)));
+      wait_idle();
+      $display("explore pile %0d churn %0d failures %0d", pile, churn, failures);
+    end
+  endtask
+
+  task automatic explore_random();
+    int hot [$];
+    bit used [int];
+    int bank;
+    int choice;
+    int partition;
+    int hot_count;
+    int pile;
+    int hot_write;
+    int other_write;
+    int other_read;
+    watchdog_cycles = 400000;
+    if (!$value$plusargs("partition=%d", partition)) partition = 1;
+    if (!$value$plusargs("hot=%d", hot_count)) hot_count = 4;
+    if (!$value$plusargs("pile=%d", pile)) pile = 20;
+    if (!$value$plusargs("hot_write=%d", hot_write)) hot_write = 30;
+    if (!$value$plusargs("other_write=%d", other_write)) other_write = 20;
+    if (!$value$plusargs("other_read=%d", other_read)) other_read = 10;
+    for (int round = 0; round < 60; round++) begin
+      used.delete();
+      hot.delete();
+      bank = $urandom_range(7, 0);
+      for (int i = 0; i < hot_count; i++) hot.push_back(distinct_line(partition, $urandom_range(1, 0) ? bank : $urandom_range(7, 0), used));
+      for (int i = 0; i < $urandom_range(pile, 0); i++) void'(push_write(distinct_line(partition, bank, used)));
+      foreach (write_queue[i]) $display("REQ %0d W %0d", round, write_queue[i].line);
+      for (int i = 0; i < 60; i++) begin
+        choice = $urandom_range(99, 0);
+        if (choice < hot_write) void'(push_write(hot[$urandom_range(hot_count - 1, 0)]));
+        else if (choice < hot_write + other_write) void'(push_write(distinct_line(partition, $urandom_range(7, 0), used)));
+        else if (choice < hot_write + other_write + other_read) void'(push_read(random_line_in((partition + 1 + i % 3) & 3)));
+        else void'(push_read(hot[$urandom_range(hot_count - 1, 0)]));
+        if (choice < hot_write + other_write) $display("REQ %0d W %0d", round, write_queue[write_queue.size() - 1].line);
+        else $display("REQ %0d R %0d", round, read_queue[read_queue.size() - 1].line);
+      end
+      wait_idle();
+      if (failures > 0) begin
+        $display("explore failed in round %0d", round);
+        break;
+      end
+    end
+  endtask
+
+  task automatic explore_replay();
+    string path;
+    int file;
+    string kind;
+    int line;
+    int count;
+    watchdog_cycles = 400000;
+    void'($value$plusargs("replay=%s", path));
+    file = $fopen(path, "r");
+    while ($fscanf(file, "%s %d", kind, line) == 2) begin
+      if (kind == "W") void'(push_write(line));
+      else if (kind == "I") wait_idle();
+      else void'(push_read(line));
+    end
+    $fclose(file);
+    wait_idle();
+  endtask
+
+  // C6: a read of a line with a corrected beat and beat 0 of a write of the
+  // line in one cycle, while writes to other lines of its bank hold the
+  // read until the write is buffered
+  task automatic case_c6();
+    int touched [$];
+    bit used [int];
+    int line;
+    int bank;
+    int read_tag;
+    int write_tag;
+    longint seen;
+    longint departed;
+    longint issued;
+    int reached;
+    reached = 0;
+    for (int round = 0; round < 6; round++) begin
+      used.delete();
+      bank = $urandom_range(7, 0);
+      line = distinct_line(0, bank, used);
+      touched.push_back(line);
+      void'(push_write(line));
+      wait_idle();
+      mram.inject(line, 0, 1);
+      seen = mram.late_corrected_reads;
+      for (int pile = 0; pile < 4 + 2 * round; pile++) void'(push_write(distinct_line(0, bank, used)));
+      wait_credits_home(0);
+      read_tag = push_read(line);
+      write_tag = push_write(line, 0, read_tag, 0);
+      wait_idle();
+      departed = first_credit_after(0, accepted_cycle[write_tag]);
+      issued = first_read_after(line, accepted_cycle[read_tag]);
+      $display("C6 round %0d: read and write %0d %0d, credit %0d, MRAM read %0d", round, accepted_cycle[read_tag],
+               accepted_cycle[write_tag], departed, issued);
+      if (accepted_cycle[write_tag] == accepted_cycle[read_tag] && departed >= 0 && issued >= departed + BUFFER_ARRIVAL
+          && mram.late_corrected_reads > seen) reached++;
+    end
+    require_reached("C6 corrected read issued after a write of its line in the same cycle was buffered", reached);
+    finish_case("C6", touched);
+    check_counters("after C6");
+  endtask
+
+  // C11: two reads of a line with a corrected beat, then a write of the
+  // line swept across the time the first read's restore is buffered.
+  // Writes to other lines of the bank after the reads keep the restore
+  // buffered for a while.
+  task automatic case_c11();
+    int touched [$];
+    bit used [int];
+    int line;
+    int bank;
+    int read_tag [2];
+    int write_tag;
+    longint written;
+    int restored;
+    int gave_way;
+    int drained_first;
+    gave_way = 0;
+    drained_first = 0;
+    for (int offset = 10; offset <= 70; offset += 4) begin
+      used.delete();
+      bank = $urandom_range(7, 0);
+      line = distinct_line(0, bank, used);
+      touched.push_back(line);
+      void'(push_write(line));
+      wait_idle();
+      mram.inject(line, 0, 1);
+      read_tag[0] = push_read(line);
+      read_tag[1] = push_read(line, read_tag[0], 2);
+      for (int pile = 0; pile < 4; pile++) void'(push_write(distinct_line(0, bank, used), 0, read_tag[1], 1));
+      write_tag = push_write(line, 0, read_tag[0], offset);
+      wait_idle();
+      written = write_command_cycle(write_tag);
+      restored = mram.restores_between(line, accepted_cycle[read_tag[0]], written);
+      $display("C11 offset %0d: reads %0d %0d done %0d %0d, write %0d written %0d, restores before it %0d", offset,
+               accepted_cycle[read_tag[0]], accepted_cycle[read_tag[1]], completed_cycle[read_tag[0]], completed_cycle[read_tag[1]],
+               accepted_cycle[write_tag], written, restored);
+      if (restored > 0) drained_first++;
+      else if (accepted_cycle[write_tag] > completed_cycle[read_tag[0]]) gave_way++;
+    end
+    require_reached("C11 write after the corrected beat left, restore given way", gave_way);
+    require_reached("C11 restore written before the write", drained_first);
+    finish_case("C11", touched);
+    check_counters("after C11");
+  endtask
+
+  // UNCORRECTABLE_COUNT is checked past 127, with both beats of 64 lines
+  // uncorrectable
+  task automatic uncorrectable_many();
+    bit used [int];
+    int line;
+    for (int i = 0; i < 64; i++) begin
+      line = distinct_line(i & 3, $urandom_range(7, 0), used);
+      mram.inject(line, 0, 3);
+      mram.inject(line, 1, 3);
+      void'(push_read(line));
+    end
+    wait_idle();
+    if (reference.uncorrectable_beats < 128) bench_fail($sformatf("only %0d uncorrectable beats counted by the reference model", reference.uncorrectable_beats));
+    check_counters("after 128 uncorrectable beats");
+  endtask
+
+  // C7: a scrub read of a line of partition 0 with a corrected beat, and a
+  // write of the line swept across the time its restore is copied into the
+  // buffer. Scrubs come every 30 cycles, so a line of partition 0 every 120.
+  task automatic case_c7();
+    int touched [$];
+    logic [31:0] value;
+    int first;
+    int scrub_index;
+    int found;
+    longint scrubbed;
+    int write_tags [$];
+    longint scrub_cycle [$];
+    longint written;
+    int gave_way;
+    int drained_first;
+    reg_read(REG_SCRUB_STATUS, value);
+    first = ((int'(value[14:0]) + 7) & ~3) & 32767;
+    for (int k = 0; k < 32; k++) touched.push_back(scrub_position_line((first + 4 * k) & 32767));
+    write_and_drain(touched);
+    foreach (touched[k]) mram.inject(touched[k], 0, 1);
+    reg_write(REG_SCRUB_INTERVAL, 32'd30);
+    scrub_index = mram.scrub_lines.size();
+    reg_write(REG_CONTROL, 32'h1);
+    foreach (touched[k]) begin
+      found = -1;
+      for (int wait_count = 0; wait_count < 400 && found < 0; wait_count++) begin
+        for (int i = scrub_index; i < mram.scrub_lines.size(); i++) if (mram.scrub_lines[i] == touched[k]) found = i;
+        if (found < 0) @(posedge clk);
+      end
+      if (found < 0) begin
+        bench_fail($sformatf("C7: no scrub read of %s", line_name(touched[k])));
+        break;
+      end
+      scrub_index = found + 1;
+      scrubbed = mram.scrub_cycles[found];
+      scrub_cycle.push_back(scrubbed);
+      write_tags.push_back(push_write(touched[k], 0, 0, 0, scrubbed + 2 * k));
+    end
+    reg_write(REG_CONTROL, 32'h0);
+    wait_idle();
+    gave_way = 0;
+    drained_first = 0;
+    foreach (write_tags[k]) begin
+      written = write_command_cycle(write_tags[k]);
+      if (mram.restores_between(touched[k], scrub_cycle[k], written) > 0) drained_first++;
+      else gave_way++;
+      $display("C7 line %0d: scrub read %0d, write %0d, written %0d, restores before it %0d", k, scrub_cycle[k],
+               accepted_cycle[write_tags[k]], written, mram.restores_between(touched[k], scrub_cycle[k], written));
+    end
+
+    // The sweep crosses the restore copy, so both outcomes occur
+    require_reached("C7 scrub restore given way to the write", gave_way);
+    require_reached("C7 scrub restore written before the write", drained_first);
+    finish_case("C7", touched);
+    check_counters("after C7");
+  endtask
+
+  // After a core reset the first scrub read is requested as soon as
+  // SCRUB_ENABLE is set, whatever SCRUB_INTERVAL holds
+  localparam int FIRST_SCRUB_LIMIT = 48;
+
+  task automatic first_scrub_after_reset();
+    int scrubs;
+    longint enabled;
+    logic [31:0] value;
+    reg_write(REG_SCRUB_INTERVAL, 32'hFFFF);
+    scrubs = mram.scrub_lines.size();
+    reg_write(REG_CONTROL, expected_control | 32'h1);
+    enabled = axi_transfer_cycle;
+    while (mram.scrub_lines.size() == scrubs && cycle_now < enabled + 400) @(posedge clk);
+    if (mram.scrub_lines.size() == scrubs) begin
+      bench_fail("no scrub read within 400 cycles of setting SCRUB_ENABLE after a core reset, SCRUB_INTERVAL 0xFFFF");
+    end else begin
+      $display("first scrub read %0d cycles after SCRUB_ENABLE was written, %0d cycles after the core reset",
+               mram.scrub_cycles[scrubs] - enabled, mram.scrub_cycles[scrubs] - core_release_cycle);
+      if (mram.scrub_lines[scrubs] != line_make(0, 0, 0)) begin
+        bench_fail($sformatf("first scrub read after a core reset is of %s, not patrol position 0", line_name(mram.scrub_lines[scrubs])));
+      end
+      if (mram.scrub_cycles[scrubs] > enabled + FIRST_SCRUB_LIMIT) begin
+        bench_fail($sformatf("first scrub read after a core reset came %0d cycles after SCRUB_ENABLE was written, limit %0d",
+                             mram.scrub_cycles[scrubs] - enabled, FIRST_SCRUB_LIMIT));
+      end
+    end
+    reg_write(REG_CONTROL, expected_control & ~32'h1);
+    reg_read(REG_SCRUB_STATUS, value);
+    if (value !== 32'd1) bench_fail($sformatf("SCRUB_STATUS reads 0x%08h after one scrub read, expected 0x00000001", value));
+    wait_idle();
+  endtask
+
+  // C3: both reads return the first write
+  task automatic case_c3();
+    int touched [$];
+    int forwarded;
+    int reached;
+    reached = 0;
+    for (int offset = 4; offset <= 16; offset += 4) begin
+      pinned_forward(0, 10, 2, 2, 40, offset, 0, touched, forwarded);
+      reached += forwarded;
+    end
+    require_reached("C3 two forwards from one entry, the second with a write that retires it", reached);
+    finish_case("C3", touched);
+  endtask
+
+  // A forward keeps its entry pinned while a second read of the entry
+  // waits, even once a later write has retired the entry and other writes
+  // are taking freed entries. Run in every partition.
+  task automatic forward_pin_all();
+    int touched [$];
+    int forwarded;
+    int reached;
+    reached = 0;
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int offset = 4; offset <= 12; offset += 4) begin
+        for (int pile = 0; pile <= 4; pile += 2) begin
+          pinned_forward(partition, pile, 2, 2, 40, offset, 0, touched, forwarded);
+          reached += forwarded;
+        end
+      end
+    end
+    require_reached("second forward from an entry retired by a later write, with entries reused", reached);
+    finish_case("the forward pin test", touched);
+  endtask
+
+  // C4: a second write of a line while the first is being staged
+  task automatic case_c4();
+    int touched [$];
+    int line;
+    int first_tag;
+    int second_tag;
+    longint first_written;
+    int exact;
+    int staged;
+    exact = 0;
+    staged = 0;
+    for (int gap = 0; gap <= 16; gap++) begin
+      line = random_line_in(0);
+      touched.push_back(line);
+      first_tag = push_write(line);
+      second_tag = push_write(line, 0, first_tag, 2 + gap);
+      wait_idle();
+      first_written = write_command_cycle(first_tag);
+      $display("C4 gap %0d: writes %0d %0d, first written %0d", gap, accepted_cycle[first_tag], accepted_cycle[second_tag], first_written);
+      if (accepted_cycle[second_tag] == accepted_cycle[first_tag] + 2 + gap) exact++;
+      if (first_written >= accepted_cycle[second_tag] - 2 && first_written <= accepted_cycle[second_tag] + 12) staged++;
+    end
+    require_reached("C4 second write at each gap", exact);
+    require_reached("C4 second write in flight while the first was issued", staged);
+    finish_case("C4", touched);
+  endtask
+
+  // C5: a read meets its line's entry staged or just issued, and writes to
+  // four other lines of the partition follow to take freed entries
+  task automatic case_c5();
+    int touched [$];
+    bit used [int];
+    int line;
+    int write_tag;
+    int read_tag;
+    longint written;
+    int near;
+    near = 0;
+    for (int offset = 0; offset <= 24; offset++) begin
+      used.delete();
+      line = distinct_line(0, $urandom_range(7, 0), used);
+      touched.push_back(line);
+      write_tag = push_write(line);
+      read_tag = push_read(line, write_tag, 1 + offset);
+      for (int i = 0; i < 4; i++) void'(push_write(distinct_line(0, $urandom_range(7, 0), used), 0, read_tag, 1));
+      wait_idle();
+      written = write_command_cycle(write_tag);
+      $display("C5 offset %0d: write %0d, read %0d, written %0d, from buffer %0d", offset, accepted_cycle[write_tag],
+               accepted_cycle[read_tag], written, read_from_buffer(read_tag, line));
+      if (written >= 0 && accepted_cycle[read_tag] >= written - 6 && accepted_cycle[read_tag] <= written + 2) near++;
+    end
+    require_reached("C5 read accepted as its line's entry was staged or issued", near);
+    finish_case("C5", touched);
+  endtask
+
+  // C13: write then read at each offset from the write's beat 1, into an
+  // empty ingress queue. The bus stage parameters stay at their defaults,
+  // since the bench may not override parameters.
+  task automatic case_c13();
+    int touched [$];
+    int line;
+    int write_tag;
+    int read_tag;
+    int exact;
+    exact = 0;
+    for (int offset = 0; offset <= 12; offset++) begin
+      line = random_line_in(0);
+      touched.push_back(line);
+      wait_credits_home(0);
+      write_tag = push_write(line);
+      read_tag = push_read(line, write_tag, 1 + offset);
+      wait_idle();
+      if (offered_cycle[read_tag] == accepted_cycle[write_tag] + 1 + offset) exact++;
+      $display("C13 offset %0d: write %0d, read offered %0d, taken %0d", offset, accepted_cycle[write_tag], offered_cycle[read_tag], accepted_cycle[read_tag]);
+    end
+    if (exact != 13) bench_fail($sformatf("C13: only %0d of 13 reads were offered at their offset", exact));
+    require_reached("C13 read at each offset after a write into an empty queue", exact);
+    finish_case("C13", touched);
+  endtask
+
+  // C14: a read and a scrub of line L, then, behind partition 0's full
+  // read queue, a read of L and beat 0 of a write of L in one cycle; a
+  // read after the write's response sees the write
+  task automatic case_c14();
+    int touched [$];
+    bit used [int];
+    logic [31:0] value;
+    int position;
+    int line;
+    int bank;
+    int first_tag;
+    int read_tag;
+    int write_tag;
+    int reached;
+    int scrubbed;
+    reached = 0;
+    scrubbed = 0;
+    for (int round = 0; round < 3; round++) begin
+      used.delete();
+      reg_read(REG_SCRUB_STATUS, value);
+      position = ((int'(value[14:0]) + 3) & ~3) & 32767;
+      line = scrub_position_line(position);
+      used[line] = 1;
+      bank = line_bank(line);
+      touched.push_back(line);
+      void'(push_write(line));
+      wait_idle();
+      first_tag = push_read(line);
+      wait_accepted(first_tag);
+      queue_write(REG_SCRUB_INTERVAL, 32'd0);
+      queue_write(REG_CONTROL, 32'h1);
+      queue_write(REG_CONTROL, 32'h0);
+      for (int pile = 0; pile < 24; pile++) void'(push_read(distinct_line(0, bank, used)));
+      read_tag = push_read(line);
+      write_tag = push_write(line, 0, read_tag, 0);
+      void'(push_read(line, write_tag, 4));
+      axi_sync();
+      wait_idle();
+      // The first read and the scrub each read L from MRAM
+      if (mram.reads_between(line, accepted_cycle[first_tag], accepted_cycle[write_tag]) >= 2) scrubbed++;
+      if (held_at_port(read_tag) >= 4 && accepted_cycle[write_tag] == accepted_cycle[read_tag]) reached++;
+    end
+    require_reached("C14 read and write beat 0 in one cycle behind a full read queue", reached);
+    require_reached("C14 scrub of the line before the write", scrubbed);
+    finish_case("C14", touched);
+  endtask
+
+  // C15: a read of a line between the beats of a write of it
+  task automatic case_c15();
+    int touched [$];
+    int line;
+    int write_tag;
+    int read_tag;
+    int reached;
+    reached = 0;
+    for (int gap = 1; gap <= 10; gap++) begin
+      line = random_line_in(0);
+      touched.push_back(line);
+      write_tag = push_write(line, 0, 0, 0, 0, gap);
+      read_tag = push_read(line, write_tag, 1);
+      wait_idle();
+      if (offered_cycle[read_tag] == accepted_cycle[write_tag] + 1) reached++;
+    end
+    require_reached("C15 read offered between the beats of a write of its line", reached);
+    finish_case("C15", touched);
+  endtask
+
+  // C16: a write with idle cycles between its beats right behind a write
+  // with none, both to partition 0
+  task automatic case_c16();
+    int touched [$];
+    bit used [int];
+    int first_tag;
+    int second_tag;
+    int reached;
+    reached = 0;
+    for (int round = 0; round < 6; round++) begin
+      used.delete();
+      touched.push_back(distinct_line(0, $urandom_range(7, 0), used));
+      touched.push_back(distinct_line(0, $urandom_range(7, 0), used));
+      first_tag = push_write(touched[touched.size() - 2]);
+      second_tag = push_write(touched[touched.size() - 1], 0, first_tag, 2, 0, 1 + round % 3);
+      wait_idle();
+      if (accepted_cycle[second_tag] == accepted_cycle[first_tag] + 2) reached++;
+    end
+    require_reached("C16 write with a gap between its beats right behind another", reached);
+    finish_case("C16", touched);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
 
   longint scrub_pass_limit = 150000;
@@ -2258,6 +2917,9 @@ module shale_ldc_tb;
       "ctrl_reset": run_ctrl_reset();
       "ctrl_clk_en_stuck": run_ctrl_clk_en_stuck();
       "random": run_random();
+      "explore_pin": explore_pin();
+      "explore_random": explore_random();
+      "explore_replay": explore_replay();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -36,7 +36,7 @@ Open:
 - Clock trees, routing, GDS and the whole `signoff` run at both levels.
 - Cell counts are above the plan's estimates (see the table); the outlines follow the measured cells, so the die is 722 x 162.5 um rather than about 640 x 142 um.
 - Partition utilization is 51.0% against 52% after `LOCATOR_WIDTH` went to 32; the outline was sized at width 64.
-- The top region's trial global route overflows over the east ingress SRAM (`runs/top_03_merge_region.rst`), and the trial route with the ECO revision's response leg (review R6) has not been run.
+- The top's trial global route overflows in 2,301 gcells, mostly over the east ingress SRAM (`runs/top_04_integration.rst`). With the ECO revision's response leg added it carries both legs without new overflow in the corridor, provided the ECO pins start 100 um east of the west edge (`runs/top_05_eco_leg_trial.rst`, review R6).
 - Mutants that survive the bench are answered by tests still being added (`doc/design_review.rst` lists the cases).
 
 ## Using it
