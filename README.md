@@ -8,7 +8,7 @@ The picture is the top's detailed placement in run `top_04_integration`: partiti
 
 ## Targets and results
 
-Figures at SS, 0.63 V, 100 C, after placement with estimated parasitics and ideal clocks, 5% OCV and 30 ps setup uncertainty, unless stated. The design is **not signed off**: no level has been through the clock tree, routing or the whole `signoff` command yet.
+The placement figures come from runs `partition_05_integration` and `top_04_integration`, made on the RTL and flow of commit 863e058 (the RTL has not changed since); the bench figures from the CI run of commit f78f20e. Figures at SS, 0.63 V, 100 C, after placement with estimated parasitics and ideal clocks, 5% OCV and 30 ps setup uncertainty, unless stated. The design is **not signed off**: no level has been through the clock tree, routing or the whole `signoff` command yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ Open:
 - Cell counts are above the plan's estimates (see the table); the outlines follow the measured cells, so the die is 722 x 162.5 um rather than about 640 x 142 um.
 - Partition utilization is 51.0% against 52% after `LOCATOR_WIDTH` went to 32; the outline was sized at width 64.
 - The top's trial global route overflows in 2,301 gcells, mostly over the east ingress SRAM (`runs/top_04_integration.rst`). With the ECO revision's response leg added it carries both legs without new overflow in the corridor, provided the ECO pins start 100 um east of the west edge (`runs/top_05_eco_leg_trial.rst`, review R6).
-- Mutants that survive the bench are answered by tests still being added (`doc/design_review.rst` lists the cases).
+- Three mutants still survive the bench (the mutant check's bars are met): a forward pin kept for a second hit read (`rtl/ldc_bank_scheduler.v`, `keep_match`), a restore write in a cycle with a write-bus beat (`rtl/ldc_write_buffer.v`, `restore_write`), and the forward pick's rotating pointer (`forward_pointer`). Each needs a better test. Cases C8, C9 and C12 of the models are covered only by the existing declines and pressure runs, not yet as directed cases.
 
 ## Using it
 
