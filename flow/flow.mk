@@ -21,9 +21,11 @@ TOP_RESULTS = $(FLOW_BUILD)/results/asap7/shale_ldc/base
 PARTITION_VIEWS = $(FLOW_BUILD)/views/ldc_partition
 
 .PHONY: partition-synth partition-floorplan partition-gp partition-place \
+    partition-cts partition-grt partition-route partition-final \
     partition-gate partition-check partition-early partition-report \
     partition-abstract top-synth top-floorplan top-gp top-place top-gate \
-    top-report top-early top-early-synth flow-clean
+    top-report top-early top-early-synth top-cts top-grt top-route top-final \
+    partition-views partition-abstract-final abstract-now flow-clean
 
 partition-synth:
 	$(call orfs,ldc_partition) synth
@@ -36,6 +38,18 @@ partition-gp:
 
 partition-place:
 	$(call orfs,ldc_partition) place
+
+partition-cts:
+	$(call orfs,ldc_partition) cts
+
+partition-grt:
+	$(call orfs,ldc_partition) $(PARTITION_RESULTS)/5_1_grt.odb
+
+partition-route:
+	$(call orfs,ldc_partition) route
+
+partition-final:
+	$(call orfs,ldc_partition) finish
 
 # Unconstrained endpoints, unmatched constraints, macro legality, supplies
 partition-gate: partition-gp
@@ -55,21 +69,30 @@ partition-report: partition-place
 	$(call orfs,ldc_partition) run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/congestion.tcl \
 	    REPORT_ODB=$(PARTITION_RESULTS)/3_5_place_dp.odb
 
-# Views for the top, one session a corner
+# Views for the top, one session a corner. CI takes them from the placed
+# partition with ideal clocks; the full build from the routed one.
+PARTITION_VIEW_ODB ?= $(PARTITION_RESULTS)/3_5_place_dp.odb
 abstract = for corner in slow typical fast; do \
 	    $(call orfs,ldc_partition) run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/abstract.tcl \
 	        CORNERS=$$corner ABSTRACT_VIEW=1 ABSTRACT_DIR=$(PARTITION_VIEWS) \
-	        ABSTRACT_ODB=$(PARTITION_RESULTS)/3_5_place_dp.odb || exit 1; \
+	        ABSTRACT_ODB=$(PARTITION_VIEW_ODB) $(ABSTRACT_ARGS) || exit 1; \
 	done
 
 partition-abstract: partition-place
 	$(abstract)
 
-# The top takes the views as they stand, and builds them only when missing.
-$(PARTITION_RESULTS)/3_5_place_dp.odb:
-	$(call orfs,ldc_partition) place
+partition-views: partition-final
+	$(MAKE) --no-print-directory partition-abstract-final
 
-$(PARTITION_VIEWS)/ldc_partition.lef: $(PARTITION_RESULTS)/3_5_place_dp.odb
+partition-abstract-final:
+	$(MAKE) --no-print-directory abstract-now PARTITION_VIEW_ODB=$(PARTITION_RESULTS)/6_final.odb ABSTRACT_ARGS=ABSTRACT_PROPAGATED=1
+
+abstract-now:
+	$(abstract)
+
+# The top takes the views as they stand, and builds them only when missing.
+$(PARTITION_VIEWS)/ldc_partition.lef:
+	$(call orfs,ldc_partition) place
 	$(abstract)
 
 top-synth: $(PARTITION_VIEWS)/ldc_partition.lef
@@ -100,6 +123,18 @@ top-early: top-gp
 # On the synthesized netlist, for a quick check of the top's constraints
 top-early-synth: top-synth
 	signoff run signoff/shale_ldc.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+top-cts:
+	$(call orfs,shale_ldc) cts
+
+top-grt:
+	$(call orfs,shale_ldc) $(TOP_RESULTS)/5_1_grt.odb
+
+top-route:
+	$(call orfs,shale_ldc) route
+
+top-final:
+	$(call orfs,shale_ldc) finish
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports

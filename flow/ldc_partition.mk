@@ -60,3 +60,19 @@ export SCAN_FIRST_CHAIN = 0
 export PLACE_DENSITY = 0.55
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/tcl/supplies.tcl
+
+# Clock tree
+# Timing repair runs in our own hook, after the port budgets are re-read
+# against the tree.
+export PRE_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_pre.tcl
+export POST_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Hold reads a few ps worse in flat timing and after routing.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 5
+
+# Routing and finishing
+# The SRAMs come without layout.
+export GDS_ALLOW_EMPTY = fakeram.*
+export SKIP_REPORT_METRICS = 1

@@ -1,9 +1,11 @@
-# Scan chains, stitched by placed location
-# The flops are put in one serpentine order over columns 5 um wide, west to
-# east, and cut into equal chains, so that each chain covers one stretch of
-# the core and its links are short. Only SDFH flops are chained, and the
-# synchronizers' flops, which have an asynchronous reset, are not among them,
-# so no chain can end on a synchronizer's first stage.
+# Scan chains, stitched by placed location and clock branch
+# Flops are grouped by the clock gate that drives them (or none), since a
+# link between two branches of the tree carries their skew and wants hold
+# buffers. Inside a group the flops follow one serpentine order over columns
+# 5 um wide, and the groups follow each other from west to east by their
+# centres. The order is then cut into equal chains. Only SDFH flops are
+# chained, and the synchronizers' flops, which have an asynchronous reset,
+# are not among them, so no chain can end on a synchronizer's first stage.
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -12,8 +14,29 @@ set column_width [expr {5 * $micron}]
 set chain_count $::env(SCAN_CHAINS)
 set first_chain $::env(SCAN_FIRST_CHAIN)
 
-# Flops in serpentine order
-set flops {}
+# The clock gate above a flop, through any buffers, or none
+proc clock_branch {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Flops in serpentine order within each group
+set groups {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
@@ -23,9 +46,23 @@ foreach inst [$block getInsts] {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set column [expr {($x - $core_left) / $column_width}]
     set height [expr {$column % 2 ? $y : -$y}]
-    lappend flops [list $inst $column $height]
+    dict lappend groups [clock_branch $inst] [list $inst $column $height $x]
 }
-set flops [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $flops]] {lindex $entry 0}]
+set ordered {}
+dict for {branch members} $groups {
+    set centre 0.0
+    foreach entry $members {
+        set centre [expr {$centre + [lindex $entry 3]}]
+    }
+    set centre [expr {$centre / [llength $members]}]
+    set members [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $members]] {lindex $entry 0}]
+    lappend ordered [list $centre $members]
+}
+set flops {}
+foreach group [lsort -real -index 0 $ordered] {
+    lappend flops {*}[lindex $group 1]
+}
+puts "Scan: [llength $flops] flops in [dict size $groups] clock branches"
 set total [llength $flops]
 if {$total < $chain_count} {
     error "only $total scan flops for $chain_count chains"
