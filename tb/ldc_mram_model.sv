@@ -137,8 +137,10 @@ package ldc_mram_model_pkg;
 
     // Errors stay on the stored word until the line is written again
     function void inject(int line, int beat, int bits);
-      codeword_t pattern;
-      pattern = error_pattern(bits);
+      inject_bits(line, beat, error_pattern(bits));
+    endfunction
+
+    function void inject_bits(int line, int beat, codeword_t pattern);
       if (beat == 0) error0[line] = pattern;
       else error1[line] = pattern;
       set_restore_due(line, 0);

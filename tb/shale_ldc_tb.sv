@@ -1614,6 +1614,7 @@ module shale_ldc_tb;
   task automatic run_errors();
     int lines [$];
     int unwritten [$];
+    int parity_lines [$];
     int line;
     bit used [int];
     int partition;
@@ -1626,6 +1627,8 @@ module shale_ldc_tb;
     longint seen;
     int tags [$];
     int overlapped;
+
+    uncorrectable_burst();
 
     // Errors of 1, 2 and 3 bits on tag-pipeline reads
     for (int i = 0; i < 24; i++) lines.push_back(random_line());
@@ -1656,6 +1659,19 @@ module shale_ldc_tb;
     mram.check_contents();
     check_counters("after the second error reads");
     uncorrectable_many();
+
+    // The parity bit alone, and with one data or check bit, is corrected
+    parity_lines.delete();
+    for (int i = 0; i < 4; i++) parity_lines.push_back(random_line());
+    write_and_drain(parity_lines);
+    mram.inject_bits(parity_lines[0], 0, codeword_t'(1) << 274);
+    mram.inject_bits(parity_lines[1], 1, codeword_t'(1) << 274);
+    mram.inject_bits(parity_lines[2], 0, (codeword_t'(1) << 274) | (codeword_t'(1) << 100));
+    mram.inject_bits(parity_lines[3], 1, (codeword_t'(1) << 274) | (codeword_t'(1) << 5));
+    foreach (parity_lines[i]) void'(push_read(parity_lines[i]));
+    wait_idle();
+    mram.check_contents();
+    check_counters("after parity-bit errors");
 
     // STATUS clear, then a single uncorrectable beat for the log
     reg_write(REG_CONTROL, 32'h6);
@@ -1915,6 +1931,9 @@ module shale_ldc_tb;
     require_reached("write taken with the threshold checked", accepts_checked);
     require_reached("read after a declined fill", reference.reads_saw_declined);
     check_idle_state("after the decline stream");
+    case_c8();
+    case_c12();
+    check_idle_state("after the decline cases");
   endtask
 
   task automatic run_pressure();
@@ -1957,6 +1976,9 @@ module shale_ldc_tb;
     for (int p = 1; p < 4; p++) if (worst[p] > 1000) bench_fail($sformatf("a read of partition %0d took %0d cycles under pressure in partition 0", p, worst[p]));
     require_reached("restore under write pressure", mram.restore_writes);
     check_idle_state("after the pressure case");
+    case_c9();
+    buffer_stream_all();
+    for (int partition = 0; partition < 4; partition++) forward_stream(partition);
   endtask
 
   task automatic run_registers();
@@ -2124,6 +2146,29 @@ module shale_ldc_tb;
     end
     require_reached("access in the first cycle after a core reset", first_hits);
     check_settings("after the short core resets");
+
+    // Both resets again in test mode, where they bypass the synchronizers.
+    // Requests wait at the ports for the first ready cycle after the core
+    // reset, and the control reset puts the settings back to their defaults.
+    @(negedge clk) test_mode = 1'b1;
+    wait_cycles(4);
+    core_reset_cycles_left = 3;
+    wait_cycles(1);
+    read_tag = push_read(random_line(), 0, 0, -1, 0, 1);
+    write_tag = push_write(random_line(), 0, 0, 0, 0, 0, 1);
+    wait (core_state == CORE_RUN);
+    wait_tag(read_tag);
+    wait_tag(write_tag);
+    if (accepted_cycle[read_tag] != core_release_cycle || accepted_cycle[write_tag] != core_release_cycle) begin
+      bench_fail($sformatf("requests waiting at the ports were taken in cycles %0d and %0d after a core reset in test mode, ready rose in cycle %0d",
+                           accepted_cycle[read_tag], accepted_cycle[write_tag], core_release_cycle));
+    end
+    ctrl_reset_cycles_left = 12;
+    wait_cycles(1);
+    check_settings("after a control reset in test mode");
+    wait_idle();
+    @(negedge clk) test_mode = 1'b0;
+
     start_random_traffic(128);
     wait_cycles(1500);
     traffic_mode = TRAFFIC_NONE;
@@ -2351,370 +2396,45 @@ module shale_ldc_tb;
       wait_idle();
       departed = first_credit_after(0, accepted_cycle[write_tag]);
       issued = first_read_after(line, accepted_cycle[read_tag]);
-      $display("C2 round %0d: read %0d, write %0d, credit %0d, MRAM read %0d", round, accepted_cycle[read_tag], accepted_cycle[write_tag], departed, issued);
       if (accepted_cycle[write_tag] == accepted_cycle[read_tag] + 1 && departed >= 0 && issued >= departed + BUFFER_ARRIVAL) reached++;
     end
     require_reached("C2 read issued after a write of its line one cycle later was buffered", reached);
     finish_case("C2", touched);
   endtask
 
-  // Two reads of line L forward from one entry, the second accepted with
-  // beat 0 of a write that retires the entry. A pile of writes to L's bank
-  // keeps the entry buffered and the buffer nearly full, reads of other
-  // partitions just before take the response slots, and writes to other
-  // lines of the partition follow to take freed entries. Used by C3 and by
-  // the test of the pin held for a waiting forward.
-  task automatic pinned_forward(input int partition, input int pile, input int neighbours, input int reads,
-                                input int churn, input int offset, input int second_offset,
-                                ref int touched [$], output int forwarded);
-    bit used [int];
-    int piled [$];
-    int line;
-    int bank;
-    int first_tag;
-    int read_tag [$];
-    int second_tag;
-    bank = $urandom_range(7, 0);
-    for (int i = 0; i < pile; i++) begin
-      piled.push_back(distinct_line(partition, (bank + 4) & 7, used));
-      void'(push_write(piled[i]));
-    end
-    line = distinct_line(partition, bank, used);
-    touched.push_back(line);
-    first_tag = push_write(line);
-    for (int i = 0; i < neighbours; i++) void'(push_read(piled[pile - 1 - i], first_tag, offset));
-    read_tag.push_back(push_read(line, first_tag, offset));
-    for (int i = 1; i < reads; i++) begin
-      if (neighbours + i < pile) void'(push_read(piled[pile - 1 - neighbours - i]));
-      read_tag.push_back(push_read(line));
-    end
-    second_tag = push_write(line, 0, read_tag[1], second_offset);
-    for (int i = 0; i < churn; i++) void'(push_write(distinct_line(partition, (bank + 1 + i % 3) & 7, used)));
-    wait_idle();
-    forwarded = accepted_cycle[second_tag] == accepted_cycle[read_tag[1]] + second_offset;
-    foreach (read_tag[i]) if (!read_from_buffer(read_tag[i], line)) forwarded = 0;
-    $display("pinned forward, partition %0d offset %0d: reads %0d %0d done %0d %0d, second write %0d, from buffer %0d",
-             partition, offset, accepted_cycle[read_tag[0]], accepted_cycle[read_tag[1]], completed_cycle[read_tag[0]],
-             completed_cycle[read_tag[reads - 1]], accepted_cycle[second_tag], forwarded);
-  endtask
-
-  task automatic explore_pin();
-    bit used [int];
-    int partition;
-    int bank;
-    int hot;
-    int hot2;
-    int line;
-    int first_tag;
-    int read_tag;
-    int queued;
-    watchdog_cycles = 400000;
-    if (!$value$plusargs("partition=%d", partition)) partition = 1;
-    if (!$value$plusargs("queued=%d", queued)) queued = 6;
-    for (int pile = 6; pile <= 9; pile++) for (int churn = 0; churn <= 2; churn++) begin
-      used.delete();
-      bank = $urandom_range(7, 0);
-      for (int i = 0; i < pile; i++) void'(push_write(distinct_line(partition, bank, used)));
-      hot = distinct_line(partition, bank, used);
-      hot2 = distinct_line(partition, bank, used);
-      line = distinct_line(partition, bank, used);
-      first_tag = push_write(hot);
-      void'(push_write(hot2));
-      void'(push_write(line));
-      for (int i = 0; i < queued; i++) void'(push_read(i % 2 ? hot2 : hot, first_tag, 8));
-      void'(push_read(line));
-      read_tag = push_read(line);
-      void'(push_write(line, 0, read_tag, 0));
-      for (int i = 0; i < churn; i++) void'(push_write(distinct_line(partition, (bank + 1 + i) & 7, used)));
-      void'(push_write(hot));
-      for (int i = 0; i < 6; i++) void'(push_write(distinct_line(partition, (bank + 1 + i) & 7, used)));
-      wait_idle();
-      $display("explore pile %0d churn %0d failures %0d", pile, churn, failures);
-    end
-  endtask
-
-  task automatic explore_random();
-    int hot [$];
-    bit used [int];
-    int bank;
-    int choice;
-    int partition;
-    int hot_count;
-    int pile;
-    int hot_write;
-    int other_write;
-    int other_read;
-    watchdog_cycles = 400000;
-    if (!$value$plusargs("partition=%d", partition)) partition = 1;
-    if (!$value$plusargs("hot=%d", hot_count)) hot_count = 4;
-    if (!$value$plusargs("pile=%d", pile)) pile = 20;
-    if (!$value$plusargs("hot_write=%d", hot_write)) hot_write = 30;
-    if (!$value$plusargs("other_write=%d", other_write)) other_write = 20;
-    if (!$value$plusargs("other_read=%d", other_read)) other_read = 10;
-    for (int round = 0; round < 60; round++) begin
-      used.delete();
-      hot.delete();
-      bank = $urandom_range(7, 0);
-      for (int i = 0; i < hot_count; i++) hot.push_back(distinct_line(partition, $urandom_range(1, 0) ? bank : $urandom_range(7, 0), used));
-      for (int i = 0; i < $urandom_range(pile, 0); i++) void'(push_write(distinct_line(partition, bank, used)));
-      foreach (write_queue[i]) $display("REQ %0d W %0d", round, write_queue[i].line);
-      for (int i = 0; i < 60; i++) begin
-        choice = $urandom_range(99, 0);
-        if (choice < hot_write) void'(push_write(hot[$urandom_range(hot_count - 1, 0)]));
-        else if (choice < hot_write + other_write) void'(push_write(distinct_line(partition, $urandom_range(7, 0), used)));
-        else if (choice < hot_write + other_write + other_read) void'(push_read(random_line_in((partition + 1 + i % 3) & 3)));
-        else void'(push_read(hot[$urandom_range(hot_count - 1, 0)]));
-        if (choice < hot_write + other_write) $display("REQ %0d W %0d", round, write_queue[write_queue.size() - 1].line);
-        else $display("REQ %0d R %0d", round, read_queue[read_queue.size() - 1].line);
-      end
-      wait_idle();
-      if (failures > 0) begin
-        $display("explore failed in round %0d", round);
-        break;
-      end
-    end
-  endtask
-
-  task automatic explore_replay();
-    string path;
-    int file;
-    string kind;
-    int line;
-    int count;
-    watchdog_cycles = 400000;
-    void'($value$plusargs("replay=%s", path));
-    file = $fopen(path, "r");
-    while ($fscanf(file, "%s %d", kind, line) == 2) begin
-      if (kind == "W") void'(push_write(line));
-      else if (kind == "I") wait_idle();
-      else void'(push_read(line));
-    end
-    $fclose(file);
-    wait_idle();
-  endtask
-
-  // C6: a read of a line with a corrected beat and beat 0 of a write of the
-  // line in one cycle, while writes to other lines of its bank hold the
-  // read until the write is buffered
-  task automatic case_c6();
-    int touched [$];
-    bit used [int];
-    int line;
-    int bank;
-    int read_tag;
-    int write_tag;
-    longint seen;
-    longint departed;
-    longint issued;
-    int reached;
-    reached = 0;
-    for (int round = 0; round < 6; round++) begin
-      used.delete();
-      bank = $urandom_range(7, 0);
-      line = distinct_line(0, bank, used);
-      touched.push_back(line);
-      void'(push_write(line));
-      wait_idle();
-      mram.inject(line, 0, 1);
-      seen = mram.late_corrected_reads;
-      for (int pile = 0; pile < 4 + 2 * round; pile++) void'(push_write(distinct_line(0, bank, used)));
-      wait_credits_home(0);
-      read_tag = push_read(line);
-      write_tag = push_write(line, 0, read_tag, 0);
-      wait_idle();
-      departed = first_credit_after(0, accepted_cycle[write_tag]);
-      issued = first_read_after(line, accepted_cycle[read_tag]);
-      $display("C6 round %0d: read and write %0d %0d, credit %0d, MRAM read %0d", round, accepted_cycle[read_tag],
-               accepted_cycle[write_tag], departed, issued);
-      if (accepted_cycle[write_tag] == accepted_cycle[read_tag] && departed >= 0 && issued >= departed + BUFFER_ARRIVAL
-          && mram.late_corrected_reads > seen) reached++;
-    end
-    require_reached("C6 corrected read issued after a write of its line in the same cycle was buffered", reached);
-    finish_case("C6", touched);
-    check_counters("after C6");
-  endtask
-
-  // C11: two reads of a line with a corrected beat, then a write of the
-  // line swept across the time the first read's restore is buffered.
-  // Writes to other lines of the bank after the reads keep the restore
-  // buffered for a while.
-  task automatic case_c11();
-    int touched [$];
-    bit used [int];
-    int line;
-    int bank;
-    int read_tag [2];
-    int write_tag;
-    longint written;
-    int restored;
-    int gave_way;
-    int drained_first;
-    gave_way = 0;
-    drained_first = 0;
-    for (int offset = 10; offset <= 70; offset += 4) begin
-      used.delete();
-      bank = $urandom_range(7, 0);
-      line = distinct_line(0, bank, used);
-      touched.push_back(line);
-      void'(push_write(line));
-      wait_idle();
-      mram.inject(line, 0, 1);
-      read_tag[0] = push_read(line);
-      read_tag[1] = push_read(line, read_tag[0], 2);
-      for (int pile = 0; pile < 4; pile++) void'(push_write(distinct_line(0, bank, used), 0, read_tag[1], 1));
-      write_tag = push_write(line, 0, read_tag[0], offset);
-      wait_idle();
-      written = write_command_cycle(write_tag);
-      restored = mram.restores_between(line, accepted_cycle[read_tag[0]], written);
-      $display("C11 offset %0d: reads %0d %0d done %0d %0d, write %0d written %0d, restores before it %0d", offset,
-               accepted_cycle[read_tag[0]], accepted_cycle[read_tag[1]], completed_cycle[read_tag[0]], completed_cycle[read_tag[1]],
-               accepted_cycle[write_tag], written, restored);
-      if (restored > 0) drained_first++;
-      else if (accepted_cycle[write_tag] > completed_cycle[read_tag[0]]) gave_way++;
-    end
-    require_reached("C11 write after the corrected beat left, restore given way", gave_way);
-    require_reached("C11 restore written before the write", drained_first);
-    finish_case("C11", touched);
-    check_counters("after C11");
-  endtask
-
-  // UNCORRECTABLE_COUNT is checked past 127, with both beats of 64 lines
-  // uncorrectable
-  task automatic uncorrectable_many();
-    bit used [int];
-    int line;
-    for (int i = 0; i < 64; i++) begin
-      line = distinct_line(i & 3, $urandom_range(7, 0), used);
-      mram.inject(line, 0, 3);
-      mram.inject(line, 1, 3);
-      void'(push_read(line));
-    end
-    wait_idle();
-    if (reference.uncorrectable_beats < 128) bench_fail($sformatf("only %0d uncorrectable beats counted by the reference model", reference.uncorrectable_beats));
-    check_counters("after 128 uncorrectable beats");
-  endtask
-
-  // C7: a scrub read of a line of partition 0 with a corrected beat, and a
-  // write of the line swept across the time its restore is copied into the
-  // buffer. Scrubs come every 30 cycles, so a line of partition 0 every 120.
-  task automatic case_c7();
-    int touched [$];
-    logic [31:0] value;
-    int first;
-    int scrub_index;
-    int found;
-    longint scrubbed;
-    int write_tags [$];
-    longint scrub_cycle [$];
-    longint written;
-    int gave_way;
-    int drained_first;
-    reg_read(REG_SCRUB_STATUS, value);
-    first = ((int'(value[14:0]) + 7) & ~3) & 32767;
-    for (int k = 0; k < 32; k++) touched.push_back(scrub_position_line((first + 4 * k) & 32767));
-    write_and_drain(touched);
-    foreach (touched[k]) mram.inject(touched[k], 0, 1);
-    reg_write(REG_SCRUB_INTERVAL, 32'd30);
-    scrub_index = mram.scrub_lines.size();
-    reg_write(REG_CONTROL, 32'h1);
-    foreach (touched[k]) begin
-      found = -1;
-      for (int wait_count = 0; wait_count < 400 && found < 0; wait_count++) begin
-        for (int i = scrub_index; i < mram.scrub_lines.size(); i++) if (mram.scrub_lines[i] == touched[k]) found = i;
-        if (found < 0) @(posedge clk);
-      end
-      if (found < 0) begin
-        bench_fail($sformatf("C7: no scrub read of %s", line_name(touched[k])));
-        break;
-      end
-      scrub_index = found + 1;
-      scrubbed = mram.scrub_cycles[found];
-      scrub_cycle.push_back(scrubbed);
-      write_tags.push_back(push_write(touched[k], 0, 0, 0, scrubbed + 2 * k));
-    end
-    reg_write(REG_CONTROL, 32'h0);
-    wait_idle();
-    gave_way = 0;
-    drained_first = 0;
-    foreach (write_tags[k]) begin
-      written = write_command_cycle(write_tags[k]);
-      if (mram.restores_between(touched[k], scrub_cycle[k], written) > 0) drained_first++;
-      else gave_way++;
-      $display("C7 line %0d: scrub read %0d, write %0d, written %0d, restores before it %0d", k, scrub_cycle[k],
-               accepted_cycle[write_tags[k]], written, mram.restores_between(touched[k], scrub_cycle[k], written));
-    end
-
-    // The sweep crosses the restore copy, so both outcomes occur
-    require_reached("C7 scrub restore given way to the write", gave_way);
-    require_reached("C7 scrub restore written before the write", drained_first);
-    finish_case("C7", touched);
-    check_counters("after C7");
-  endtask
-
-  // After a core reset the first scrub read is requested as soon as
-  // SCRUB_ENABLE is set, whatever SCRUB_INTERVAL holds
-  localparam int FIRST_SCRUB_LIMIT = 48;
-
-  task automatic first_scrub_after_reset();
-    int scrubs;
-    longint enabled;
-    logic [31:0] value;
-    reg_write(REG_SCRUB_INTERVAL, 32'hFFFF);
-    scrubs = mram.scrub_lines.size();
-    reg_write(REG_CONTROL, expected_control | 32'h1);
-    enabled = axi_transfer_cycle;
-    while (mram.scrub_lines.size() == scrubs && cycle_now < enabled + 400) @(posedge clk);
-    if (mram.scrub_lines.size() == scrubs) begin
-      bench_fail("no scrub read within 400 cycles of setting SCRUB_ENABLE after a core reset, SCRUB_INTERVAL 0xFFFF");
-    end else begin
-      $display("first scrub read %0d cycles after SCRUB_ENABLE was written, %0d cycles after the core reset",
-               mram.scrub_cycles[scrubs] - enabled, mram.scrub_cycles[scrubs] - core_release_cycle);
-      if (mram.scrub_lines[scrubs] != line_make(0, 0, 0)) begin
-        bench_fail($sformatf("first scrub read after a core reset is of %s, not patrol position 0", line_name(mram.scrub_lines[scrubs])));
-      end
-      if (mram.scrub_cycles[scrubs] > enabled + FIRST_SCRUB_LIMIT) begin
-        bench_fail($sformatf("first scrub read after a core reset came %0d cycles after SCRUB_ENABLE was written, limit %0d",
-                             mram.scrub_cycles[scrubs] - enabled, FIRST_SCRUB_LIMIT));
-      end
-    end
-    reg_write(REG_CONTROL, expected_control & ~32'h1);
-    reg_read(REG_SCRUB_STATUS, value);
-    if (value !== 32'd1) bench_fail($sformatf("SCRUB_STATUS reads 0x%08h after one scrub read, expected 0x00000001", value));
-    wait_idle();
-  endtask
-
-  // C3: both reads return the first write
+  // C3: two reads of line L forward from one entry, the second accepted
+  // with beat 0 of a write that retires the entry. Writes to L's bank
+  // before keep the entry buffered, reads of partitions 1 to 3 just before
+  // take the response slots, and writes to other lines of partition 0
+  // follow to take freed entries. Both reads return the first write.
   task automatic case_c3();
     int touched [$];
-    int forwarded;
+    bit used [int];
+    int line;
+    int bank;
+    int first_tag;
+    int read_tag [2];
+    int second_tag;
     int reached;
     reached = 0;
     for (int offset = 4; offset <= 16; offset += 4) begin
-      pinned_forward(0, 10, 2, 2, 40, offset, 0, touched, forwarded);
-      reached += forwarded;
+      used.delete();
+      bank = $urandom_range(7, 0);
+      for (int i = 0; i < 10; i++) void'(push_write(distinct_line(0, bank, used)));
+      line = distinct_line(0, bank, used);
+      touched.push_back(line);
+      first_tag = push_write(line);
+      for (int i = 0; i < 6; i++) void'(push_read(random_line_in(1 + i % 3), first_tag, 1));
+      read_tag[0] = push_read(line, first_tag, offset);
+      read_tag[1] = push_read(line, read_tag[0], 2);
+      second_tag = push_write(line, 0, read_tag[1], 0);
+      for (int i = 0; i < 40; i++) void'(push_write(distinct_line(0, (bank + 1 + i % 7) & 7, used)));
+      wait_idle();
+      if (accepted_cycle[second_tag] == accepted_cycle[read_tag[1]] && read_from_buffer(read_tag[0], line)
+          && read_from_buffer(read_tag[1], line)) reached++;
     end
     require_reached("C3 two forwards from one entry, the second with a write that retires it", reached);
     finish_case("C3", touched);
-  endtask
-
-  // A forward keeps its entry pinned while a second read of the entry
-  // waits, even once a later write has retired the entry and other writes
-  // are taking freed entries. Run in every partition.
-  task automatic forward_pin_all();
-    int touched [$];
-    int forwarded;
-    int reached;
-    reached = 0;
-    for (int partition = 0; partition < 4; partition++) begin
-      for (int offset = 4; offset <= 12; offset += 4) begin
-        for (int pile = 0; pile <= 4; pile += 2) begin
-          pinned_forward(partition, pile, 2, 2, 40, offset, 0, touched, forwarded);
-          reached += forwarded;
-        end
-      end
-    end
-    require_reached("second forward from an entry retired by a later write, with entries reused", reached);
-    finish_case("the forward pin test", touched);
   endtask
 
   // C4: a second write of a line while the first is being staged
@@ -2735,7 +2455,6 @@ module shale_ldc_tb;
       second_tag = push_write(line, 0, first_tag, 2 + gap);
       wait_idle();
       first_written = write_command_cycle(first_tag);
-      $display("C4 gap %0d: writes %0d %0d, first written %0d", gap, accepted_cycle[first_tag], accepted_cycle[second_tag], first_written);
       if (accepted_cycle[second_tag] == accepted_cycle[first_tag] + 2 + gap) exact++;
       if (first_written >= accepted_cycle[second_tag] - 2 && first_written <= accepted_cycle[second_tag] + 12) staged++;
     end
@@ -2764,8 +2483,6 @@ module shale_ldc_tb;
       for (int i = 0; i < 4; i++) void'(push_write(distinct_line(0, $urandom_range(7, 0), used), 0, read_tag, 1));
       wait_idle();
       written = write_command_cycle(write_tag);
-      $display("C5 offset %0d: write %0d, read %0d, written %0d, from buffer %0d", offset, accepted_cycle[write_tag],
-               accepted_cycle[read_tag], written, read_from_buffer(read_tag, line));
       if (written >= 0 && accepted_cycle[read_tag] >= written - 6 && accepted_cycle[read_tag] <= written + 2) near++;
     end
     require_reached("C5 read accepted as its line's entry was staged or issued", near);
@@ -2790,7 +2507,6 @@ module shale_ldc_tb;
       read_tag = push_read(line, write_tag, 1 + offset);
       wait_idle();
       if (offered_cycle[read_tag] == accepted_cycle[write_tag] + 1 + offset) exact++;
-      $display("C13 offset %0d: write %0d, read offered %0d, taken %0d", offset, accepted_cycle[write_tag], offered_cycle[read_tag], accepted_cycle[read_tag]);
     end
     if (exact != 13) bench_fail($sformatf("C13: only %0d of 13 reads were offered at their offset", exact));
     require_reached("C13 read at each offset after a write into an empty queue", exact);
@@ -2886,6 +2602,512 @@ module shale_ldc_tb;
     finish_case("C16", touched);
   endtask
 
+  // A hit read keeps its entry pinned while another hit read of the entry
+  // waits. Hit reads of lines held in one bank keep the partition's forward
+  // engine busy, so that reads of the lines below wait long for their
+  // forwards. Each line is written, read twice and written again with the
+  // second read, which retires its entry while both reads wait, and a long
+  // stream of writes to other banks follows to take freed entries. An entry
+  // released while a read still waits is refilled before that read's
+  // forward copies it.
+  task automatic forward_pin(input int partition, input int held_count, ref int touched [$], output int reached);
+    bit used [int];
+    int held [$];
+    int lines [$];
+    int write_tag;
+    int read_tags [$];
+    int second_tags [$];
+    for (int i = 0; i < held_count; i++) begin
+      held.push_back(distinct_line(partition, 0, used));
+      write_tag = push_write(held[i]);
+    end
+    foreach (held[i]) void'(push_read(held[i], write_tag, 3));
+    for (int k = 0; k < 6; k++) begin
+      lines.push_back(distinct_line(partition, 1, used));
+      write_tag = push_write(lines[k]);
+      read_tags.push_back(push_read(lines[k], write_tag, 3));
+      read_tags.push_back(push_read(lines[k]));
+      second_tags.push_back(push_write(lines[k], 0, read_tags[2 * k + 1], 0));
+    end
+    for (int i = 0; i < 160; i++) void'(push_write(distinct_line(partition, 2 + i % 6, used)));
+    wait_idle();
+    reached = 0;
+    foreach (lines[k]) begin
+      if (read_from_buffer(read_tags[2 * k], lines[k]) && read_from_buffer(read_tags[2 * k + 1], lines[k])
+          && accepted_cycle[second_tags[k]] == accepted_cycle[read_tags[2 * k + 1]]) reached++;
+      touched.push_back(lines[k]);
+    end
+    foreach (held[i]) touched.push_back(held[i]);
+  endtask
+
+  task automatic forward_pin_all();
+    int touched [$];
+    int reached;
+    int reached_all;
+    reached_all = 0;
+    reg_write(REG_DECLINE_THRESHOLD, 32'd127);
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int held_count = 8; held_count <= 10; held_count += 2) begin
+        forward_pin(partition, held_count, touched, reached);
+        reached_all += reached;
+      end
+    end
+    reg_write(REG_DECLINE_THRESHOLD, 32'd64);
+    require_reached("two reads forwarded from an entry retired by a write with the second", reached_all);
+    finish_case("the forward pin test", touched);
+  endtask
+
+  // C6: a read of a line with a corrected beat and beat 0 of a write of the
+  // line in one cycle, while writes to other lines of its bank hold the
+  // read until the write is buffered
+  task automatic case_c6();
+    int touched [$];
+    bit used [int];
+    int line;
+    int bank;
+    int read_tag;
+    int write_tag;
+    longint seen;
+    longint departed;
+    longint issued;
+    int reached;
+    reached = 0;
+    for (int round = 0; round < 6; round++) begin
+      used.delete();
+      bank = $urandom_range(7, 0);
+      line = distinct_line(0, bank, used);
+      touched.push_back(line);
+      void'(push_write(line));
+      wait_idle();
+      mram.inject(line, 0, 1);
+      seen = mram.late_corrected_reads;
+      for (int pile = 0; pile < 4 + 2 * round; pile++) void'(push_write(distinct_line(0, bank, used)));
+      wait_credits_home(0);
+      read_tag = push_read(line);
+      write_tag = push_write(line, 0, read_tag, 0);
+      wait_idle();
+      departed = first_credit_after(0, accepted_cycle[write_tag]);
+      issued = first_read_after(line, accepted_cycle[read_tag]);
+      if (accepted_cycle[write_tag] == accepted_cycle[read_tag] && departed >= 0 && issued >= departed + BUFFER_ARRIVAL
+          && mram.late_corrected_reads > seen) reached++;
+    end
+    require_reached("C6 corrected read issued after a write of its line in the same cycle was buffered", reached);
+    finish_case("C6", touched);
+    check_counters("after C6");
+  endtask
+
+  // C11: two reads of a line with a corrected beat, then a write of the
+  // line swept across the time the first read's restore is buffered.
+  // Writes to other lines of the bank after the reads keep the restore
+  // buffered for a while.
+  task automatic case_c11();
+    int touched [$];
+    bit used [int];
+    int line;
+    int bank;
+    int read_tag [2];
+    int write_tag;
+    longint written;
+    int restored;
+    int gave_way;
+    int drained_first;
+    gave_way = 0;
+    drained_first = 0;
+    for (int offset = 10; offset <= 70; offset += 4) begin
+      used.delete();
+      bank = $urandom_range(7, 0);
+      line = distinct_line(0, bank, used);
+      touched.push_back(line);
+      void'(push_write(line));
+      wait_idle();
+      mram.inject(line, 0, 1);
+      read_tag[0] = push_read(line);
+      read_tag[1] = push_read(line, read_tag[0], 2);
+      for (int pile = 0; pile < 4; pile++) void'(push_write(distinct_line(0, bank, used), 0, read_tag[1], 1));
+      write_tag = push_write(line, 0, read_tag[0], offset);
+      wait_idle();
+      written = write_command_cycle(write_tag);
+      restored = mram.restores_between(line, accepted_cycle[read_tag[0]], written);
+      if (restored > 0) drained_first++;
+      else if (accepted_cycle[write_tag] > completed_cycle[read_tag[0]]) gave_way++;
+    end
+    require_reached("C11 write after the corrected beat left, restore given way", gave_way);
+    require_reached("C11 restore written before the write", drained_first);
+    finish_case("C11", touched);
+    check_counters("after C11");
+  endtask
+
+  // Right after reset, the first read bound to each line of a partition's
+  // corrected-line buffer has an uncorrectable beat, and more reads of the
+  // partition wait to bind, so each line is taken again as soon as it is
+  // freed. Every partition in turn, each read to its own bank.
+  task automatic uncorrectable_burst();
+    bit used [int];
+    int lines [$];
+    for (int partition = 0; partition < 4; partition++) begin
+      lines.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        lines.push_back(distinct_line(partition, bank, used));
+        mram.inject(lines[bank], bank & 1, 3);
+        if (bank % 3 == 0) mram.inject(lines[bank], (bank & 1) ^ 1, 1);
+      end
+      foreach (lines[i]) void'(push_read(lines[i]));
+      wait_idle();
+    end
+    check_counters("after the uncorrectable bursts");
+  endtask
+
+  // UNCORRECTABLE_COUNT is checked past 127, with both beats of 64 lines
+  // uncorrectable
+  task automatic uncorrectable_many();
+    bit used [int];
+    int line;
+    for (int i = 0; i < 64; i++) begin
+      line = distinct_line(i & 3, $urandom_range(7, 0), used);
+      mram.inject(line, 0, 3);
+      mram.inject(line, 1, 3);
+      void'(push_read(line));
+    end
+    wait_idle();
+    if (reference.uncorrectable_beats < 128) bench_fail($sformatf("only %0d uncorrectable beats counted by the reference model", reference.uncorrectable_beats));
+    check_counters("after 128 uncorrectable beats");
+  endtask
+
+  // C7: a scrub read of a line of partition 0 with a corrected beat, and a
+  // write of the line swept across the time its restore is copied into the
+  // buffer. Scrubs come every 30 cycles, so a line of partition 0 every 120.
+  task automatic case_c7();
+    int touched [$];
+    logic [31:0] value;
+    int first;
+    int scrub_index;
+    int found;
+    longint scrubbed;
+    int write_tags [$];
+    longint scrub_cycle [$];
+    longint written;
+    int gave_way;
+    int drained_first;
+    reg_read(REG_SCRUB_STATUS, value);
+    first = ((int'(value[14:0]) + 7) & ~3) & 32767;
+    for (int k = 0; k < 32; k++) touched.push_back(scrub_position_line((first + 4 * k) & 32767));
+    write_and_drain(touched);
+    foreach (touched[k]) mram.inject(touched[k], 0, 1);
+    reg_write(REG_SCRUB_INTERVAL, 32'd30);
+    scrub_index = mram.scrub_lines.size();
+    reg_write(REG_CONTROL, 32'h1);
+    foreach (touched[k]) begin
+      found = -1;
+      for (int wait_count = 0; wait_count < 400 && found < 0; wait_count++) begin
+        for (int i = scrub_index; i < mram.scrub_lines.size(); i++) if (mram.scrub_lines[i] == touched[k]) found = i;
+        if (found < 0) @(posedge clk);
+      end
+      if (found < 0) begin
+        bench_fail($sformatf("C7: no scrub read of %s", line_name(touched[k])));
+        break;
+      end
+      scrub_index = found + 1;
+      scrubbed = mram.scrub_cycles[found];
+      scrub_cycle.push_back(scrubbed);
+      write_tags.push_back(push_write(touched[k], 0, 0, 0, scrubbed + 2 * k));
+    end
+    reg_write(REG_CONTROL, 32'h0);
+    wait_idle();
+    gave_way = 0;
+    drained_first = 0;
+    foreach (write_tags[k]) begin
+      written = write_command_cycle(write_tags[k]);
+      if (mram.restores_between(touched[k], scrub_cycle[k], written) > 0) drained_first++;
+      else gave_way++;
+    end
+
+    // The sweep crosses the restore copy, so both outcomes occur
+    require_reached("C7 scrub restore given way to the write", gave_way);
+    require_reached("C7 scrub restore written before the write", drained_first);
+    finish_case("C7", touched);
+    check_counters("after C7");
+  endtask
+
+  // After a core reset the first scrub read is requested as soon as
+  // SCRUB_ENABLE is set, whatever SCRUB_INTERVAL holds
+  localparam int FIRST_SCRUB_LIMIT = 48;
+
+  task automatic first_scrub_after_reset();
+    int scrubs;
+    longint enabled;
+    logic [31:0] value;
+    reg_write(REG_SCRUB_INTERVAL, 32'hFFFF);
+    scrubs = mram.scrub_lines.size();
+    reg_write(REG_CONTROL, expected_control | 32'h1);
+    enabled = axi_transfer_cycle;
+    while (mram.scrub_lines.size() == scrubs && cycle_now < enabled + 400) @(posedge clk);
+    if (mram.scrub_lines.size() == scrubs) begin
+      bench_fail("no scrub read within 400 cycles of setting SCRUB_ENABLE after a core reset, SCRUB_INTERVAL 0xFFFF");
+    end else begin
+      $display("first scrub read %0d cycles after SCRUB_ENABLE was written, %0d cycles after the core reset",
+               mram.scrub_cycles[scrubs] - enabled, mram.scrub_cycles[scrubs] - core_release_cycle);
+      if (mram.scrub_lines[scrubs] != line_make(0, 0, 0)) begin
+        bench_fail($sformatf("first scrub read after a core reset is of %s, not patrol position 0", line_name(mram.scrub_lines[scrubs])));
+      end
+      if (mram.scrub_cycles[scrubs] > enabled + FIRST_SCRUB_LIMIT) begin
+        bench_fail($sformatf("first scrub read after a core reset came %0d cycles after SCRUB_ENABLE was written, limit %0d",
+                             mram.scrub_cycles[scrubs] - enabled, FIRST_SCRUB_LIMIT));
+      end
+    end
+    reg_write(REG_CONTROL, expected_control & ~32'h1);
+    reg_read(REG_SCRUB_STATUS, value);
+    if (value !== 32'd1) bench_fail($sformatf("SCRUB_STATUS reads 0x%08h after one scrub read, expected 0x00000001", value));
+    wait_idle();
+  endtask
+
+  // C8: credits and write-buffer entries come home after 200 writes to one
+  // line, then 200 writes over lines of partition 0 at a DECLINE_THRESHOLD
+  // of 8 while the scrubber passes them at the shortest interval
+  task automatic case_c8();
+    int touched [$];
+    int spread [$];
+    int tags [$];
+    bit used [int];
+    logic [31:0] value;
+    int line;
+    int first;
+    int scrub_index;
+    int written;
+    int declined;
+    int skipped;
+    bit scrubbed [int];
+
+    line = distinct_line(0, $urandom_range(7, 0), used);
+    touched.push_back(line);
+    for (int i = 0; i < 200; i++) tags.push_back(push_write(line));
+    wait_idle();
+    written = 0;
+    foreach (tags[i]) if (write_command_cycle(tags[i]) >= 0) written++;
+    $display("C8: 200 writes to one line gave %0d MRAM writes", written);
+    require_reached("C8 writes to one line merged or superseded", 200 - written);
+
+    reg_read(REG_SCRUB_STATUS, value);
+    first = ((int'(value[14:0]) + 7) & ~3) & 32767;
+    for (int k = 0; k < 200; k++) spread.push_back(scrub_position_line((first + 4 * k) & 32767));
+    reg_write(REG_DECLINE_THRESHOLD, 32'd8);
+    reg_write(REG_SCRUB_INTERVAL, 32'd1);
+    scrub_index = mram.scrub_lines.size();
+    reg_write(REG_CONTROL, 32'h1);
+    tags.delete();
+    foreach (spread[k]) tags.push_back(push_write(spread[k]));
+    wait_writes_sent();
+    reg_write(REG_CONTROL, 32'h0);
+    wait_idle();
+    reg_read(REG_SCRUB_STATUS, value);
+    for (int i = scrub_index; i < mram.scrub_lines.size(); i++) scrubbed[mram.scrub_lines[i]] = 1;
+    declined = 0;
+    skipped = 0;
+    foreach (spread[k]) begin
+      if (declined_tag.exists(tags[k]) && declined_tag[tags[k]]) declined++;
+      touched.push_back(spread[k]);
+      if ((first + 4 * k) < int'(value[14:0]) && !scrubbed.exists(spread[k])) skipped++;
+    end
+    $display("C8: %0d of 200 declined, %0d passed by the scrubber while buffered, patrol at %0d", declined, skipped, value[14:0]);
+    require_reached("C8 write declined at DECLINE_THRESHOLD 8", declined);
+    require_reached("C8 scrub of a buffered line skipped", skipped);
+
+    // No credit or entry was lost, so 60 writes to one bank are all taken
+    reg_write(REG_DECLINE_THRESHOLD, 32'd64);
+    wait_idle();
+    queue_expect(REG_OCCUPANCY0, 32'd0, "OCCUPANCY0 after C8");
+    axi_sync();
+    tags.delete();
+    for (int i = 0; i < 60; i++) begin
+      touched.push_back(distinct_line(0, 3, used));
+      tags.push_back(push_write(touched[touched.size() - 1]));
+    end
+    wait_idle();
+    foreach (tags[i]) if (declined_tag[tags[i]]) bench_fail("C8: a write of the 60 after the case was declined");
+    finish_case("C8", touched);
+  endtask
+
+  // C12: a fill declined at the threshold, and a read of its line in the
+  // cycle after its beat 1, before its response
+  task automatic case_c12();
+    int touched [$];
+    bit used [int];
+    int line;
+    int bank;
+    int fill_tag;
+    int read_tag;
+    int reached;
+    reached = 0;
+    reg_write(REG_DECLINE_THRESHOLD, 32'd8);
+    for (int round = 0; round < 4; round++) begin
+      used.delete();
+      bank = $urandom_range(7, 0);
+      line = distinct_line(0, (bank + 1) & 7, used);
+      touched.push_back(line);
+      void'(push_write(line));
+      wait_idle();
+      for (int pile = 0; pile < 12; pile++) void'(push_write(distinct_line(0, bank, used)));
+      fill_tag = push_write(line, 1'b1);
+      read_tag = push_read(line, fill_tag, 2);
+      wait_idle();
+      if (declined_tag[fill_tag] && offered_cycle[read_tag] == accepted_cycle[fill_tag] + 2 && accepted_cycle[read_tag] < completed_cycle[fill_tag]) reached++;
+    end
+    reg_write(REG_DECLINE_THRESHOLD, 32'd64);
+    require_reached("C12 read taken between a declined fill's beat 1 and its response", reached);
+    finish_case("C12", touched);
+  endtask
+
+  // C9: partition 0's write buffer kept full by writes to one bank at the
+  // highest DECLINE_THRESHOLD, while reads of lines with 1-bit errors need
+  // restores and reads of the other partitions go on. Four of the lines are
+  // in other banks, as in the model. Four more share the bank of the writes,
+  // so that their restores wait behind those writes and the restores
+  // outnumber the entries kept back for them.
+  task automatic case_c9();
+    int touched [$];
+    int erroneous [$];
+    int tags [$];
+    int others [$];
+    bit used [int];
+    longint starved_first;
+    longint starved_last;
+    longint worst;
+    int restored;
+    reg_write(REG_DECLINE_THRESHOLD, 32'd127);
+    for (int i = 0; i < 8; i++) erroneous.push_back(distinct_line(0, i < 4 ? 1 + i : 0, used));
+    write_and_drain(erroneous);
+    foreach (erroneous[i]) mram.inject(erroneous[i], i & 1, 1);
+    for (int i = 0; i < 100; i++) begin
+      touched.push_back(distinct_line(0, 0, used));
+      void'(push_write(touched[i]));
+    end
+
+    // The tag pipeline runs out of credits once the buffer is full
+    starved_first = -1;
+    while (write_queue.size() > 0 && starved_first < 0 && cycle_now < 20000) begin
+      if (credits[0] == 0) starved_first = cycle_now;
+      @(posedge clk);
+    end
+    foreach (erroneous[i]) begin
+      tags.push_back(push_read(erroneous[i]));
+      for (int k = 0; k < 6; k++) others.push_back(push_read(random_line_in(1 + (i + k) % 3)));
+    end
+    starved_last = starved_first;
+    while (write_queue.size() > 0 || write_phase != W_IDLE) begin
+      if (credits[0] == 0) starved_last = cycle_now;
+      @(posedge clk);
+    end
+    wait_idle();
+    restored = 0;
+    foreach (erroneous[i]) begin
+      if (starved_first >= 0) restored += mram.restores_between(erroneous[i], starved_first, starved_last);
+      touched.push_back(erroneous[i]);
+    end
+    worst = 0;
+    foreach (others[i]) if (completed_cycle[others[i]] - accepted_cycle[others[i]] > worst) worst = completed_cycle[others[i]] - accepted_cycle[others[i]];
+    $display("C9: credits out from %0d to %0d, %0d restores meanwhile, longest read of partitions 1 to 3 %0d cycles",
+             starved_first, starved_last, restored, worst);
+    if (worst > 1000) bench_fail($sformatf("C9: a read of partitions 1 to 3 took %0d cycles", worst));
+    require_reached("C9 restore while partition 0's write buffer was full", restored);
+    finish_case("C9", touched);
+  endtask
+
+  // Forwards and restores in a partition whose write-buffer SRAMs are kept
+  // busy by a long burst of writes to it. Reads of lines written a few
+  // cycles earlier are answered from the buffer while bus beats take the
+  // SRAM ports, and reads of lines with 1-bit errors need restores copied
+  // in the gaps between beats. Run in every partition.
+  task automatic buffer_stream(input int partition, ref int touched [$], output int forwarded, output int restored);
+    bit used [int];
+    int burst [$];
+    int write_tags [$];
+    int read_tags [$];
+    int read_lines [$];
+    int erroneous [$];
+    longint first;
+    longint last;
+    for (int i = 0; i < 12; i++) erroneous.push_back(distinct_line(partition, i & 7, used));
+    write_and_drain(erroneous);
+    foreach (erroneous[i]) mram.inject(erroneous[i], $urandom_range(1, 0), 1);
+    for (int i = 0; i < 150; i++) begin
+      burst.push_back(distinct_line(partition, $urandom_range(7, 0), used));
+      write_tags.push_back(push_write(burst[i]));
+      if (i % 3 == 2) begin
+        read_tags.push_back(push_read(burst[i], write_tags[i], 3));
+        read_lines.push_back(burst[i]);
+      end
+      if (i % 12 == 5) void'(push_read(erroneous[i / 12]));
+    end
+    wait_idle();
+    first = accepted_cycle[write_tags[0]];
+    last = accepted_cycle[write_tags[write_tags.size() - 1]];
+    forwarded = 0;
+    foreach (read_tags[i]) if (read_from_buffer(read_tags[i], read_lines[i])) forwarded++;
+    restored = 0;
+    foreach (erroneous[i]) restored += mram.restores_between(erroneous[i], first, last);
+    $display("buffer stream, partition %0d: burst from %0d to %0d, %0d of %0d reads answered from the buffer, %0d restores during the burst",
+             partition, first, last, forwarded, read_tags.size(), restored);
+    foreach (burst[i]) touched.push_back(burst[i]);
+    foreach (erroneous[i]) touched.push_back(erroneous[i]);
+  endtask
+
+  task automatic buffer_stream_all();
+    int touched [$];
+    int forwarded;
+    int restored;
+    int forwarded_all;
+    int restored_all;
+    forwarded_all = 0;
+    restored_all = 0;
+    for (int partition = 0; partition < 4; partition++) begin
+      buffer_stream(partition, touched, forwarded, restored);
+      forwarded_all += forwarded;
+      restored_all += restored;
+    end
+    require_reached("read answered from the buffer during a write burst to its partition", forwarded_all);
+    require_reached("restore during a write burst to its partition", restored_all);
+    finish_case("the buffer stream test", touched);
+  endtask
+
+  // Hit reads of two buffered lines of one partition, sent as fast as the
+  // port takes them for longer than the read age limit. The partition's
+  // read queue stays full of reads waiting for the forward engine, so a
+  // read that the forward pick keeps passing over is still waiting when
+  // check_read_age looks at it. Both lines always have a read waiting, so
+  // they stay pinned and buffered for the whole stream.
+  localparam int STREAM_CYCLES = READ_AGE_LIMIT + 1000;
+
+  task automatic forward_stream(input int partition);
+    int lines [$];
+    int tags [$];
+    bit used [int];
+    int bank;
+    longint stop;
+    longint worst;
+    bank = $urandom_range(7, 0);
+    for (int i = 0; i < 30; i++) void'(push_write(distinct_line(partition, bank, used)));
+    for (int i = 0; i < 2; i++) begin
+      lines.push_back(distinct_line(partition, bank, used));
+      void'(push_write(lines[i]));
+    end
+    wait_writes_sent();
+
+    stop = cycle_now + STREAM_CYCLES;
+    while (cycle_now < stop) begin
+      if (read_queue.size() < 2) tags.push_back(push_read(lines[$urandom_range(1, 0)]));
+      @(posedge clk);
+    end
+    read_queue.delete();
+    wait_idle();
+
+    worst = 0;
+    foreach (tags[i]) begin
+      if (!completed_cycle.exists(tags[i])) continue;
+      if (completed_cycle[tags[i]] - accepted_cycle[tags[i]] > worst) worst = completed_cycle[tags[i]] - accepted_cycle[tags[i]];
+    end
+    $display("forward stream, partition %0d: %0d reads, longest %0d cycles", partition, tags.size(), worst);
+    finish_case("the forward stream", lines);
+  endtask
+
   // ------------------------------------------------------------------
   // Run selection
 
@@ -2917,9 +3139,6 @@ module shale_ldc_tb;
       "ctrl_reset": run_ctrl_reset();
       "ctrl_clk_en_stuck": run_ctrl_clk_en_stuck();
       "random": run_random();
-      "explore_pin": explore_pin();
-      "explore_random": explore_random();
-      "explore_replay": explore_replay();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
