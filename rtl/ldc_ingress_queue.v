@@ -384,17 +384,20 @@ module ldc_ingress_queue (
     reg [5:0] wrsp_id;
     reg wrsp_declined;
 
+    // The decline flag is reset with the valid, so that no control output
+    // is unknown after reset.
     always @(posedge clk) begin
         if (rst) begin
             wrsp_valid <= 1'b0;
+            wrsp_declined <= 1'b0;
         end else begin
             wrsp_valid <= beat1;
+            wrsp_declined <= current_declined;
         end
     end
 
     always @(posedge clk) begin
         wrsp_id <= current_id;
-        wrsp_declined <= current_declined;
     end
 
     assign tp_wrsp_valid = wrsp_valid;
