@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_CORES ?= 4
 
-.PHONY: help model unit bench mutants ci-function ci-flow ci clean
+.PHONY: help model unit bench mutants ci-function ci-flow ci signoff bump-sources-check clean
 
 help:
 	@echo "make bench      lock, design and bench checks of the top level"
@@ -13,6 +13,7 @@ help:
 	@echo "make model      Murphi models of the ordering rules (outside CI)"
 	@echo "make partition-gate partition-early top-early   flow checks through placement"
 	@echo "make ci         everything CI runs"
+	@echo "make signoff    every level from RTL to GDS, the signoff command and our own checks (hours)"
 
 # Function
 bench:
@@ -33,7 +34,7 @@ model:
 # CI: the bench, mutants and unit benches; the flow through placement with
 # its gate and the early sign-off of both levels
 ci-function:
-	signoff run signoff/shale_ldc.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-function
+	signoff run signoff/shale_ldc.toml --only lock,design,bench,mutants,coverage -j 6 --out build/signoff/ci-function
 	$(MAKE) unit
 
 ci-flow: partition-gate partition-check partition-early
@@ -43,7 +44,41 @@ ci-flow: partition-gate partition-check partition-early
 ci:
 	bash .ci/run
 
+# Sign-off of every level, rebuilt from RTL to GDS: the partition, its views,
+# the top, then the signoff command at each level and our own checks. Every
+# step runs even when an earlier sign-off fails, and the target fails if any
+# of them does.
+signoff:
+	$(MAKE) partition-views
+	$(MAKE) top-final bump-sources-check
+	status=0; \
+	signoff run signoff/ldc_partition.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/shale_ldc.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The top's bump sources, written again from its floorplan and compared with
+# the committed file
+bump-sources-check:
+	mkdir -p build/bumps
+	BUMP_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMP_TOML=build/bumps/shale_ldc.bumps.toml \
+	    openroad -exit -no_splash scripts/bump_sources.tcl
+	diff signoff/shale_ldc.bumps.toml build/bumps/shale_ldc.bumps.toml
+
 include flow/flow.mk
+
+# Our own checks of the final netlists and layouts. The partition's final
+# database is that of its repair stage (variant eco).
+OWN_PARTITION_NETLIST ?= build/flow/results/asap7/ldc_partition/eco/6_final.v
+OWN_TOP_NETLIST ?= build/flow/results/asap7/shale_ldc/base/6_final.v
+PARTITION_FINAL_ODB ?= build/flow/results/asap7/ldc_partition/eco/6_final.odb
+TOP_FINAL_ODB ?= build/flow/results/asap7/shale_ldc/base/6_final.odb
+include scripts/own_checks.mk
+include scripts/layout_checks.mk
+
+.PHONY: own-checks
+own-checks:
+	$(MAKE) -k scan-shift reset-xsim read-latency layout-checks
 
 clean:
 	rm -rf build/signoff build/unit build/flow build/tb build/model

@@ -26,7 +26,17 @@ top-gate            the flow gate on the top's global placement
 top-report          as partition-report, for the top
 top-early           ``signoff run --early`` on the top's global placement
 top-early-synth     the same on the top's synthesized netlist, a quicker check of its constraints
+partition-cts       clock tree and the repair after it (``4_cts.odb``)
+partition-grt       global route with its repair (``5_1_grt.odb``)
+partition-route     detailed route
+partition-final     fill, extraction, netlist and GDS (``6_final.odb``, ``6_final.gds``)
+partition-views     the partition to GDS, then its views from the routed database
+top-cts, top-grt    the same stages for the top, on the partition's views as they stand
+top-route           the top's detailed route
+top-final           the top to GDS, with the partition's GDS merged in
 =================== ==================================================================
+
+``make signoff`` (in the project's Makefile) runs ``partition-views`` and ``top-final`` from a clean build, then the ``signoff`` command on each level and our own checks.
 
 The top's targets use the partition's views as they stand and build them only when they are missing. ``partition-abstract`` writes them again.
 
@@ -89,6 +99,22 @@ Placement
 ~~~~~~~~~
 
 Global placement is timing- and routability-driven, at a target density of 0.55 in the partition and 0.60 at the top. The ports are buffered there. After it the scan chains are stitched and every new cell is connected to the supply nets, which ORFS does only at the power grid step. ``repair_design`` and detailed placement follow, and the supplies are connected once more.
+
+Clock tree
+~~~~~~~~~~
+
+``flow/tcl/cts_pre.tcl`` and ``flow/tcl/cts_post.tcl`` run around ORFS's tree step at both levels. Before the tree, clock wires are estimated on M5 (19 ohm/um rather than the platform's 51) and the SRAMs' clock pins are taken off the clock net. Left on it, the tree builder gives the SRAMs a macro tree of their own and clocks them well ahead of the registers that they talk to. The tree is built from ``BUFx12`` buffers (LVT). Afterwards each SRAM clock pin joins the ungated register leaf whose buffer is nearest, found by tracing each leaf back to the clock port through buffers only.
+
+The port budgets follow the tree. The hook sets ``::clock_tree_built``, sources the constraints again (the flow has unset ``SDC_FILE`` by then, so they come under ``LDC_SDC_FILE``), so that every input and output delay is measured from the registers' mean clock arrival, and only then repairs setup and hold (``SKIP_CTS_REPAIR_TIMING = 1``). Margins are 5 ps for setup and hold. Hold repair inserts a few thousand buffers, mostly on the port inputs, whose minimum delay of 0 ps against the mean arrival leaves the later half of the registers short, and on scan links. That is above ORFS's default cap of a fifth of the cells, so the hook allows 40%.
+
+The scan stitch matters here. Ordered by location alone, chains ran between flops of different clock gates (the decoder's rows, for example, lie on top of each other), and each such link carried the skew between two gated branches. Hold repair then stopped at the buffer cap with 7,107 buffers and misses left. Ordered by clock branch, the same partition needed 2,911 (partition run 6).
+
+On the routed partition the registers' insertion delay is 270 to 355 ps at the slow corner (mean 307 ps, skew 85 ps) and 156 to 206 ps at the fast corner (mean 179 ps, skew 50 ps), and both SRAMs' clock pins are reached at 330 and 332 ps, within the registers' range (``scripts/clock_report.tcl``, partition run 6). The skew is that between the register tree and the 101 gated branches, which the tree builder balances only coarsely.
+
+Routing and finishing
+~~~~~~~~~~~~~~~~~~~~~
+
+Global and detailed routing, fill and the GDS use ORFS's stock steps with both corners loaded, so that its repair after global routing sees setup at the slow corner and hold at the fast one. The SRAMs have no layout (``GDS_ALLOW_EMPTY = fakeram.*``). The partition's views for the top are then written again from the routed database with its extracted parasitics and propagated clocks (``partition-abstract-final``). Their Liberty carries the partition's insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` (227 and 325 ps slow, 140 and 196 ps fast), against which the top's tree builder balances the partitions' clock pins.
 
 Top
 ---

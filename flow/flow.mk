@@ -82,10 +82,22 @@ partition-abstract: partition-place
 	$(abstract)
 
 partition-views: partition-final
+	$(MAKE) --no-print-directory partition-eco
 	$(MAKE) --no-print-directory partition-abstract-final
 
+# Repair of the routed partition (slew, unbuffered ports, hold) in the
+# variant eco, then ORFS's final report and GDS from it
+PARTITION_ECO = $(FLOW_BUILD)/results/asap7/ldc_partition/eco
+partition-eco:
+	mkdir -p $(PARTITION_ECO)
+	cp $(PARTITION_RESULTS)/6_final.odb $(PARTITION_ECO)/6_0_eco_input.odb
+	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_ECO)/6_0_eco_input.sdc
+	cp $(PARTITION_RESULTS)/6_final.spef $(PARTITION_ECO)/6_0_eco_input.spef
+	$(call orfs,ldc_partition) FLOW_VARIANT=eco run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/eco_repair.tcl
+	$(call orfs,ldc_partition) FLOW_VARIANT=eco do-6_report do-gds
+
 partition-abstract-final:
-	$(MAKE) --no-print-directory abstract-now PARTITION_VIEW_ODB=$(PARTITION_RESULTS)/6_final.odb ABSTRACT_ARGS=ABSTRACT_PROPAGATED=1
+	$(MAKE) --no-print-directory abstract-now PARTITION_VIEW_ODB=$(PARTITION_ECO)/6_final.odb ABSTRACT_ARGS=ABSTRACT_PROPAGATED=1
 
 abstract-now:
 	$(abstract)

@@ -11,8 +11,8 @@ read_sdc $::env(LDC_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-    foreach corner [sta::corners] {
-        read_spef -corner [$corner name] $::env(CLOCK_SPEF)
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(CLOCK_SPEF)
     }
     set source "extracted parasitics"
 } else {

@@ -48,29 +48,37 @@ foreach partition $partitions {
 set partition_top [expr {$partition_bottom + $partition_height}]
 
 # Ingress SRAMs
-# Side by side at the west end, pins facing east, each with a 10 um band
-# for buffers in front of its pins. The west SRAM faces the back of the east
-# one, so they stand 20 um apart: the band, and rows for the logic at its
-# pins, whose wires can cross the east SRAM only on M5 and M6. A band of rows
-# above them, 6 um less the halo, takes the write-channel port registers.
+# At the west end with their pins facing each other across a shared channel:
+# the west one mirrored, the east one upright. Both SRAMs take the same
+# write data and their read data meet in one register, so in the channel
+# only that register's bus has to leave eastwards over an SRAM, where M5 to
+# M7 alone are free. Side by side with both pins facing east, the west SRAM's
+# write and read data crossed the east SRAM on M6 and overflowed there (top
+# runs 4 and 6). The channel holds a 10 um band for buffers in front of each
+# pin edge and 40 um of rows for the data registers between them
+# (flow/tcl/top_regions.tcl). A band of rows above the SRAMs, 6 um less the
+# halo, takes the write channel's port registers.
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($micron)}]
 set sram_height [expr {[$sram_master getHeight] / double($micron)}]
 set register_band 6.0
 set band 10.0
-set spacing 20.0
+set channel_width 60.0
 set sram_bottom [expr {floor(($core_top - $register_band - $sram_height) / 0.048) * 0.048}]
 if {$sram_bottom < $partition_top + 2} {
     error "the top region is too low for the ingress SRAMs"
 }
-set x $core_left
-foreach sram $srams {
-    place_macro -macro_name [$sram getName] -location [list $x $sram_bottom] -orientation MY
-    set pins [expr {$x + $sram_width}]
-    lassign [lmap value [list $pins $sram_bottom [expr {$pins + $band}] [expr {$sram_bottom + $sram_height}]] \
-        {expr {round($value * $micron)}}] x1 y1 x2 y2
-    [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
-    set x [expr {ceil(($pins + $spacing) / 0.054) * 0.054}]
+set west_sram [lindex $srams 0]
+set east_sram [lindex $srams 1]
+place_macro -macro_name [$west_sram getName] -location [list $core_left $sram_bottom] -orientation MY
+set west_pins [expr {$core_left + $sram_width}]
+set east_pins [expr {ceil(($west_pins + $channel_width) / 0.054) * 0.054}]
+place_macro -macro_name [$east_sram getName] -location [list $east_pins $sram_bottom] -orientation R0
+foreach {x1 x2} [list $west_pins [expr {$west_pins + $band}] [expr {$east_pins - $band}] $east_pins] {
+    lassign [lmap value [list $x1 $sram_bottom $x2 [expr {$sram_bottom + $sram_height}]] \
+        {expr {round($value * $micron)}}] box_x1 box_y1 box_x2 box_y2
+    [odb::dbBlockage_create $block $box_x1 $box_y1 $box_x2 $box_y2] setSoft
 }
+set ingress_east [expr {$east_pins + $sram_width}]
 
 source $::env(LDC_ROOT)/flow/tcl/top_pins.tcl

@@ -1,6 +1,6 @@
 # Top power grid: M1 and M2 rails, M5 and M6 straps in the top region and
 # the channels, M7 straps over the whole die that also join the partitions'
-# M6 pins
+# M6 pins, then M8 and M9 up to the bumps
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -9,7 +9,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells
-define_pdn_grid -name core -voltage_domains CORE -pins M7
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
@@ -20,6 +20,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's own V6 arrays stand 34 nm apart and the deck wants 45 nm.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Bump layers
+# The bumps stand on a 40 um grid and each covers 16 um, so M9 straps of
+# either net every 6.4 um put at least two under every bump. M8 crosses
+# them at the same pitch. The default V8 arrays break the deck's wide-metal
+# spacing, hence the cut pitch.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Ingress SRAMs, as in the partition
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 \

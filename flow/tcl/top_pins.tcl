@@ -60,13 +60,15 @@ set ::die_bottom $die_bottom
 set ::die_left $die_left
 
 # North edge
-# The write channel and the read requests over the west half, where the
-# ingress SRAMs and the router stand, the clock at the centre, the responses
-# at the east end beside their output registers.
+# The write channel over the ingress SRAMs, so that its data comes straight
+# down to the port registers above them and the channel between them, then
+# the write responses, credits and read requests up to the centre, the clock
+# at the centre, the responses at the east end beside their output registers.
 set centre [expr {($die_left + $die_right) / 2}]
-place_along [ports_of {tp_wr_valid tp_wr_ready tp_wr_id* tp_wr_fill tp_wr_set* tp_wr_way* tp_wr_last tp_wr_data*
-    tp_wrsp_valid tp_wrsp_id* tp_wrsp_declined tp_credit* tp_rd_valid tp_rd_ready tp_rd_id* tp_rd_set* tp_rd_way*}] \
-    north [expr {$die_left + 2}] [expr {$centre - 10}]
+place_along [ports_of {tp_wr_valid tp_wr_ready tp_wr_id* tp_wr_fill tp_wr_set* tp_wr_way* tp_wr_last tp_wr_data*}] \
+    north [expr {$die_left + 2}] $ingress_east
+place_along [ports_of {tp_wrsp_valid tp_wrsp_id* tp_wrsp_declined tp_credit* tp_rd_valid tp_rd_ready tp_rd_id* tp_rd_set* tp_rd_way*}] \
+    north $ingress_east [expr {$centre - 10}]
 place_pin -pin_name clk -layer M5 -location [list [expr {0.012 + round(($centre - 0.012) / 0.048) * 0.048}] $die_top] \
     -pin_size {0.024 0.2} -force_to_die_boundary
 place_along [ports_of {tp_rsp_valid tp_rsp_id* tp_rsp_beat tp_rsp_error tp_rsp_data*}] \
