@@ -107,9 +107,27 @@ package ldc_mram_model_pkg;
       end
     endfunction
 
+    // Wide entries are read under an if, never a ?:, because Verilator
+    // evaluates both arms of a wide ?: and the read inserts a missing entry
+    // with the array's default, which is random from a random start
+    function codeword_t stored_word(int line, int beat);
+      codeword_t word;
+      word = '0;
+      if (beat == 0) begin
+        if (stored0.exists(line)) word = stored0[line];
+      end else begin
+        if (stored1.exists(line)) word = stored1[line];
+      end
+      return word;
+    endfunction
+
     virtual function void peek(int line, output beat_t data0, output beat_t data1, output bit undefined_line);
-      data0 = stored0.exists(line) ? stored0[line][273:18] : '0;
-      data1 = stored1.exists(line) ? stored1[line][273:18] : '0;
+      codeword_t word0;
+      codeword_t word1;
+      word0 = stored_word(line, 0);
+      word1 = stored_word(line, 1);
+      data0 = word0[273:18];
+      data1 = word1[273:18];
       undefined_line = undefined.exists(line) ? undefined[line] : 1'b0;
     endfunction
 
@@ -122,8 +140,14 @@ package ldc_mram_model_pkg;
     endfunction
 
     function codeword_t line_error(int line, int beat);
-      if (beat == 0) return error0.exists(line) ? error0[line] : '0;
-      return error1.exists(line) ? error1[line] : '0;
+      codeword_t pattern;
+      pattern = '0;
+      if (beat == 0) begin
+        if (error0.exists(line)) pattern = error0[line];
+      end else begin
+        if (error1.exists(line)) pattern = error1[line];
+      end
+      return pattern;
     endfunction
 
     function void set_restore_due(int line, bit value);
@@ -244,7 +268,7 @@ package ldc_mram_model_pkg;
             else late_corrected_reads++;
           end
           for (int beat = 0; beat < 2; beat++) begin
-            clean = beat == 0 ? (stored0.exists(line) ? stored0[line] : '0) : (stored1.exists(line) ? stored1[line] : '0);
+            clean = stored_word(line, beat);
             entry.due = now + READ_LATENCY + beat;
             entry.beat = beat;
             entry.word = clean;
