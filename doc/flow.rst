@@ -122,13 +122,13 @@ Top
 The top is synthesized with the partition as a black box (its Liberty view), and floorplanned by ``flow/tcl/top_floorplan.tcl``:
 
 - The four partitions stand in a row, ``u_partition0`` to ``u_partition3`` west to east by name, 10 um apart and centred on the core. Under them a band of 20 rows (5.4 um) takes the buffers of the ``mram<p>`` ports: 12 rows for the buffers and 8 that the 2 um macro halo cuts.
-- The two ingress SRAMs stand side by side at the west end of the top region, both mirrored so that their pins face east, each with a 10 um soft band in front of its pins. The west SRAM faces the back of the east one, so they stand 20 um apart. 6 um of rows between them and the north edge (4 um once the halo is cut) take the write-channel port registers.
+- The two ingress SRAMs stand at the west end of the top region with their pins facing each other across a 60 um channel, the west one mirrored, each with a 10 um soft band in front of its pins. ``flow/tcl/top_regions.tcl`` holds the write-data port register, the west bus register and the cells between them and the SRAMs in the channel during global placement, and releases them afterwards. 6 um of rows between the SRAMs and the north edge (4 um once the halo is cut) take the write-channel port registers. Side by side with both pins facing east, the west SRAM's data crossed the east one on M6 and overflowed (top runs 6 to 8).
 - ``flow/tcl/top_regions.tcl`` holds the return merge (the merge register and the 930 cells in front of it, found as the fan-in of the ``merge_*`` flops) in a 60 um wide region at the centre of the top region, before global placement. ``improve_placement`` does not keep cells in their regions, so the top runs detailed placement without it (``ENABLE_DPO = 0``).
-- ``flow/tcl/top_pins.tcl`` then puts the write channel, write responses, credits and read requests over the west half of the north edge, ``clk`` at its centre and the responses over its east 200 um. Each ``mram<p>`` port stands on M5 straight under the matching pin of partition *p*. Control, reset and scan pins go on M6 on the west edge, above the west partition, so that they cross the SRAMs on a layer that the SRAMs leave free.
+- ``flow/tcl/top_pins.tcl`` then puts the write channel over the ingress SRAMs and the channel, the write responses, credits and read requests from there to the centre of the north edge, ``clk`` at its centre and the responses over its east 200 um. Each ``mram<p>`` port stands on M5 straight under the matching pin of partition *p*. Control, reset and scan pins go on M6 on the west edge, above the west partition, so that they cross the SRAMs on a layer that the SRAMs leave free.
 
 With partitions of 171.612 x 100.98 um the die is 722.142 x 162.54 um (4.44:1): 4 x 171.612 + 3 x 10 = 716.4 um of partitions plus 2.3 um at each end and the 0.54 um core margin, and 0.54 + 5.4 + 100.98 + 55.08 + 0.54 um from south to north. The top region above the partitions is 55.08 um.
 
-The top's grid (``flow/tcl/top_pdn.tcl``) has the partition's rails and M5 and M6 straps in the top region and the channels, and M7 straps (0.544 um, 10.8 um pitch) over the whole die, the partitions included. A macro grid on each partition only adds the vias from those straps to its M6 pins. Given M7 straps of its own, that grid cut the core's straps at the partition's edge and left each partition on an island of the grid, which the flow gate found (top run 3). M8 and M9, and the bumps that feed them, are still to come. The top routes up to M7.
+The top's grid (``flow/tcl/top_pdn.tcl``) has the partition's rails and M5 and M6 straps in the top region and the channels, and M7 straps (0.544 um, 10.8 um pitch) over the whole die, the partitions included. A macro grid on each partition only adds the vias from those straps to its M6 pins. Given M7 straps of its own, that grid cut the core's straps at the partition's edge and left each partition on an island of the grid, which the flow gate found (top run 3). M8 and M9 straps (1.6 um, 6.4 um pitch, 1.6 um apart) carry the supply to the bumps. V8 arrays get a cut pitch of 0.114 um, since the default arrays break the wide-metal spacing. The bumps stand on a 40 um grid from 20 um off the die's corner, VDD and VSS alternating, each a 16 um pad. ``scripts/bump_sources.tcl`` writes their source points on the M9 straps under each pad into ``signoff/shale_ldc.bumps.toml`` (36 bumps a net, 440 and 460 points), and ``make bump-sources-check`` writes it again from the floorplan and compares. The flow's own drop analysis is left out at the top (``PWR_NETS_VOLTAGES`` empty), since it would feed the grid over every M9 strap. The top routes up to M7.
 
 The partition's views come from ``flow/tcl/abstract.tcl``: the abstract LEF and a Liberty timing model for each of the slow, typical and fast corners, each written in a session with only that corner loaded, since with several loaded the fast view gets the slow clock-to-output. The typical view serves sign-off, which reads every corner. They are written from the partition's own constraints with ``ABSTRACT_VIEW`` set, which leaves out the driving cell of ``clk``. A placed partition has no clock tree, so these views have ideal clocks and estimated parasitics. Figures that rest on them are estimates.
 

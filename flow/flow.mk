@@ -82,11 +82,12 @@ partition-abstract: partition-place
 	$(abstract)
 
 partition-views: partition-final
-	$(MAKE) --no-print-directory partition-eco
 	$(MAKE) --no-print-directory partition-abstract-final
 
 # Repair of the routed partition (slew, unbuffered ports, hold) in the
-# variant eco, then ORFS's final report and GDS from it
+# variant eco, then ORFS's final report and GDS from it. Not part of the
+# build: its detailed route stopped on a pin without access (DRT-1231) on a
+# net it had not touched, and the fixes went into the flow itself.
 PARTITION_ECO = $(FLOW_BUILD)/results/asap7/ldc_partition/eco
 partition-eco:
 	mkdir -p $(PARTITION_ECO)
@@ -97,7 +98,7 @@ partition-eco:
 	$(call orfs,ldc_partition) FLOW_VARIANT=eco do-6_report do-gds
 
 partition-abstract-final:
-	$(MAKE) --no-print-directory abstract-now PARTITION_VIEW_ODB=$(PARTITION_ECO)/6_final.odb ABSTRACT_ARGS=ABSTRACT_PROPAGATED=1
+	$(MAKE) --no-print-directory abstract-now PARTITION_VIEW_ODB=$(PARTITION_RESULTS)/6_final.odb ABSTRACT_ARGS=ABSTRACT_PROPAGATED=1
 
 abstract-now:
 	$(abstract)

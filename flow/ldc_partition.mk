@@ -69,8 +69,14 @@ export POST_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Hold reads a few ps worse in flat timing and after routing.
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
+
+# Slew and load repair keeps a margin, since the extracted wires of long
+# scan links and write-buffer nets were slower than global routing's
+# estimate (partition run 6).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing and finishing
 # The SRAMs come without layout.

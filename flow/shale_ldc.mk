@@ -70,13 +70,15 @@ export PRE_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_pre.tcl
 export POST_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing and finishing
 # The SRAMs come without layout. The partitions' GDS is merged into the top's.
 export GDS_ALLOW_EMPTY = fakeram.*
-export ADDITIONAL_GDS = $(LDC_ROOT)/build/flow/results/asap7/ldc_partition/eco/6_final.gds
+export ADDITIONAL_GDS = $(LDC_ROOT)/build/flow/results/asap7/ldc_partition/base/6_final.gds
 export SKIP_REPORT_METRICS = 1
 # The flow's own drop analysis feeds the grid over every M9 strap and stops
 # on M8 and M9, which the platform gives no resistance. Sign-off measures

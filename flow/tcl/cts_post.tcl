@@ -56,6 +56,8 @@ foreach entry $::sram_clock_pins {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+source $::env(LDC_ROOT)/flow/tcl/clock_gate_balance.tcl
+
 # Port budgets follow the tree's mean arrival once it exists. The flow has
 # unset SDC_FILE by now, so the constraints come under our own name.
 set ::clock_tree_built 1

@@ -21,43 +21,7 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Inputs that reach logic with no buffer between. The flow buffers its ports
-# before scan is stitched, and a scan input that the RTL left unread had no
-# buffer to keep.
-foreach port [get_ports -filter "direction == input"] {
-    set bterm [$block findBTerm [get_full_name $port]]
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
-        continue
-    }
-    set loads [$net getITerms]
-    if {![llength $loads]} {
-        continue
-    }
-    set buffered 0
-    foreach iterm $loads {
-        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-            set buffered 1
-        }
-    }
-    if {!$buffered} {
-        # insert_buffer crashes on a net driven by a port, so the buffer
-        # is made by hand beside the first load and takes over the loads.
-        set first [[lindex $loads 0] getInst]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "eco_input_[llength [$block getInsts]]"]
-        set output [odb::dbNet_create $block "[$buffer getName]_net"]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $output
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation {*}[$first getLocation]
-        $buffer setPlacementStatus PLACED
-        puts "ECO buffer on input [get_full_name $port]"
-    }
-}
-
+source $::env(LDC_ROOT)/flow/tcl/port_buffers.tcl
 global_connect
 
 # Slew and capacitance, then hold

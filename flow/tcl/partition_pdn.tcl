@@ -18,9 +18,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs
 # Their supply pins are M4 bars across the whole macro, so M5 straps over
-# the macro pick them up and the core grid's M6 straps join those.
+# the macro pick them up and the core grid's M6 straps join those. The core
+# grid keeps 1 um off the SRAM. With 2 um, its M5 straps stopped short of the
+# last VDD rail below each SRAM, which then drew its current along M1 and M2
+# from beyond the SRAM's width and dropped 7.1 mV (partition run 6).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 \
-    -halo {2 2 2 2}
+    -halo {1 1 1 1}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

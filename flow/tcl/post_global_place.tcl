@@ -2,6 +2,7 @@
 # placement added (port and timing buffers)
 
 source $::env(LDC_ROOT)/flow/tcl/scan_stitch.tcl
+source $::env(LDC_ROOT)/flow/tcl/port_buffers.tcl
 global_connect
 
 # The ingress channel's region has done its work once global placement has

@@ -33,7 +33,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Ingress SRAMs, as in the partition
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 \
-    -halo {2 2 2 2}
+    -halo {1 1 1 1}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -1,0 +1,32 @@
+Top runs 6 to 8: ingress SRAMs and the top's overflow
+=====================================================
+
+Run 4 left 2,301 gcells of overflow in the trial global route, over the east ingress SRAM. These runs looked for the cause and removed it. Each placed the top with ``make top-place top-report`` (8 threads) and read the congestion report of ``flow/tcl/congestion.tcl`` by position and net.
+
+The cause
+---------
+
+Both ingress SRAMs stood side by side at the west end with their pins facing east, the west one's pins facing the back of the east one. Over an SRAM only M5 to M7 are free, and M6 is the only horizontal layer among them. The two SRAMs take the same write data (the port register ``pin_data``) and their read data meet in one register (``west_data``), so the west SRAM's 256 write-data and 256 read-data wires crossed the east SRAM on M6. The write channel's pins were spread over the west half of the north edge, so the placer kept the port register and the west bus register east of the SRAMs.
+
+The runs
+--------
+
+================================================ ========= ======= ======= ========
+run                                              overflow  M6      M3      slow WNS
+================================================ ========= ======= ======= ========
+4: both SRAMs facing east, 20 um apart           2,301     1,086   248     -34 ps
+6: SRAMs facing a 30 um channel                  7,459     2,163   2,777   -241 ps
+7: as run 4, write-channel pins over the SRAMs   7,434     1,414   3,539   n/a
+8: 60 um channel, data registers held in it      56        42      0       +29 ps
+================================================ ========= ======= ======= ========
+
+In run 6 the channel was too narrow for the data registers, which the placer put east of the east SRAM, so its read data (``second_data``) crossed it instead. The write bus's last register, meant for the strip centre, was left by the ingress queue, and its path to ``u_partition3`` missed by 241 ps. In run 7 the placer again kept the data registers east, and the overflowing route detoured over ``u_partition0``, where only M7 is free.
+
+Run 8 is the floorplan now in ``flow/tcl/top_floorplan.tcl`` and ``flow/tcl/top_regions.tcl``. The SRAMs face each other across a 60 um channel, the write channel's pins stand over the SRAMs and the channel, and during global placement a region holds ``pin_data``, ``west_*`` and the cells between them and the SRAMs (1,148 cells) in the channel. The region is released after global placement, since repair buffers join no group and the legalizer could not move 151 of them out of the channel past the SRAMs. The write bus's last register and the inverters on its outputs join the centre region. Only the west bus (274 wires) leaves the channel eastwards over the east SRAM, and the trial route's overflow fell to 56 gcells::
+
+    M2             1239925        467728           37.72%             1 /  0 /  7
+    M4             1192105        401518           33.68%             1 /  0 /  7
+    M6              787770        233393           29.63%             1 /  0 / 42
+    Total          6747768       1471790           21.81%             3 /  0 / 56
+
+Setup at the slow corner after placement went from -34.1 ps (run 4) to +29.0 ps, with ideal clocks and the views of the routed partition (run 8). Hold at the fast corner was -8.9 ps before repair.
