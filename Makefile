@@ -67,10 +67,11 @@ bump-sources-check:
 
 include flow/flow.mk
 
-# Our own checks of the final netlists and layouts
-OWN_PARTITION_NETLIST ?= build/flow/results/asap7/ldc_partition/base/6_final.v
+# Our own checks of the final netlists and layouts. The partition's final
+# database is that of its swap stage (variant eco).
+OWN_PARTITION_NETLIST ?= build/flow/results/asap7/ldc_partition/eco/6_final.v
 OWN_TOP_NETLIST ?= build/flow/results/asap7/shale_ldc/base/6_final.v
-PARTITION_FINAL_ODB ?= build/flow/results/asap7/ldc_partition/base/6_final.odb
+PARTITION_FINAL_ODB ?= build/flow/results/asap7/ldc_partition/eco/6_final.odb
 TOP_FINAL_ODB ?= build/flow/results/asap7/shale_ldc/base/6_final.odb
 include scripts/own_checks.mk
 include scripts/layout_checks.mk

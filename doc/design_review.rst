@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work began, by work
      - A register between ``ctrl_clk_en`` and the clock gate makes the gate pass the master's non-control edge. AXI4-Lite inputs then get 63 ps where timing analysis, referenced to the block's own ``ctrl_clk``, reports 1,006 ps, and zero-delay simulation passes too.
      - serious
      - Gate enable is ``ctrl_clk_en`` and not ``passed``, so the pin selects the edge that ends its cycle and a stuck-high input passes every second edge only. The gate sits by the west control pins; ``ctrl_clk_en`` has a 380 ps budget against ``clk``.
-     - bench assertion on every AXI4-Lite output change in every run, run ``test=ctrl_clk_en_stuck``; unit bench ``tb_clock_reset`` (regular, random, stuck-high and stuck-low enables); gate-level simulation not yet run
+     - bench assertion on every AXI4-Lite output change in every run, run ``test=ctrl_clk_en_stuck``; unit bench ``tb_clock_reset`` (regular, random, stuck-high and stuck-low enables); gate-level simulation of the partition's netlists in ``signoff`` (partition run 6) failed from random starts because of a fault in the bench's MRAM model, since fixed; not yet run again on netlists
    * - R2
      - Read R of line L accepted in cycle 0, fill W of L in cycle 1. R waits for a read-queue credit while W reaches the write buffer, so R returns W's data and the dirty victim goes to DRAM as the fill data.
      - serious
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work began, by work
      - With the ingress SRAMs just west of the centre, about 900 east-west wires in the base revision and 1,165 in the ECO meet about 930 to 1,030 usable tracks, and the ECO cannot move macros.
      - serious
      - Ingress SRAMs at the west end, out of every east-west path; the top region's height is set by a trial global route carrying both revisions' legs.
-     - trial global route of the top with both legs, ``runs/top_05_eco_leg_trial.rst``: the corridor carries both legs without overflow; ECO pins at the very west end, over the ingress SRAMs, raise the overflow from 2,301 to 12,234 gcells, while pins from 100 um east of the west edge leave only the base's own 2,069 (open: the base overflow over the east ingress SRAM)
+     - trial global route of the top with both legs, ``runs/top_05_eco_leg_trial.rst``: the corridor carries both legs without overflow; ECO pins at the very west end, over the ingress SRAMs, raise the overflow from 2,301 to 12,234 gcells, while pins east of the SRAMs leave only the base's own. The base overflow over the east ingress SRAM fell to 56 gcells in the trial route once the SRAMs faced a shared channel (``runs/top_06_ingress_floorplan.rst``); the leg trial has not been repeated on that floorplan
    * - R7
      - A one-cycle ``rst_n`` clears the busy counters while a write issued just before keeps its bank busy; a read sent right after reset reaches the bank too early, and read data arrives with no request waiting.
      - serious
@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before design work began, by work
      - With bumps on a 50 um grid the top's share of the drop allowed about 1.1 W/mm2 while the SRAMs near the centre reached 1 W/mm2; the partition's share was mostly unused.
      - serious
      - 0.5% for the partition and 2.0% for the top, bumps on a 40 um grid modelled as pads on the M9 straps, ingress SRAMs away from the centre.
-     - ``signoff`` ir at both levels (not yet run)
+     - ``signoff`` ir of the partition, 1.13% on VDD against its 0.5% (partition run 6), traced to the last VDD rail below each SRAM and fixed in the grid; the top's and the sum of both, not yet run on a routed top
    * - R10
      - A one-cycle event pulse on ``clk`` is seen by a ``ctrl_clk`` register only every second cycle, and simultaneous events of four partitions count once.
      - minor

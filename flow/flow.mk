@@ -82,6 +82,7 @@ partition-abstract: partition-place
 	$(abstract)
 
 partition-views: partition-final
+	$(MAKE) --no-print-directory partition-vt-eco
 	$(MAKE) --no-print-directory partition-abstract-final
 
 # Repair of the routed partition (slew, unbuffered ports, hold) in the
@@ -97,8 +98,18 @@ partition-eco:
 	$(call orfs,ldc_partition) FLOW_VARIANT=eco run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/eco_repair.tcl
 	$(call orfs,ldc_partition) FLOW_VARIANT=eco do-6_report do-gds
 
+# Setup misses left on the routed partition go to SLVT twins of their
+# cells, in the variant eco, with ORFS's final report and GDS from it
+partition-vt-eco:
+	mkdir -p $(PARTITION_ECO)
+	cp $(PARTITION_RESULTS)/6_final.odb $(PARTITION_ECO)/6_0_eco_input.odb
+	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_ECO)/6_0_eco_input.sdc
+	cp $(PARTITION_RESULTS)/6_final.spef $(PARTITION_ECO)/6_0_eco_input.spef
+	$(call orfs,ldc_partition) FLOW_VARIANT=eco run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/eco_vt_swap.tcl
+	$(call orfs,ldc_partition) FLOW_VARIANT=eco do-6_report do-gds
+
 partition-abstract-final:
-	$(MAKE) --no-print-directory abstract-now PARTITION_VIEW_ODB=$(PARTITION_RESULTS)/6_final.odb ABSTRACT_ARGS=ABSTRACT_PROPAGATED=1
+	$(MAKE) --no-print-directory abstract-now PARTITION_VIEW_ODB=$(PARTITION_ECO)/6_final.odb ABSTRACT_ARGS=ABSTRACT_PROPAGATED=1
 
 abstract-now:
 	$(abstract)

@@ -76,9 +76,13 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # Routing and finishing
+# Global routing leaves about 560 gcells of overflow on M6 over the east
+# ingress SRAM, where partition 0's return pins rise under it (top run 9),
+# and detailed routing takes them on.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The SRAMs come without layout. The partitions' GDS is merged into the top's.
 export GDS_ALLOW_EMPTY = fakeram.*
-export ADDITIONAL_GDS = $(LDC_ROOT)/build/flow/results/asap7/ldc_partition/base/6_final.gds
+export ADDITIONAL_GDS = $(LDC_ROOT)/build/flow/results/asap7/ldc_partition/eco/6_final.gds
 export SKIP_REPORT_METRICS = 1
 # The flow's own drop analysis feeds the grid over every M9 strap and stops
 # on M8 and M9, which the platform gives no resistance. Sign-off measures

@@ -30,3 +30,18 @@ Run 8 is the floorplan now in ``flow/tcl/top_floorplan.tcl`` and ``flow/tcl/top_
     Total          6747768       1471790           21.81%             3 /  0 / 56
 
 Setup at the slow corner after placement went from -34.1 ps (run 4) to +29.0 ps, with ideal clocks and the views of the routed partition (run 8). Hold at the fast corner was -8.9 ps before repair.
+
+After the tree (runs 9 and 10)
+------------------------------
+
+Run 9 took the floorplan of run 8 through the clock tree and global routing. Hold repair after the tree inserted 3,598 buffers, and global routing then ended with 561 gcells of overflow, 400 of them on M6, all between x = 80 and 140 um::
+
+    M2             1239808        448318           36.16%             1 /  0 / 75
+    M4             1192105        413824           34.71%             1 /  0 / 78
+    M6              788196        246454           31.27%             1 /  0 / 400
+    Total          6747973       1539373           22.81%             3 /  2 / 561
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The nets there are mostly ``ret_data`` of ``u_partition0`` (244 of the report's entries), ``depart_line`` and ``scan_out``. With the 60 um channel the east SRAM spans x = 94 to 127 um, and partition 0's return pins, the last group on its north edge, start at about x = 100 um, so they rise under the SRAM. The routed top of this milestone was built from run 9 with ``-allow_congestion``, so that detailed routing takes on the overflow. With only 10 congestion iterations instead of 30 the overflow was 5,555, so the run kept 30.
+
+Run 10 (a trial in its own build folder, ``INGRESS_CHANNEL_WIDTH=30``) narrowed the channel to 30 um, which ends the east SRAM at x = 97 um, clear of those pins. The data registers still fit in the channel with the region, and the trial route after placement gave 37 gcells of overflow against run 8's 56, with setup at +93.6 ps against +29.0 ps. The flow keeps 60 um until a run through the tree confirms it.

@@ -4,8 +4,8 @@ design = "designs/ldc_partition.json"
 
 [files]
 synth = "build/flow/results/asap7/ldc_partition/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ldc_partition/base/6_final.odb"
-gds = "build/flow/results/asap7/ldc_partition/base/6_final.gds"
+odb = "build/flow/results/asap7/ldc_partition/eco/6_final.odb"
+gds = "build/flow/results/asap7/ldc_partition/eco/6_final.gds"
 
 # Port budgets, derived in the constraints document from the top's floorplan
 [[timing.port]]

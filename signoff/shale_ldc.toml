@@ -43,7 +43,7 @@ model = ["tb/models/fakeram7_64x256.v"]
 [[macro]]
 name = "ldc_partition"
 lef = "build/flow/views/ldc_partition/ldc_partition.lef"
-gds = "build/flow/results/asap7/ldc_partition/base/6_final.gds"
+gds = "build/flow/results/asap7/ldc_partition/eco/6_final.gds"
 lib = { slow = "build/flow/views/ldc_partition/ldc_partition_slow.lib", typical = "build/flow/views/ldc_partition/ldc_partition_typical.lib", fast = "build/flow/views/ldc_partition/ldc_partition_fast.lib" }
 
 [[inserted]]

@@ -64,6 +64,9 @@ set sram_height [expr {[$sram_master getHeight] / double($micron)}]
 set register_band 6.0
 set band 10.0
 set channel_width 60.0
+if {[info exists ::env(INGRESS_CHANNEL_WIDTH)]} {
+    set channel_width $::env(INGRESS_CHANNEL_WIDTH)
+}
 set sram_bottom [expr {floor(($core_top - $register_band - $sram_height) / 0.048) * 0.048}]
 if {$sram_bottom < $partition_top + 2} {
     error "the top region is too low for the ingress SRAMs"
