@@ -148,7 +148,14 @@ Three checks hold the flow's output. The first two were each seen to fail on a d
 
 ``signoff run signoff/ldc_partition.toml --early`` on the global placement judges the constraints in both sign-off modes and the tap rule.
 
+Repair on the routed database
+-----------------------------
+
+``flow/tcl/eco_vt_swap.tcl`` (``make partition-vt-eco``, part of ``partition-views``) reads the routed partition with its extracted parasitics and gives every cell on a setup path within 5 ps of missing at the slow corner its SLVT twin. The twins share footprint and pins, so no wire changes, and ORFS's final report and GDS are made again from the result in the variant ``eco``, whose database, netlist and GDS are the partition's final ones. On partition run 7 it swapped seven cells and took the worst setup slack from -12.9 ps to +16.5 ps.
+
+``flow/tcl/eco_repair.tcl`` (``make partition-eco``) repairs slew, unbuffered inputs and hold on the routed database and routes the changed nets again. It is not part of the build: its detailed route stopped on a pin without access (DRT-1231) on a net that it had not touched, and the same fixes went into the flow's own settings instead.
+
 Status
 ------
 
-The partition runs through detailed placement with every check passing, and the top through its floorplan and placement, on views of the placed partition. The clock tree, routing and sign-off of either level are not done yet. The run records in ``runs/`` hold the figures.
+The partition runs to GDS and passes the whole ``signoff`` command (partition run 7). The top runs through its clock tree and global routing, which leaves 561 gcells of overflow (top run 9); it has no routed database yet. The run records in ``runs/`` hold the figures.

@@ -10,3 +10,10 @@ partition_05_integration,ldc_partition,3_5_place_dp,0.0,0.0,-0.3,0,,17036,51.0,3
 top_04_integration,shale_ldc,3_5_place_dp,-34.1,-65.7,-4.2,2301,,116423,64.7,20492
 synthesis_locator_width,ldc_partition,1_synth,,,,,,,,31637
 top_05_eco_leg_trial,shale_ldc,trial_grt,,,,12234,,116423,,
+partition_06_clock_tree_route,ldc_partition,6_final (signoff),1.1,0.0,-4.9,0,0,17036,54.1,36884
+top_06_sram_channel_30,shale_ldc,trial_grt,-241.3,-1422.6,,7459,,116423,64.6,20084
+top_07_pins_over_srams,shale_ldc,trial_grt,,,,7434,,116423,64.6,
+top_08_channel_60_region,shale_ldc,trial_grt,29.0,0.0,-8.9,56,,116423,64.6,20413
+top_09_tree_grt,shale_ldc,5_1_grt,,,,561,,116423,,
+partition_07_signoff_pass,ldc_partition,6_final eco (signoff),16.5,0.0,4.4,0,0,17036,54.6,37449
+top_10_channel_30_trial,shale_ldc,trial_grt,93.6,0.0,-8.9,37,,116423,,

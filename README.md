@@ -2,53 +2,61 @@
 
 Shale-LDC is the write-buffered ECC line controller of one 2 MB MRAM last-level-cache slice. It takes reads, dirty writebacks and fills from the slice's tag pipeline, buffers writes, protects every 256-bit beat with a BCH code that corrects two errors and detects three (a 275-bit codeword), schedules the slice's 32 MRAM banks, restores lines read with a corrected error and returns read data. It is built in ASAP7 at 1.06 GHz with OpenROAD-flow-scripts and our own Tcl, as four identical hardened partitions (`ldc_partition`, one bank group each) under a top (`shale_ldc`) that holds the ingress write queue, request router, return merge, patrol scrubber, AXI4-Lite registers and clock and reset generation. Ten 64x256 SRAMs: two in each partition's write buffer, two in the ingress queue.
 
-![Placed top level: four partitions along the south edge, ingress SRAMs at the west end](doc/images/shale_ldc_placed.png)
+![Routed partition: write buffer red, bank scheduler blue, decoder orange, encoder purple, SRAMs dark blue](doc/images/ldc_partition_routed.png)
 
-The picture is the top's detailed placement in run `top_04_integration`: partitions and SRAMs dark blue, ingress queue yellow, register block red, request router blue, return merge orange. `doc/images/ldc_partition_placed.png` shows a partition (run `partition_05_integration`).
+The picture is the routed partition of run `partition_07_signoff_pass`. `doc/images/shale_ldc_placed.png` shows the placed top of run `top_09_tree_grt`: partitions and SRAMs dark blue, ingress queue yellow, register block red, return merge orange.
 
 ## Targets and results
 
-The placement figures come from runs `partition_05_integration` and `top_04_integration`, made on the RTL and flow of commit 863e058 (the RTL has not changed since); the bench figures from the CI run of commit f78f20e. Figures at SS, 0.63 V, 100 C, after placement with estimated parasitics and ideal clocks, 5% OCV and 30 ps setup uncertainty, unless stated. The design is **not signed off**: no level has been through the clock tree, routing or the whole `signoff` command yet.
+The partition's figures come from its whole `signoff` run on the RTL of commit 6eba026 and the flow of commit 7474565 (run `partition_07_signoff_pass`, recorded in `runs/signoff.csv`); the bench figures from the same run. The top has been through its clock tree and global routing only, so its figures are from placement and global routing (runs `top_08_channel_60_region` and `top_09_tree_grt`) and rest on the partition's views. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF, unless stated.
 
-| target | specification | measured | run |
+**`ldc_partition` is signed off (SIGNOFF PASS). `shale_ldc` is not signed off: it has no routed database yet.**
+
+| target | specification | partition (`partition_07_signoff_pass`) | top |
 |---|---|---|---|
-| core clock | 943 ps (1.06 GHz) | partition WNS +105.6 ps (met), top WNS -34.1 ps on 5 endpoints | `partition_05_integration`, `top_04_integration` |
-| write throughput | at least 0.98 beats a cycle | 1.0 | bench `test=workload` (`make bench`) |
-| read throughput | at least 0.98 beats a cycle | 0.9994 | bench `test=workload` |
-| clean-read latency | at most 7 cycles | 6 | bench `test=workload` |
-| partition utilization | 52% | 51.0% | `partition_05_integration` |
-| channels between partitions | at most 12 um | 10 um | top floorplan, `flow/tcl/top_floorplan.tcl` |
-| SLVT share | at most 35% of cells | partition 16.0%, top 7.5% | `partition_05_integration`, `top_04_integration` |
-| cells | about 23,000 a partition, 13,000 top | 32,138 a partition, 20,492 (149,044 placed cells in all) top | as above |
-| static IR drop | 2.5% a rail (0.5% partition, 2.0% top) | not yet measured | |
-| hold at FF | no violation | not yet measured with a clock tree | |
+| core clock 943 ps, setup at SS | no violation | WNS +16.5 ps, TNS 0 (FF +321.6 ps) | +29.0 ps after placement, ideal clocks (`top_08`); not timed after the tree |
+| hold at FF (and SS) | no violation | WNS +4.4 ps at FF, +22.8 ps at SS | not yet measured |
+| write / read throughput | at least 0.98 beats a cycle | 1.0 / 0.9994 (bench, RTL and netlists) | same bench |
+| clean-read latency | at most 7 cycles | 6 | same bench |
+| partition utilization | 52% | 54.3% on the final database, 54.6% with taps as `signoff` counts (51.0% after placement) | |
+| channels between partitions | at most 12 um | | 10 um |
+| SLVT share | at most 35% of cells | 14.6% (5,449 of 37,449 cells, final database) | 7.6% after placement (`top_08`) |
+| static IR drop | 2.5% a rail (0.5% partition, 2.0% top) | 0.35% (2.2 mV) | not yet measured |
+| DRC / LVS | clean | 0 violations / clean | |
+| routing | no overflow, no router violation | 0 overflow, 0 violations | 561 gcells of overflow after the tree (`top_09`) |
+| power, workload at SS | | 26.3 mW | |
+| cells | about 23,000 a partition, 13,000 top | 37,449 placed (29,208 logic) | 20,413 placed (`top_08`) |
+| outline | | die 171.612 x 100.98 um (17,329 um2), core 170.532 x 99.9 um | die 722.142 x 162.54 um (117,377 um2) |
+
+Clock of the routed partition: insertion 295 ps at SS (173 ps at FF) at the registers' mean, skew 93 ps, port skew 23 ps. Coverage of the bench: 100% of lines and branches of the partition's RTL in its run, 99.8% over the whole RTL; mutants 30 of 30 and 20 of 20 caught at the top.
 
 ## What is closed and what is open
 
 Closed, as of the commit that carries this README:
-- Specification (`doc/interface.rst`), plan with floorplan and clocking (`doc/plan.rst`), ECC code (`doc/ecc.rst`), design review table (`doc/design_review.rst`).
-- Two Murphi models of the ordering rules (`make model`, outside CI); all runs pass and 25 broken variants fail as required (`doc/models.rst`).
-- The whole RTL, hand-written, at full size, with `LOCATOR_WIDTH` set to 32 from the first synthesis (`runs/synthesis_locator_width.rst`).
-- The self-checking top-level testbench and reference model: twelve runs pass; `signoff run signoff/shale_ldc.toml --only lock,design,bench,mutants` passes (mutants caught above the bars, survivors listed below).
-- Constraints by mode for both levels; the flow of both levels through detailed placement with its gate, floorplan check and `signoff run --early`.
+- Specification, plan, ECC code and design review (`doc/`), Murphi models (`make model`), the whole RTL, the self-checking bench and reference model.
+- RTL freeze at commit 6eba026 (`runs/rtl_freeze.rst`).
+- `ldc_partition` from RTL to GDS, with scan (four chains), clock tree, routing, fill, an SLVT swap stage on the routed database, and its views for the top, one Liberty a corner from the routed database without the clock's driving cell: SIGNOFF PASS in both modes at every corner.
+- The bench passes from random and all-ones starts, on RTL and on the partition's netlists; no mutant of the draw survives; coverage is in CI.
+- The top's floorplan with the ingress SRAMs facing a shared channel, its grid up to M9 and its bump sources (`signoff/shale_ldc.bumps.toml`), and the tree with the control clock gate moved up its driver chain.
+- Own checks written and seen to fail on bad inputs (`doc/own_checks.rst`): scan shift through every chain, four-state reset simulation, clean-read latency, final floorplan targets, IR sum and flat timing. `make signoff` runs both levels, the `signoff` command and these checks.
 
-Open:
-- Clock trees, routing, GDS and the whole `signoff` run at both levels.
-- Cell counts are above the plan's estimates (see the table); the outlines follow the measured cells, so the die is 722 x 162.5 um rather than about 640 x 142 um.
-- Partition utilization is 51.0% against 52% after `LOCATOR_WIDTH` went to 32; the outline was sized at width 64.
-- The top's trial global route overflows in 2,301 gcells, mostly over the east ingress SRAM (`runs/top_04_integration.rst`). With the ECO revision's response leg added it carries both legs without new overflow in the corridor, provided the ECO pins start 100 um east of the west edge (`runs/top_05_eco_leg_trial.rst`, review R6).
-- Three mutants still survive the bench (the mutant check's bars are met): a forward pin kept for a second hit read (`rtl/ldc_bank_scheduler.v`, `keep_match`), a restore write in a cycle with a write-bus beat (`rtl/ldc_write_buffer.v`, `restore_write`), and the forward pick's rotating pointer (`forward_pointer`). Each needs a better test. Cases C8, C9 and C12 of the models are covered only by the existing declines and pressure runs, not yet as directed cases.
+Open (each in `signoff/pending` with its figure where it has one):
+- The top has not been routed. Its global route after the tree leaves 561 gcells of overflow over the east ingress SRAM, where partition 0's return pins rise under it (`runs/top_06_ingress_floorplan.rst`); a 30 um channel gave 37 gcells in a trial route after placement, and is the next top run. So the top's `signoff` run, the R8 trial on its routed database and R9's drop at the top are still to do.
+- Our own checks need both final netlists and layouts, so none has run on final data yet; on the placed netlists, scan shift and read latency (6 stages) passed, and the reset simulation found `tp_wrsp_declined` unknown, which was fixed in the RTL before freeze.
+- Partition utilization is 54.3% on the final database against the specification's 52%: the tree's hold repair added about 3,000 buffers after the outline was sized at placement. The SLVT share (14.6%) and this figure were counted on the final database by a query with the definitions of `scripts/check_final.tcl`, since that script reads both levels and the top has no final database.
+- The repair stage on the routed database (`flow/tcl/eco_repair.tcl`) stopped in detailed routing on a pin without access (DRT-1231); the partition's fixes went into the flow instead.
+- Cell counts are above the plan's estimates; the locked cell ceilings (46,000 and 26,000) are met.
 
 ## Using it
 
-Tools needed, all on the machine image: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, and rumur from Debian for `make model`.
+Tools needed, all on the machine image: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3, and rumur from Debian for `make model`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | what CI runs: bench and mutants, unit benches, the partition flow through placement with its gate and floorplan check, and the early sign-off of both levels |
-| `make bench` | lock, design and bench checks of the top level |
-| `make unit` | unit benches of the BCH units, the partition, the top's units and the register block |
-| `make model` | the Murphi models |
-| `make partition-place`, `make top-place` | the flow of each level through placement; `doc/flow.rst` lists every target |
+| `bash .ci/run` | what CI runs: bench, mutants and coverage, unit benches, the partition flow through placement with its gate and floorplan check, and the early sign-off of both levels |
+| `make signoff` | both levels from RTL to GDS, then the `signoff` command at each level and our own checks (hours) |
+| `make bench`, `make mutants`, `make unit`, `make model` | the bench checks, mutants, unit benches and Murphi models |
+| `make partition-views`, `make top-final` | each level through the flow; `doc/flow.rst` lists every target |
+| `make own-checks`, `make own-checks-selftest`, `make layout-checks-selftest` | our own checks and their bad-input self-tests |
 
-The build goes to `build/`. Run records are in `runs/` (`runs/runs.csv` and one `.rst` a run).
+The build goes to `build/`. Run records are in `runs/` (`runs/runs.csv`, `runs/signoff.csv` and one `.rst` a run).
