@@ -66,6 +66,7 @@ bump-sources-check:
 	diff signoff/shale_ldc.bumps.toml build/bumps/shale_ldc.bumps.toml
 
 include flow/flow.mk
+include flow/eco_trial.mk
 
 # Our own checks of the final netlists and layouts. The partition's final
 # database is that of its swap stage (variant eco).

@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work began, by work
      - A register between ``ctrl_clk_en`` and the clock gate makes the gate pass the master's non-control edge. AXI4-Lite inputs then get 63 ps where timing analysis, referenced to the block's own ``ctrl_clk``, reports 1,006 ps, and zero-delay simulation passes too.
      - serious
      - Gate enable is ``ctrl_clk_en`` and not ``passed``, so the pin selects the edge that ends its cycle and a stuck-high input passes every second edge only. The gate sits by the west control pins; ``ctrl_clk_en`` has a 380 ps budget against ``clk``.
-     - bench assertion on every AXI4-Lite output change in every run, run ``test=ctrl_clk_en_stuck``; unit bench ``tb_clock_reset`` (regular, random, stuck-high and stuck-low enables); gate-level simulation of the partition's netlists in ``signoff`` (partition run 6) failed from random starts because of a fault in the bench's MRAM model, since fixed; not yet run again on netlists
+     - bench assertion on every AXI4-Lite output change in every run, run ``test=ctrl_clk_en_stuck``; unit bench ``tb_clock_reset`` (regular, random, stuck-high and stuck-low enables); gate-level simulation in ``signoff``: every run passes on the partition's synthesized and final netlists from every start (partition run 7) and on the top's synthesized netlist; the top's final netlist does not exist yet
    * - R2
      - Read R of line L accepted in cycle 0, fill W of L in cycle 1. R waits for a read-queue credit while W reaches the write buffer, so R returns W's data and the dirty victim goes to DRAM as the fill data.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began, by work
      - About 265 flops moved by the ECO add about 126 fF to clock leaves sized for their own clusters; with no clock buffer added or resized, slew passes 60 ps and the port registers drift out of the skew window.
      - serious
      - The base clock tree has spare leaf drive at both landing sites; a trial of the ECO script on the base database proves slew and skew.
-     - ECO trial run on the routed database (not yet run)
+     - ECO move trial on the top after its tree (``runs/top_eco_move_trial.rst``, on ``4_cts.odb`` with estimated parasitics, since the routed top does not exist yet): with no clock buffer added, the moved registers' clock slew reaches 368 ps at the typical corner against 60 ps, on nearest or spread leaves alike. The fix is not yet in the base tree: it needs spare leaves at the landing sites. Open
    * - R9
      - With bumps on a 50 um grid the top's share of the drop allowed about 1.1 W/mm2 while the SRAMs near the centre reached 1 W/mm2; the partition's share was mostly unused.
      - serious

@@ -45,6 +45,7 @@ Open (each in `signoff/pending` with its figure where it has one):
 - Our own checks need both final netlists and layouts, so none has run on final data yet; on the placed netlists, scan shift and read latency (6 stages) passed, and the reset simulation found `tp_wrsp_declined` unknown, which was fixed in the RTL before freeze.
 - Partition utilization is 54.3% on the final database against the specification's 52%: the tree's hold repair added about 3,000 buffers after the outline was sized at placement. The SLVT share (14.6%) and this figure were counted on the final database by a query with the definitions of `scripts/check_final.tcl`, since that script reads both levels and the top has no final database.
 - The repair stage on the routed database (`flow/tcl/eco_repair.tcl`) stopped in detailed routing on a pin without access (DRT-1231); the partition's fixes went into the flow instead.
+- Design review R8 stands and is worse than estimated: a trial of the ECO's register move on the top after its tree (`runs/top_eco_move_trial.rst`) put 403 of the 530 moved registers on three leaves and their clock slew reached 368 ps against 60 ps; spreading them still gave 174 ps. The base tree needs spare leaves at the landing sites before the ECO can meet its limits.
 - Cell counts are above the plan's estimates; the locked cell ceilings (46,000 and 26,000) are met.
 
 ## Using it
