@@ -17,3 +17,4 @@ top_08_channel_60_region,shale_ldc,trial_grt,29.0,0.0,-8.9,56,,116423,64.6,20413
 top_09_tree_grt,shale_ldc,5_1_grt,,,,561,,116423,,
 partition_07_signoff_pass,ldc_partition,6_final eco (signoff),16.5,0.0,4.4,0,0,17036,54.6,37449
 top_10_channel_30_trial,shale_ldc,trial_grt,93.6,0.0,-8.9,37,,116423,,
+top_eco_move_trial,shale_ldc,4_cts (trial),,,,,,116423,,25527

@@ -6,7 +6,7 @@ The interface ECO moves the 265 response output registers and the 265 leg regist
 How the move was made
 ---------------------
 
-``flow/tcl/eco_move_trial.tcl`` runs through ORFS's ``run`` target in its own work area (``make eco-trial``, from ``flow/eco_trial.mk``, four threads). It traces each ``tp_rsp_*`` port back through its buffers to the output register and then the leg register, the same trace as the leg trial of run 5, and mirrors both about the strip centre (x = 361.07 um), keeping each register's row. Every other cell is locked while ``detailed_placement`` finds the moved registers a site. Each moved register's ``CLK`` then joins the nearest existing leaf, that is the nearest net driven by a tree buffer that already clocks registers which stay where they are, and that comes from the same clock source. Distance is measured from the register to the leaf's buffer. The pins stay where they are, since moving them is the ECO's own work, so in this trial the output registers drive the unchanged east-end pins over 200 to 530 um of wire.
+``flow/tcl/eco_move_trial.tcl`` runs through ORFS's ``run`` target in its own work area (``make eco-trial``, from ``flow/eco_trial.mk``, four threads). It traces each ``tp_rsp_*`` port back through its buffers to the output register and then the leg register, the same trace as the leg trial of run 5, and mirrors both about the strip centre (x = 361.07 um), keeping each register's row. Every other cell is locked while ``detailed_placement`` finds the moved registers a site. Each moved register's ``CLK`` then joins the nearest existing leaf, that is the nearest net driven by a tree buffer that already clocks registers which stay where they are, and that comes from the same clock source. Distance is measured from the register to the leaf's buffer. The script stops if it finds other than 265 ports and 530 registers, or a register with no leaf to join, as it did on the placed database, which has no tree yet (``no leaf from clk for u_return_merge/out_return\[257\]$_DFF_P_``). The pins stay where they are, since moving them is the ECO's own work, so in this trial the output registers drive the unchanged east-end pins over 200 to 530 um of wire.
 
 The clock is then reported in one session a corner (slow, typical and fast), before and after the move, since with several corners loaded a generated clock's latency mixes them. The constraints are read as sign-off reads them in functional mode.
 
