@@ -76,9 +76,11 @@ exception                                        mode         reason
 ``create_generated_clock`` on the control gate   all (top)    the control clock is made inside the block
 ``set_max_delay 943 -ignore_clock_latency``      all (top)    ``rst_n`` and ``ctrl_rst_n`` are asynchronous
 and ``set_false_path -hold`` from the resets
-``set_multicycle_path -setup 10 -hold 9`` from   flow         shift runs at 10 ns and ``scan_en`` and
-``scan_en``, at the top also from ``test_mode``                ``test_mode`` change at tester speed; at the top,
-and ``scan_in`` and to ``scan_out``                           chains 0 to 15 cross the strip unregistered
+``set_multicycle_path -setup 10 -hold 9`` from   flow; at the shift runs at 10 ns and ``scan_en`` and
+``scan_en``, at the top also from ``test_mode``  top also     ``test_mode`` change at tester speed; at the top,
+and ``scan_in`` and to ``scan_out``              func         chains 0 to 15 cross the strip unregistered, and
+                                                              in functional mode no flop captures ``scan_in``
+                                                              and ``scan_out`` serves only the tester's shift
 ================================================ ============ ====================================================
 
-The multicycle paths exist only in the flow's own mode, which sign-off never reads. They keep the flow from buffering the long, unregistered scan wires of the partitions' chains, and the ``scan_en`` tree of 7,700 flops in each partition, for a 943 ps cycle that they never run at, while hold on those paths is still repaired. At the top the scan pins are launched by ``clk`` and captured in both clock domains, so the paths from them count the cycles of the launching clock (``-start``) and the paths to ``scan_out`` those of the capturing one (``-end``). Mixing the two, as a plain ``-setup 10`` with ``-hold 9`` does for a ``ctrl_clk`` capture, moved the hold check 8,487 ps late.
+In the partition the multicycle paths exist only in the flow's own mode, which sign-off never reads. At the top they stand in functional mode too: there the paths from the west-edge ``scan_in`` pins to the partitions' chains missed the 943 ps cycle by up to 539 ps at SS (on the tree of top run 11), though in that mode ``scan_en`` holds every scan flop's select at 0, in the partitions as well, so that no flop captures what ``scan_in`` carries. The bench drives ``scan_in`` at random in every functional run and checks every response against the reference model, on RTL and on the netlists that ``gatesim`` simulates, where the chains are stitched. They keep the flow from buffering the long, unregistered scan wires of the partitions' chains, and the ``scan_en`` tree of 7,700 flops in each partition, for a 943 ps cycle that they never run at, while hold on those paths is still repaired. At the top the scan pins are launched by ``clk`` and captured in both clock domains, so the paths from them count the cycles of the launching clock (``-start``) and the paths to ``scan_out`` those of the capturing one (``-end``). Mixing the two, as a plain ``-setup 10`` with ``-hold 9`` does for a ``ctrl_clk`` capture, moved the hold check 8,487 ps late.

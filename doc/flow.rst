@@ -107,6 +107,12 @@ Clock tree
 
 The port budgets follow the tree. The hook sets ``::clock_tree_built``, sources the constraints again (the flow has unset ``SDC_FILE`` by then, so they come under ``LDC_SDC_FILE``), so that every input and output delay is measured from the registers' mean clock arrival, and only then repairs setup and hold (``SKIP_CTS_REPAIR_TIMING = 1``). Margins are 5 ps for setup and hold. Hold repair inserts a few thousand buffers, mostly on the port inputs, whose minimum delay of 0 ps against the mean arrival leaves the later half of the registers short, and on scan links. That is above ORFS's default cap of a fifth of the cells, so the hook allows 40%.
 
+Clock gates whose registers the tree clocks late move up their own driver chain (``flow/tcl/clock_gate_balance.tcl``): the tree builder balances a gate's clock pin like a register's, without the tree that the gate drives. How late each gate's registers are is measured in a session of its own with the slow corner alone (``flow/tcl/clock_gate_late.tcl``), since with both corners loaded the latency of a generated clock mixes them: the control clock's registers read 767 ps at the slow corner there, and 918 ps with the slow corner alone (top run 11). Measured in the session of both corners, the control clock gate moved up 224 ps of its real 417, and the control registers stayed 190 ps late. The gate now moves up to the net that arrives 417 ps earlier on the core clock's own tree, which no generated clock touches.
+
+At the top the hook then adds spare leaves for the interface ECO (``flow/tcl/spare_leaves.tcl``, design review R8). The ECO moves the 530 response output and leg registers to their mirror images about the die's centre line and may not add or resize a clock buffer. The hook traces the registers from the ``tp_rsp_*`` ports, mirrors their places, sorts them west to east and cuts them into groups of 24 (``SPARE_LEAF_PINS``), and gives each group a ``BUFx12`` leaf at its centre with two ``INVx5`` dummy loads. Six leaves at a time hang on a ``BUFx12`` trunk at their centre, which takes the net two levels above the nearest register leaf, so that a spare leaf sits as deep in the tree as a register leaf. With leaves hung straight on the register leaves' parent nets, the moved registers came out up to 100 ps late.
+
+The same flow mode still mixes the corners for the control clock when the hook repairs hold: after repair the flow reports about -270 ps of hold on paths into the register block that one corner alone at the fast corner puts at -1.5 ps, so hold buffers are added there that sign-off does not need.
+
 The scan stitch matters here. Ordered by location alone, chains ran between flops of different clock gates (the decoder's rows, for example, lie on top of each other), and each such link carried the skew between two gated branches. Hold repair then stopped at the buffer cap with 7,107 buffers and misses left. Ordered by clock branch, the same partition needed 2,911 (partition run 6).
 
 On the routed partition the registers' insertion delay is 270 to 355 ps at the slow corner (mean 307 ps, skew 85 ps) and 156 to 206 ps at the fast corner (mean 179 ps, skew 50 ps), and both SRAMs' clock pins are reached at 330 and 332 ps, within the registers' range (``scripts/clock_report.tcl``, partition run 6). The skew is that between the register tree and the 101 gated branches, which the tree builder balances only coarsely.
@@ -122,7 +128,7 @@ Top
 The top is synthesized with the partition as a black box (its Liberty view), and floorplanned by ``flow/tcl/top_floorplan.tcl``:
 
 - The four partitions stand in a row, ``u_partition0`` to ``u_partition3`` west to east by name, 10 um apart and centred on the core. Under them a band of 20 rows (5.4 um) takes the buffers of the ``mram<p>`` ports: 12 rows for the buffers and 8 that the 2 um macro halo cuts.
-- The two ingress SRAMs stand at the west end of the top region with their pins facing each other across a 60 um channel, the west one mirrored, each with a 10 um soft band in front of its pins. ``flow/tcl/top_regions.tcl`` holds the write-data port register, the west bus register and the cells between them and the SRAMs in the channel during global placement, and releases them afterwards. 6 um of rows between the SRAMs and the north edge (4 um once the halo is cut) take the write-channel port registers. Side by side with both pins facing east, the west SRAM's data crossed the east one on M6 and overflowed (top runs 6 to 8).
+- The two ingress SRAMs stand at the west end of the top region with their pins facing each other across a 30 um channel, the west one mirrored, each with a 10 um soft band in front of its pins. ``flow/tcl/top_regions.tcl`` holds the write-data port register, the west bus register and the cells between them and the SRAMs in the channel during global placement, and releases them afterwards. 6 um of rows between the SRAMs and the north edge (4 um once the halo is cut) take the write-channel port registers. Side by side with both pins facing east, the west SRAM's data crossed the east one on M6 and overflowed (top runs 6 to 8). With a 60 um channel the east SRAM stood over partition 0's return pins and global routing after the tree overflowed there by 561 gcells (top run 9); at 30 um a trial route after placement gave 37 (top run 10).
 - ``flow/tcl/top_regions.tcl`` holds the return merge (the merge register and the 930 cells in front of it, found as the fan-in of the ``merge_*`` flops) in a 60 um wide region at the centre of the top region, before global placement. ``improve_placement`` does not keep cells in their regions, so the top runs detailed placement without it (``ENABLE_DPO = 0``).
 - ``flow/tcl/top_pins.tcl`` then puts the write channel over the ingress SRAMs and the channel, the write responses, credits and read requests from there to the centre of the north edge, ``clk`` at its centre and the responses over its east 200 um. Each ``mram<p>`` port stands on M5 straight under the matching pin of partition *p*. Control, reset and scan pins go on M6 on the west edge, above the west partition, so that they cross the SRAMs on a layer that the SRAMs leave free.
 

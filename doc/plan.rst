@@ -234,7 +234,7 @@ Floorplan
 
 Partition, about 150 x 87 um. The two write-buffer SRAMs stand in the north-west and north-east corners with their pins facing the centre (the west one mirrored), and 10 um in front of the pins for buffers. The decoder occupies a column in the middle, from the south input registers to the north return registers. The encoder, write staging and bank scheduler sit along the south edge beside the MRAM output registers. North-edge pins carry the write bus, read requests, slots, events and return data, with the clock, reset and scan pins. South-edge pins carry the bank group in the order of the top's ``mram<p>`` ports. The partition routes on M1 to M6, with its supply pins on M6.
 
-Top region. M7 over the partitions is vertical, so every east-west top-level wire runs in the top region on M2, M4 and M6. The ingress SRAMs stand at the west end, out of every east-west path, with their pins facing each other across a 60 um channel that holds the write-data port register and the west bus register, so that only the west bus leaves eastwards over an SRAM. The write-channel pins stand over the SRAMs and the channel, above a row band for the write-channel port registers (top runs 6 to 8). East of them come the register block, scrubber, reset synchronizers and the control clock gate, as near the west control pins as the SRAMs allow, then the ingress queue control and the router; the merge and slot allocator at the strip centre; the response leg and output registers towards the east end. ``clk`` enters at the centre of the north edge.
+Top region. M7 over the partitions is vertical, so every east-west top-level wire runs in the top region on M2, M4 and M6. The ingress SRAMs stand at the west end, out of every east-west path, with their pins facing each other across a 30 um channel that holds the write-data port register and the west bus register, so that only the west bus leaves eastwards over an SRAM. The write-channel pins stand over the SRAMs and the channel, above a row band for the write-channel port registers (top runs 6 to 8). At 60 um the east SRAM stood over partition 0's return pins and global routing overflowed there (top run 9), so the channel is 30 um (top runs 10 and 11). East of them come the register block, scrubber, reset synchronizers and the control clock gate, as near the west control pins as the SRAMs allow, then the ingress queue control and the router; the merge and slot allocator at the strip centre; the response leg and output registers towards the east end. ``clk`` enters at the centre of the north edge.
 
 At the busiest point, just west of the centre, the top region carries the write bus (about 276 wires), the return buses of partitions 0 and 1 (2 x 265) and about 100 request, slot, credit and scan wires, about 900 in all on three horizontal layers. The ECO revision adds the 265-wire leg going west. The top region's height is checked by a trial global route that carries both legs (review R6).
 
@@ -251,4 +251,4 @@ Full scan with clock gating. Flops become ASAP7 ``SDFH`` cells after synthesis a
 The interface ECO
 -----------------
 
-The next tag-pipeline revision moves ``tp_rsp_*`` to the west end of the north edge and tightens every ``tp_*`` budget to 470 ps. The merge sits at the strip centre, so only the response leg and output registers (about 530 flops and their buffers, under 9% of the top's cells against the 12% allowed) move, to the same distance west of the centre. Those registers hold nothing but the leg, so moving them changes no logic and the ECO is equivalent to the unchanged RTL. Every ``tp_*`` register sits next to its pin, so the base layout already meets 470 ps on the ports that stay. The ECO revision's response pins start east of the ingress SRAMs, about 140 um from the west edge since the SRAMs now span 127 um: a trial global route with both legs showed that pins over the SRAMs can only be reached by detours over partition 0, while the corridor from the centre carries the westward leg without overflow (run ``top_05_eco_leg_trial``). No clock buffer may be added or resized in the ECO, so the base clock tree is built with spare leaf drive at the two sites where the moved registers will land, and a trial of the ECO script on the base database checks clock slew and skew there (review R8).
+The next tag-pipeline revision moves ``tp_rsp_*`` to the west end of the north edge and tightens every ``tp_*`` budget to 470 ps. The merge sits at the strip centre, so only the response leg and output registers (about 530 flops and their buffers, under 9% of the top's cells against the 12% allowed) move, to the same distance west of the centre. Those registers hold nothing but the leg, so moving them changes no logic and the ECO is equivalent to the unchanged RTL. Every ``tp_*`` register sits next to its pin, so the base layout already meets 470 ps on the ports that stay. The ECO revision's response pins start east of the ingress SRAMs, about 110 um from the west edge since the SRAMs and their channel span about 97 um: a trial global route with both legs showed that pins over the SRAMs can only be reached by detours over partition 0, while the corridor from the centre carries the westward leg without overflow (run ``top_05_eco_leg_trial``). No clock buffer may be added or resized in the ECO, so the base clock tree is built with spare leaves where the moved registers will land: after the tree, one ``BUFx12`` for each 30 landing sites, mirrored from today's registers, hung on the same net as the nearest register leaf and loaded with two dummy inverters (``flow/tcl/spare_leaves.tcl``). A trial of the ECO script on the base database checks clock slew and skew there (review R8).

@@ -69,6 +69,11 @@ export POST_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/tcl/supplies.tcl
 export PRE_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_pre.tcl
 export POST_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Spare leaves at the landing sites of the interface ECO's moved registers,
+# one for each 24 of them (flow/tcl/spare_leaves.tcl). With 30, five of the
+# moved registers' clock slew reached 60.4 ps at the typical corner, against
+# 60, in the ECO trial on the tree of top run 11.
+export SPARE_LEAF_PINS = 24
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
@@ -76,9 +81,9 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # Routing and finishing
-# Global routing leaves about 560 gcells of overflow on M6 over the east
-# ingress SRAM, where partition 0's return pins rise under it (top run 9),
-# and detailed routing takes them on.
+# The upper layers hold back less for global routing than the platform's
+# 25% (flow/tcl/top_grt_layers.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The SRAMs come without layout. The partitions' GDS is merged into the top's.
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -97,11 +97,17 @@ set_input_delay {*}$core_outside -max 380 [get_ports {scan_en test_mode scan_in[
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core_outside -max 380 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
-if {$mode eq "flow"} {
+if {$mode ne "shift"} {
     # The flow leaves the scan pins free so that shift paths get hold
     # repair, but their setup belongs to the 10 ns shift clock and to the
     # slow tester edges of scan_en and test_mode. Chains 0 to 15 cross the
-    # whole strip unregistered.
+    # whole strip unregistered. In functional mode the scan pins carry
+    # nothing: scan_en holds every scan flop's SE at 0, in the partitions
+    # too, so no flop captures scan_in, and scan_out serves only the
+    # tester's shift (interface specification, test mode and scan). The
+    # bench drives scan_in at random in every functional run and checks
+    # every response against the reference model. The same bound therefore
+    # stands in functional mode; hold keeps its check at the launching edge.
     # The pins are launched by clk and captured in both clock domains, so
     # the count goes by clk on the launching side, and on the capturing side
     # at scan_out.

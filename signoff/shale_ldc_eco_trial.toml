@@ -16,7 +16,7 @@ odb = "build/eco-trial/results/asap7/shale_ldc/$variant/6_eco_trial.odb"
 start = "build/eco-trial/results/asap7/shale_ldc/$variant/6_0_eco_input.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["u_return_merge/out_*", "u_return_merge/leg_*"]
-reason = "the ECO moves the response output and leg registers west and joins them to existing leaves"
+reason = "the ECO moves the response output and leg registers west and joins them to the spare leaves that the base tree holds for them"
 
 # The top's own settings, as in its sign-off configuration
 [[timing.port]]
@@ -54,7 +54,7 @@ model = ["tb/models/fakeram7_64x256.v"]
 [[macro]]
 name = "ldc_partition"
 lef = "build/flow/views/ldc_partition/ldc_partition.lef"
-gds = "build/flow/results/asap7/ldc_partition/base/6_final.gds"
+gds = "build/flow/results/asap7/ldc_partition/eco/6_final.gds"
 lib = { slow = "build/flow/views/ldc_partition/ldc_partition_slow.lib", typical = "build/flow/views/ldc_partition/ldc_partition_typical.lib", fast = "build/flow/views/ldc_partition/ldc_partition_fast.lib" }
 
 [[inserted]]

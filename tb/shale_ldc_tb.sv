@@ -46,6 +46,11 @@ module shale_ldc_tb;
   logic test_mode = 1'b0;
   logic [19:0] scan_in = '0;
   wire [19:0] scan_out;
+
+  // Scan inputs change at random in every functional run: with scan_en at 0
+  // no flop captures them, so no response may change (the constraints'
+  // multicycle paths from scan_in rest on this in functional mode).
+  always @(negedge clk) if (!scan_en) scan_in <= 20'($urandom);
   wire ctrl_irq;
 
   // Tag-pipeline channels

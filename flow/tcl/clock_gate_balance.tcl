@@ -3,38 +3,15 @@
 # the tree that the gate drives behind it, so at the top the control clock's
 # registers were clocked 220 ps after the core clock's. Such a gate moves up
 # its own driver chain, to the tree net that arrives that much earlier, and
-# the tree is left as it is.
+# the tree is left as it is. How late each gate is comes from a session with
+# one corner; the arrivals on the core clock's own tree, which no generated
+# clock touches, are read here with both corners loaded.
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(LDC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# The clock gate above a register, through buffers, or none
-proc clock_gate_of {inst} {
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} {
-        return ""
-    }
-    set net [$iterm getNet]
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set cell [$driver getInst]
-        if {[string match ICG* [[$cell getMaster] getName]]} {
-            return [$cell getName]
-        }
-        set input [$cell findITerm A]
-        if {![string match BUF* [[$cell getMaster] getName]] || $input eq "NULL"} {
-            return ""
-        }
-        set net [$input getNet]
-    }
-    return ""
-}
 
 # Slow-corner arrival of the clock at a net's driver
 proc driver_arrival {net} {
@@ -45,7 +22,11 @@ proc driver_arrival {net} {
     return [slow_arrival [get_pins [string map {[ \\[ ] \\]} "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]]
 }
 
+# Each move changes the netlist, and the arrivals are read again only after
+# a new search: without it the walk of the next gate found no arrival and
+# stopped one buffer up (top run 11, the control clock gate).
 proc slow_arrival {pin} {
+    sta::worst_slack_cmd max
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     dict for {clock corners} $arrivals {
         if {[dict exists $corners slow]} {
@@ -55,60 +36,51 @@ proc slow_arrival {pin} {
     return ""
 }
 
-set register_sum 0.0
-set register_count 0
-set gate_arrivals {}
-dict for {clock pins} [::clock_arrival::latencies] {
-    dict for {pin corners} $pins {
-        set db_pin [sta::sta_to_db_pin $pin]
-        if {$db_pin eq "NULL" || ![dict exists $corners slow]} {
-            continue
-        }
-        set inst [$db_pin getInst]
-        if {[[$inst getMaster] getType] eq "BLOCK"} {
-            continue
-        }
-        set gate [clock_gate_of $inst]
-        if {$gate eq ""} {
-            set register_sum [expr {$register_sum + [dict get $corners slow]}]
-            incr register_count
-        } else {
-            dict lappend gate_arrivals $gate [dict get $corners slow]
-        }
-    }
+# Lateness of each gate's registers, from a session with the slow corner
+# alone (flow/tcl/clock_gate_late.tcl)
+set scratch $::env(RESULTS_DIR)/clock_gate_balance
+file mkdir $scratch
+write_db $scratch/input.odb
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set ::env(CLOCK_GATE_ODB) $scratch/input.odb
+set ::env(CLOCK_GATE_OUT) $scratch/late.txt
+file delete $scratch/late.txt
+if {[catch {exec $openroad -exit -no_splash -threads 4 $::env(LDC_ROOT)/flow/tcl/clock_gate_late.tcl >& $scratch/measure.log} message]} {
+    error "clock gate measurement failed, see $scratch/measure.log: $message"
 }
-if {$register_count} {
-    set register_mean [expr {$register_sum / $register_count}]
-    dict for {gate values} $gate_arrivals {
-        set sum 0.0
-        foreach value $values {
-            set sum [expr {$sum + $value}]
-        }
-        set late [expr {$sum / [llength $values] - $register_mean}]
-        if {$late < 50e-12} {
-            continue
-        }
-        set clock_pin [[$block findInst $gate] findITerm CLK]
-        set target [driver_arrival [$clock_pin getNet]]
-        if {$target eq ""} {
-            continue
-        }
-        set target [expr {$target - $late}]
-        set net [$clock_pin getNet]
-        while {[llength [$net getBTerms]] == 0} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-                break
-            }
-            set input [[$driver getInst] findITerm A]
-            set arrival [driver_arrival [$input getNet]]
-            set net [$input getNet]
-            if {$arrival eq "" || $arrival <= $target} {
-                break
-            }
-        }
-        $clock_pin disconnect
-        $clock_pin connect $net
-        puts [format "Clock gate %s %.0f ps late, its clock pin moves up to %s" $gate [expr {$late * 1e12}] [$net getName]]
+set file [open $scratch/late.txt]
+set gate_late [string trim [read $file]]
+close $file
+file delete $scratch/input.odb
+puts [exec grep "^Ungated registers" $scratch/measure.log]
+
+foreach entry [split $gate_late \n] {
+    lassign $entry gate late
+    if {$late < 50e-12} {
+        continue
     }
+    set clock_pin [[$block findInst $gate] findITerm CLK]
+    set target [driver_arrival [$clock_pin getNet]]
+    if {$target eq ""} {
+        error "no slow-corner clock arrival at the driver of $gate"
+    }
+    set target [expr {$target - $late}]
+    set net [$clock_pin getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set input [[$driver getInst] findITerm A]
+        set arrival [driver_arrival [$input getNet]]
+        set net [$input getNet]
+        if {$arrival eq "" || $arrival <= $target} {
+            break
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts [format "Clock gate %s %.0f ps late, its clock pin moves up to %s (%s ps, target %.0f ps)" $gate \
+        [expr {$late * 1e12}] [$net getName] \
+        [expr {$arrival eq "" ? "no arrival" : [format "%.0f" [expr {$arrival * 1e12}]]}] [expr {$target * 1e12}]]
 }

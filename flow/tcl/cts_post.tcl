@@ -58,6 +58,11 @@ foreach entry $::sram_clock_pins {
 
 source $::env(LDC_ROOT)/flow/tcl/clock_gate_balance.tcl
 
+# The top's spare leaves for the interface ECO's moved registers
+if {[info exists ::env(SPARE_LEAF_PINS)]} {
+    source $::env(LDC_ROOT)/flow/tcl/spare_leaves.tcl
+}
+
 # Port budgets follow the tree's mean arrival once it exists. The flow has
 # unset SDC_FILE by now, so the constraints come under our own name.
 set ::clock_tree_built 1

@@ -337,6 +337,35 @@ set limit 0
 if {[info exists ::env(ECO_TRIAL_LEAF_PINS)]} {
     set limit $::env(ECO_TRIAL_LEAF_PINS)
 }
+
+# Where the base tree has spare leaves for the move (flow/tcl/spare_leaves.tcl),
+# the registers join those as they were built: sorted west to east and cut
+# into groups of SPARE_LEAF_PINS, the n-th group on spare_leaf_n.
+set spares {}
+foreach net [$block getNets] {
+    if {[regexp {^spare_leaf_(\d+)_clk$} [$net getName] -> index]} {
+        lappend spares [list $index $net]
+    }
+}
+set spare_of [dict create]
+if {[llength $spares]} {
+    set spares [lsort -integer -index 0 $spares]
+    set per_leaf [expr {[info exists ::env(SPARE_LEAF_PINS)] ? $::env(SPARE_LEAF_PINS) : 30}]
+    set order {}
+    dict for {name entry} $moving {
+        lappend order [list $name [lindex [centre_of [lindex $entry 0]] 0]]
+    }
+    set position 0
+    foreach item [lsort -integer -index 1 $order] {
+        set group [expr {$position / $per_leaf}]
+        if {$group >= [llength $spares]} {
+            error "more moved registers than the spare leaves take"
+        }
+        dict set spare_of [lindex $item 0] [lindex $spares $group 1]
+        incr position
+    }
+    puts "Spare leaves: [llength $spares], $per_leaf moved registers each, west to east"
+}
 set touched [dict create]
 set joined [dict create]
 set records {}
@@ -348,7 +377,14 @@ dict for {name entry} $moving {
     set source [clock_source $old]
     lassign [centre_of $inst] x y
     set best ""
-    foreach leaf $leaves {
+    set candidates $leaves
+    if {[dict exists $spare_of $name]} {
+        set best [dict get $spare_of $name]
+        lassign [centre_of [[$best getFirstOutput] getInst]] bx by
+        set best_distance [expr {abs($bx - $x) + abs($by - $y)}]
+        set candidates {}
+    }
+    foreach leaf $candidates {
         lassign $leaf net leaf_source bx by
         if {$leaf_source ne $source || ($limit && [dict get $leaf_pins [$net getName]] >= $limit)} {
             continue

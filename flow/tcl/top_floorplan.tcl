@@ -55,15 +55,18 @@ set partition_top [expr {$partition_bottom + $partition_height}]
 # M7 alone are free. Side by side with both pins facing east, the west SRAM's
 # write and read data crossed the east SRAM on M6 and overflowed there (top
 # runs 4 and 6). The channel holds a 10 um band for buffers in front of each
-# pin edge and 40 um of rows for the data registers between them
-# (flow/tcl/top_regions.tcl). A band of rows above the SRAMs, 6 um less the
+# pin edge and 10 um of rows for the data registers between them
+# (flow/tcl/top_regions.tcl). At 60 um the east SRAM stood over partition
+# 0's return pins, whose wires rise there, and global routing after the tree
+# overflowed by 561 gcells over it (top run 9); at 30 um the trial route
+# after placement overflowed by 37 (top run 10). A band of rows above the SRAMs, 6 um less the
 # halo, takes the write channel's port registers.
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($micron)}]
 set sram_height [expr {[$sram_master getHeight] / double($micron)}]
 set register_band 6.0
 set band 10.0
-set channel_width 60.0
+set channel_width 30.0
 if {[info exists ::env(INGRESS_CHANNEL_WIDTH)]} {
     set channel_width $::env(INGRESS_CHANNEL_WIDTH)
 }
