@@ -24,7 +24,7 @@ PARTITION_VIEWS = $(FLOW_BUILD)/views/ldc_partition
     partition-cts partition-grt partition-route partition-final \
     partition-gate partition-check partition-early partition-report \
     partition-abstract top-synth top-floorplan top-gp top-place top-gate \
-    top-report top-early top-early-synth top-cts top-grt top-route top-final \
+    top-report top-early top-early-synth top-cts top-grt top-route top-final top-eco \
     partition-views partition-abstract-final abstract-now flow-clean
 
 partition-synth:
@@ -159,6 +159,22 @@ top-route:
 
 top-final:
 	$(call orfs,shale_ldc) finish
+
+# Repair of the routed top (slew, setup, hold and the control clock gate's
+# clock wire) in the variant eco, one corner a session, then ORFS's final
+# report and GDS from it (flow/tcl/top_eco.tcl)
+TOP_ECO = $(FLOW_BUILD)/results/asap7/shale_ldc/eco
+top-eco:
+	rm -rf $(TOP_ECO)
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_0_eco_input.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_0_eco_input.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO)/6_0_eco_input.spef
+	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=fast TOP_ECO_STEP=hold \
+	    RUN_LOG_NAME_STEM=eco_hold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
+	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow TOP_ECO_STEP=route \
+	    RUN_LOG_NAME_STEM=eco_route run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
+	$(call orfs,shale_ldc) FLOW_VARIANT=eco do-6_report do-gds
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports

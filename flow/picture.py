@@ -6,6 +6,7 @@ import pya
 FIXED = {
     "die": 0x404040, "core": 0x808080, "macro": 0x3050a0, "soft": 0xe0e0e0,
     "hard": 0xff0000, "pin": 0xffffff, "overflow": 0xff0000, "flop": 0x909090, "other": 0x606060,
+    "spare": 0xff40ff,
 }
 PALETTE = [0xe6194b, 0x3cb44b, 0xffe119, 0x4363d8, 0xf58231, 0x911eb4, 0x46f0f0, 0xf032e6, 0xbcf60c, 0xfabebe]
 
@@ -33,7 +34,7 @@ view.load_layout(image + ".oas", False)
 view.clear_layers()
 view.max_hier()
 modules = [kind for kind in legend if kind not in FIXED]
-order = ["soft", "hard"] + [kind for kind in legend if kind in ("flop", "other")] + modules + ["macro", "pin", "overflow", "core", "die"]
+order = ["soft", "hard"] + [kind for kind in legend if kind in ("flop", "other")] + modules + ["macro", "spare", "pin", "overflow", "core", "die"]
 for kind in order:
     if kind not in layers:
         continue

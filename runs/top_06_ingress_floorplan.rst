@@ -42,6 +42,6 @@ Run 9 took the floorplan of run 8 through the clock tree and global routing. Hol
     Total          6747973       1539373           22.81%             3 /  2 / 561
     [ERROR GRT-0116] Global routing finished with congestion.
 
-The nets there are mostly ``ret_data`` of ``u_partition0`` (244 of the report's entries), ``depart_line`` and ``scan_out``. With the 60 um channel the east SRAM spans x = 94 to 127 um, and partition 0's return pins, the last group on its north edge, start at about x = 100 um, so they rise under the SRAM. The routed top of this milestone was built from run 9 with ``-allow_congestion``, so that detailed routing takes on the overflow. With only 10 congestion iterations instead of 30 the overflow was 5,555, so the run kept 30.
+The nets there are mostly ``ret_data`` of ``u_partition0`` (244 of the report's entries), ``depart_line`` and ``scan_out``. With the 60 um channel the east SRAM spans x = 94 to 127 um, and partition 0's return pins, the last group on its north edge, start at about x = 100 um, so they rise under the SRAM. With only 10 congestion iterations instead of 30 the overflow was 5,555, so the flow keeps 30. Run 9 was not routed further.
 
-Run 10 (a trial in its own build folder, ``INGRESS_CHANNEL_WIDTH=30``) narrowed the channel to 30 um, which ends the east SRAM at x = 97 um, clear of those pins. The data registers still fit in the channel with the region, and the trial route after placement gave 37 gcells of overflow against run 8's 56, with setup at +93.6 ps against +29.0 ps. The flow keeps 60 um until a run through the tree confirms it.
+Run 10 (a trial in its own build folder, ``INGRESS_CHANNEL_WIDTH=30``) narrowed the channel to 30 um, which ends the east SRAM at x = 97 um, clear of those pins. The data registers still fit in the channel with the region, and the trial route after placement gave 37 gcells of overflow against run 8's 56, with setup at +93.6 ps against +29.0 ps. Run 11 took the 30 um channel through the tree and routing (``runs/top_11_route.rst``).

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/shale_ldc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/shale_ldc/base/6_final.odb"
-gds = "build/flow/results/asap7/shale_ldc/base/6_final.gds"
+odb = "build/flow/results/asap7/shale_ldc/eco/6_final.odb"
+gds = "build/flow/results/asap7/shale_ldc/eco/6_final.gds"
 
 # Ports that the specification's limits leave open
 [[timing.port]]
@@ -57,3 +57,16 @@ scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously at the pins and released through synchronizers"
+
+# Register port bits that the interface specification leaves unused
+# (registers: address bits [1:0] are ignored, and every writable field lies
+# in bits [15:0]; a response is OKAY or SLVERR, whose low bit is 0)
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "address bits [1:0] are ignored and no writable register field lies above bit 15 (interface specification, registers)"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "every response is OKAY (00) or SLVERR (10), so the low bit is always 0 (interface specification, registers)"

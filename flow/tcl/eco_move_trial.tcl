@@ -429,6 +429,7 @@ dict for {name net} $touched {
     }
     if {!$registers} {
         incr idle
+        puts "  idle leaf [[[$net getFirstOutput] getInst] getName] on [$net getName]"
     }
 }
 puts "Leaves left clocking no register: $idle"

@@ -31,8 +31,11 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$master getType] eq "BLOCK"} {
         set kind macro
-    } elseif {[string match TAPCELL* [$master getName]]} {
+    } elseif {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]
+              || [string match DECAP* [$master getName]]} {
         continue
+    } elseif {[string match spare_* $name]} {
+        set kind spare
     } elseif {[dict exists $owner $name]} {
         set kind [dict get $owner $name]
     } elseif {[regexp {^(u_[a-z_0-9]+)[./]} $name -> module]} {

@@ -1,0 +1,141 @@
+# Repair of the routed top, in two sessions of one corner each
+# Runs through ORFS's run target in FLOW_VARIANT eco. With both corners in
+# one session the generated control clock mixes them, and hold repair there
+# saw misses of about 270 ps into the register block where the fast corner
+# alone has a few (top run 11), so the repair is split:
+#   TOP_ECO_STEP=hold, CORNERS=fast: hold repair; placed, not routed
+#     (6_0_eco_hold.odb)
+#   TOP_ECO_STEP=route, CORNERS=slow: slew and setup repair, then an
+#     incremental route of every net that either session touched, and fill
+#     (6_1_fill.odb, from which ORFS's final report and GDS follow)
+# Both read the routed database's own parasitics (6_0_eco_input.spef).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set results $::env(RESULTS_DIR)
+set step $::env(TOP_ECO_STEP)
+if {$step eq "hold"} {
+    load_design 6_0_eco_input.odb 6_0_eco_input.sdc
+} elseif {$step eq "route"} {
+    load_design 6_0_eco_hold.odb 6_0_eco_input.sdc
+} else {
+    error "TOP_ECO_STEP must be hold or route, not $step"
+}
+if {[llength $::env(CORNERS)] != 1} {
+    error "the top's ECO runs one corner a session, not $::env(CORNERS)"
+}
+read_spef $results/6_0_eco_input.spef
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# Place and master of every cell, and the nets of the cells that differ
+# from such a snapshot: added, resized or moved
+proc eco_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $cells
+}
+proc eco_touched_nets {block before} {
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] &&
+                [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    return $touched
+}
+set before [eco_snapshot $block]
+
+if {$step eq "hold"} {
+    report_worst_slack -min
+    report_tns -min
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+    report_worst_slack -min
+    report_tns -min
+    remove_fillers
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    # The nets to route again go to the route session, since it sees this
+    # session's cells as they stand
+    set file [open $results/6_0_eco_hold_nets.txt w]
+    puts $file [join [dict keys [eco_touched_nets $block $before]] \n]
+    close $file
+    write_db $results/6_0_eco_hold.odb
+    exit
+}
+
+# Route step: slew and setup at the slow corner
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
+global_route -start_incremental
+
+report_worst_slack -max
+report_tns -max
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+report_worst_slack -max
+report_tns -max
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Every net on a cell that either session added, resized or moved loses
+# its wires and is routed again
+set touched [eco_touched_nets $block $before]
+set file [open $results/6_0_eco_hold_nets.txt]
+foreach name [split [string trim [read $file]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
+    }
+}
+close $file
+# The ingress SRAMs' pins stand at a 48 nm pitch on one edge. With the
+# wires of untouched neighbours left in place, detailed routing found no
+# access point on one of them and stopped (DRT-1231, top run 11), so every
+# net on an SRAM pin is routed again too.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    # A net that the hold session made is not yet known to the incremental
+    # router: reconnecting one of its pins reports it as changed
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+puts "ECO: [dict size $touched] nets to route again"
+
+global_route -end_incremental -allow_congestion
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
