@@ -4,7 +4,7 @@ Shale-LDC is the write-buffered ECC line controller of one 2 MB MRAM last-level-
 
 ![Routed partition: write buffer red, bank scheduler blue, decoder orange, encoder purple, SRAMs dark blue](doc/images/ldc_partition_routed.png)
 
-The picture is the routed partition of run `partition_07_signoff_pass`. `doc/images/shale_ldc_placed.png` shows the placed top of run `top_09_tree_grt`: partitions and SRAMs dark blue, ingress queue yellow, register block red, return merge orange.
+The picture is the routed partition of run `partition_07_signoff_pass`. `doc/images/shale_ldc_routed.png` shows the routed top of run `top_11_route` before its repair stage: partitions and SRAMs dark blue, ingress queue yellow, register block red, return merge orange, spare clock leaves magenta.
 
 ## Targets and results
 
