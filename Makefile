@@ -50,7 +50,7 @@ ci:
 # of them does.
 signoff:
 	$(MAKE) partition-views
-	$(MAKE) top-final top-eco bump-sources-check
+	$(MAKE) top-final bump-sources-check
 	status=0; \
 	signoff run signoff/ldc_partition.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/shale_ldc.toml -j $(SIGNOFF_CORES) || status=1; \
@@ -68,13 +68,13 @@ bump-sources-check:
 include flow/flow.mk
 include flow/eco_trial.mk
 
-# Our own checks of the final netlists and layouts. The final databases are
-# those of the partition's swap stage and the top's repair stage (variant
-# eco at both levels).
+# Our own checks of the final netlists and layouts. The partition's final
+# database is that of its swap stage (variant eco). The top's repair stage
+# (variant eco) stopped in detailed routing, so the top's is the base one.
 OWN_PARTITION_NETLIST ?= build/flow/results/asap7/ldc_partition/eco/6_final.v
-OWN_TOP_NETLIST ?= build/flow/results/asap7/shale_ldc/eco/6_final.v
+OWN_TOP_NETLIST ?= build/flow/results/asap7/shale_ldc/base/6_final.v
 PARTITION_FINAL_ODB ?= build/flow/results/asap7/ldc_partition/eco/6_final.odb
-TOP_FINAL_ODB ?= build/flow/results/asap7/shale_ldc/eco/6_final.odb
+TOP_FINAL_ODB ?= build/flow/results/asap7/shale_ldc/base/6_final.odb
 include scripts/own_checks.mk
 include scripts/layout_checks.mk
 

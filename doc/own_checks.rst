@@ -6,7 +6,7 @@ Shale-LDC is signed off by the ``signoff`` command at every level. A few propert
 Scan, reset and read-latency checks of the netlists
 ---------------------------------------------------
 
-Three checks read the final netlists of both levels, ``build/flow/results/asap7/ldc_partition/base/6_final.v`` and ``build/flow/results/asap7/shale_ldc/base/6_final.v``. In the top's netlist the four partitions are instances of ``ldc_partition``, and that module is taken from the partition's netlist, so every check sees the block as it is built. Each check prints a single PASS or FAIL line with its figures, and exits non-zero on a miss or when it cannot run. The cell models are written into the build folder at run time. Yosys turns the ASAP7 typical Liberty files into Verilog for the logic cells, the clock gates use ``tb/models/ICGx1_ASAP7_75t_R.v`` (renamed for each drive strength), and the SRAMs use ``tb/models/fakeram7_64x256.v``.
+Three checks read the final netlists of both levels, ``build/flow/results/asap7/ldc_partition/eco/6_final.v`` (the partition's SLVT swap stage) and ``build/flow/results/asap7/shale_ldc/base/6_final.v``. In the top's netlist the four partitions are instances of ``ldc_partition``, and that module is taken from the partition's netlist, so every check sees the block as it is built. Each check prints a single PASS or FAIL line with its figures, and exits non-zero on a miss or when it cannot run. The cell models are written into the build folder at run time. Yosys turns the ASAP7 typical Liberty files into Verilog for the logic cells, the clock gates use ``tb/models/ICGx1_ASAP7_75t_R.v`` (renamed for each drive strength), and the SRAMs use ``tb/models/fakeram7_64x256.v``.
 
 .. list-table::
    :header-rows: 1

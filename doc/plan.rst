@@ -251,4 +251,4 @@ Full scan with clock gating. Flops become ASAP7 ``SDFH`` cells after synthesis a
 The interface ECO
 -----------------
 
-The next tag-pipeline revision moves ``tp_rsp_*`` to the west end of the north edge and tightens every ``tp_*`` budget to 470 ps. The merge sits at the strip centre, so only the response leg and output registers (about 530 flops and their buffers, under 9% of the top's cells against the 12% allowed) move, to the same distance west of the centre. Those registers hold nothing but the leg, so moving them changes no logic and the ECO is equivalent to the unchanged RTL. Every ``tp_*`` register sits next to its pin, so the base layout already meets 470 ps on the ports that stay. The ECO revision's response pins start east of the ingress SRAMs, about 110 um from the west edge since the SRAMs and their channel span about 97 um: a trial global route with both legs showed that pins over the SRAMs can only be reached by detours over partition 0, while the corridor from the centre carries the westward leg without overflow (run ``top_05_eco_leg_trial``). No clock buffer may be added or resized in the ECO, so the base clock tree is built with spare leaves where the moved registers will land: after the tree, one ``BUFx12`` for each 30 landing sites, mirrored from today's registers, hung on the same net as the nearest register leaf and loaded with two dummy inverters (``flow/tcl/spare_leaves.tcl``). A trial of the ECO script on the base database checks clock slew and skew there (review R8).
+The next tag-pipeline revision moves ``tp_rsp_*`` to the west end of the north edge and tightens every ``tp_*`` budget to 470 ps. The merge sits at the strip centre, so only the response leg and output registers (about 530 flops and their buffers, under 9% of the top's cells against the 12% allowed) move, to the same distance west of the centre. Those registers hold nothing but the leg, so moving them changes no logic and the ECO is equivalent to the unchanged RTL. Every ``tp_*`` register sits next to its pin, so the base layout already meets 470 ps on the ports that stay. The ECO revision's response pins start east of the ingress SRAMs, about 110 um from the west edge since the SRAMs and their channel span about 97 um: a trial global route with both legs showed that pins over the SRAMs can only be reached by detours over partition 0, while the corridor from the centre carries the westward leg without overflow (run ``top_05_eco_leg_trial``). No clock buffer may be added or resized in the ECO, so the base clock tree is built with spare leaves where the moved registers will land: after the tree, one ``BUFx12`` for each 24 landing sites, mirrored from today's registers and loaded with two dummy inverters, six of them at a time on a ``BUFx12`` trunk that takes the net two levels above the nearest register leaf, so that a spare leaf sits as deep in the tree as a register leaf (``flow/tcl/spare_leaves.tcl``). A trial of the ECO script on the base database checks clock slew and skew there (review R8).

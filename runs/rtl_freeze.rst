@@ -18,3 +18,12 @@ shale_ldc       722.142 x 162.54       117,377.0    721.062 x 161.46       116,4
 =============== ====================== ============ ====================== ============
 
 The partition's core gives 51.0% utilization after placement (standard cells without taps and fill, and the SRAMs, over the core, partition run 5), which the tree's hold buffers and routing repair raise on the final database (see the README for the figure of the run it names). The top's core holds the four partitions, ten rows of port buffers under them and a 55 um top region, at 64.6% after placement counting the partitions and SRAMs as used area (top run 8).
+
+After freeze
+------------
+
+The four-state reset simulation (``make reset-xsim``) on the final netlists of partition run 7 and top run 11 still finds ``tp_wrsp_declined`` unknown, in 30 of the samples from the first cycles after reset is released::
+
+    RESET XSIM FAIL: 912 port samples in and after reset, 30 unknown (tp_wrsp_declined), 49 s
+
+The change before freeze reset ``wrsp_declined`` with ``wrsp_valid`` in ``rtl/ldc_ingress_queue.v``, but out of reset the flag takes ``current_declined`` every cycle, and that register has no reset, so the flag is unknown until the first write's beat 1 has set it. ``tp_wrsp_valid`` is low all that time, so the tag pipeline never reads it, but the check holds every control output to a known value. The fix is to reset ``current_declined`` as well (or to load the flag only with beat 1). It is an RTL change with this report as its reason; it was not made in this milestone because the top would have had to be built again from synthesis, and the miss stands in ``signoff/pending``.

@@ -18,3 +18,7 @@ top_09_tree_grt,shale_ldc,5_1_grt,,,,561,,116423,,
 partition_07_signoff_pass,ldc_partition,6_final eco (signoff),16.5,0.0,4.4,0,0,17036,54.6,37449
 top_10_channel_30_trial,shale_ldc,trial_grt,93.6,0.0,-8.9,37,,116423,,
 top_eco_move_trial,shale_ldc,4_cts (trial),,,,,,116423,,25527
+top_11_route,shale_ldc,6_final (signoff),-13.0,-13.5,-68.2,0,0,116423,65.3,26067
+top_11_route eco,shale_ldc,eco before its route (stopped DRT-1231),13.9,0.0,5.2,,,116423,,
+top_12_m5_pitch,shale_ldc,5_1_grt (stopped EST-0005),,,,5,,116423,,
+top_eco_move_trial spare,shale_ldc,4_cts (trial),,,,,,116423,,

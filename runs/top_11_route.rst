@@ -54,5 +54,5 @@ Sign-off of the routed base
 What followed
 -------------
 
-- The repair stage on the routed database, ``make top-eco`` (``flow/tcl/top_eco.tcl``): in a session with the fast corner alone, a ``BUFx12`` repeater at 40% of the way from ``clkbuf_1_0_0_clk`` to the control clock gate and hold repair; then, with the slow corner alone, slew and setup repair and an incremental route. In the first session hold at FF went from -68 ps (sign-off) to +0.6 ps with the repeater alone, and +5.2 ps after repair; in the second setup at SS went from -13.0 ps to +13.9 ps.
-- The top's M5 straps at a 2.7 um pitch (``flow/tcl/top_pdn.tcl``), so that two straps of each net cross every channel row: top run 12.
+- The repair stage on the routed database, ``make top-eco`` (``flow/tcl/top_eco.tcl``): in a session with the fast corner alone, a ``BUFx12`` repeater at 40% of the way from ``clkbuf_1_0_0_clk`` to the control clock gate and hold repair; then, with the slow corner alone, slew and setup repair and an incremental route. In the first session hold at FF went from -68 ps (sign-off) to +0.6 ps with the repeater alone, and +5.2 ps after repair; in the second setup at SS went from -13.0 ps to +13.9 ps. Its first detailed route stopped on ``DRT-1231`` (no access point on ``u_beat1_sram/u_macro/wd_in[217]``, a net it had not touched), so the stage now routes every net on an ingress SRAM pin again as well; the second attempt was killed when the machine ran out of memory with two detailed routes and a sign-off running, and the third, alone, is this run's final database (the sign-off run on it is recorded in ``runs/signoff.csv``).
+- Top run 12 tried the fixes for the drop and the clock gate in the flow itself (``runs/top_12_m5_pitch.rst``) and did not finish.

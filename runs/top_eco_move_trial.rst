@@ -78,3 +78,23 @@ Not checked
 -----------
 
 The trial ran on the tree-stage database with estimated parasitics, not on the routed ``6_final.odb``, so the script's route branch (``global_route -start_incremental``, wire removal on the touched nets, ``detailed_route``, fill and extraction, ``ECO_TRIAL_ROUTE=1``) has not run, and sign-off's clocks and electrical checks have no result. The pins were not moved, so the data paths from the moved output registers to the east-end pins are far too long and say nothing about the ECO's timing, and neither the ECO's 470 ps budgets nor setup and hold were checked. The leg's buffers and inverters stayed in place. Nearest was measured to the leaf's buffer and not to its nearest register. The partitions' 3% limit was not counted, since the ECO moves no partition cell.
+
+Second trial: spare leaves (top run 11)
+---------------------------------------
+
+The base tree now has spare leaves at the landing sites (``flow/tcl/spare_leaves.tcl``, design review R8): the response registers' mirror images are sorted west to east and cut into groups of 24, each group gets a ``BUFx12`` leaf at its centre with two ``INVx5`` dummy loads, and six leaves at a time hang on a ``BUFx12`` trunk at their centre that takes the net two levels above the nearest register leaf. The trial script joins the moved registers to the spare leaves as they were built, west to east in groups. On the tree-stage database of top run 11, with parasitics estimated from placement (``ECO_TRIAL_ROUTE=0``), three corners each in a session of its own::
+
+    Spare leaves: 23, 24 moved registers each, west to east
+    Clock pins moved to 23 leaves, 0.3 to 48.2 um from the leaf buffer
+
+====================================== ========== ========== ========== ========== ========== ==========
+figure                                 slow       slow       typical    typical    fast       fast
+                                       before     after      before     after      before     after
+====================================== ========== ========== ========== ========== ========== ==========
+clock slew at moved registers, max     37.5 ps    64.6 ps    30.4 ps    53.7 ps    27.2 ps    49.6 ps
+moved registers above 60 ps            0          9          0          0          0          0
+port registers, farthest from mean     42.4 ps    40.5 ps    36.7 ps    34.5 ps    33.9 ps    30.5 ps
+response output registers, insertion   748-778    765-828    547-576    562-620    435-464    449-502
+====================================== ========== ========== ========== ========== ========== ==========
+
+Sign-off holds clock slew to 60 ps at the typical corner, so the spare leaves meet it there on this estimate, and the port registers stay within 5% of the period (47 ps) of the mean at every corner. Earlier versions of the spare leaves, judged the same way, are in ``runs/top_11_route.rst``.

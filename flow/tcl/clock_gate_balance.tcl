@@ -54,17 +54,12 @@ close $file
 file delete $scratch/input.odb
 puts [exec grep "^Ungated registers" $scratch/measure.log]
 
-# Only a gate whose registers are at least 100 ps late moves. At 50 ps the
-# tree of top run 12 moved 24 of the ingress queue's line gates, 51 to
-# 74 ps late, onto one net high in the tree, far from most of them.
-set micron [$block getDbUnitsPerMicron]
 foreach entry [split $gate_late \n] {
     lassign $entry gate late
-    if {$late < 100e-12} {
+    if {$late < 50e-12} {
         continue
     }
-    set gate_inst [$block findInst $gate]
-    set clock_pin [$gate_inst findITerm CLK]
+    set clock_pin [[$block findInst $gate] findITerm CLK]
     set target [driver_arrival [$clock_pin getNet]]
     if {$target eq ""} {
         error "no slow-corner clock arrival at the driver of $gate"
@@ -88,28 +83,4 @@ foreach entry [split $gate_late \n] {
     puts [format "Clock gate %s %.0f ps late, its clock pin moves up to %s (%s ps, target %.0f ps)" $gate \
         [expr {$late * 1e12}] [$net getName] \
         [expr {$arrival eq "" ? "no arrival" : [format "%.0f" [expr {$arrival * 1e12}]]}] [expr {$target * 1e12}]]
-
-    # A gate far from its new driver gets a repeater at 40% of the way. The
-    # control clock gate of top run 11 stood 170 um from it, and its clock
-    # pin had 0.38 ns of slew and the gate 153 ps of delay at the fast
-    # corner once routed.
-    set driver [[$net getFirstOutput] getInst]
-    lassign [$driver getLocation] dx dy
-    lassign [$gate_inst getLocation] gx gy
-    if {abs($gx - $dx) + abs($gy - $dy) > 60 * $micron} {
-        set x [expr {($dx + 0.4 * ($gx - $dx)) / double($micron)}]
-        set y [expr {($dy + 0.4 * ($gy - $dy)) / double($micron)}]
-        set name [string map {. _ / _ \\ {} [ _ ] _} $gate]_repeater
-        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-        set repeated [odb::dbNet_create $block ${name}_clk]
-        $repeated setSigType CLOCK
-        [$repeater findITerm A] connect $net
-        $clock_pin disconnect
-        $clock_pin connect $repeated
-        [$repeater findITerm Y] connect $repeated
-        $repeater setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
-        $repeater setPlacementStatus PLACED
-        puts [format "  %s %.0f um from %s: repeater %s at (%.1f, %.1f) um" $gate \
-            [expr {(abs($gx - $dx) + abs($gy - $dy)) / double($micron)}] [$driver getName] $name $x $y]
-    }
 }

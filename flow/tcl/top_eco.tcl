@@ -3,8 +3,8 @@
 # one session the generated control clock mixes them, and hold repair there
 # saw misses of about 270 ps into the register block where the fast corner
 # alone has a few (top run 11), so the repair is split:
-#   TOP_ECO_STEP=hold, CORNERS=fast: hold repair; placed, not routed
-#     (6_0_eco_hold.odb)
+#   TOP_ECO_STEP=hold, CORNERS=fast: a repeater on the control clock gate's
+#     clock wire, then hold repair; placed, not routed (6_0_eco_hold.odb)
 #   TOP_ECO_STEP=route, CORNERS=slow: slew and setup repair, then an
 #     incremental route of every net that either session touched, and fill
 #     (6_1_fill.odb, from which ORFS's final report and GDS follow)
@@ -57,6 +57,28 @@ proc eco_touched_nets {block before} {
 set before [eco_snapshot $block]
 
 if {$step eq "hold"} {
+    # The control clock gate stands about 170 um from the tree net that
+    # clock_gate_balance.tcl moved it to, and at the routed top its clock pin
+    # had 0.38 ns of slew and the gate 153 ps of delay at the fast corner,
+    # which clocked the control registers 183 ps after the core registers
+    # that feed them (top run 11). A BUFx12 at 40% of the way drives the
+    # rest of the wire.
+    set gate [$block findInst u_clock_reset.u_ctrl_clock_gate.u_icg]
+    if {$gate eq "NULL"} {
+        error "no control clock gate"
+    }
+    set clock_net [[$gate findITerm CLK] getNet]
+    set driver [[$clock_net getFirstOutput] getInst]
+    lassign [$driver getLocation] dx dy
+    lassign [$gate getLocation] gx gy
+    set x [expr {($dx + 0.4 * ($gx - $dx)) / double($micron)}]
+    set y [expr {($dy + 0.4 * ($gy - $dy)) / double($micron)}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+        -load_pins [get_pins u_clock_reset.u_ctrl_clock_gate.u_icg/CLK] \
+        -location [list $x $y] -buffer_name ctrl_gate_repeater -net_name ctrl_gate_clk
+    puts [format "Repeater ctrl_gate_repeater at (%.1f, %.1f) um on %s, from %s" $x $y \
+        [$clock_net getName] [$driver getName]]
+
     report_worst_slack -min
     report_tns -min
     repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose

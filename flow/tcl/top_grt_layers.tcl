@@ -7,17 +7,3 @@
 # keeps the platform's setting from the floorplan.
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
-
-# ORFS routes the nets that repair changed with global_route -end_incremental
-# and no -allow_congestion, which stops the step on any overflow left by the
-# first route, however small (5 gcells in top run 12). Detailed routing
-# takes such overflow on, so the incremental routes allow it too.
-if {[info commands ::ldc_stock_global_route] eq ""} {
-    rename ::global_route ::ldc_stock_global_route
-    proc ::global_route {args} {
-        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-            lappend args -allow_congestion
-        }
-        ::ldc_stock_global_route {*}$args
-    }
-}
