@@ -53,11 +53,19 @@ flat-timing: flat-timing-slow flat-timing-fast
 signoff_corner_slow = SS
 signoff_corner_fast = FF
 
+# Sign-off's netlists are flat, and a cell or net of a kept module has a
+# name with a slash in it (\u_regs/_0656_ ). Its SPEF divides with '|' and
+# leaves the slash bare, while the timer, which read the netlist with '/',
+# holds the name with the slash escaped, so that nearly every net went
+# unannotated. The copies here divide with '/' and escape the slash.
+escape_spef = mkdir -p $(LAYOUT_CHECKS_BUILD) && sed -E -e 's:^\*DIVIDER \|$$:*DIVIDER /:' -e '/^\*[0-9]+ /s:/:\\/:g' $(1) > $(2)
+
 flat-timing-slow flat-timing-fast: flat-timing-%:
+	@$(call escape_spef,$(LAYOUT_SIGNOFF)/ldc_partition/parasitics/$(signoff_corner_$*).spef,$(LAYOUT_CHECKS_BUILD)/ldc_partition_$*.spef)
+	@$(call escape_spef,$(LAYOUT_SIGNOFF)/shale_ldc/parasitics/$(signoff_corner_$*).spef,$(LAYOUT_CHECKS_BUILD)/shale_ldc_$*.spef)
 	$(call flat_timing,$*,$(LAYOUT_CHECKS_BUILD)/flat_timing_$*.log, \
 	    $(LAYOUT_SIGNOFF)/ldc_partition/layout/final.v,$(LAYOUT_SIGNOFF)/shale_ldc/layout/final.v, \
-	    $(LAYOUT_SIGNOFF)/ldc_partition/parasitics/$(signoff_corner_$*).spef, \
-	    $(LAYOUT_SIGNOFF)/shale_ldc/parasitics/$(signoff_corner_$*).spef)
+	    $(LAYOUT_CHECKS_BUILD)/ldc_partition_$*.spef,$(LAYOUT_CHECKS_BUILD)/shale_ldc_$*.spef)
 
 # Placed databases
 # Until the routed results exist, the same checks run on the placed

@@ -41,15 +41,17 @@ Closed, as of the commit that carries this README:
 - `ldc_partition` from RTL to GDS, with scan (four chains), clock tree, routing, fill, an SLVT swap stage on the routed database, and its views for the top, one Liberty a corner from the routed database without the clock's driving cell: SIGNOFF PASS in both modes at every corner.
 - `shale_ldc` from RTL to GDS (top run 11): the ingress SRAMs facing a 30 um channel, scan (20 chains through both levels), the tree with the control clock gate moved up its driver chain by a lateness measured with one corner loaded, spare clock leaves for the interface ECO, global routing with 10% held back on M5 to M7 (0 overflow), detailed routing with 0 violations, fill and GDS with the partitions' GDS merged in. Its `signoff` run passes DRC, LVS, routing, grid, equivalence, gate-level simulation, crossings, structure, corners, parasitics and the constraint checks; its misses are listed below.
 - The bench passes from random and all-ones starts, on RTL and on the netlists; no mutant of the draw survives; coverage is in CI. The bench now drives `scan_in` at random in every functional run, the assertion behind the scan multicycle paths in functional mode.
-- Own checks on the final netlists and layouts (`doc/own_checks.rst`): scan shift through all 20 chains passes, clean-read latency passes (6 stages), channels, SLVT shares and pin sides pass.
+- Own checks on the final netlists and layouts (`doc/own_checks.rst`): scan shift through all 20 chains of both levels passes (34,414 flops at the top), clean-read latency passes (6 register stages), and channels, SLVT shares and pin sides pass.
 
 Open (each in `signoff/pending` with its figure):
 - The top's setup (-13.0 ps at SS, 2 endpoints) and hold (-68.2 ps at FF, 31 endpoints into the register block), and 78 pins over the slew limit at SS. The hold miss comes from the control clock gate, which the tree step moved 170 um from its new driver: its clock pin had 0.38 ns of slew and the control registers were clocked 183 ps after the registers feeding them. The repair stage on the routed database (`make top-eco`, `flow/tcl/top_eco.tcl`) puts a repeater on that wire and repairs hold with the fast corner alone, then slew and setup with the slow corner alone: before routing it took hold to +5.2 ps and setup to +13.9 ps, but its detailed route stopped twice on a pin without access (DRT-1231, on nets it had not touched), so it is not part of the build.
 - The top's drop, 3.29% against its 2.0% (3.64% summed with the partition's against 2.5%, design review R9), at the head of the channel between partitions 1 and 2, whose 5.9 um rows one M5 strap of each net feeds from one end. M5 straps at a 2.7 um pitch are the fix in hand; the run with them (top run 12) stopped in global routing and its effect on the drop is not measured.
 - Clock slew at the control registers, up to 116 ps at the typical corner against 60 ps: the control clock's leaf nets.
+- Flat timing of both levels with sign-off's netlists and parasitics (`make flat-timing`): setup -94.5 ps at SS across the partition edges (request router to `u_partition3/rd_line_q`, where the views give -13.0 ps), hold -37.0 ps at SS and -68.2 ps at FF. The check also finds 2,870 loaded driver names without parasitics, which were not traced further. The check first read sign-off's SPEF with its '|' divider against a netlist read with '/', and left nearly every net unannotated; it now reads copies that divide with '/'.
 - The four-state reset simulation of the final netlists finds `tp_wrsp_declined` unknown after reset: the decline flag, reset before freeze, takes an unreset register every cycle. The RTL fix needs the top built again (`runs/rtl_freeze.rst`).
 - Partition utilization is 54.3% on the final database against 52%: the tree's hold repair added about 3,000 buffers after the outline was sized at placement.
-- Design review R8: with the spare leaves, the ECO trial on the tree-stage database met the clock slew limit at the moved registers (53.7 ps at typical against 60 ps, with estimated parasitics) and kept the port registers within 34.5 ps of the mean (`runs/top_eco_move_trial.rst`). {R8_ROUTED}
+- Design review R8: with the spare leaves, the ECO trial on the tree-stage database met the clock slew limit at the moved registers (53.7 ps at typical against 60 ps, with estimated parasitics) and kept the port registers within 34.5 ps of the mean (`runs/top_eco_move_trial.rst`). The same trial on the routed top, with its own incremental and detailed route, had not finished when this README was written, so R8 is not yet proved on a routed database.
+- `make signoff` has not been run end to end from a clean checkout; the runs behind these figures ran its steps one at a time (`runs/`).
 - Cell counts are above the plan's estimates; the locked cell ceilings (46,000 and 26,000) are met.
 
 ## Using it
