@@ -29,7 +29,9 @@ proc drops {path design} {
         miss "$path is not a report of $design"
         return {}
     }
-    if {![dict exists $report checks ir status] || [dict get $report checks ir status] ni {pass fail}} {
+    # An open check failed and stands on the pending list; its figures are
+    # as measured.
+    if {![dict exists $report checks ir status] || [dict get $report checks ir status] ni {pass fail open}} {
         miss "$path has no result of the ir check"
         return {}
     }
@@ -40,6 +42,10 @@ proc drops {path design} {
     }
     set found {}
     dict for {name value} $figures {
+        # A check's own figures come as {value ... recorded ... scale ...}
+        if {[llength $value] > 1 && [dict exists $value value]} {
+            set value [dict get $value value]
+        }
         if {$name eq "ir_drop_pct"} {
             dict set found "" $value
         } elseif {[regexp {^ir_drop_(.+)_pct$} $name -> net]} {
