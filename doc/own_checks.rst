@@ -154,7 +154,9 @@ Three more checks read the final databases and the ``signoff`` runs of both leve
 
 ``scripts/check_final.tcl`` counts utilization as ``scripts/check_floorplan.tcl`` does (standard cells without taps, fill and decap, and the SRAMs, over the core). The SLVT share counts the cells whose master ends in ``_SL`` over every standard cell but taps, fill and decap. Pin sides follow the plan: at the partition, ``mram_*`` on the south edge and every other signal pin on the north edge; at the top, the tag-pipeline channels on the north edge with the responses in its east third and ``clk`` within 10 um of its centre, control, reset and scan pins on the west edge, and each ``mram<p>`` pin under ``u_partition<p>``. A port that no rule names fails.
 
-``scripts/ir_sum.tcl`` takes each net's drop where the report gives one, and otherwise the level's worst net for every rail, which can only err towards a FAIL.
+``scripts/ir_sum.tcl`` takes each net's drop where the report gives one, and otherwise the level's worst net for every rail, which can only err towards a FAIL. It reads an ``ir`` check that passed, failed or is open (failed and on the pending list), and takes a figure given as a number or as the ``value`` of a check's own figure; on the first reports of the routed top it had taken neither and stopped with no figures.
+
+Sign-off's netlists are flat, so a cell or net of a kept module has a slash in its name, and sign-off's SPEF divides with ``|`` and leaves that slash bare. Read that way against a netlist read with ``/``, nearly every net went unannotated (138,898 loaded drivers). The ``flat-timing`` target therefore times copies of both SPEFs whose divider is ``/`` and whose flat names escape the slash, made with ``sed`` in ``scripts/layout_checks.mk``; 2,870 loaded driver names still come out without parasitics on the routed top, and were not traced further.
 
 ``scripts/flat_timing.tcl`` links the top's final netlist to the partition's, so that every copy is timed as gates, and reads each copy's SPEF with ``read_spef -path``. It loads the kit's Liberty for one corner (the slow and fast lists with the SRAM's typical view) and the top's constraints in functional mode with propagated clocks.
 

@@ -51,6 +51,24 @@ Sign-off of the routed base
 - ``ir``: 3.29% (20.7 mV) on VDD and 3.21% on VSS against the top's 2%, at 142 nodes, all at the head of the channel between partitions 1 and 2 (x = 356 to 366 um, y = 100 to 110 um). The average drop is 0.97 mV. With the partitions' power set to 0 in a copy of sign-off's script the drop stayed at 3.28%, so it is the top's own. The channel's rows run from x = 358.13 to 364.01 um, and of the M5 straps at a 5.4 um pitch only one of each net crosses them, so the rails there are fed from one end over up to 4.7 um of 18 nm M1 and M2. Near the worst point the top's cells draw 0.7 mW in all, mostly clock buffers.
 - ``structure``: the register port's unused bits (address bits [1:0], write data [31:16] and its strobes, the low bit of both responses), now listed under ``[[allow]]`` with the interface specification's reasons.
 
+The final database and its sign-off
+-----------------------------------
+
+With the repair stage out of the build, run 11's routed base (``build/flow/results/asap7/shale_ldc/base/6_final.odb``) is the top's final database. ``signoff run signoff/shale_ldc.toml -j 8 --record`` on it, with the misses above in ``signoff/pending`` and the register port's unused bits under ``[[allow]]``, took 33 minutes (DRC the longest at 1,979 s)::
+
+    SIGNOFF OPEN shale_ldc (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are those of the first run: setup -13.0 ps at SS (TNS -13.5 ps), hold -68.2 ps at FF (TNS -1,480 ps) and -40.0 ps at TT, DRC 0, LVS clean, 0 router violations, IR 3.29%, power 138.9 mW for the whole block, 26,067 placed cells at the top and 129,948 over both levels, clock slew up to 116 ps at TT at the control registers.
+
+Our own checks on the final data:
+
+- ``scan-shift``: PASS, 20 chains of 837 to 1,942 flops at the top (34,414 flops, 10 inverting) and the partition's 4.
+- ``read-latency``: PASS, 6 register stages on every one of the 1,024 data bits.
+- ``reset-xsim``: FAIL, ``tp_wrsp_declined`` unknown in 30 of 912 samples after reset (``runs/rtl_freeze.rst``).
+- ``final-floorplan``: FAIL on the partition's 54.3% utilization alone; channels 10.02, 9.97 and 10.02 um, SLVT 14.6% (partition) and 7.7% (top), 4,155 pins on their sides.
+- ``ir-sum``: FAIL, 0.35% + 3.29% = 3.64% against 2.5%.
+- ``flat-timing``: FAIL, setup -94.5 ps at SS across the partition edges (``u_request_router.out_line[6]`` to ``u_partition3/rd_line_q[6]``), hold -37.0 ps at SS and -68.2 ps at FF.
+
 What followed
 -------------
 
