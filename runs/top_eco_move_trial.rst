@@ -98,3 +98,5 @@ response output registers, insertion   748-778    765-828    547-576    562-620 
 ====================================== ========== ========== ========== ========== ========== ==========
 
 Sign-off holds clock slew to 60 ps at the typical corner, so the spare leaves meet it there on this estimate, and the port registers stay within 5% of the period (47 ps) of the mean at every corner. Earlier versions of the spare leaves, judged the same way, are in ``runs/top_11_route.rst``.
+
+The trial on the routed top of run 11 (``make eco-trial-move eco-trial-measure``, 4 threads, from ``base/6_final``) moved the same 530 registers onto the 23 spare leaves (37 east leaves were left clocking no register, listed in its log) and started its route of 1,213 nets. Its incremental global route took about 45 minutes and the first pass of its detailed route stood at 15,329 violations at 40% when it was stopped for lack of time, so the routed trial and sign-off's clock checks on it have no result.

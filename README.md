@@ -50,7 +50,7 @@ Open (each in `signoff/pending` with its figure):
 - Flat timing of both levels with sign-off's netlists and parasitics (`make flat-timing`): setup -94.5 ps at SS across the partition edges (request router to `u_partition3/rd_line_q`, where the views give -13.0 ps), hold -37.0 ps at SS and -68.2 ps at FF. The check also finds 2,870 loaded driver names without parasitics, which were not traced further. The check first read sign-off's SPEF with its '|' divider against a netlist read with '/', and left nearly every net unannotated; it now reads copies that divide with '/'.
 - The four-state reset simulation of the final netlists finds `tp_wrsp_declined` unknown after reset: the decline flag, reset before freeze, takes an unreset register every cycle. The RTL fix needs the top built again (`runs/rtl_freeze.rst`).
 - Partition utilization is 54.3% on the final database against 52%: the tree's hold repair added about 3,000 buffers after the outline was sized at placement.
-- Design review R8: with the spare leaves, the ECO trial on the tree-stage database met the clock slew limit at the moved registers (53.7 ps at typical against 60 ps, with estimated parasitics) and kept the port registers within 34.5 ps of the mean (`runs/top_eco_move_trial.rst`). The same trial on the routed top, with its own incremental and detailed route, had not finished when this README was written, so R8 is not yet proved on a routed database.
+- Design review R8: with the spare leaves, the ECO trial on the tree-stage database met the clock slew limit at the moved registers (53.7 ps at typical against 60 ps, with estimated parasitics) and kept the port registers within 34.5 ps of the mean (`runs/top_eco_move_trial.rst`). The same trial on the routed top (`make eco-trial`, with its own incremental and detailed route, 4 threads) was stopped unfinished: its incremental global route took about 45 minutes, and the first pass of its detailed route stood at 15,329 violations at 40% when the session's time ran out. So R8 is not yet proved on a routed database.
 - `make signoff` has not been run end to end from a clean checkout; the runs behind these figures ran its steps one at a time (`runs/`).
 - Cell counts are above the plan's estimates; the locked cell ceilings (46,000 and 26,000) are met.
 
