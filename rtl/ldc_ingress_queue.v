@@ -121,8 +121,17 @@ module ldc_ingress_queue (
     always @(posedge clk) begin
         if (beat0) begin
             current_partition <= partition;
-            current_declined <= decline;
             current_id <= pin_id;
+        end
+    end
+
+    // The write response's decline flag takes this one every cycle, so it
+    // is reset too: no control output is unknown after reset.
+    always @(posedge clk) begin
+        if (rst) begin
+            current_declined <= 1'b0;
+        end else if (beat0) begin
+            current_declined <= decline;
         end
     end
 

@@ -27,3 +27,8 @@ The four-state reset simulation (``make reset-xsim``) on the final netlists of p
     RESET XSIM FAIL: 912 port samples in and after reset, 30 unknown (tp_wrsp_declined), 49 s
 
 The change before freeze reset ``wrsp_declined`` with ``wrsp_valid`` in ``rtl/ldc_ingress_queue.v``, but out of reset the flag takes ``current_declined`` every cycle, and that register has no reset, so the flag is unknown until the first write's beat 1 has set it. ``tp_wrsp_valid`` is low all that time, so the tag pipeline never reads it, but the check holds every control output to a known value. The fix is to reset ``current_declined`` as well (or to load the flag only with beat 1). It is an RTL change with this report as its reason; it was not made in this milestone because the top would have had to be built again from synthesis, and the miss stands in ``signoff/pending``.
+
+Change 1: ``current_declined`` reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reason: the reset simulation's report above. ``rtl/ldc_ingress_queue.v`` now resets ``current_declined`` with the other control state and loads it only with beat 0 out of reset, so ``wrsp_declined`` is known from the first cycle after reset. The register belongs to the top's ingress queue, so only the top is built again (top run 13); the partition's RTL and layout are unchanged. The bench's lock, design and bench checks pass on the changed RTL (``signoff run signoff/shale_ldc.toml --only lock,design,bench``, run ``bench13``).
