@@ -42,6 +42,8 @@ eco-trial           the ECO's register move on a copy of the final top (``flow/e
 
 The top's targets use the partition's views as they stand and build them only when they are missing. ``partition-abstract`` writes them again.
 
+Each stage target of the base variant runs ``scripts/stage_stamp.py`` around ORFS. ORFS decides by file dates and does not see our hook scripts, so a fresh checkout onto a kept build folder would redo every stage and a changed hook none. Before ORFS runs, stages whose inputs hash as they did when they were built (the level's RTL, constraints and configuration, the partition's views for the top, and the hook scripts that each stage runs, with the scripts that those name) are made newer than every source in their own order, and the first stage whose inputs changed loses its results with every stage after it; after ORFS, the hashes are stored in ``build/flow/stamps``. A level built before the stamps existed has none, and follows the dates.
+
 ``FLOW_ARGS`` passes further ORFS variables, for a trial run (``make -f flow/flow.mk partition-place FLOW_ARGS="PLACE_DENSITY=0.6"``), and ``FLOW_BUILD`` moves the output. The placement pictures of the run records come from ``flow/tcl/picture_boxes.tcl``, which lists cells by module, macros, blockages, pins and the overflowing gcells of a trial route, and ``flow/picture.py``, which draws them with KLayout::
 
     PICTURE_ODB=build/flow/results/asap7/ldc_partition/base/3_5_place_dp.odb PICTURE_BOXES=boxes.txt \
@@ -109,7 +111,9 @@ Clock tree
 
 The port budgets follow the tree. The hook sets ``::clock_tree_built``, sources the constraints again (the flow has unset ``SDC_FILE`` by then, so they come under ``LDC_SDC_FILE``), so that every input and output delay is measured from the registers' mean clock arrival, and only then repairs setup and hold (``SKIP_CTS_REPAIR_TIMING = 1``). Margins are 5 ps for setup and hold. Hold repair inserts a few thousand buffers, mostly on the port inputs, whose minimum delay of 0 ps against the mean arrival leaves the later half of the registers short, and on scan links. That is above ORFS's default cap of a fifth of the cells, so the hook allows 40%.
 
-Clock gates whose registers the tree clocks late move up their own driver chain (``flow/tcl/clock_gate_balance.tcl``): the tree builder balances a gate's clock pin like a register's, without the tree that the gate drives. How late each gate's registers are is measured in a session of its own with the slow corner alone (``flow/tcl/clock_gate_late.tcl``), since with both corners loaded the latency of a generated clock mixes them: the control clock's registers read 767 ps at the slow corner there, and 918 ps with the slow corner alone (top run 11). Measured in the session of both corners, the control clock gate moved up 224 ps of its real 417, and the control registers stayed 190 ps late. The gate now moves up to the net that arrives 417 ps earlier on the core clock's own tree, which no generated clock touches.
+Clock gates whose registers the tree clocks late move up their own driver chain (``flow/tcl/clock_gate_balance.tcl``): the tree builder balances a gate's clock pin like a register's, without the tree that the gate drives. How late each gate's registers are is measured in a session of its own with the slow corner alone (``flow/tcl/clock_gate_late.tcl``), since with both corners loaded the latency of a generated clock mixes them: the control clock's registers read 767 ps at the slow corner there, and 918 ps with the slow corner alone (top run 11). Measured in the session of both corners, the control clock gate moved up 224 ps of its real 417, and the control registers stayed 190 ps late. The gate now moves up to the net that arrives 417 ps earlier on the core clock's own tree, which no generated clock touches. At the top only a gate at least 100 ps late moves (``CLOCK_GATE_LATE_PS``; the partition keeps 50): at 50 ps the tree of top run 12 moved 24 of the ingress queue's line gates, 51 to 74 ps late, onto one net high in the tree and far from most of them. A gate that lands further than 60 um from its new driver (``CLOCK_GATE_REPEATER_UM``, top only) gets a chain of ``BUFx12`` repeaters spaced evenly along the way, one for each 60 um: the control clock gate lands about 170 um from its new driver, and in top run 11, without repeaters, its clock pin had 0.38 ns of slew once routed and the gate 153 ps of delay at the fast corner.
+
+Before that, at the top, a leaf buffer that stands more than 30 um from the mean place of its registers moves there (``flow/tcl/leaf_buffers.tcl``, ``LEAF_BUFFER_REACH``), and the next legalization finds it a site. The tree builder places a leaf buffer between its parent and its cluster, and where a macro stands between them the buffer lands at the macro's edge: in top run 11 four of the control clock's leaf buffers stood in the channel between the ingress SRAMs, 40 to 60 um from their registers beyond the east SRAM, and those leaf nets had up to 116 ps of clock slew at the typical corner against 60. The core clock's leaves stood within 29 um of their registers and are left as built.
 
 At the top the hook then adds spare leaves for the interface ECO (``flow/tcl/spare_leaves.tcl``, design review R8). The ECO moves the 530 response output and leg registers to their mirror images about the die's centre line and may not add or resize a clock buffer. The hook traces the registers from the ``tp_rsp_*`` ports, mirrors their places, sorts them west to east and cuts them into groups of 24 (``SPARE_LEAF_PINS``), and gives each group a ``BUFx12`` leaf at its centre with two ``INVx5`` dummy loads. Six leaves at a time hang on a ``BUFx12`` trunk at their centre, which takes the net two levels above the nearest register leaf, so that a spare leaf sits as deep in the tree as a register leaf. With leaves hung straight on the register leaves' parent nets, the moved registers came out up to 100 ps late.
 

@@ -15,6 +15,12 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
     PARTITION_VIEWS=$(PARTITION_VIEWS) $(FLOW_ARGS)
 
+# A stage target of the base variant: content stamps first, so that a stage
+# whose inputs changed is redone and one whose inputs did not is kept, then
+# ORFS, then the new stamps (scripts/stage_stamp.py)
+stamp = FLOW_BUILD=$(FLOW_BUILD) PARTITION_VIEWS=$(PARTITION_VIEWS) python3 $(LDC_ROOT)/scripts/stage_stamp.py
+orfs_stage = $(stamp) sync $(1) && $(call orfs,$(1)) $(2) && $(stamp) record $(1)
+
 PARTITION_RESULTS = $(FLOW_BUILD)/results/asap7/ldc_partition/base
 TOP_RESULTS = $(FLOW_BUILD)/results/asap7/shale_ldc/base
 
@@ -28,28 +34,28 @@ PARTITION_VIEWS = $(FLOW_BUILD)/views/ldc_partition
     partition-views partition-abstract-final abstract-now flow-clean
 
 partition-synth:
-	$(call orfs,ldc_partition) synth
+	$(call orfs_stage,ldc_partition,synth)
 
 partition-floorplan:
-	$(call orfs,ldc_partition) floorplan
+	$(call orfs_stage,ldc_partition,floorplan)
 
 partition-gp:
-	$(call orfs,ldc_partition) $(PARTITION_RESULTS)/3_3_place_gp.odb
+	$(call orfs_stage,ldc_partition,$(PARTITION_RESULTS)/3_3_place_gp.odb)
 
 partition-place:
-	$(call orfs,ldc_partition) place
+	$(call orfs_stage,ldc_partition,place)
 
 partition-cts:
-	$(call orfs,ldc_partition) cts
+	$(call orfs_stage,ldc_partition,cts)
 
 partition-grt:
-	$(call orfs,ldc_partition) $(PARTITION_RESULTS)/5_1_grt.odb
+	$(call orfs_stage,ldc_partition,$(PARTITION_RESULTS)/5_1_grt.odb)
 
 partition-route:
-	$(call orfs,ldc_partition) route
+	$(call orfs_stage,ldc_partition,route)
 
 partition-final:
-	$(call orfs,ldc_partition) finish
+	$(call orfs_stage,ldc_partition,finish)
 
 # Unconstrained endpoints, unmatched constraints, macro legality, supplies
 partition-gate: partition-gp
@@ -116,20 +122,20 @@ abstract-now:
 
 # The top takes the views as they stand, and builds them only when missing.
 $(PARTITION_VIEWS)/ldc_partition.lef:
-	$(call orfs,ldc_partition) place
+	$(call orfs_stage,ldc_partition,place)
 	$(abstract)
 
 top-synth: $(PARTITION_VIEWS)/ldc_partition.lef
-	$(call orfs,shale_ldc) synth
+	$(call orfs_stage,shale_ldc,synth)
 
 top-floorplan: $(PARTITION_VIEWS)/ldc_partition.lef
-	$(call orfs,shale_ldc) floorplan
+	$(call orfs_stage,shale_ldc,floorplan)
 
 top-gp: $(PARTITION_VIEWS)/ldc_partition.lef
-	$(call orfs,shale_ldc) $(TOP_RESULTS)/3_3_place_gp.odb
+	$(call orfs_stage,shale_ldc,$(TOP_RESULTS)/3_3_place_gp.odb)
 
 top-place: $(PARTITION_VIEWS)/ldc_partition.lef
-	$(call orfs,shale_ldc) place
+	$(call orfs_stage,shale_ldc,place)
 
 top-gate: top-gp
 	$(call orfs,shale_ldc) run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/gate.tcl \
@@ -149,16 +155,16 @@ top-early-synth: top-synth
 	signoff run signoff/shale_ldc.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 top-cts:
-	$(call orfs,shale_ldc) cts
+	$(call orfs_stage,shale_ldc,cts)
 
 top-grt:
-	$(call orfs,shale_ldc) $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs_stage,shale_ldc,$(TOP_RESULTS)/5_1_grt.odb)
 
 top-route:
-	$(call orfs,shale_ldc) route
+	$(call orfs_stage,shale_ldc,route)
 
 top-final:
-	$(call orfs,shale_ldc) finish
+	$(call orfs_stage,shale_ldc,finish)
 
 # Repair of the routed top (slew, setup, hold and the control clock gate's
 # clock wire) in the variant eco, one corner a session, then ORFS's final

@@ -75,6 +75,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # 60, in the ECO trial on the tree of top run 11.
 export SPARE_LEAF_PINS = 24
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Leaf buffers that the tree builder left across an SRAM from their
+# registers move to them (flow/tcl/leaf_buffers.tcl). A clock gate moves up
+# its tree only when its registers are 100 ps late, and one that lands over
+# 60 um from its new driver gets a repeater (flow/tcl/clock_gate_balance.tcl).
+export LEAF_BUFFER_REACH = 30
+export CLOCK_GATE_LATE_PS = 100
+export CLOCK_GATE_REPEATER_UM = 60
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5
 export SLEW_MARGIN = 20
@@ -84,7 +91,10 @@ export CAP_MARGIN = 20
 # The upper layers hold back less for global routing than the platform's
 # 25% (flow/tcl/top_grt_layers.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# ORFS's incremental routes after repair stop on any overflow that the first
+# route leaves (GRT-0116): with the M5 straps at 2.7 um, 30 congestion
+# iterations left 5 gcells (top run 12), so the first route gets 100.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose
 # The SRAMs come without layout. The partitions' GDS is merged into the top's.
 export GDS_ALLOW_EMPTY = fakeram.*
 export ADDITIONAL_GDS = $(LDC_ROOT)/build/flow/results/asap7/ldc_partition/eco/6_final.gds

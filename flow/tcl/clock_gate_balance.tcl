@@ -54,12 +54,20 @@ close $file
 file delete $scratch/input.odb
 puts [exec grep "^Ungated registers" $scratch/measure.log]
 
+# Only a gate whose registers are at least CLOCK_GATE_LATE_PS late moves
+# (50 by default; the partition is built so). At 50 ps the tree of top run
+# 12 moved 24 of the ingress queue's line gates, 51 to 74 ps late, onto one
+# net high in the tree, far from most of them, so the top takes 100.
+set micron [$block getDbUnitsPerMicron]
+set late_limit [expr {([info exists ::env(CLOCK_GATE_LATE_PS)] ? $::env(CLOCK_GATE_LATE_PS) : 50) * 1e-12}]
+set repeater_reach [expr {[info exists ::env(CLOCK_GATE_REPEATER_UM)] ? $::env(CLOCK_GATE_REPEATER_UM) : ""}]
 foreach entry [split $gate_late \n] {
     lassign $entry gate late
-    if {$late < 50e-12} {
+    if {$late < $late_limit} {
         continue
     }
-    set clock_pin [[$block findInst $gate] findITerm CLK]
+    set gate_inst [$block findInst $gate]
+    set clock_pin [$gate_inst findITerm CLK]
     set target [driver_arrival [$clock_pin getNet]]
     if {$target eq ""} {
         error "no slow-corner clock arrival at the driver of $gate"
@@ -83,4 +91,35 @@ foreach entry [split $gate_late \n] {
     puts [format "Clock gate %s %.0f ps late, its clock pin moves up to %s (%s ps, target %.0f ps)" $gate \
         [expr {$late * 1e12}] [$net getName] \
         [expr {$arrival eq "" ? "no arrival" : [format "%.0f" [expr {$arrival * 1e12}]]}] [expr {$target * 1e12}]]
+
+    # A gate further than CLOCK_GATE_REPEATER_UM from its new driver gets a
+    # chain of repeaters evenly along the way, one for each such distance
+    # (the top takes 60 um; the partition none). The control clock gate of
+    # top run 11 stood 170 um from it, and its clock pin had 0.38 ns of slew
+    # and the gate 153 ps of delay at the fast corner once routed.
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] dx dy
+    lassign [$gate_inst getLocation] gx gy
+    set distance [expr {(abs($gx - $dx) + abs($gy - $dy)) / double($micron)}]
+    if {$repeater_reach ne "" && $distance > $repeater_reach} {
+        set count [expr {int($distance / $repeater_reach)}]
+        set base [string map {. _ / _ \\ {} [ _ ] _} $gate]_repeater
+        $clock_pin disconnect
+        for {set i 1} {$i <= $count} {incr i} {
+            set share [expr {$i / double($count + 1)}]
+            set x [expr {($dx + $share * ($gx - $dx)) / double($micron)}]
+            set y [expr {($dy + $share * ($gy - $dy)) / double($micron)}]
+            set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] ${base}_$i]
+            set repeated [odb::dbNet_create $block ${base}_${i}_clk]
+            $repeated setSigType CLOCK
+            [$repeater findITerm A] connect $net
+            [$repeater findITerm Y] connect $repeated
+            $repeater setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+            $repeater setPlacementStatus PLACED
+            puts [format "  %s %.0f um from %s: repeater %s at (%.1f, %.1f) um" $gate \
+                $distance [$driver getName] ${base}_$i $x $y]
+            set net $repeated
+        }
+        $clock_pin connect $net
+    }
 }

@@ -56,6 +56,10 @@ foreach entry $::sram_clock_pins {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# The top's leaf buffers that stand far from their registers
+if {[info exists ::env(LEAF_BUFFER_REACH)]} {
+    source $::env(LDC_ROOT)/flow/tcl/leaf_buffers.tcl
+}
 source $::env(LDC_ROOT)/flow/tcl/clock_gate_balance.tcl
 
 # The top's spare leaves for the interface ECO's moved registers

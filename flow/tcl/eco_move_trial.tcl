@@ -84,6 +84,48 @@ proc clock_source {net} {
     }
 }
 
+# Whether a clock net reaches a sink (a register, clock gate, SRAM or
+# partition clock pin) through buffers and inverters. The tree builder's
+# dummy loads drive nothing and are no sinks.
+proc clocks_a_sink {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock] || [is_register $inst] || [string match ICG* $name]} {
+            return 1
+        }
+        if {[string match BUF* $name] || [string match INV* $name]} {
+            set out [$inst findITerm Y]
+            if {$out ne "NULL" && [$out getNet] ne "NULL" && [clocks_a_sink [$out getNet]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Clock buffers that clock something
+proc busy_clock_buffers {block} {
+    set busy {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        if {[clocks_a_sink $net]} {
+            lappend busy [[$driver getInst] getName]
+        }
+    }
+    return $busy
+}
+
 proc centre_of {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -289,11 +331,10 @@ foreach net [$block getNets] {
     }
 }
 puts "Existing leaves: [llength $leaves]"
+set busy_before [busy_clock_buffers $block]
 
 if {$route} {
     remove_fillers
-    source $::env(FASTROUTE_TCL)
-    global_route -start_incremental
 }
 
 # Mirror about the strip centre
@@ -433,6 +474,28 @@ dict for {name net} $touched {
     }
 }
 puts "Leaves left clocking no register: $idle"
+
+# Clock buffers that the move leaves with nothing to clock: the ECO keeps
+# them in place, so the trial's frozen check lists them with the moved
+# registers (build/.../frozen.toml, included by the trial's configuration)
+set busy_after [busy_clock_buffers $block]
+set idle_buffers {}
+foreach name $busy_before {
+    if {$name ni $busy_after} {
+        lappend idle_buffers $name
+    }
+}
+puts "Clock buffers left clocking nothing: [llength $idle_buffers]"
+set file [open $results/frozen.toml w]
+puts $file "# Written by flow/tcl/eco_move_trial.tcl for this trial's database; do not edit."
+puts $file "\[frozen\]"
+puts $file "start = \"[string map [list $::env(LDC_ROOT)/ {}] $results]/6_0_eco_input.odb\""
+puts $file "keep = \[\"ports\", \"logic\", \"clock_tree\", \"placement\", \"pins\", \"pin_order\", \"outline\"\]"
+set except [list u_return_merge/out_* u_return_merge/leg_*]
+lappend except {*}$idle_buffers
+puts $file "except = \[[join [lmap name $except {format {"%s"} [string map {\\ \\\\} $name]}] {, }]\]"
+puts $file "reason = \"the ECO moves the response output and leg registers west and joins them to the spare leaves that the base tree holds for them; the [llength $idle_buffers] clock buffers that clocked only those registers stay in place with nothing to clock\""
+close $file
 set file [open $record w]
 puts $file [join $records \n]
 close $file
@@ -465,15 +528,29 @@ puts [format "With the %d buffers and inverters of the leg, which the ECO moves 
     $path_cells [expr {$moved + $path_cells}] [expr {100.0 * ($moved + $path_cells) / $standard}]]
 
 if {$route} {
-    # Incremental route of every net on a moved register
-    dict for {name net} $touched {
+    # The whole top is routed again. An incremental global route of the
+    # nets on the moved registers took about 45 minutes at 4 threads, and
+    # the detailed route after it had 15,329 violations at 40% of its first
+    # pass when it was stopped (review R8). Every signal wire goes, global
+    # routing runs afresh with the flow's settings, and detailed routing
+    # follows.
+    puts "Nets on moved cells: [dict size $touched]"
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr destroyed
         }
+        $net clearGuides
     }
-    puts "Nets to route again: [dict size $touched]"
-    global_route -end_incremental
+    puts "Wires removed: $destroyed nets"
+    source $::env(FASTROUTE_TCL)
+    source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_trial_route_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect

@@ -57,12 +57,13 @@ proc eco_touched_nets {block before} {
 set before [eco_snapshot $block]
 
 if {$step eq "hold"} {
-    # The control clock gate stands about 170 um from the tree net that
-    # clock_gate_balance.tcl moved it to, and at the routed top its clock pin
-    # had 0.38 ns of slew and the gate 153 ps of delay at the fast corner,
-    # which clocked the control registers 183 ps after the core registers
-    # that feed them (top run 11). A BUFx12 at 40% of the way drives the
-    # rest of the wire.
+    # A control clock gate far from its tree net gets a repeater. In top
+    # run 11 it stood about 170 um from the net that clock_gate_balance.tcl
+    # had moved it to, and at the routed top its clock pin had 0.38 ns of
+    # slew and the gate 153 ps of delay at the fast corner, which clocked
+    # the control registers 183 ps after the core registers that feed them.
+    # The tree step now puts repeaters there itself, so this stands only for
+    # a gate still over 60 um from its driver.
     set gate [$block findInst u_clock_reset.u_ctrl_clock_gate.u_icg]
     if {$gate eq "NULL"} {
         error "no control clock gate"
@@ -71,13 +72,18 @@ if {$step eq "hold"} {
     set driver [[$clock_net getFirstOutput] getInst]
     lassign [$driver getLocation] dx dy
     lassign [$gate getLocation] gx gy
-    set x [expr {($dx + 0.4 * ($gx - $dx)) / double($micron)}]
-    set y [expr {($dy + 0.4 * ($gy - $dy)) / double($micron)}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
-        -load_pins [get_pins u_clock_reset.u_ctrl_clock_gate.u_icg/CLK] \
-        -location [list $x $y] -buffer_name ctrl_gate_repeater -net_name ctrl_gate_clk
-    puts [format "Repeater ctrl_gate_repeater at (%.1f, %.1f) um on %s, from %s" $x $y \
-        [$clock_net getName] [$driver getName]]
+    set distance [expr {(abs($gx - $dx) + abs($gy - $dy)) / double($micron)}]
+    if {$distance > 60} {
+        set x [expr {($dx + 0.4 * ($gx - $dx)) / double($micron)}]
+        set y [expr {($dy + 0.4 * ($gy - $dy)) / double($micron)}]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+            -load_pins [get_pins u_clock_reset.u_ctrl_clock_gate.u_icg/CLK] \
+            -location [list $x $y] -buffer_name ctrl_gate_repeater -net_name ctrl_gate_clk
+        puts [format "Repeater ctrl_gate_repeater at (%.1f, %.1f) um on %s, from %s" $x $y \
+            [$clock_net getName] [$driver getName]]
+    } else {
+        puts [format "Control clock gate %.1f um from its driver %s: no repeater" $distance [$driver getName]]
+    }
 
     report_worst_slack -min
     report_tns -min
@@ -124,21 +130,6 @@ foreach name [split [string trim [read $file]] \n] {
     }
 }
 close $file
-# The ingress SRAMs' pins stand at a 48 nm pitch on one edge. With the
-# wires of untouched neighbours left in place, detailed routing found no
-# access point on one of them and stopped (DRT-1231, top run 11), so every
-# net on an SRAM pin is routed again too.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -155,6 +146,32 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets to route again"
 
 global_route -end_incremental -allow_congestion
+
+# Detailed routing of the touched nets alone, around the untouched wires,
+# stopped twice on DRT-1231 (a pin without an access point, on nets the
+# repair had not touched: an SRAM pin, then a scan flop's SE pin; top run
+# 11). Every signal wire goes, the global routes stay as guides, and the
+# whole block is routed again: one full detailed route, about 25 minutes
+# at 8 threads.
+set destroyed 0
+set unguided 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+if {$unguided} {
+    error "ECO: $unguided nets with pins have no global route to guide detailed routing"
+}
+puts "ECO: wires of $destroyed nets removed for a full detailed route"
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

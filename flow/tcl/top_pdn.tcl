@@ -12,7 +12,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 straps of each net every 2.7 um, twice the partition's density: the
+# rows in the channels between partitions are 5.9 um long, and at a 5.4 um
+# pitch one strap of each net crossed them and fed their thin M1 and M2
+# rails from one end. The rails at the head of the centre channel, by the
+# clock tree's buffers, then dropped 20.7 mV (3.3%) against the 2% that the
+# top may take (top run 11).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+"""Content stamps for the flow's stages.
+
+ORFS decides what to rebuild by file dates, and does not see our hook
+scripts at all. A fresh checkout onto a kept build folder makes every
+source newer than every result, while a changed hook leaves the stage
+that runs it untouched. This script puts content first:
+
+  stage_stamp.py sync LEVEL     before ORFS runs: stages whose inputs hash
+                                as they did when they were built are made
+                                newer than every source, in their order;
+                                the first stage whose inputs changed, and
+                                every stage after it, lose their results
+  stage_stamp.py record LEVEL   after ORFS ran: the hash of each built
+                                stage's inputs is stored
+
+A stage's inputs are those of every stage before it plus its own: the
+level's RTL, constraints and configuration (and, at the top, the
+partition's views) for synthesis, and for later stages the hook scripts
+that the configuration names for them, with the scripts that those
+source or run. The top's finishing stage also reads the partition's GDS.
+
+A level without stamps (a build made before this script) is left to the
+dates. Fails on an input that cannot be read.
+"""
+
+import hashlib
+import json
+import os
+import re
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+FLOW_BUILD = os.environ.get("FLOW_BUILD", os.path.join(ROOT, "build", "flow"))
+PARTITION_VIEWS = os.environ.get("PARTITION_VIEWS", os.path.join(FLOW_BUILD, "views", "ldc_partition"))
+
+STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "finish"]
+
+# ORFS variables that name a hook script, by the stage that runs it
+HOOKS = {
+    "floorplan": ["FOOTPRINT_TCL", "MACRO_PLACEMENT_TCL", "PDN_TCL", "POST_FLOORPLAN_TCL"],
+    "place": ["PRE_GLOBAL_PLACE_TCL", "POST_GLOBAL_PLACE_TCL", "POST_DETAIL_PLACE_TCL"],
+    "cts": ["PRE_CTS_TCL", "POST_CTS_TCL"],
+    "grt": ["PRE_GLOBAL_ROUTE_TCL"],
+    "route": ["PRE_DETAIL_ROUTE_TCL", "POST_DETAIL_ROUTE_TCL"],
+    "finish": ["PRE_FINAL_REPORT_TCL"],
+}
+
+# Result files by stage: ORFS's numbered prefixes, and the few unnumbered
+# files it writes
+PREFIXES = [("synth", "1_"), ("floorplan", "2_"), ("place", "3_"), ("cts", "4_"),
+            ("grt", "5_1_"), ("route", "5_"), ("finish", "6_")]
+UNNUMBERED = {"clock_period.txt": "synth", "mem.json": "synth",
+              "updated_clks.sdc": "cts", "route.guide": "grt"}
+
+
+def fail(message):
+    print(f"stage_stamp: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read(path):
+    try:
+        with open(path, "rb") as handle:
+            return handle.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+def config_of(level):
+    path = os.path.join(ROOT, "flow", f"{level}.mk")
+    text = read(path).decode()
+    joined = re.sub(r"\\\n", " ", text)
+    modules = re.search(r"^(?:TOP|PARTITION)_MODULES\s*=\s*(.*)$", joined, re.M)
+    if not modules:
+        fail(f"no module list in {path}")
+    rtl = [os.path.join(ROOT, "rtl", f"{name}.v") for name in modules.group(1).split()]
+    hooks = {}
+    for stage, names in HOOKS.items():
+        hooks[stage] = []
+        for name in names:
+            match = re.search(rf"^export {name}\s*=\s*\$\(LDC_ROOT\)/(\S+)", joined, re.M)
+            if match:
+                hooks[stage].extend(sourced(os.path.join(ROOT, match.group(1))))
+    return path, rtl, hooks
+
+
+def sourced(path, seen=None):
+    """A script and every project script it names (sourced or run), depth first"""
+    seen = [] if seen is None else seen
+    if path in seen:
+        return seen
+    seen.append(path)
+    for match in re.finditer(r"\$::env\(LDC_ROOT\)/(\S+?\.tcl)", read(path).decode()):
+        sourced(os.path.join(ROOT, match.group(1)), seen)
+    return seen
+
+
+def stage_inputs(level):
+    config, rtl, hooks = config_of(level)
+    inputs = {"synth": [config, os.path.join(ROOT, "flow", f"{level}.sdc"),
+                        os.path.join(ROOT, "flow", "flow.mk")] + rtl}
+    if level == "shale_ldc":
+        inputs["synth"] += [os.path.join(PARTITION_VIEWS, name) for name in
+                            ("ldc_partition.lef", "ldc_partition_slow.lib", "ldc_partition_fast.lib")]
+    for stage in STAGES[1:]:
+        inputs[stage] = list(hooks.get(stage, []))
+    if level == "shale_ldc":
+        inputs["finish"].append(os.path.join(FLOW_BUILD, "results", "asap7", "ldc_partition", "eco", "6_final.gds"))
+    return inputs
+
+
+def hashes(level):
+    """Cumulative hash of each stage's inputs"""
+    digest = hashlib.sha256()
+    result = {}
+    for stage, paths in stage_inputs(level).items():
+        for path in paths:
+            digest.update(os.path.relpath(path, ROOT).encode() + b"\0" + hashlib.sha256(read(path)).digest())
+        result[stage] = digest.copy().hexdigest()
+    return result
+
+
+def results_dir(level):
+    return os.path.join(FLOW_BUILD, "results", "asap7", level, "base")
+
+
+def stage_of(name):
+    if name in UNNUMBERED:
+        return UNNUMBERED[name]
+    for stage, prefix in PREFIXES:
+        if name.startswith(prefix):
+            return stage
+    return None
+
+
+def results_by_stage(level):
+    found = {stage: [] for stage in STAGES}
+    directory = results_dir(level)
+    if os.path.isdir(directory):
+        for name in os.listdir(directory):
+            path = os.path.join(directory, name)
+            stage = stage_of(name)
+            if stage and os.path.isfile(path):
+                found[stage].append(path)
+    return found
+
+
+def stamp_path(level):
+    return os.path.join(FLOW_BUILD, "stamps", f"{level}.json")
+
+
+def sync(level):
+    path = stamp_path(level)
+    if not os.path.exists(path):
+        print(f"stage_stamp: {level} has no stamps; its stages follow file dates")
+        return
+    stored = json.loads(read(path))
+    current = hashes(level)
+    found = results_by_stage(level)
+    fresh = []
+    stale = None
+    for stage in STAGES:
+        if stale is None and found[stage] and stored.get(stage) == current[stage]:
+            fresh.append(stage)
+        elif stale is None:
+            stale = stage
+    files = sorted((path for stage in fresh for path in found[stage]), key=os.path.getmtime)
+    now = time.time()
+    for index, file in enumerate(files):
+        os.utime(file, (now + index * 0.01, now + index * 0.01))
+    removed = 0
+    if stale is not None:
+        for stage in STAGES[STAGES.index(stale):]:
+            for file in found[stage]:
+                os.remove(file)
+                removed += 1
+            stored.pop(stage, None)
+    with open(path, "w") as handle:
+        json.dump(stored, handle, indent=1)
+    print(f"stage_stamp: {level}: up to date through {fresh[-1] if fresh else 'nothing'}"
+          + (f"; {stale} and later redone ({removed} results removed)" if stale else ""))
+
+
+def record(level):
+    current = hashes(level)
+    found = results_by_stage(level)
+    stored = {stage: current[stage] for stage in STAGES if found[stage]}
+    os.makedirs(os.path.dirname(stamp_path(level)), exist_ok=True)
+    with open(stamp_path(level), "w") as handle:
+        json.dump(stored, handle, indent=1)
+    print(f"stage_stamp: {level}: stamps for {', '.join(stored) or 'no stage'}")
+
+
+def main():
+    if len(sys.argv) != 3 or sys.argv[1] not in ("sync", "record") or sys.argv[2] not in ("ldc_partition", "shale_ldc"):
+        fail("usage: stage_stamp.py sync|record ldc_partition|shale_ldc")
+    {"sync": sync, "record": record}[sys.argv[1]](sys.argv[2])
+
+
+if __name__ == "__main__":
+    main()
