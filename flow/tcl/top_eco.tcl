@@ -147,32 +147,34 @@ puts "ECO: [dict size $touched] nets to route again"
 
 global_route -end_incremental -allow_congestion
 
-# Detailed routing of the touched nets alone, around the untouched wires,
-# stopped twice on DRT-1231 (a pin without an access point, on nets the
-# repair had not touched: an SRAM pin, then a scan flop's SE pin; top run
-# 11). Every signal wire goes, the global routes stay as guides, and the
-# whole block is routed again: one full detailed route, about 25 minutes
-# at 8 threads.
-set destroyed 0
-set unguided 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+# Detailed routing of the touched nets alone, around the untouched wires.
+# In top run 11 it stopped twice on DRT-1231 (a pin without an access
+# point, on nets that the repair had not touched: an SRAM pin, then a scan
+# flop's SE pin). If it stops so again, every signal wire goes, the global
+# routes stay as guides, and the whole top is routed again.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+    puts "ECO: detailed routing of the touched nets stopped: $message"
+    set destroyed 0
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+            incr unguided
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
     }
-    if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
-        incr unguided
+    if {$unguided} {
+        error "ECO: $unguided nets with pins have no global route to guide detailed routing"
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
+    puts "ECO: wires of $destroyed nets removed for a full detailed route"
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 }
-if {$unguided} {
-    error "ECO: $unguided nets with pins have no global route to guide detailed routing"
-}
-puts "ECO: wires of $destroyed nets removed for a full detailed route"
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
