@@ -51,6 +51,7 @@ ci:
 signoff:
 	$(MAKE) partition-views
 	$(MAKE) top-final bump-sources-check
+	$(MAKE) top-eco
 	status=0; \
 	signoff run signoff/ldc_partition.toml -j $(SIGNOFF_CORES) || status=1; \
 	signoff run signoff/shale_ldc.toml -j $(SIGNOFF_CORES) || status=1; \
@@ -69,12 +70,12 @@ include flow/flow.mk
 include flow/eco_trial.mk
 
 # Our own checks of the final netlists and layouts. The partition's final
-# database is that of its swap stage (variant eco). The top's repair stage
-# (variant eco) stopped in detailed routing, so the top's is the base one.
+# database is that of its swap stage (variant eco), the top's that of its
+# repair stage on the routed database (variant eco).
 OWN_PARTITION_NETLIST ?= build/flow/results/asap7/ldc_partition/eco/6_final.v
-OWN_TOP_NETLIST ?= build/flow/results/asap7/shale_ldc/base/6_final.v
+OWN_TOP_NETLIST ?= build/flow/results/asap7/shale_ldc/eco/6_final.v
 PARTITION_FINAL_ODB ?= build/flow/results/asap7/ldc_partition/eco/6_final.odb
-TOP_FINAL_ODB ?= build/flow/results/asap7/shale_ldc/base/6_final.odb
+TOP_FINAL_ODB ?= build/flow/results/asap7/shale_ldc/eco/6_final.odb
 include scripts/own_checks.mk
 include scripts/layout_checks.mk
 

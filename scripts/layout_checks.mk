@@ -6,7 +6,7 @@ LAYOUT_RESULTS ?= build/flow/results/asap7
 LAYOUT_SIGNOFF ?= build/signoff
 
 PARTITION_FINAL_ODB ?= $(LAYOUT_RESULTS)/ldc_partition/base/6_final.odb
-TOP_FINAL_ODB ?= $(LAYOUT_RESULTS)/shale_ldc/base/6_final.odb
+TOP_FINAL_ODB ?= $(LAYOUT_RESULTS)/shale_ldc/eco/6_final.odb
 PARTITION_PLACED_ODB ?= $(LAYOUT_RESULTS)/ldc_partition/base/3_5_place_dp.odb
 TOP_PLACED_ODB ?= $(LAYOUT_RESULTS)/shale_ldc/base/3_5_place_dp.odb
 

@@ -3,7 +3,7 @@
 
 OWN_CHECKS_BUILD ?= build/own-checks
 OWN_PARTITION_NETLIST ?= build/flow/results/asap7/ldc_partition/base/6_final.v
-OWN_TOP_NETLIST ?= build/flow/results/asap7/shale_ldc/base/6_final.v
+OWN_TOP_NETLIST ?= build/flow/results/asap7/shale_ldc/eco/6_final.v
 
 OWN_NETLISTS = --partition $(OWN_PARTITION_NETLIST) --top $(OWN_TOP_NETLIST)
 

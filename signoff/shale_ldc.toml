@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/asap7/shale_ldc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/shale_ldc/base/6_final.odb"
-gds = "build/flow/results/asap7/shale_ldc/base/6_final.gds"
+odb = "build/flow/results/asap7/shale_ldc/eco/6_final.odb"
+gds = "build/flow/results/asap7/shale_ldc/eco/6_final.gds"
 
 # Ports that the specification's limits leave open
 [[timing.port]]

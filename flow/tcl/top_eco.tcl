@@ -23,6 +23,10 @@ if {$step eq "hold"} {
 if {[llength $::env(CORNERS)] != 1} {
     error "the top's ECO runs one corner a session, not $::env(CORNERS)"
 }
+# ORFS's own steps set the cells to leave alone each time; without it the
+# first repair of top run 13 used HB1xp67 delay cells as wire buffers, whose
+# nets then broke the slew limit at 0.68 ns once routed
+set_dont_use $::env(DONT_USE_CELLS)
 read_spef $results/6_0_eco_input.spef
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -87,7 +91,7 @@ if {$step eq "hold"} {
 
     report_worst_slack -min
     report_tns -min
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
     report_worst_slack -min
     report_tns -min
     remove_fillers
@@ -104,77 +108,56 @@ if {$step eq "hold"} {
 }
 
 # Route step: slew and setup at the slow corner
+# Slack from the routed parasitics first. Then every signal wire goes, every
+# net is routed globally afresh, and repair works on parasitics from those
+# routes, as the flow's own repair does; detailed routing of the whole top
+# follows from the new routes. Four cheaper ways failed in top run 13:
+# - repair on the routed parasitics, in which every net that repair made
+#   has none: repair ended at +3 ps of setup and no slew miss, the routed
+#   result at -148 ps and 84 slew misses;
+# - global routes read back from the routed database, which reach only
+#   some pins of many nets (EST-0026): repair stopped on them (RSZ-0074);
+# - parasitics estimated from placement, which read +14 ps where the routed
+#   parasitics read -46 ps, and repair stopped in its incremental route
+#   (GRT-0703);
+# - a fresh global route with the wires left in place, which routes only
+#   the nets without wires.
+# In the flow, global routes read setup 17 ps better than the routed
+# parasitics, and its repair at a 20% slew margin left 78 pins over the
+# slew limit in top run 11, so repair here keeps 25 ps, 40% and 30%.
 remove_fillers
-source $::env(FASTROUTE_TCL)
-source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
-global_route -start_incremental
-
 report_worst_slack -max
 report_tns -max
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+    $net clearGuides
+}
+puts "ECO: wires of $destroyed nets removed"
+source $::env(FASTROUTE_TCL)
+source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+global_route -start_incremental
+repair_design -slew_margin 40 -cap_margin 30
+repair_timing -setup -setup_margin 25 -skip_last_gasp -verbose
 report_worst_slack -max
 report_tns -max
 detailed_placement
 check_placement -verbose
 global_connect
 
-# Every net on a cell that either session added, resized or moved loses
-# its wires and is routed again
-set touched [eco_touched_nets $block $before]
-set file [open $results/6_0_eco_hold_nets.txt]
-foreach name [split [string trim [read $file]] \n] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        dict set touched $name $net
-    }
-}
-close $file
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    # A net that the hold session made is not yet known to the incremental
-    # router: reconnecting one of its pins reports it as changed
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-puts "ECO: [dict size $touched] nets to route again"
-
 global_route -end_incremental -allow_congestion
-
-# Detailed routing of the touched nets alone, around the untouched wires.
-# In top run 11 it stopped twice on DRT-1231 (a pin without an access
-# point, on nets that the repair had not touched: an SRAM pin, then a scan
-# flop's SE pin). If it stops so again, every signal wire goes, the global
-# routes stay as guides, and the whole top is routed again.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
-    puts "ECO: detailed routing of the touched nets stopped: $message"
-    set destroyed 0
-    set unguided 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
-            incr unguided
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    if {$unguided} {
-        error "ECO: $unguided nets with pins have no global route to guide detailed routing"
-    }
-    puts "ECO: wires of $destroyed nets removed for a full detailed route"
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

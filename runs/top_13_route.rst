@@ -1,0 +1,64 @@
+Top run 13: the reset fix, the clock fixes, denser M5 and the repair stage
+=========================================================================
+
+The top built again from synthesis (``make top-final``, 8 threads, in ``build/flow``), then taken through its repair stage on the routed database (``make top-eco``) and the whole ``signoff`` command. The partition and its views are those of partition run 7, unchanged. Against run 11 it has:
+
+- The RTL change of ``runs/rtl_freeze.rst`` (change 1): ``current_declined`` is reset.
+- M5 straps at a 2.7 um pitch in the top's grid (``flow/tcl/top_pdn.tcl``, design review R9).
+- Leaf buffers moved to their registers (``flow/tcl/leaf_buffers.tcl``), and a chain of repeaters in front of a clock gate that lands far from its new driver, with a threshold of 100 ps for a gate to move (``flow/tcl/clock_gate_balance.tcl``).
+- 100 congestion iterations for the first global route.
+- The repair stage's fixes that this run found (below).
+
+The run's own logs are in ``build/flow/logs/asap7/shale_ldc/base`` and ``.../eco``. Stage times at 8 threads: synthesis to placement about 5 minutes, tree 2 minutes, global routing with its repair 18 minutes, detailed routing 61 minutes, final report and GDS 2 minutes.
+
+Tree
+----
+
+The tree step moved four of the control clock's leaf buffers to their registers beyond the east ingress SRAM, and moved the control clock gate up to ``clknet_1_0_0_clk`` with two repeaters on the way::
+
+    Leaf buffer clkbuf_3_4__f_ctrl_clk (clknet_3_4__leaf_ctrl_clk, 15 registers) moves 50.9 um to (101.1, 136.0) um
+    Leaf buffer clkbuf_3_5__f_ctrl_clk (clknet_3_5__leaf_ctrl_clk, 20 registers) moves 57.1 um to (105.9, 132.1) um
+    Leaf buffer clkbuf_3_6__f_ctrl_clk (clknet_3_6__leaf_ctrl_clk, 13 registers) moves 50.2 um to (100.1, 141.9) um
+    Leaf buffer clkbuf_3_7__f_ctrl_clk (clknet_3_7__leaf_ctrl_clk, 12 registers) moves 59.6 um to (96.9, 155.0) um
+    Ungated registers: 2403, mean 721 ps; clock gates: 66
+    Clock gate u_clock_reset.u_ctrl_clock_gate.u_icg 408 ps late, its clock pin moves up to clknet_1_0_0_clk (559 ps, target 590 ps)
+      u_clock_reset.u_ctrl_clock_gate.u_icg 173 um from clkbuf_1_0_0_clk: repeater u_clock_reset_u_ctrl_clock_gate_u_icg_repeater_1 at (161.8, 135.2) um
+      u_clock_reset.u_ctrl_clock_gate.u_icg 173 um from clkbuf_1_0_0_clk: repeater u_clock_reset_u_ctrl_clock_gate_u_icg_repeater_2 at (109.1, 140.2) um
+
+With the 100 ps threshold no other gate moved. The tree step's hold repair, which mixes the corners in the generated control clock, still reported -297 ps into ``u_regs/rdata_reg`` and added 2,624 hold buffers; that after global routing reported -326 ps and added 677.
+
+Global and detailed routing
+---------------------------
+
+With the M5 straps at 2.7 um, the first global route reached 0 overflow after 12 congestion iterations (run 12, with 30 iterations and the same grid, ended at 5 gcells)::
+
+    M2             1238438        427540           34.52%             0 /  0 /  0
+    M6             1011845        294545           29.11%             0 /  0 /  0
+    Total          7200929       1359326           18.88%             0 /  0 /  0
+
+Repair after global routing left setup at -28.9 ps at one endpoint (``u_partition3/rd_line[0]``). The incremental routes after repair passed without overflow. Detailed routing ended with 0 violations after 61 minutes (14,229 after its first pass).
+
+The base database read with its own extracted parasitics, one corner a session, at the start of the repair stage: setup -46.3 ps at SS (TNS -97.9 ps), hold -27.4 ps at FF (TNS -284.7 ps), against -68 ps of hold in run 11.
+
+Drop on the base database
+-------------------------
+
+``signoff run signoff/shale_ldc.toml --only ir`` on the routed base (run ``ir13``): 1.99% (12.53 mV), within the top's 2.0%, where run 11 had 3.29%. The worst points are now the partitions' own supply nodes (partition 3: 1.99% on VSS, 1.94% on VDD), which the M5 pitch does not touch; the worst standard cell, at the head of the centre channel where run 11 dropped 3.3%, is at 1.2%.
+
+Reset simulation on the base netlist
+------------------------------------
+
+``make reset-xsim`` with the base netlist of this run::
+
+    RESET XSIM PASS: 912 port samples in and after reset, 0 unknown, 53 s
+
+The repair stage
+----------------
+
+``flow/tcl/top_eco.tcl`` runs two sessions of one corner each. The first attempts found three faults in the script:
+
+1. The first full pass ended with setup at -148 ps at SS (``u_request_router.out_id[4]`` to ``u_partition3/rd_id[4]``), 84 pins over the slew limit (up to 0.68 ns) and 8 over the capacitance limit, and hold -1.9 ps at FF (``ctrl_clk_en`` to ``u_clock_reset.passed``), by ``signoff run ... --only slack,clocks,electrical,ir`` (run ``quick13``), where the repair itself had reported +3.05 ps of setup and no slew miss. Two causes: ORFS's steps each set the cells to leave alone, and the script did not, so repair used ``HB1xp67`` delay cells as wire buffers (one on that path, with 0.45 ns of slew at its output); and repair read the routed parasitics, in which every net that it made had none. The script now sets ``DONT_USE_CELLS``, and the hold margin went from 5 to 10 ps.
+2. Repair on global routes read back from the routed database stopped (``RSZ-0074``): those routes reach only some pins of many nets (``EST-0026``), the hold session's nets among them.
+3. Repair on parasitics estimated from placement read +14 ps where the routed parasitics read -46 ps, and stopped in its incremental route (``GRT-0703``).
+
+The stage now routes every net globally afresh in its slow-corner session, as the flow's own repair does, and repairs on those routes with margins of 25 ps and 20%; only the nets that either session touched are routed again in detail.
