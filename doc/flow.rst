@@ -140,7 +140,7 @@ The top is synthesized with the partition as a black box (its Liberty view), and
 
 With partitions of 171.612 x 100.98 um the die is 722.142 x 162.54 um (4.44:1): 4 x 171.612 + 3 x 10 = 716.4 um of partitions plus 2.3 um at each end and the 0.54 um core margin, and 0.54 + 5.4 + 100.98 + 55.08 + 0.54 um from south to north. The top region above the partitions is 55.08 um.
 
-The top's grid (``flow/tcl/top_pdn.tcl``) has the partition's rails and M5 and M6 straps in the top region and the channels, and M7 straps (0.544 um, 10.8 um pitch) over the whole die, the partitions included. A macro grid on each partition only adds the vias from those straps to its M6 pins. Given M7 straps of its own, that grid cut the core's straps at the partition's edge and left each partition on an island of the grid, which the flow gate found (top run 3). M8 and M9 straps (1.6 um, 6.4 um pitch, 1.6 um apart) carry the supply to the bumps. V8 arrays get a cut pitch of 0.114 um, since the default arrays break the wide-metal spacing. The bumps stand on a 40 um grid from 20 um off the die's corner, VDD and VSS alternating, each a 16 um pad. ``scripts/bump_sources.tcl`` writes their source points on the M9 straps under each pad into ``signoff/shale_ldc.bumps.toml`` (36 bumps a net, 440 and 460 points), and ``make bump-sources-check`` writes it again from the floorplan and compares. The flow's own drop analysis is left out at the top (``PWR_NETS_VOLTAGES`` empty), since it would feed the grid over every M9 strap. The rows in the channels between partitions are only 5.9 um long, so at the 5.4 um M5 pitch one strap of each net crosses them and their 18 nm rails are fed from one end: the drop at the head of the centre channel is 3.3% against the top's 2% (top run 11). An M5 pitch of 2.7 um at the top is the fix in hand; its run (top run 12) stopped in global routing and the flow still has 5.4 um. The top routes up to M7. Global routing holds back 10% of M5 to M7 rather than the platform's 25% (``flow/tcl/top_grt_layers.tcl``, set before global routing so that placement keeps the platform's setting); at 25% global routing after the tree overflowed by 133 gcells on M6 over the east ingress SRAM, the only horizontal layer free there (top run 11).
+The top's grid (``flow/tcl/top_pdn.tcl``) has the partition's rails and M5 and M6 straps in the top region and the channels, and M7 straps (0.544 um, 10.8 um pitch) over the whole die, the partitions included. A macro grid on each partition only adds the vias from those straps to its M6 pins. Given M7 straps of its own, that grid cut the core's straps at the partition's edge and left each partition on an island of the grid, which the flow gate found (top run 3). M8 and M9 straps (1.6 um, 6.4 um pitch, 1.6 um apart) carry the supply to the bumps. V8 arrays get a cut pitch of 0.114 um, since the default arrays break the wide-metal spacing. The bumps stand on a 40 um grid from 20 um off the die's corner, VDD and VSS alternating, each a 16 um pad. ``scripts/bump_sources.tcl`` writes their source points on the M9 straps under each pad into ``signoff/shale_ldc.bumps.toml`` (36 bumps a net, 440 and 460 points), and ``make bump-sources-check`` writes it again from the floorplan and compares. The flow's own drop analysis is left out at the top (``PWR_NETS_VOLTAGES`` empty), since it would feed the grid over every M9 strap. The rows in the channels between partitions are only 5.9 um long, so at the 5.4 um M5 pitch one strap of each net crosses them and their 18 nm rails are fed from one end: the drop at the head of the centre channel is 3.3% against the top's 2% (top run 11). The top's M5 straps therefore stand at a 2.7 um pitch, so that two of each net cross every channel row: on the routed base of top run 13 the drop is 1.99%, at the partitions' own supply nodes, and the worst standard cell, at the head of the centre channel, is at 1.2%. The top routes up to M7. Global routing holds back 10% of M5 to M7 rather than the platform's 25% (``flow/tcl/top_grt_layers.tcl``, set before global routing so that placement keeps the platform's setting); at 25% global routing after the tree overflowed by 133 gcells on M6 over the east ingress SRAM, the only horizontal layer free there (top run 11).
 
 The partition's views come from ``flow/tcl/abstract.tcl``: the abstract LEF and a Liberty timing model for each of the slow, typical and fast corners, each written in a session with only that corner loaded, since with several loaded the fast view gets the slow clock-to-output. The typical view serves sign-off, which reads every corner. They are written from the partition's own constraints with ``ABSTRACT_VIEW`` set, which leaves out the driving cell of ``clk``. A placed partition has no clock tree, so these views have ideal clocks and estimated parasitics. Figures that rest on them are estimates.
 
@@ -165,7 +165,7 @@ Repair on the routed database
 
 ``flow/tcl/eco_vt_swap.tcl`` (``make partition-vt-eco``, part of ``partition-views``) reads the routed partition with its extracted parasitics and gives every cell on a setup path within 5 ps of missing at the slow corner its SLVT twin. The twins share footprint and pins, so no wire changes, and ORFS's final report and GDS are made again from the result in the variant ``eco``, whose database, netlist and GDS are the partition's final ones. On partition run 7 it swapped seven cells and took the worst setup slack from -12.9 ps to +16.5 ps.
 
-``flow/tcl/top_eco.tcl`` (``make top-eco``, part of ``make signoff``) repairs the routed top in the variant ``eco``, one corner a session, since with both corners loaded the generated control clock mixes them (top run 11). With the fast corner alone it puts a ``BUFx12`` repeater at 40% of the way from the control clock gate's tree net to the gate, which stands about 170 um away, and repairs hold (the repeater belongs in the tree step, where the run that put it there, top run 12, did not finish); with the slow corner alone it repairs slew and setup, then routes again every net on a cell that either session added, resized or moved, and every net on an ingress SRAM pin: left in place, the wires of untouched neighbours kept detailed routing from any access point on one SRAM pin (DRT-1231, top run 11). ORFS's final report and GDS follow in the variant, whose database, netlist and GDS are the top's final ones.
+``flow/tcl/top_eco.tcl`` (``make top-eco``, part of ``make signoff``) repairs the routed top in the variant ``eco``, one corner a session, since with both corners loaded the generated control clock mixes them (top run 11). Each session first sets ORFS's cells to leave alone, as ORFS's own steps do. With the fast corner alone and the routed parasitics it repairs hold with a 10 ps margin, and puts a repeater in front of the control clock gate if the tree step left it more than 60 um from its driver. With the slow corner alone it removes every signal wire, routes every net globally afresh, repairs slew and setup on those routes with margins of 40% and 25 ps, and routes the whole top again in detail. Cheaper ways were tried in top run 13 and failed: repair on the routed parasitics (the nets that repair made had none, and the routed result was 150 ps worse than repair's own figure), on global routes read back from the routed database (they reach only some pins of many nets, ``RSZ-0074``), and on placement estimates (60 ps optimistic). ORFS's final report and GDS follow in the variant, whose database, netlist and GDS are the top's final ones.
 
 ``flow/tcl/eco_repair.tcl`` (``make partition-eco``) repairs slew, unbuffered inputs and hold on the routed database and routes the changed nets again. It is not part of the build: its detailed route stopped on a pin without access (DRT-1231) on a net that it had not touched, and the same fixes went into the flow's own settings instead.
 

@@ -55,10 +55,11 @@ Reset simulation on the base netlist
 The repair stage
 ----------------
 
-``flow/tcl/top_eco.tcl`` runs two sessions of one corner each. The first attempts found three faults in the script:
+``flow/tcl/top_eco.tcl`` runs two sessions of one corner each. The first attempts found faults in the script:
 
-1. The first full pass ended with setup at -148 ps at SS (``u_request_router.out_id[4]`` to ``u_partition3/rd_id[4]``), 84 pins over the slew limit (up to 0.68 ns) and 8 over the capacitance limit, and hold -1.9 ps at FF (``ctrl_clk_en`` to ``u_clock_reset.passed``), by ``signoff run ... --only slack,clocks,electrical,ir`` (run ``quick13``), where the repair itself had reported +3.05 ps of setup and no slew miss. Two causes: ORFS's steps each set the cells to leave alone, and the script did not, so repair used ``HB1xp67`` delay cells as wire buffers (one on that path, with 0.45 ns of slew at its output); and repair read the routed parasitics, in which every net that it made had none. The script now sets ``DONT_USE_CELLS``, and the hold margin went from 5 to 10 ps.
-2. Repair on global routes read back from the routed database stopped (``RSZ-0074``): those routes reach only some pins of many nets (``EST-0026``), the hold session's nets among them.
+1. The first full pass ended with setup at -148 ps at SS (``u_request_router.out_id[4]`` to ``u_partition3/rd_id[4]``), 84 pins over the slew limit (up to 0.68 ns) and 8 over the capacitance limit, and hold -1.9 ps at FF (``ctrl_clk_en`` to ``u_clock_reset.passed``), by ``signoff run ... --only slack,clocks,electrical,ir`` (run ``quick13``), where the repair itself had reported +3.05 ps of setup and no slew miss. Two causes: ORFS's steps each set the cells to leave alone, and the script did not, so repair used ``HB1xp67`` delay cells as wire buffers (one on that path, with 0.45 ns of slew at its output); and repair read the routed parasitics, in which every net that it made had none. The script now sets ``DONT_USE_CELLS``, and the hold margin went from 5 to 10 ps. Its incremental detailed route itself ran clean in about 35 minutes, without the ``DRT-1231`` stop of run 11.
+2. Repair on global routes read back from the routed database stopped (``RSZ-0074``): those routes reach only some pins of many nets (``EST-0026``), the hold session's nets among them, even after one incremental route of the hold session's nets.
 3. Repair on parasitics estimated from placement read +14 ps where the routed parasitics read -46 ps, and stopped in its incremental route (``GRT-0703``).
+4. A fresh global route with the wires left in place routed only the 777 nets without wires.
 
-The stage now routes every net globally afresh in its slow-corner session, as the flow's own repair does, and repairs on those routes with margins of 25 ps and 20%; only the nets that either session touched are routed again in detail.
+The slow-corner session now removes every signal wire, routes every net globally afresh with the flow's settings (0 overflow), repairs on those routes as the flow's own repair does, with margins of 25 ps and 40% on slew (30% on capacitance; the flow's 20% left 78 slew misses in run 11), and routes the whole top again in detail. The fresh global routes read setup at -59.8 ps (TNS -522 ps), against -46.3 ps from the routed parasitics; repair inserted 1,362 buffers and resized 392 cells for slew, then 21 buffers and 54 resizes (33 of them to a faster threshold voltage) for setup, and ended at +25.8 ps on the global routes.

@@ -21,7 +21,8 @@ that the configuration names for them, with the scripts that those
 source or run. The top's finishing stage also reads the partition's GDS.
 
 A level without stamps (a build made before this script) is left to the
-dates. Fails on an input that cannot be read.
+dates. Fails on a source that cannot be read; a built input that does
+not exist yet is hashed as missing.
 """
 
 import hashlib
@@ -117,7 +118,14 @@ def hashes(level):
     result = {}
     for stage, paths in stage_inputs(level).items():
         for path in paths:
-            digest.update(os.path.relpath(path, ROOT).encode() + b"\0" + hashlib.sha256(read(path)).digest())
+            # Built inputs (the partition's views and GDS) may not exist yet
+            # when an earlier stage runs; their absence is hashed, so that
+            # their arrival counts as a change. Sources must exist.
+            if not os.path.exists(path) and os.path.abspath(path).startswith(os.path.abspath(FLOW_BUILD)):
+                content = b"missing"
+            else:
+                content = hashlib.sha256(read(path)).digest()
+            digest.update(os.path.relpath(path, ROOT).encode() + b"\0" + content)
         result[stage] = digest.copy().hexdigest()
     return result
 
