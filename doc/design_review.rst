@@ -51,12 +51,12 @@ The plan was reviewed against the requirements before design work began, by work
      - About 265 flops moved by the ECO add about 126 fF to clock leaves sized for their own clusters; with no clock buffer added or resized, slew passes 60 ps and the port registers drift out of the skew window.
      - serious
      - The base clock tree has spare leaf drive at both landing sites; a trial of the ECO script on the base database proves slew and skew.
-     - ECO move trials on the top (``runs/top_eco_move_trial.rst``). On the tree-stage database of run 9, with no spare leaves, the moved registers' clock slew reached 368 ps at the typical corner against 60 ps. The base tree now holds 23 spare ``BUFx12`` leaves on four trunks at the landing sites (``flow/tcl/spare_leaves.tcl``, top run 11); on that tree's database, with estimated parasitics, the slew at the moved registers was 53.7 ps at the typical corner and the port registers stayed within 34.5 ps of the mean (30.5 to 40.5 ps over the three corners, against 47 ps). The trial on the routed top of run 11 was stopped unfinished in its detailed route. Open
+     - ECO move trials on the top (``runs/top_eco_move_trial.rst``). On the tree-stage database of run 9, with no spare leaves, the moved registers' clock slew reached 368 ps at the typical corner against 60 ps. The base tree now holds 23 spare ``BUFx12`` leaves on four trunks at the landing sites (``flow/tcl/spare_leaves.tcl``, top run 11); on that tree's database, with estimated parasitics, the slew at the moved registers was 53.7 ps at the typical corner and the port registers stayed within 34.5 ps of the mean (30.5 to 40.5 ps over the three corners, against 47 ps). The trial on the routed top of run 11 was stopped unfinished in its detailed route; that on the routed base of top run 13, which routes the whole top afresh after the move, was stopped in its global route, still removing overflow after 40 congestion iterations (about 55 minutes). Open
    * - R9
      - With bumps on a 50 um grid the top's share of the drop allowed about 1.1 W/mm2 while the SRAMs near the centre reached 1 W/mm2; the partition's share was mostly unused.
      - serious
      - 0.5% for the partition and 2.0% for the top, bumps on a 40 um grid modelled as pads on the M9 straps, ingress SRAMs away from the centre.
-     - ``signoff`` ir of the partition, 1.13% on VDD against its 0.5% (partition run 6), traced to the last VDD rail below each SRAM and fixed in the grid: 0.35% (partition run 7). ``signoff`` ir of the top from the bumps (``signoff/shale_ldc.bumps.toml``): 3.29% on VDD and 3.21% on VSS against its 2.0% (top run 11), all at the head of the channel between partitions 1 and 2, whose rows one M5 strap of each net feeds from one end; the sum of both levels (``make ir-sum``) is 3.64% against 2.5%. Open: M5 at a 2.7 um pitch is the fix in hand, not yet measured (top run 12 stopped in global routing)
+     - ``signoff`` ir of the partition, 1.13% on VDD against its 0.5% (partition run 6), traced to the last VDD rail below each SRAM and fixed in the grid: 0.35% (partition run 7). ``signoff`` ir of the top from the bumps (``signoff/shale_ldc.bumps.toml``): 3.29% on VDD and 3.21% on VSS against its 2.0% (top run 11), all at the head of the channel between partitions 1 and 2, whose rows one M5 strap of each net fed from one end. With M5 at a 2.7 um pitch: 1.99% (top run 13, whole ``signoff`` run), now at the partitions' own supply nodes, with the worst standard cell at 1.2%; the sum of both levels (``make ir-sum``) is IRSUM against 2.5%
    * - R10
      - A one-cycle event pulse on ``clk`` is seen by a ``ctrl_clk`` register only every second cycle, and simultaneous events of four partitions count once.
      - minor

@@ -172,4 +172,4 @@ Repair on the routed database
 Status
 ------
 
-The partition runs to GDS and passes the whole ``signoff`` command (partition run 7). The top runs to GDS and through its repair stage (top run 11); its ``signoff`` run is open, with the misses listed in ``signoff/pending``. The run records in ``runs/`` hold the figures.
+The partition runs to GDS and passes the whole ``signoff`` command (partition run 7). The top runs to GDS and through its repair stage (top run 13); its ``signoff`` run has hold and clock-slew misses, listed in ``signoff/pending``. The run records in ``runs/`` hold the figures.

@@ -6,7 +6,7 @@ Shale-LDC is signed off by the ``signoff`` command at every level. A few propert
 Scan, reset and read-latency checks of the netlists
 ---------------------------------------------------
 
-Three checks read the final netlists of both levels, ``build/flow/results/asap7/ldc_partition/eco/6_final.v`` (the partition's SLVT swap stage) and ``build/flow/results/asap7/shale_ldc/base/6_final.v``. In the top's netlist the four partitions are instances of ``ldc_partition``, and that module is taken from the partition's netlist, so every check sees the block as it is built. Each check prints a single PASS or FAIL line with its figures, and exits non-zero on a miss or when it cannot run. The cell models are written into the build folder at run time. Yosys turns the ASAP7 typical Liberty files into Verilog for the logic cells, the clock gates use ``tb/models/ICGx1_ASAP7_75t_R.v`` (renamed for each drive strength), and the SRAMs use ``tb/models/fakeram7_64x256.v``.
+Three checks read the final netlists of both levels, ``build/flow/results/asap7/ldc_partition/eco/6_final.v`` (the partition's SLVT swap stage) and ``build/flow/results/asap7/shale_ldc/eco/6_final.v`` (the top's repair stage). In the top's netlist the four partitions are instances of ``ldc_partition``, and that module is taken from the partition's netlist, so every check sees the block as it is built. Each check prints a single PASS or FAIL line with its figures, and exits non-zero on a miss or when it cannot run. The cell models are written into the build folder at run time. Yosys turns the ASAP7 typical Liberty files into Verilog for the logic cells, the clock gates use ``tb/models/ICGx1_ASAP7_75t_R.v`` (renamed for each drive strength), and the SRAMs use ``tb/models/fakeram7_64x256.v``.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +86,17 @@ The final netlists did not exist yet when these checks were written. They were r
      - 6 stages for every one of the 1,024 data bits, 3 of them in the partition, as in the plan's clean-read table.
 
 ``tp_wrsp_declined`` is a payload bit of the write response, read only with ``tp_wrsp_valid``. It still counts as a control output here, because it is neither data, address, ID nor scan. Either its register gets a reset, or the bit is gated with the valid.
+
+Results on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final netlists of partition run 7 and top run 13 (the top's repair stage, with the reset of ``current_declined``; ``make -k scan-shift reset-xsim read-latency``)::
+
+    SCAN SHIFT PASS: partition 4 chains of 1941 to 1942 flops (2 inverting, 7766 flops), 2050 bits compared; top 20 chains of 837 to 1942 flops (10 inverting, 34414 flops), 14666 bits compared; 201 s
+    RESET XSIM PASS: 912 port samples in and after reset, 0 unknown, 60 s
+    READ LATENCY PASS: 6 to 6 register stages from mram<p>_rdata to tp_rsp_data over 1024 data bits of 4 partitions (limit 7), 0 over, 0 unreached; partition alone 3 to 3 stages; 16 s
+
+On the final netlists of top run 11, before the reset change, the reset simulation failed with ``tp_wrsp_declined`` unknown in 30 of 912 samples (``runs/rtl_freeze.rst``).
 
 Self-test
 ~~~~~~~~~

@@ -22,3 +22,5 @@ top_11_route,shale_ldc,6_final (signoff),-13.0,-13.5,-68.2,0,0,116423,65.3,26067
 top_11_route eco,shale_ldc,eco before its route (stopped DRT-1231),13.9,0.0,5.2,,,116423,,
 top_12_m5_pitch,shale_ldc,5_1_grt (stopped EST-0005),,,,5,,116423,,
 top_eco_move_trial spare,shale_ldc,4_cts (trial),,,,,,116423,,
+top_13_route base,shale_ldc,6_final (routed parasitics at the repair stage's start),-46.3,-97.9,-27.4,0,,116423,,
+top_13_route eco,shale_ldc,eco 6_final (signoff),9.4,0.0,-20.0,0,0,116423,65.5,27743
