@@ -96,6 +96,15 @@ On the final netlists of partition run 7 and top run 13 (the top's repair stage,
     RESET XSIM PASS: 912 port samples in and after reset, 0 unknown, 60 s
     READ LATENCY PASS: 6 to 6 register stages from mram<p>_rdata to tp_rsp_data over 1024 data bits of 4 partitions (limit 7), 0 over, 0 unreached; partition alone 3 to 3 stages; 16 s
 
+The layout checks on the final databases of partition run 7 and top run 13 and their ``signoff`` runs (``make flat-timing final-floorplan ir-sum``)::
+
+    flat timing slow FAIL (4 misses): setup WNS -65.9 ps TNS -311.6 ps, hold WNS -0.8 ps TNS -0.8 ps, across partition edges setup -65.9 ps hold 13.9 ps, propagated clocks (155 s)
+    flat timing fast FAIL (3 misses): setup WNS 268.6 ps TNS 0.0 ps, hold WNS -36.1 ps TNS -13943.9 ps, across partition edges setup 268.6 ps hold -36.1 ps, propagated clocks (155 s)
+    final floorplan FAIL (1 misses): partition utilization 54.3 %, channels 10.02 9.97 10.02 um, SLVT 14.6 % partition, 8.3 % top, 13.6 % whole block, 4155 pins (5 s)
+    IR sum PASS: worst net 0.35 + 1.99 = 2.34 % (limit 2.5 %) (0 s)
+
+Both flat-timing sessions also report 2,876 loaded drivers without parasitics (``clkload0/Y`` first), which were not traced.
+
 On the final netlists of top run 11, before the reset change, the reset simulation failed with ``tp_wrsp_declined`` unknown in 30 of 912 samples (``runs/rtl_freeze.rst``).
 
 Self-test

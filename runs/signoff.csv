@@ -10,7 +10,7 @@ ldc_partition,excepted_endpoints,0
 ldc_partition,exceptions,2
 ldc_partition,hold_slack_ns,0.004435
 ldc_partition,period_ns,0.943
-ldc_partition,power_mw,26.2587
+ldc_partition,power_mw,26.1325
 ldc_partition,setup_slack_ns,0.016509
 ldc_partition,synth_cells,31635
 ldc_partition,timed_endpoints,33482

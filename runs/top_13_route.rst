@@ -66,7 +66,7 @@ The slow-corner session now removes every signal wire, routes every net globally
 After the repair stage's full detailed route (0 violations after 64 minutes at 8 threads, with the machine shared; 14,229 after its first pass), ``signoff run signoff/shale_ldc.toml --only slack,clocks,electrical`` (run ``quick13b``) found setup met at SS (+9.4 ps), no pin over the slew or capacitance limits, and two misses:
 
 - Hold -20.0 ps at FF over 234 endpoints (TNS -784 ps) and -12.7 ps at TT over 2, on scan links of the ingress queue (``west_data[236]`` QN to ``west_data[247]`` SI, with no cell between them). The capture register's leaf, ``clknet_leaf_13_clk_regs``, has 89 ps of buffer delay at FF against 51 ps for the launch register's leaf. The hold session ran on the base routing, where these links passed after repair; the route session then removed every signal wire, clock nets included, and routed them again, which changed the leaves.
-- Clock slew up to 121.6 ps at TT against 60 ps at 17 pins of the ingress queue's ``west_data`` registers. Their leaf, ``clknet_leaf_9_clk_regs``, has its buffer at x = 99.2 um, just east of the east ingress SRAM, and registers from x = 60.3 to 111.1 um, on both sides of the SRAM. Its buffer stood within 30 um of the registers' mean place, so ``leaf_buffers.tcl`` left it.
+- Clock slew over 60 ps at TT at 17 clock pins, the worst 121.6 ps at the ingress queue's ``west_data`` registers (which pins make up the 17 was not traced). Their leaf, ``clknet_leaf_9_clk_regs``, has its buffer at x = 99.2 um, just east of the east ingress SRAM, and registers from x = 60.3 to 111.1 um, on both sides of the SRAM. Its buffer stood within 30 um of the registers' mean place, so ``leaf_buffers.tcl`` left it.
 
 Both follow from the route session taking the clock nets' wires with the rest. The next pass keeps the clock nets' wires and guides in the full route (they do not change in the repair), repairs hold again after routing, and splits a leaf whose registers lie on both sides of a macro.
 
@@ -79,8 +79,8 @@ Sign-off of the final database
 
 - Passed, among others: setup (+9.4 ps at SS, +217.6 ps at TT, +280.3 ps at FF), electrical (no slew, capacitance or fanout miss), ir (1.99%, 12.5 mV), DRC (0 violations), LVS, routing (0 router violations), gatesim, equivalence, crossings, power (140.4 mW for the block at SS on the workload, 23.7 mW of it the top's own cells), mutants, coverage.
 - Open: slack (hold -20.0 ps at FF over 234 endpoints, -12.7 ps at TT over 2; +2.3 ps at SS) and clocks (121.6 ps of clock slew at TT on 17 pins), as above. Port skew is 36.9 ps against 47 ps, skew 94 ps; core-clock registers at 708 ps at SS (430 ps at FF), control-clock registers at 798 ps.
-- Failed: levels. The partition's sign-off report (partition run 7, repeated at b8a2317) is older than the change to ``rtl/ldc_ingress_queue.v``, which it lists among its inputs, although that file belongs to the top alone. The partition's whole sign-off was run again after it (see the README for its result).
+- Failed: levels. The partition's sign-off report (partition run 7, repeated at b8a2317) is older than the change to ``rtl/ldc_ingress_queue.v``, which it lists among its inputs, although that file belongs to the top alone. The partition's whole sign-off was run again after it (``signoff run signoff/ldc_partition.toml -j 12 --record`` at commit 2dfb612): SIGNOFF PASS, 27 passed, with the figures of partition run 7 (setup +16.5 ps, hold +4.4 ps, IR 0.35%, 26.1 mW). ``signoff run signoff/shale_ldc.toml --only levels`` then passes; the top's whole run was not repeated.
 
 Cells: 27,743 placed at the top (13,024 logic), 129,856 over both levels; 65.5% of the core used, macros included; SLVT 8.3% at the top and 13.6% over the block (``make final-floorplan``).
 
-Own checks on the final data: scan shift, read latency and the reset simulation pass (``doc/own_checks.rst``); ``final-floorplan`` fails only on the partition's utilization (54.3%); ``flat-timing`` fails (setup -65.9 ps at SS, hold -36.1 ps at FF and -0.8 ps at SS, across the partition edges).
+Own checks on the final data: scan shift, read latency, the reset simulation and the IR sum (0.35% + 1.99% = 2.34% against 2.5%) pass (``doc/own_checks.rst``); ``final-floorplan`` fails only on the partition's utilization (54.3%); ``flat-timing`` fails (setup -65.9 ps at SS, hold -36.1 ps at FF and -0.8 ps at SS, across the partition edges).

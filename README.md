@@ -8,9 +8,9 @@ The picture is the routed partition of run `partition_07_signoff_pass`; the rout
 
 ## Targets and results
 
-The partition's figures come from its whole `signoff` run on the RTL of commit 6eba026 and the flow of commit 7474565 (run `partition_07_signoff_pass`, recorded in `runs/signoff.csv`), repeated with the same figures at commit b8a2317; the partition's RTL has not changed since. The top's figures come from its whole `signoff` run on the final database of top run 13 (`runs/top_13_route.rst`: RTL with the reset fix of commit 814b5a5, flow of this commit, the repair stage's database in the variant `eco`), recorded in `runs/signoff.csv`, which times the partitions by their views. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
+The partition's figures come from its whole `signoff` run on the RTL of commit 6eba026 and the flow of commit 7474565 (run `partition_07_signoff_pass`, recorded in `runs/signoff.csv`), repeated with the same figures at commit b8a2317 and at commit 2dfb612; the partition's RTL has not changed since. The top's figures come from its whole `signoff` run on the final database of top run 13 (`runs/top_13_route.rst`: RTL with the reset fix of commit 814b5a5, flow of this commit, the repair stage's database in the variant `eco`), recorded in `runs/signoff.csv`, which times the partitions by their views. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
 
-**`ldc_partition` is signed off (SIGNOFF PASS). `shale_ldc` is not signed off: its `signoff` run is open, with the misses below listed in `signoff/pending`.**
+**`ldc_partition` is signed off (SIGNOFF PASS). `shale_ldc` is not signed off: its `signoff` run has hold and clock-slew misses, listed in `signoff/pending`, and reads SIGNOFF FAIL on its `levels` check (below).**
 
 | target | specification | partition (`partition_07_signoff_pass`) | top (`top_13_route`) |
 |---|---|---|---|
@@ -21,8 +21,8 @@ The partition's figures come from its whole `signoff` run on the RTL of commit 6
 | partition utilization | 52% | **miss**: 54.3% on the final database, 54.6% with taps as `signoff` counts (51.0% after placement) | |
 | channels between partitions | at most 12 um | | 10.0 um |
 | SLVT share | at most 35% of cells | 14.6% (5,449 of 37,449 cells) | 8.3% (13.6% over the whole block) |
-| static IR drop | 2.5% a rail (0.5% partition, 2.0% top) | 0.35% (2.2 mV) | 1.99% (12.5 mV); sum IRSUMCELL |
-| clock slew, typical | at most 60 ps | met | **miss**: 121.6 ps at 17 core-clock pins of the ingress queue |
+| static IR drop | 2.5% a rail (0.5% partition, 2.0% top) | 0.35% (2.2 mV) | 1.99% (12.5 mV); sum with the partition 2.34% (`make ir-sum`) |
+| clock slew, typical | at most 60 ps | met | **miss**: 17 clock pins over, worst 121.6 ps at the ingress queue's `west_data` registers |
 | DRC / LVS | clean | 0 violations / clean | 0 violations / clean |
 | routing | no overflow, no router violation | 0 overflow, 0 violations | 0 overflow, 0 violations |
 | power, workload at SS | | 26.3 mW | 140.4 mW for the whole block (the top's own cells 23.7 mW) |
@@ -31,7 +31,7 @@ The partition's figures come from its whole `signoff` run on the RTL of commit 6
 
 Clock of the routed partition: insertion 295 ps at SS (173 ps at FF) at the registers' mean, skew 93 ps, port skew 23 ps. Clock of the top (top run 13): core-clock registers at 708 ps at SS (430 ps at FF), control-clock registers at 798 ps, skew 94 ps, port skew 36.9 ps. Coverage of the bench: 100% of lines and branches of the partition's RTL in its run, 99.8% of lines and branches over the whole RTL; mutants 100% caught at the top.
 
-The top's whole `signoff` run reads SIGNOFF FAIL rather than OPEN for one more reason: its `levels` check found the partition's sign-off report older than the change to `rtl/ldc_ingress_queue.v`, a file of the top alone that the partition's report lists among its inputs. PARTLEVELS
+The top's whole `signoff` run reads SIGNOFF FAIL rather than OPEN for one more reason: its `levels` check found the partition's sign-off report older than the change to `rtl/ldc_ingress_queue.v`, a file of the top alone that the partition's report lists among its inputs. The partition's whole `signoff` run was repeated after that, on the commit before the one that carries this README (documents and run records apart, the same files): SIGNOFF PASS with the same figures (setup +16.5 ps, hold +4.4 ps, IR 0.35%, 26.1 mW), recorded; the top's `levels` check then passes (`signoff run ... --only levels`). The top's whole run was not repeated.
 
 ![Routed top of run 13: partitions and SRAMs dark blue, ingress queue yellow, register block red, return merge orange, spare clock leaves magenta](doc/images/shale_ldc_routed.png)
 
@@ -43,14 +43,14 @@ Closed, as of the commit that carries this README:
 - `ldc_partition` from RTL to GDS, with scan (four chains), clock tree, routing, fill, an SLVT swap stage on the routed database, and its views for the top, one Liberty a corner from the routed database without the clock's driving cell: SIGNOFF PASS in both modes at every corner.
 - `shale_ldc` from RTL to GDS (top run 13): the ingress SRAMs facing a 30 um channel, scan (20 chains through both levels), the tree with the control clock gate moved up its driver chain and two repeaters in front of it, leaf buffers moved to registers that the tree builder left across an SRAM, spare clock leaves for the interface ECO, M5 straps at 2.7 um, global routing with 0 overflow, detailed routing with 0 violations, fill and GDS with the partitions' GDS merged in, then the repair stage on the routed database (`make top-eco`: hold at FF, then slew and setup at SS on fresh global routes, and the whole top routed again). Its `signoff` run passes setup, slew and capacitance, the drop (1.99% against 2.0%), DRC, LVS, routing, grid, equivalence, gate-level simulation, crossings, structure, corners, parasitics and the constraint checks; its misses are listed below.
 - The bench passes from random and all-ones starts, on RTL and on the netlists; no mutant of the draw survives; coverage is in CI. The bench drives `scan_in` at random in every functional run, the assertion behind the scan multicycle paths in functional mode.
-- Own checks on the final netlists and layouts (`doc/own_checks.rst`): scan shift through all 20 chains of both levels (34,414 flops at the top), clean-read latency (6 register stages), the four-state reset simulation, the IR sum (IRSUMTEXT), and channels, SLVT shares and pin sides pass.
+- Own checks on the final netlists and layouts (`doc/own_checks.rst`): scan shift through all 20 chains of both levels (34,414 flops at the top), clean-read latency (6 register stages), the four-state reset simulation, the IR sum (0.35% + 1.99% = 2.34% against 2.5%), and channels, SLVT shares and pin sides pass.
 - Flow stages are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
 - The top's hold: -20.0 ps at FF over 234 endpoints and -12.7 ps at TT over 2, on scan links in the ingress queue. The repair stage repaired hold on the base routing (to +10 ps at FF), then removed every signal wire, the clock nets' too, and routed the top again; the capture leaf of the worst link now has 89 ps of buffer delay at FF against 51 ps at the launch leaf.
-- Clock slew at the typical corner: up to 121.6 ps against 60 ps at 17 core-clock pins of the ingress queue, whose leaf has registers on both sides of the east ingress SRAM. In top run 11 the miss was at the control registers (116 ps); the moved leaf buffers fixed those.
+- Clock slew at the typical corner: 17 clock pins over 60 ps, the worst 121.6 ps at the ingress queue's `west_data` registers, whose leaf has registers on both sides of the east ingress SRAM. In top run 11 the worst were the control registers (116 ps), whose leaf buffers the tree step now moves; which pins make up the 17 was not traced.
 - The next pass of the repair stage keeps the clock nets' wires in its full route and repairs hold again after it, and the tree step splits a leaf whose registers lie on both sides of a macro (`runs/top_13_route.rst`). None of this was run.
-- Flat timing of both levels with sign-off's netlists and parasitics (`make flat-timing`, top run 13): setup -65.9 ps at SS across the partition edges (request router to `u_partition3/rd_scrub_q`, TNS -311.6 ps) and hold -36.1 ps at FF (the `mram<p>_rdata` ports to the partitions' `mram_rdata_q` registers, TNS -13,944 ps), -0.8 ps at SS, where the partitions' views pass both. In run 11 the flat setup miss was -94.5 ps, partly from 0.47 ns of slew at the partition pins, which the repair stage now removes. The check also finds 2,876 loaded driver names without parasitics, which were not traced further.
+- Flat timing of both levels with sign-off's netlists and parasitics (`make flat-timing`, top run 13): setup -65.9 ps at SS across the partition edges (request router to `u_partition3/rd_scrub_q`, TNS -311.6 ps) and hold -36.1 ps at FF (the `mram<p>_rdata` ports to the partitions' `mram_rdata_q` registers, TNS -13,944 ps), -0.8 ps at SS, where the partitions' views pass both. In run 11 the flat setup miss was -94.5 ps, with 0.47 ns of slew at the partition pin on the worst path; the top's pins now meet the slew limit. The check also finds 2,876 loaded driver names without parasitics, which were not traced further.
 - Partition utilization is 54.3% on the final database against 52% within 2 points: the tree's hold repair added about 3,000 buffers after the outline was sized at placement.
 - Design review R8: with the spare leaves, the ECO trial on the tree-stage database met the clock slew limit at the moved registers (53.7 ps at typical against 60 ps, with estimated parasitics) and kept the port registers within 34.5 ps of the mean (`runs/top_eco_move_trial.rst`). The trial on a routed top has no result: on run 11 its detailed route was stopped unfinished, and on run 13, routing the whole top afresh after the move, its global route was stopped while still removing overflow after 40 congestion iterations (about 55 minutes).
 - `make signoff` has not been run end to end from a clean checkout; the runs behind these figures ran its steps one at a time (`runs/`).
