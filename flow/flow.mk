@@ -167,7 +167,7 @@ top-final:
 	$(call orfs_stage,shale_ldc,finish)
 
 # Repair of the routed top (slew, setup, hold and the control clock gate's
-# clock wire) in the variant eco, one corner a session, then ORFS's final
+# clock wire) in the variant eco, one corner a session (hold, route, hold again), then ORFS's final
 # report and GDS from it (flow/tcl/top_eco.tcl)
 TOP_ECO = $(FLOW_BUILD)/results/asap7/shale_ldc/eco
 top-eco:
@@ -180,6 +180,8 @@ top-eco:
 	    RUN_LOG_NAME_STEM=eco_hold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow TOP_ECO_STEP=route \
 	    RUN_LOG_NAME_STEM=eco_route run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
+	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=fast TOP_ECO_STEP=rehold \
+	    RUN_LOG_NAME_STEM=eco_rehold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco do-6_report do-gds
 
 flow-clean:

@@ -84,3 +84,10 @@ Sign-off of the final database
 Cells: 27,743 placed at the top (13,024 logic), 129,856 over both levels; 65.5% of the core used, macros included; SLVT 8.3% at the top and 13.6% over the block (``make final-floorplan``).
 
 Own checks on the final data: scan shift, read latency, the reset simulation and the IR sum (0.35% + 1.99% = 2.34% against 2.5%) pass (``doc/own_checks.rst``); ``final-floorplan`` fails only on the partition's utilization (54.3%); ``flat-timing`` fails (setup -65.9 ps at SS, hold -36.1 ps at FF and -0.8 ps at SS, across the partition edges).
+
+After run 13: the repair stage in three sessions (written, not run)
+-------------------------------------------------------------------
+
+``signoff run --only clocks`` on run 13's routed base database (before the repair stage), with a copy of ``signoff/shale_ldc.toml`` naming ``base/6_final.odb``: clocks fail there too. Clock slew at TT is 72.3 ps at 19 of 3,354 clock pins (worst ``g_write_bus[1].payload[122]``), and port skew is 62.7 ps at SS, 58.1 ps at TT and 55.0 ps at FF against 47.2 ps, at one port register (``u_clock_reset.passed``, 0.768 ns against a mean of 0.705 ns at SS). A typical-corner session on the same database lists the leaves of the worst pins: ``clknet_leaf_128_clk_regs`` (15 pins, buffer at (359.2, 108.3) um, registers from y = 108.3 to 160.1 um; 72.3 ps), ``clknet_leaf_140_clk_regs`` (x from 326.3 to 384.8 um; 67.9 ps) and others whose registers spread 40 to 90 um along x. Keeping the clock wires in the repair stage therefore does not close the clock checks alone: those leaves need splitting or a stronger or better placed buffer.
+
+``flow/tcl/top_eco.tcl`` and ``make top-eco`` now run three sessions: hold (FF, as before), route (SS; every signal wire but the clock tree's is removed and routed again, and a kept clock net on a cell that changed loses its wire), and hold again (FF, on the route session's own extraction, with an incremental detailed route of the nets it touched). This version has not been run: the figures above and in the README come from the two-session version of commit 981f458.

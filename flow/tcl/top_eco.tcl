@@ -1,14 +1,19 @@
-# Repair of the routed top, in two sessions of one corner each
+# Repair of the routed top, in three sessions of one corner each
 # Runs through ORFS's run target in FLOW_VARIANT eco. With both corners in
 # one session the generated control clock mixes them, and hold repair there
 # saw misses of about 270 ps into the register block where the fast corner
 # alone has a few (top run 11), so the repair is split:
 #   TOP_ECO_STEP=hold, CORNERS=fast: a repeater on the control clock gate's
-#     clock wire, then hold repair; placed, not routed (6_0_eco_hold.odb)
-#   TOP_ECO_STEP=route, CORNERS=slow: slew and setup repair, then an
-#     incremental route of every net that either session touched, and fill
-#     (6_1_fill.odb, from which ORFS's final report and GDS follow)
-# Both read the routed database's own parasitics (6_0_eco_input.spef).
+#     clock wire, then hold repair on the routed parasitics; placed, not
+#     routed (6_0_eco_hold.odb)
+#   TOP_ECO_STEP=route, CORNERS=slow: every signal wire but the clock
+#     tree's goes, a fresh global route, slew and setup repair on it, and
+#     a detailed route of the whole top around the clock tree's wires
+#     (6_0_eco_routed.odb)
+#   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing, hold
+#     repair again, and an incremental route of the nets it touched, and
+#     fill (6_1_fill.odb, from which ORFS's final report and GDS follow)
+# The first two read the routed base's own parasitics (6_0_eco_input.spef).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
@@ -17,8 +22,10 @@ if {$step eq "hold"} {
     load_design 6_0_eco_input.odb 6_0_eco_input.sdc
 } elseif {$step eq "route"} {
     load_design 6_0_eco_hold.odb 6_0_eco_input.sdc
+} elseif {$step eq "rehold"} {
+    load_design 6_0_eco_routed.odb 6_0_eco_input.sdc
 } else {
-    error "TOP_ECO_STEP must be hold or route, not $step"
+    error "TOP_ECO_STEP must be hold, route or rehold, not $step"
 }
 if {[llength $::env(CORNERS)] != 1} {
     error "the top's ECO runs one corner a session, not $::env(CORNERS)"
@@ -27,7 +34,16 @@ if {[llength $::env(CORNERS)] != 1} {
 # first repair of top run 13 used HB1xp67 delay cells as wire buffers, whose
 # nets then broke the slew limit at 0.68 ns once routed
 set_dont_use $::env(DONT_USE_CELLS)
-read_spef $results/6_0_eco_input.spef
+if {$step eq "rehold"} {
+    # The route session's wiring has no parasitics yet: extract it as
+    # ORFS's final report does
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $results/6_0_eco_routed.spef
+    read_spef $results/6_0_eco_routed.spef
+} else {
+    read_spef $results/6_0_eco_input.spef
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -57,6 +73,40 @@ proc eco_touched_nets {block before} {
         }
     }
     return $touched
+}
+# The clock tree's nets: those marked clock, and upstream of them every net
+# into a buffer or inverter that drives one (the control clock gate's
+# repeater chain)
+proc eco_clock_nets {block} {
+    set kept [dict create]
+    set queue {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            dict set kept [$net getName] $net
+            lappend queue $net
+        }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set input [$iterm getNet]
+            if {[$iterm isInputSignal] && $input ne "NULL" && ![$input isSpecial] &&
+                    ![dict exists $kept [$input getName]]} {
+                dict set kept [$input getName] $input
+                lappend queue $input
+            }
+        }
+    }
+    return $kept
 }
 set before [eco_snapshot $block]
 
@@ -107,11 +157,83 @@ if {$step eq "hold"} {
     exit
 }
 
+if {$step eq "rehold"} {
+    # Hold at the fast corner on the route session's own extracted wiring.
+    # In top run 13 the route session came last and had taken the clock
+    # nets' wires too: 234 scan links missed hold by up to 20 ps where the
+    # hold session, on the base routing, had met them.
+    remove_fillers
+    source $::env(FASTROUTE_TCL)
+    source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
+    global_route -start_incremental
+    report_worst_slack -min
+    report_tns -min
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+    report_worst_slack -min
+    report_tns -min
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    # Every net on a cell that this session added, resized or moved loses
+    # its wires and is routed again
+    set touched [eco_touched_nets $block $before]
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        # A net that repair made is not yet known to the incremental router:
+        # reconnecting one of its pins reports it as changed
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    puts "ECO: [dict size $touched] nets to route again"
+    global_route -end_incremental -allow_congestion
+    # Detailed routing of the touched nets alone, around the other wires. In
+    # top run 11 such a route stopped on DRT-1231 (a pin without an access
+    # point, on nets it had not touched); if it stops so here, every signal
+    # wire but the clock tree's goes and the whole top is routed again.
+    if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_rehold_drc.rpt -verbose 1} message]} {
+        puts "ECO: detailed routing of the touched nets stopped: $message"
+        set clock_nets [eco_clock_nets $block]
+        set destroyed 0
+        set unguided 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [dict exists $clock_nets [$net getName]]} {
+                continue
+            }
+            if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+                incr unguided
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+        }
+        if {$unguided} {
+            error "ECO: $unguided nets with pins have no global route to guide detailed routing"
+        }
+        puts "ECO: wires of $destroyed nets removed for a full detailed route"
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_rehold_drc.rpt -verbose 1
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    write_db $results/6_1_fill.odb
+    write_sdc -no_timestamp $results/6_1_fill.sdc
+    exit
+}
+
 # Route step: slew and setup at the slow corner
-# Slack from the routed parasitics first. Then every signal wire goes, every
-# net is routed globally afresh, and repair works on parasitics from those
-# routes, as the flow's own repair does; detailed routing of the whole top
-# follows from the new routes. Four cheaper ways failed in top run 13:
+# Slack from the routed parasitics first. Then every signal wire but the
+# clock tree's goes, every other net is routed globally afresh, and repair
+# works on parasitics from those routes, as the flow's own repair does;
+# detailed routing of the whole top follows from the new routes. Four
+# cheaper ways failed in top run 13:
 # - repair on the routed parasitics, in which every net that repair made
 #   has none: repair ended at +3 ps of setup and no slew miss, the routed
 #   result at -148 ps and 84 slew misses;
@@ -121,16 +243,28 @@ if {$step eq "hold"} {
 #   parasitics read -46 ps, and repair stopped in its incremental route
 #   (GRT-0703);
 # - a fresh global route with the wires left in place, which routes only
-#   the nets without wires.
+#   the nets without wires (here that serves the clock tree).
+# In top run 13 this session also took the clock tree's wires: its leaves
+# were routed again, one leaf's delay at FF rose from about 51 to 89 ps, and
+# 17 clock pins broke the clock slew limit. Repair leaves the clock nets
+# alone, so their wires and guides now stay.
 # In the flow, global routes read setup 17 ps better than the routed
 # parasitics, and its repair at a 20% slew margin left 78 pins over the
 # slew limit in top run 11, so repair here keeps 25 ps, 40% and 30%.
 remove_fillers
 report_worst_slack -max
 report_tns -max
+# A clock net on a cell that the hold session added, resized or moved is
+# routed again with the rest, since its wires may miss a pin
+set clock_nets [eco_clock_nets $block]
+set file [open $results/6_0_eco_hold_nets.txt]
+foreach name [split [string trim [read $file]] \n] {
+    dict unset clock_nets $name
+}
+close $file
 set destroyed 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    if {[$net isSpecial] || [dict exists $clock_nets [$net getName]]} {
         continue
     }
     set wire [$net getWire]
@@ -140,7 +274,7 @@ foreach net [$block getNets] {
     }
     $net clearGuides
 }
-puts "ECO: wires of $destroyed nets removed"
+puts "ECO: wires of $destroyed nets removed, [dict size $clock_nets] clock nets kept"
 source $::env(FASTROUTE_TCL)
 source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
 global_route {*}$::env(GLOBAL_ROUTE_ARGS)
@@ -155,11 +289,20 @@ report_tns -max
 detailed_placement
 check_placement -verbose
 global_connect
+# Likewise a kept clock net on a cell that repair or legalisation moved
+set moved 0
+dict for {name net} [eco_touched_nets $block $before] {
+    if {[dict exists $clock_nets $name]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr moved
+        }
+    }
+}
+puts "ECO: $moved kept clock nets on changed cells routed again"
 
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement -verbose
-write_db $results/6_1_fill.odb
-write_sdc -no_timestamp $results/6_1_fill.sdc
+write_db $results/6_0_eco_routed.odb

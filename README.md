@@ -53,6 +53,7 @@ Open (each in `signoff/pending` with its figure):
 - Flat timing of both levels with sign-off's netlists and parasitics (`make flat-timing`, top run 13): setup -65.9 ps at SS across the partition edges (request router to `u_partition3/rd_scrub_q`, TNS -311.6 ps) and hold -36.1 ps at FF (the `mram<p>_rdata` ports to the partitions' `mram_rdata_q` registers, TNS -13,944 ps), -0.8 ps at SS, where the partitions' views pass both. In run 11 the flat setup miss was -94.5 ps, with 0.47 ns of slew at the partition pin on the worst path; the top's pins now meet the slew limit. The check also finds 2,876 loaded driver names without parasitics, which were not traced further.
 - Partition utilization is 54.3% on the final database against 52% within 2 points: the tree's hold repair added about 3,000 buffers after the outline was sized at placement.
 - Design review R8: with the spare leaves, the ECO trial on the tree-stage database met the clock slew limit at the moved registers (53.7 ps at typical against 60 ps, with estimated parasitics) and kept the port registers within 34.5 ps of the mean (`runs/top_eco_move_trial.rst`). The trial on a routed top has no result: on run 11 its detailed route was stopped unfinished, and on run 13, routing the whole top afresh after the move, its global route was stopped while still removing overflow after 40 congestion iterations (about 55 minutes).
+- The repair stage now runs three sessions (hold, route keeping the clock tree's wires, hold again on its own extraction); that version has not been run, and the figures here come from the two-session version of commit 981f458. On run 13's routed base, before repair, sign-off's clock check also fails (clock slew 72.3 ps at 19 pins on leaves whose registers spread 40 to 90 um, port skew 62.7 ps at `u_clock_reset.passed`), so keeping the clock wires alone will not close it (`runs/top_13_route.rst`).
 - `make signoff` has not been run end to end from a clean checkout; the runs behind these figures ran its steps one at a time (`runs/`).
 - Cell counts are above the plan's estimates; the locked cell ceilings (46,000 and 26,000) are met.
 
