@@ -45,16 +45,23 @@ ci:
 	bash .ci/run
 
 # Sign-off of every level, rebuilt from RTL to GDS: the partition, its views,
-# the top, then the signoff command at each level and our own checks. Every
-# step runs even when an earlier sign-off fails, and the target fails if any
-# of them does.
+# the top, then the signoff command at each level and our own checks. The
+# partition's sign-off runs beside the top's build, and the top's starts after
+# it, since the top's levels check reads the partition's report. Every
+# sign-off step runs even when an earlier one fails, and the target fails if
+# any of them does. SIGNOFF_FLAGS passes further options (--record).
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) partition-views
-	$(MAKE) top-final bump-sources-check
-	$(MAKE) top-eco
-	status=0; \
-	signoff run signoff/ldc_partition.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/shale_ldc.toml -j $(SIGNOFF_CORES) || status=1; \
+	status=0; mkdir -p build/logs; \
+	signoff run signoff/ldc_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	    > build/logs/signoff_ldc_partition.log 2>&1 & partition_job=$$!; \
+	built=1; \
+	$(MAKE) top-final bump-sources-check && $(MAKE) top-eco || built=0; \
+	wait $$partition_job || status=1; \
+	tail -n 30 build/logs/signoff_ldc_partition.log; \
+	if [ $$built -eq 0 ]; then echo "make signoff: the top's build failed"; exit 1; fi; \
+	signoff run signoff/shale_ldc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

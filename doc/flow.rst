@@ -6,7 +6,7 @@ The block is built bottom-up with OpenROAD-flow-scripts (ORFS). ``ldc_partition`
 Running it
 ----------
 
-``flow/flow.mk`` holds the targets. It runs from the project's root, writes everything under ``build/flow/``, and calls ORFS with ``NUM_CORES=8`` and our ``DONT_USE_CELLS`` on the command line, since the platform's configuration would overwrite that list. ORFS writes a database after every stage (``results/asap7/NAME/base/``), so a change restarts from the stage that it touches.
+``flow/flow.mk`` holds the targets. It runs from the project's root, writes everything under ``build/flow/``, and calls ORFS with ``NUM_CORES=12`` (pinned, since detailed routing differs with the thread count) and our ``DONT_USE_CELLS`` on the command line, since the platform's configuration would overwrite that list. ORFS writes a database after every stage (``results/asap7/NAME/base/``), so a change restarts from the stage that it touches.
 
 =================== ==================================================================
 target              what it does

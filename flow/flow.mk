@@ -8,7 +8,7 @@ FLOW_BUILD ?= $(LDC_ROOT)/build/flow
 # The platform sets DONT_USE_CELLS itself, so ours goes on make's command
 # line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-FLOW_CORES = 8
+FLOW_CORES = 12
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(LDC_ROOT)/flow/$(1).mk WORK_HOME=$(FLOW_BUILD) \
