@@ -6,7 +6,8 @@
 #   TOP_ECO_STEP=hold, CORNERS=fast: a repeater on the control clock gate's
 #     clock wire, then hold repair on the routed parasitics; placed, not
 #     routed (6_0_eco_hold.odb)
-#   TOP_ECO_STEP=route, CORNERS=slow: every signal wire but the clock
+#   TOP_ECO_STEP=route, CORNERS=slow: clock leaves whose loads spread
+#     widely are split (leaf_split.tcl), every signal wire but the clock
 #     tree's goes, a fresh global route, slew and setup repair on it, and
 #     a detailed route of the whole top around the clock tree's wires
 #     (6_0_eco_routed.odb)
@@ -262,6 +263,13 @@ foreach name [split [string trim [read $file]] \n] {
     dict unset clock_nets $name
 }
 close $file
+# Clock leaves whose loads spread widely are split; the nets each split
+# changes are routed again with the rest
+source $::env(LDC_ROOT)/flow/tcl/leaf_split.tcl
+set split_um [expr {[info exists ::env(LEAF_SPLIT_UM)] ? $::env(LEAF_SPLIT_UM) : 40}]
+foreach name [leaf_split $block $split_um] {
+    dict unset clock_nets $name
+}
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $clock_nets [$net getName]]} {
