@@ -6,8 +6,9 @@
 #   TOP_ECO_STEP=hold, CORNERS=fast: a repeater on the control clock gate's
 #     clock wire, then hold repair on the routed parasitics; placed, not
 #     routed (6_0_eco_hold.odb)
-#   TOP_ECO_STEP=route, CORNERS=slow: clock leaves whose loads spread
-#     widely are split (leaf_split.tcl), every signal wire but the clock
+#   TOP_ECO_STEP=route, CORNERS=slow: port registers clocked late move up
+#     the tree (port_clock.tcl), clock leaves whose loads spread widely
+#     are split (leaf_split.tcl), every signal wire but the clock
 #     tree's goes, a fresh global route, slew and setup repair on it, and
 #     a detailed route of the whole top around the clock tree's wires
 #     (6_0_eco_routed.odb)
@@ -263,8 +264,15 @@ foreach name [split [string trim [read $file]] \n] {
     dict unset clock_nets $name
 }
 close $file
-# Clock leaves whose loads spread widely are split; the nets each split
-# changes are routed again with the rest
+# Port registers clocked more than 40 ps after the mean, on the routed
+# base's parasitics, move one level up the tree; then clock leaves whose
+# loads spread widely are split. The nets that either changes are routed
+# again with the rest.
+source $::env(LDC_ROOT)/flow/tcl/port_clock.tcl
+set port_threshold [expr {[info exists ::env(PORT_CLOCK_PS)] ? $::env(PORT_CLOCK_PS) : 40}]
+foreach name [port_clock_up $block $port_threshold] {
+    dict unset clock_nets $name
+}
 source $::env(LDC_ROOT)/flow/tcl/leaf_split.tcl
 set split_um [expr {[info exists ::env(LEAF_SPLIT_UM)] ? $::env(LEAF_SPLIT_UM) : 40}]
 foreach name [leaf_split $block $split_um] {
