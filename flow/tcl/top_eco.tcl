@@ -6,11 +6,11 @@
 #   TOP_ECO_STEP=hold, CORNERS=fast: a repeater on the control clock gate's
 #     clock wire, then hold repair on the routed parasitics; placed, not
 #     routed (6_0_eco_hold.odb)
-#   TOP_ECO_STEP=route, CORNERS=slow: port registers clocked late move up
-#     the tree (port_clock.tcl), clock leaves whose loads spread widely
-#     are split (leaf_split.tcl), every signal wire but the clock
-#     tree's goes, a fresh global route, slew and setup repair on it, and
-#     a detailed route of the whole top around the clock tree's wires
+#   TOP_ECO_STEP=route, CORNERS=slow: optionally port registers clocked
+#     late move up the tree (port_clock.tcl), clock leaves whose loads spread widely
+#     are split (leaf_split.tcl), every signal wire goes (the clock
+#     tree's too, unless TOP_ECO_KEEP_CLOCK=1), a fresh global route,
+#     slew and setup repair on it, and a detailed route of the whole top
 #     (6_0_eco_routed.odb)
 #   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing, hold
 #     repair again, and an incremental route of the nets it touched, and
@@ -248,30 +248,46 @@ if {$step eq "rehold"} {
 #   the nets without wires (here that serves the clock tree).
 # In top run 13 this session also took the clock tree's wires: its leaves
 # were routed again, one leaf's delay at FF rose from about 51 to 89 ps, and
-# 17 clock pins broke the clock slew limit. Repair leaves the clock nets
-# alone, so their wires and guides now stay.
+# 17 clock pins broke the clock slew limit. Keeping the clock nets' wires
+# and guides (TOP_ECO_KEEP_CLOCK=1) failed in top run 14: the global router
+# left those nets unrouted, so the estimate gave them no wire and read setup
+# at -203 ps into the partitions, whose clock feeds lost their long wires,
+# and repair stopped in its incremental route on GRT-0232. By default the
+# clock nets are therefore routed again with the rest, and the leaves whose
+# loads spread widely, which broke the slew limit in run 13, are split
+# first (below).
 # In the flow, global routes read setup 17 ps better than the routed
 # parasitics, and its repair at a 20% slew margin left 78 pins over the
 # slew limit in top run 11, so repair here keeps 25 ps, 40% and 30%.
 remove_fillers
 report_worst_slack -max
 report_tns -max
-# A clock net on a cell that the hold session added, resized or moved is
-# routed again with the rest, since its wires may miss a pin
-set clock_nets [eco_clock_nets $block]
+# With the clock nets kept, one on a cell that the hold session added,
+# resized or moved is routed again with the rest, since its wires may miss
+# a pin
+if {[info exists ::env(TOP_ECO_KEEP_CLOCK)] && $::env(TOP_ECO_KEEP_CLOCK)} {
+    set clock_nets [eco_clock_nets $block]
+} else {
+    set clock_nets [dict create]
+}
 set file [open $results/6_0_eco_hold_nets.txt]
 foreach name [split [string trim [read $file]] \n] {
     dict unset clock_nets $name
 }
 close $file
-# Port registers clocked more than 40 ps after the mean, on the routed
-# base's parasitics, move one level up the tree; then clock leaves whose
-# loads spread widely are split. The nets that either changes are routed
-# again with the rest.
-source $::env(LDC_ROOT)/flow/tcl/port_clock.tcl
-set port_threshold [expr {[info exists ::env(PORT_CLOCK_PS)] ? $::env(PORT_CLOCK_PS) : 40}]
-foreach name [port_clock_up $block $port_threshold] {
-    dict unset clock_nets $name
+# Port registers clocked more than PORT_CLOCK_PS after the mean, on the
+# routed base's parasitics, can move one level up the tree (port_clock.tcl).
+# It is off by default: on run 14's base it found 191 port registers 40 to
+# 60 ps late at SS (10 over the 47.15 ps limit), but in top run 13 the route below, which routes the
+# clock nets again, brought the port skew from 62.7 ps on the base to
+# 36.9 ps, so the base's figures do not say where the registers will land.
+# Then clock leaves whose loads spread widely are split. The nets that
+# either changes are routed again with the rest.
+if {[info exists ::env(PORT_CLOCK_PS)] && $::env(PORT_CLOCK_PS) ne ""} {
+    source $::env(LDC_ROOT)/flow/tcl/port_clock.tcl
+    foreach name [port_clock_up $block $::env(PORT_CLOCK_PS)] {
+        dict unset clock_nets $name
+    }
 }
 source $::env(LDC_ROOT)/flow/tcl/leaf_split.tcl
 set split_um [expr {[info exists ::env(LEAF_SPLIT_UM)] ? $::env(LEAF_SPLIT_UM) : 40}]
