@@ -35,6 +35,7 @@ top-cts, top-grt    the same stages for the top, on the partition's views as the
 top-route           the top's detailed route
 top-final           the top to GDS, with the partition's GDS merged in
 top-eco             repair of the routed top in the variant ``eco``, then its final report and GDS
+top-eco-rehold      the repair stage's last session (hold at FF, full detailed route, fill) and the final report and GDS again, on its route session's database
 eco-trial           the ECO's register move on a copy of the final top (``flow/eco_trial.mk``)
 =================== ==================================================================
 

@@ -30,7 +30,7 @@ PARTITION_VIEWS = $(FLOW_BUILD)/views/ldc_partition
     partition-cts partition-grt partition-route partition-final \
     partition-gate partition-check partition-early partition-report \
     partition-abstract top-synth top-floorplan top-gp top-place top-gate \
-    top-report top-early top-early-synth top-cts top-grt top-route top-final top-eco \
+    top-report top-early top-early-synth top-cts top-grt top-route top-final top-eco top-eco-rehold \
     partition-views partition-abstract-final abstract-now flow-clean
 
 partition-synth:
@@ -180,6 +180,12 @@ top-eco:
 	    RUN_LOG_NAME_STEM=eco_hold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow TOP_ECO_STEP=route \
 	    RUN_LOG_NAME_STEM=eco_route run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
+	$(MAKE) --no-print-directory top-eco-rehold
+
+# The repair stage's last session again, on the route session's database
+top-eco-rehold:
+	test -f $(TOP_ECO)/6_0_eco_routed.odb
+	rm -f $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=fast TOP_ECO_STEP=rehold \
 	    RUN_LOG_NAME_STEM=eco_rehold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco do-6_report do-gds

@@ -13,7 +13,8 @@
 #     slew and setup repair on it, and a detailed route of the whole top
 #     (6_0_eco_routed.odb)
 #   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing, hold
-#     repair again, and an incremental route of the nets it touched, and
+#     repair again, a detailed route of the whole top on the global
+#     routes (incremental with TOP_ECO_REHOLD_ROUTE=incremental), and
 #     fill (6_1_fill.odb, from which ORFS's final report and GDS follow)
 # The first two read the routed base's own parasitics (6_0_eco_input.spef).
 
@@ -194,13 +195,26 @@ if {$step eq "rehold"} {
     }
     puts "ECO: [dict size $touched] nets to route again"
     global_route -end_incremental -allow_congestion
-    # Detailed routing of the touched nets alone, around the other wires. In
-    # top run 11 such a route stopped on DRT-1231 (a pin without an access
-    # point, on nets it had not touched); if it stops so here, every signal
-    # wire but the clock tree's goes and the whole top is routed again.
-    if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_rehold_drc.rpt -verbose 1} message]} {
+    # Detailed routing. The incremental way routes the touched nets alone,
+    # around the other wires; in top run 11 it stopped on DRT-1231 (a pin
+    # without an access point, on nets it had not touched), and in top
+    # run 14, with 4,751 touched nets after legalization, its first pass
+    # had passed a million violations at 60% when it was stopped. So by
+    # default (TOP_ECO_REHOLD_ROUTE=full) every signal wire goes, the clock
+    # nets' too unless TOP_ECO_KEEP_CLOCK=1, and the whole top is routed
+    # again on the global routes, as the route session does; the
+    # incremental way falls back to that when it stops.
+    set full [expr {![info exists ::env(TOP_ECO_REHOLD_ROUTE)] || $::env(TOP_ECO_REHOLD_ROUTE) ne "incremental"}]
+    if {!$full && [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_rehold_drc.rpt -verbose 1} message]} {
         puts "ECO: detailed routing of the touched nets stopped: $message"
-        set clock_nets [eco_clock_nets $block]
+        set full 1
+    }
+    if {$full} {
+        if {[info exists ::env(TOP_ECO_KEEP_CLOCK)] && $::env(TOP_ECO_KEEP_CLOCK)} {
+            set clock_nets [eco_clock_nets $block]
+        } else {
+            set clock_nets [dict create]
+        }
         set destroyed 0
         set unguided 0
         foreach net [$block getNets] {
