@@ -24,3 +24,6 @@ top_12_m5_pitch,shale_ldc,5_1_grt (stopped EST-0005),,,,5,,116423,,
 top_eco_move_trial spare,shale_ldc,4_cts (trial),,,,,,116423,,
 top_13_route base,shale_ldc,6_final (routed parasitics at the repair stage's start),-46.3,-97.9,-27.4,0,,116423,,
 top_13_route eco,shale_ldc,eco 6_final (signoff),9.4,0.0,-20.0,0,0,116423,65.5,27743
+partition_08_release,ldc_partition,eco 6_final (signoff; make signoff from a clean checkout),16.5,0.0,4.4,0,0,17036,54.3,37449
+top_14_release base,shale_ldc,6_final (signoff --only slack clocks electrical),-76.7,,-33.7,0,,116423,,
+top_14_release eco,shale_ldc,eco 6_final (signoff),-2351.9,-164500,-6.1,0,0,116423,65.6,29223

@@ -4,57 +4,59 @@ Shale-LDC is the write-buffered ECC line controller of one 2 MB MRAM last-level-
 
 ![Routed partition: write buffer red, bank scheduler blue, decoder orange, encoder purple, SRAMs dark blue](doc/images/ldc_partition_routed.png)
 
-The picture is the routed partition of run `partition_07_signoff_pass`; the routed top of run `top_13_route` is further down.
+The picture is the routed partition of run `partition_07_signoff_pass`; the routed top of run `top_14_release` is further down.
 
 ## Targets and results
 
-The partition's figures come from its whole `signoff` run on the RTL of commit 6eba026 and the flow of commit 7474565 (run `partition_07_signoff_pass`, recorded in `runs/signoff.csv`), repeated with the same figures at commit b8a2317 and at commit 2dfb612; the partition's RTL has not changed since. The top's figures come from its whole `signoff` run on the final database of top run 13 (`runs/top_13_route.rst`: RTL with the reset fix of commit 814b5a5, flow of this commit, the repair stage's database in the variant `eco`), recorded in `runs/signoff.csv`, which times the partitions by their views. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
+All figures here come from top run 14 (`runs/top_14_release.rst`): `make signoff SIGNOFF_FLAGS=--record` started on a clean clone of commit 1bb4a76 with an empty build folder, at 12 flow threads. It rebuilt the partition to GDS and its views and ran the partition's whole `signoff` (recorded in `runs/signoff.csv`), built the top to GDS, and stopped in the top's repair stage; the repair stage was fixed (commits a83c68c and 58c2fa5, the flow of this README's commit), run again by its own targets, and the top's whole `signoff` run (recorded) and our own checks were then run by hand in the same build. The partition came out as in partition run 7 to the figure. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
 
-**`ldc_partition` is signed off (SIGNOFF PASS). `shale_ldc` is not signed off: its `signoff` run has hold and clock-slew misses, listed in `signoff/pending`, and reads SIGNOFF FAIL on its `levels` check (below).**
+**`ldc_partition` is signed off (SIGNOFF PASS). `shale_ldc` is not signed off: its `signoff` run reads SIGNOFF FAIL (routing and electrical failed; slack and clocks open), with every miss listed in `signoff/pending`.**
 
-| target | specification | partition (`partition_07_signoff_pass`) | top (`top_13_route`) |
+| target | specification | partition (`partition_08_release`) | top (`top_14_release`, repair stage's database) |
 |---|---|---|---|
-| core clock 943 ps, setup at SS | no violation | WNS +16.5 ps, TNS 0 (FF +321.6 ps) | WNS +9.4 ps, TNS 0 (TT +217.6 ps, FF +280.3 ps) |
-| hold at FF (and SS, TT) | no violation | WNS +4.4 ps at FF, +22.8 ps at SS | **miss**: WNS -20.0 ps over 234 endpoints at FF (TNS -784 ps), -12.7 ps over 2 at TT; +2.3 ps at SS |
+| core clock 943 ps, setup at SS | no violation | WNS +16.5 ps, TNS 0 (FF +321.6 ps) | **miss**: WNS -2351.9 ps over 194 endpoints (TNS -164.5 ns), behind hold buffers of the repair stage; output setup -868.7 ps at `tp_wr_ready` |
+| hold at FF (and SS, TT) | no violation | WNS +4.4 ps at FF, +22.8 ps at SS | **miss**: -6.1 ps over 8 endpoints at FF; +16.9 ps at TT, +24.8 ps at SS |
 | write / read throughput | at least 0.98 beats a cycle | 1.0 / 0.9994 (bench, RTL and netlists) | same bench |
 | clean-read latency | at most 7 cycles | 6 | 6 (bench); 6 register stages on the final netlists |
-| partition utilization | 52% | **miss**: 54.3% on the final database, 54.6% with taps as `signoff` counts (51.0% after placement) | |
+| partition utilization | 52% | **miss**: 54.3% on the final database, 54.6% with taps as `signoff` counts | |
 | channels between partitions | at most 12 um | | 10.0 um |
-| SLVT share | at most 35% of cells | 14.6% (5,449 of 37,449 cells) | 8.3% (13.6% over the whole block) |
+| SLVT share | at most 35% of cells | 14.6% | 8.2% (13.5% over the whole block) |
 | static IR drop | 2.5% a rail (0.5% partition, 2.0% top) | 0.35% (2.2 mV) | 1.99% (12.5 mV); sum with the partition 2.34% (`make ir-sum`) |
-| clock slew, typical | at most 60 ps | met | **miss**: 17 clock pins over, worst 121.6 ps at the ingress queue's `west_data` registers |
+| clock slew, typical | at most 60 ps | met | **miss**: 67.0 ps at 1 pin (`west_data[253]`) |
+| port skew | within 47.15 ps of the mean | 23 ps | **miss**: 86.6 ps at SS, 195 of 588 port registers over |
+| slew and capacitance | Liberty's and the SDC's limits | met | **miss**: slew at 50 pins at SS (up to 3.2 ns), capacitance at 19 |
 | DRC / LVS | clean | 0 violations / clean | 0 violations / clean |
-| routing | no overflow, no router violation | 0 overflow, 0 violations | 0 overflow, 0 violations |
-| power, workload at SS | | 26.3 mW | 140.4 mW for the whole block (the top's own cells 23.7 mW) |
-| cells | about 23,000 a partition, 13,000 top | 37,449 placed (29,208 logic) | 27,743 placed, 129,856 over both levels |
-| outline | | die 171.612 x 100.98 um (17,329 um2), core 170.532 x 99.9 um (17,036 um2) | die 722.142 x 162.54 um (117,377 um2), core 721.062 x 161.46 um (116,423 um2), 65.5% used (macros included) |
+| routing | no overflow, no router violation | 0 overflow, 0 violations | **miss**: 0 overflow, 1 router violation (M2 spacing at the east ingress SRAM) |
+| power, workload at SS | | 26.1 mW | 141.7 mW for the whole block |
+| cells | about 23,000 a partition, 13,000 top | 37,449 placed (29,208 logic) | 29,223 placed |
+| outline | | die 171.612 x 100.98 um (17,329 um2), core 170.532 x 99.9 um (17,036 um2) | die 722.142 x 162.54 um (117,377 um2), core 721.062 x 161.46 um (116,423 um2), 65.6% used (macros included) |
 
-Clock of the routed partition: insertion 295 ps at SS (173 ps at FF) at the registers' mean, skew 93 ps, port skew 23 ps. Clock of the top (top run 13): core-clock registers at 708 ps at SS (430 ps at FF), control-clock registers at 798 ps, skew 94 ps, port skew 36.9 ps. Coverage of the bench: 100% of lines and branches of the partition's RTL in its run, 99.8% of lines and branches over the whole RTL; mutants 100% caught at the top.
+Clock of the routed partition: insertion 295 ps at SS (173 ps at FF) at the registers' mean, skew 93 ps, port skew 23 ps (partition run 7; run 14's sign-off repeats its figures). Clock of the top (top run 14, sign-off's figures): core-clock registers at 711.6 ps at SS (434.1 ps at FF), control-clock registers at 774.0 ps. Coverage of the bench: 100% of lines and branches of the partition's RTL in its run, 99.8% of lines and branches over the whole RTL; mutants 100% caught at the top.
 
-The top's whole `signoff` run reads SIGNOFF FAIL rather than OPEN for one more reason: its `levels` check found the partition's sign-off report older than the change to `rtl/ldc_ingress_queue.v`, a file of the top alone that the partition's report lists among its inputs. The partition's whole `signoff` run was repeated after that, on the commit before the one that carries this README (documents and run records apart, the same files): SIGNOFF PASS with the same figures (setup +16.5 ps, hold +4.4 ps, IR 0.35%, 26.1 mW), recorded; the top's `levels` check then passes (`signoff run ... --only levels`). The top's whole run was not repeated.
+Top run 13 (the two-session repair stage of commit 981f458) had setup +9.4 ps, hold -20.0 ps at FF over 234 endpoints, clock slew 121.6 ps at 17 pins, port skew 36.9 ps, no slew or capacitance miss and no router violation (`runs/top_13_route.rst`). Run 14's repair stage splits the wide clock leaves, which closed all but one clock-slew pin, and repairs hold a second time after its full route, which brought hold to -6.1 ps; but that second hold repair runs no slew repair after it, which cost the setup, slew and capacitance misses, and the full routes put a long detour into one clock trunk, which cost the port skew (`runs/top_14_release.rst`).
 
-![Routed top of run 13: partitions and SRAMs dark blue, ingress queue yellow, register block red, return merge orange, spare clock leaves magenta](doc/images/shale_ldc_routed.png)
+![Routed top of run 14 (repair stage): partitions and SRAMs dark blue, ingress queue yellow, register block red, return merge orange, spare clock leaves magenta](doc/images/shale_ldc_routed.png)
 
 ## What is closed and what is open
 
 Closed, as of the commit that carries this README:
 - Specification, plan, ECC code and design review (`doc/`), Murphi models (`make model`), the whole RTL, the self-checking bench and reference model.
 - RTL freeze at commit 6eba026 (`runs/rtl_freeze.rst`), with one change after it: `current_declined` in the ingress queue is reset (commit 814b5a5), for the reset simulation's report. The four-state reset simulation of the final netlists now passes.
-- `ldc_partition` from RTL to GDS, with scan (four chains), clock tree, routing, fill, an SLVT swap stage on the routed database, and its views for the top, one Liberty a corner from the routed database without the clock's driving cell: SIGNOFF PASS in both modes at every corner.
-- `shale_ldc` from RTL to GDS (top run 13): the ingress SRAMs facing a 30 um channel, scan (20 chains through both levels), the tree with the control clock gate moved up its driver chain and two repeaters in front of it, leaf buffers moved to registers that the tree builder left across an SRAM, spare clock leaves for the interface ECO, M5 straps at 2.7 um, global routing with 0 overflow, detailed routing with 0 violations, fill and GDS with the partitions' GDS merged in, then the repair stage on the routed database (`make top-eco`: hold at FF, then slew and setup at SS on fresh global routes, and the whole top routed again). Its `signoff` run passes setup, slew and capacitance, the drop (1.99% against 2.0%), DRC, LVS, routing, grid, equivalence, gate-level simulation, crossings, structure, corners, parasitics and the constraint checks; its misses are listed below.
+- `ldc_partition` from RTL to GDS, with scan (four chains), clock tree, routing, fill, an SLVT swap stage on the routed database, and its views for the top, one Liberty a corner from the routed database without the clock's driving cell: SIGNOFF PASS in both modes at every corner, rebuilt from a clean checkout by `make signoff` in top run 14 with the same figures as partition run 7.
+- `shale_ldc` from RTL to GDS (top run 14): the ingress SRAMs facing a 30 um channel, scan (20 chains through both levels), the tree with the control clock gate moved up its driver chain and two repeaters in front of it, leaf buffers moved to registers that the tree builder left across an SRAM, spare clock leaves for the interface ECO, M5 straps at 2.7 um, global routing with 0 overflow, detailed routing with 0 violations, fill and GDS with the partitions' GDS merged in, then the repair stage on the routed database (`make top-eco`: hold at FF; clock leaves whose loads spread over 40 um split, slew and setup at SS on fresh global routes and the whole top routed again; hold at FF again on that routing's extraction and the whole top routed again). Its `signoff` run passes DRC, LVS, the drop (1.99% against 2.0%), power, grid, equivalence, gate-level simulation, crossings, structure, corners, parasitics, levels and the constraint checks; its misses are listed below.
 - The bench passes from random and all-ones starts, on RTL and on the netlists; no mutant of the draw survives; coverage is in CI. The bench drives `scan_in` at random in every functional run, the assertion behind the scan multicycle paths in functional mode.
 - Own checks on the final netlists and layouts (`doc/own_checks.rst`): scan shift through all 20 chains of both levels (34,414 flops at the top), clean-read latency (6 register stages), the four-state reset simulation, the IR sum (0.35% + 1.99% = 2.34% against 2.5%), and channels, SLVT shares and pin sides pass.
 - Flow stages are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
-- The top's hold: -20.0 ps at FF over 234 endpoints and -12.7 ps at TT over 2, on scan links in the ingress queue. The repair stage repaired hold on the base routing (to +10 ps at FF), then removed every signal wire, the clock nets' too, and routed the top again; the capture leaf of the worst link now has 89 ps of buffer delay at FF against 51 ps at the launch leaf.
-- Clock slew at the typical corner: 17 clock pins over 60 ps, the worst 121.6 ps at the ingress queue's `west_data` registers, whose leaf has registers on both sides of the east ingress SRAM. In top run 11 the worst were the control registers (116 ps), whose leaf buffers the tree step now moves; which pins make up the 17 was not traced.
-- The next pass of the repair stage keeps the clock nets' wires in its full route and repairs hold again after it, and the tree step splits a leaf whose registers lie on both sides of a macro (`runs/top_13_route.rst`). None of this was run.
-- Flat timing of both levels with sign-off's netlists and parasitics (`make flat-timing`, top run 13): setup -65.9 ps at SS across the partition edges (request router to `u_partition3/rd_scrub_q`, TNS -311.6 ps) and hold -36.1 ps at FF (the `mram<p>_rdata` ports to the partitions' `mram_rdata_q` registers, TNS -13,944 ps), -0.8 ps at SS, where the partitions' views pass both. In run 11 the flat setup miss was -94.5 ps, with 0.47 ns of slew at the partition pin on the worst path; the top's pins now meet the slew limit. The check also finds 2,876 loaded driver names without parasitics, which were not traced further.
+- The top's setup, slew and capacitance: the repair stage's second hold session (FF, on its route's extraction) took hold from -54.4 ps to +10.0 ps with 41 buffers, but runs no slew repair after them, and some drive long wires: setup -2351.9 ps at SS over 194 endpoints (`u_ingress_queue/a_valid` to the west ingress SRAM's `ce_in`), output setup -868.7 ps at `tp_wr_ready`, slew over the limit at 50 pins (up to 3.2 ns) and capacitance at 19. The next version of that session needs `repair_design` after its hold repair on parasitics that see the new nets; it has not been written or run.
+- The top's hold: -6.1 ps at FF over 8 endpoints (`tp_wr_data` to `pin_data`), against -20.0 ps over 234 in run 13.
+- The top's clocks: clock slew at TT 67.0 ps at 1 pin (17 pins, up to 121.6 ps, in run 13; the leaf split closed the rest). Port skew 86.6 ps at SS against 47.15 ps, 195 of 588 port registers over: the full routes took the trunk that reaches `clkbuf_leaf_68_clk_regs` across the west ingress SRAM, 146 ps for that stage at SS. On this run's base the port skew was 60.0 ps at `u_clock_reset.passed` alone, and in run 13 after repair 36.9 ps. Holding the clock nets' wires through the repair stage (`TOP_ECO_KEEP_CLOCK=1`) failed in this run: the global router left the kept nets without routes, the estimate gave them no wire, and repair stopped on GRT-0232. The port register move (`flow/tcl/port_clock.tcl`, `PORT_CLOCK_PS`) is written and seen to act on the base, but is off, since it cannot see what the full routes do to the tree.
+- One router violation: an M2 spacing between `u_ingress_queue/net23240` and the east ingress SRAM, left by the repair stage's last detailed route (DRC's deck, which runs on a sample of windows, found none).
+- Flat timing of both levels with sign-off's netlists and parasitics (`make flat-timing`, top run 14): setup -2351.9 ps at SS inside the top (sign-off's own miss), -115.8 ps across the partition edges; hold -20.9 ps at FF across the partition edges, where the partitions' views pass both; in run 13 the edges read -65.9 ps of setup and -36.1 ps of hold.
 - Partition utilization is 54.3% on the final database against 52% within 2 points: the tree's hold repair added about 3,000 buffers after the outline was sized at placement.
 - Design review R8: with the spare leaves, the ECO trial on the tree-stage database met the clock slew limit at the moved registers (53.7 ps at typical against 60 ps, with estimated parasitics) and kept the port registers within 34.5 ps of the mean (`runs/top_eco_move_trial.rst`). The trial on a routed top has no result: on run 11 its detailed route was stopped unfinished, and on run 13, routing the whole top afresh after the move, its global route was stopped while still removing overflow after 40 congestion iterations (about 55 minutes).
-- The repair stage now runs three sessions (hold, route keeping the clock tree's wires, hold again on its own extraction); that version has not been run, and the figures here come from the two-session version of commit 981f458. On run 13's routed base, before repair, sign-off's clock check also fails (clock slew 72.3 ps at 19 pins on leaves whose registers spread 40 to 90 um, port skew 62.7 ps at `u_clock_reset.passed`), so keeping the clock wires alone will not close it (`runs/top_13_route.rst`).
-- `make signoff` has not been run end to end from a clean checkout; the runs behind these figures ran its steps one at a time (`runs/`).
+- `make signoff` ran from a clean checkout through the partition (to GDS, its views and its whole sign-off) and the top to GDS, then stopped in the top's repair stage, which was fixed twice; its last steps (the repair stage, the top's sign-off with 8 cores where the target uses 4, our own checks) were run by hand in the same build. It has not run end to end in one go; the sum of this run's step times at 12 threads is about 4 hours.
 - Cell counts are above the plan's estimates; the locked cell ceilings (46,000 and 26,000) are met.
 
 ## Using it
@@ -67,7 +69,7 @@ Tools needed, all on the machine image: the `signoff` command (the project's sig
 | `make signoff` | both levels from RTL to GDS, then the `signoff` command at each level and our own checks (hours) |
 | `make bench`, `make mutants`, `make unit`, `make model` | the bench checks, mutants, unit benches and Murphi models |
 | `make partition-views`, `make top-final` | each level through the flow; `doc/flow.rst` lists every target |
-| `make top-eco`, `make eco-trial` | the top's repair stage on the routed database (part of `make signoff`) and the trial of the interface ECO's register move |
+| `make top-eco`, `make top-eco-rehold`, `make eco-trial` | the top's repair stage on the routed database (part of `make signoff`), its last session alone, and the trial of the interface ECO's register move |
 | `make own-checks`, `make own-checks-selftest`, `make layout-checks-selftest` | our own checks and their bad-input self-tests |
 
 The build goes to `build/`. Run records are in `runs/` (`runs/runs.csv`, `runs/signoff.csv` and one `.rst` a run).
