@@ -55,6 +55,6 @@ What the run shows
 ------------------
 
 - The leaf split did what it was for: clock slew at TT went from 17 pins over (121.6 ps) in run 13, and 13 pins over (96.0 ps) on this run's base, to 1 pin at 67.0 ps.
-- The second hold session closed most of the hold misses that the route session left (-54.4 ps at FF on its extraction), but it runs no slew or capacitance repair after its hold buffers, and several of them drive long wires: their nets reach 3.2 ns of slew, and the setup paths through them miss by up to 2.35 ns. The next version of that session needs ``repair_design`` after its hold repair, on parasitics that see the new nets. Read from the final database: the worst of them stand in the strip of rows above the ingress SRAMs at the top edge, in chains from the ``tp_wr_data`` pins (``hold19722`` at x 27 um, then ``hold17744`` at x 43 um, whose output runs 54 um to ``input1479`` at x 97 um; ``input1459`` at x 96 um is fed from ``hold17758`` at x 38 um), and ``u_ingress_queue/u_beat0_sram/hold24096`` at (64.7, 158.5) um drives the ``ce_in`` pin of the west SRAM (origin at (0, 109) um) from there.
+- The second hold session closed most of the hold misses that the route session left (-54.4 ps at FF on its extraction), but it runs no slew or capacitance repair after its hold buffers, and several of them drive long wires: their nets reach 3.2 ns of slew, and the setup paths through them miss by up to 2.35 ns. The next version of that session needs ``repair_design`` after its hold repair, on parasitics that see the new nets. Read from the final database: the worst of them stand in the strip of rows above the ingress SRAMs at the top edge, in chains from the ``tp_wr_data`` pins (``hold19722`` at x 27 um, then ``hold17744`` at x 43 um, whose output runs 54 um to ``input1479`` at x 97 um; ``input1459`` at x 96 um is fed from ``hold17758`` at x 38 um), and ``u_ingress_queue/u_beat0_sram/hold24096`` at (64.7, 158.5) um drives the ``ce_in`` pin of the west SRAM (origin at (0, 109) um) from there. The extracted parasitics (the repair stage's ``6_final.spef``) give ``hold17744``'s output net (``net17739``, pins 54 um apart) 135 fF and ``input1459``'s input net (``net17753``) 134 fF, about 700 um of wire each, with 66 guide boxes on the first: the router took those nets on long detours, which the hold repair could not foresee. A trial of the second hold session with ``repair_design`` on placement estimates after its hold repair found only 3 slew violations there (and read hold at -62.6 ps on those estimates), so a slew repair on estimates would not have caught them; the trial was stopped before its route and is not part of the flow. What blocks the short route in the rows above the ingress SRAMs was not traced.
 - Port skew: the worst port register's clock comes through ``clkbuf_leaf_68_clk_regs``, which the trunk ``clknet_4_5__leaf_clk_regs`` reaches across the west ingress SRAM; after the full routes, that stage takes 146 ps at SS. Run 13's full route did not route it so, and this run's base did not either (port skew 60.0 ps there, at ``u_clock_reset.passed`` alone). The clock nets want their routes held from the base (the first version's aim, which failed here for want of parasitics on the kept nets) or a route of their own before the signal nets.
 - The first version's port-register move would have fixed ``u_clock_reset.passed`` on the base, but it cannot see what the full route does to the tree afterwards.

@@ -49,7 +49,7 @@ Closed, as of the commit that carries this README:
 - Flow stages are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
-- The top's setup, slew and capacitance: the repair stage's second hold session (FF, on its route's extraction) took hold from -54.4 ps to +10.0 ps with 41 buffers, but runs no slew repair after them, and some drive long wires: setup -2351.9 ps at SS over 194 endpoints (`u_ingress_queue/a_valid` to the west ingress SRAM's `ce_in`), output setup -868.7 ps at `tp_wr_ready`, slew over the limit at 50 pins (up to 3.2 ns) and capacitance at 19. The next version of that session needs `repair_design` after its hold repair on parasitics that see the new nets; it has not been written or run.
+- The top's setup, slew and capacitance: the repair stage's second hold session (FF, on its route's extraction) took hold from -54.4 ps to +10.0 ps with 41 buffers, but runs no slew repair after them, and some drive long wires: setup -2351.9 ps at SS over 194 endpoints (`u_ingress_queue/a_valid` to the west ingress SRAM's `ce_in`), output setup -868.7 ps at `tp_wr_ready`, slew over the limit at 50 pins (up to 3.2 ns) and capacitance at 19. The worst of those nets run about 700 um for pins 54 um apart, in the rows above the ingress SRAMs at the top edge (`runs/top_14_release.rst`); a trial with a slew repair on placement estimates after the hold repair did not see them, and what forces the detours was not traced.
 - The top's hold: -6.1 ps at FF over 8 endpoints (`tp_wr_data` to `pin_data`), against -20.0 ps over 234 in run 13.
 - The top's clocks: clock slew at TT 67.0 ps at 1 pin (17 pins, up to 121.6 ps, in run 13; the leaf split closed the rest). Port skew 86.6 ps at SS against 47.15 ps, 195 of 588 port registers over: the full routes took the trunk that reaches `clkbuf_leaf_68_clk_regs` across the west ingress SRAM, 146 ps for that stage at SS. On this run's base the port skew was 60.0 ps at `u_clock_reset.passed` alone, and in run 13 after repair 36.9 ps. Holding the clock nets' wires through the repair stage (`TOP_ECO_KEEP_CLOCK=1`) failed in this run: the global router left the kept nets without routes, the estimate gave them no wire, and repair stopped on GRT-0232. The port register move (`flow/tcl/port_clock.tcl`, `PORT_CLOCK_PS`) is written and seen to act on the base, but is off, since it cannot see what the full routes do to the tree.
 - One router violation: an M2 spacing between `u_ingress_queue/net23240` and the east ingress SRAM, left by the repair stage's last detailed route (DRC's deck, which runs on a sample of windows, found none).
