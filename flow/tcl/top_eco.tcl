@@ -13,9 +13,9 @@
 #     slew and setup repair on it, and a detailed route of the whole top
 #     (6_0_eco_routed.odb)
 #   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing, hold
-#     repair again, a detailed route of the whole top on the global
-#     routes (incremental with TOP_ECO_REHOLD_ROUTE=incremental), and
-#     fill (6_1_fill.odb, from which ORFS's final report and GDS follow)
+#     repair again, a fresh global route and a detailed route of the
+#     whole top, and fill (6_1_fill.odb, from which ORFS's final report
+#     and GDS follow)
 # The first two read the routed base's own parasitics (6_0_eco_input.spef).
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -164,78 +164,67 @@ if {$step eq "rehold"} {
     # Hold at the fast corner on the route session's own extracted wiring.
     # In top run 13 the route session came last and had taken the clock
     # nets' wires too: 234 scan links missed hold by up to 20 ps where the
-    # hold session, on the base routing, had met them.
+    # hold session, on the base routing, had met them. In top run 14 this
+    # session began at -54.4 ps over 444 endpoints and ended at -6.1 ps
+    # over 8 once routed, with a 10 ps margin; the margin is now 20 ps.
     remove_fillers
-    source $::env(FASTROUTE_TCL)
-    source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
-    global_route -start_incremental
     report_worst_slack -min
     report_tns -min
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+    repair_timing -hold -hold_margin 20 -max_buffer_percent 10 -verbose
     report_worst_slack -min
     report_tns -min
+    # Only the cells that repair added or resized are legalized: the others
+    # stand firm meanwhile. In top run 14 legalization here moved cells on
+    # 4,751 nets, 41 hold buffers having been added.
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+                [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
     detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
     global_connect
-    # Every net on a cell that this session added, resized or moved loses
-    # its wires and is routed again
-    set touched [eco_touched_nets $block $before]
-    dict for {name net} $touched {
+    puts "ECO: [dict size [eco_touched_nets $block $before]] nets on added, resized or moved cells"
+    # Every signal wire and global route goes, the clock tree's too, and
+    # the whole top is routed globally afresh and then in detail, as the
+    # route session does. In top run 14 this session routed the touched
+    # nets by an incremental global route instead: begun from the guides
+    # stored in the database, which claim more room than the routes they
+    # came from, it finished with congestion where the route session's own
+    # global route had none, and sent nets of hold buffers on detours of
+    # about 700 um for pins about 54 um apart (slew up to 3.2 ns, setup
+    # -2351.9 ps at SS) and a clock trunk across the west ingress SRAM
+    # (port skew 86.6 ps). Its incremental detailed route had passed a
+    # million violations at 60% of its first pass when it was stopped.
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr destroyed
         }
-        # A net that repair made is not yet known to the incremental router:
-        # reconnecting one of its pins reports it as changed
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
+        $net clearGuides
     }
-    puts "ECO: [dict size $touched] nets to route again"
-    global_route -end_incremental -allow_congestion
-    # Detailed routing. The incremental way routes the touched nets alone,
-    # around the other wires; in top run 11 it stopped on DRT-1231 (a pin
-    # without an access point, on nets it had not touched), and in top
-    # run 14, with 4,751 touched nets after legalization, its first pass
-    # had passed a million violations at 60% when it was stopped. So by
-    # default (TOP_ECO_REHOLD_ROUTE=full) every signal wire goes, the clock
-    # nets' too unless TOP_ECO_KEEP_CLOCK=1, and the whole top is routed
-    # again on the global routes, as the route session does; the
-    # incremental way falls back to that when it stops.
-    set full [expr {![info exists ::env(TOP_ECO_REHOLD_ROUTE)] || $::env(TOP_ECO_REHOLD_ROUTE) ne "incremental"}]
-    if {!$full && [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_rehold_drc.rpt -verbose 1} message]} {
-        puts "ECO: detailed routing of the touched nets stopped: $message"
-        set full 1
-    }
-    if {$full} {
-        if {[info exists ::env(TOP_ECO_KEEP_CLOCK)] && $::env(TOP_ECO_KEEP_CLOCK)} {
-            set clock_nets [eco_clock_nets $block]
-        } else {
-            set clock_nets [dict create]
-        }
-        set destroyed 0
-        set unguided 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [dict exists $clock_nets [$net getName]]} {
-                continue
-            }
-            if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
-                incr unguided
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr destroyed
-            }
-        }
-        if {$unguided} {
-            error "ECO: $unguided nets with pins have no global route to guide detailed routing"
-        }
-        puts "ECO: wires of $destroyed nets removed for a full detailed route"
-        detailed_route -output_drc $::env(REPORTS_DIR)/eco_rehold_drc.rpt -verbose 1
-    }
+    puts "ECO: wires and global routes of $destroyed nets removed"
+    source $::env(FASTROUTE_TCL)
+    source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    # Hold, slew and capacitance on the new global routes, for the log
+    estimate_parasitics -global_routing
+    report_worst_slack -min
+    report_tns -min
+    report_check_types -max_slew -max_capacitance -violators
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_rehold_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
