@@ -30,7 +30,7 @@ PARTITION_VIEWS = $(FLOW_BUILD)/views/ldc_partition
     partition-cts partition-grt partition-route partition-final \
     partition-gate partition-check partition-early partition-report \
     partition-abstract top-synth top-floorplan top-gp top-place top-gate \
-    top-report top-early top-early-synth top-cts top-grt top-route top-final top-eco top-eco-rehold \
+    top-report top-early top-early-synth top-cts top-grt top-route top-final top-eco top-eco-rehold top-eco-touch \
     partition-views partition-abstract-final abstract-now flow-clean
 
 partition-synth:
@@ -167,7 +167,8 @@ top-final:
 	$(call orfs_stage,shale_ldc,finish)
 
 # Repair of the routed top (slew, setup, hold and the control clock gate's
-# clock wire) in the variant eco, one corner a session (hold, route, hold again), then ORFS's final
+# clock wire) in the variant eco, one corner a session (hold, route, hold again, then the last
+# repairs with top-eco-touch), then ORFS's final
 # report and GDS from it (flow/tcl/top_eco.tcl)
 TOP_ECO = $(FLOW_BUILD)/results/asap7/shale_ldc/eco
 top-eco:
@@ -182,12 +183,27 @@ top-eco:
 	    RUN_LOG_NAME_STEM=eco_route run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
 	$(MAKE) --no-print-directory top-eco-rehold
 
-# The repair stage's last session again, on the route session's database
+# The repair stage's second hold session again, on the route session's
+# database, and what follows it
 top-eco-rehold:
 	test -f $(TOP_ECO)/6_0_eco_routed.odb
-	rm -f $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
+	rm -f $(TOP_ECO)/6_0_eco_rehold.* $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=fast TOP_ECO_STEP=rehold \
 	    RUN_LOG_NAME_STEM=eco_rehold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
+	$(MAKE) --no-print-directory top-eco-touch
+
+# The last repairs on the routed database, by threshold-voltage swaps that
+# move no cell and no wire, one corner a session (flow/tcl/top_touch.tcl),
+# then ORFS's final report and GDS
+top-eco-touch:
+	test -f $(TOP_ECO)/6_0_eco_rehold.odb
+	rm -f $(TOP_ECO)/6_0_touch* $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
+	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow TOP_TOUCH_STEP=clock \
+	    RUN_LOG_NAME_STEM=touch_clock run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_touch.tcl
+	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=fast TOP_TOUCH_STEP=hold \
+	    RUN_LOG_NAME_STEM=touch_hold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_touch.tcl
+	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow TOP_TOUCH_STEP=setup \
+	    RUN_LOG_NAME_STEM=touch_setup run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_touch.tcl
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco do-6_report do-gds
 
 flow-clean:

@@ -14,8 +14,9 @@
 #     (6_0_eco_routed.odb)
 #   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing, hold
 #     repair again, a fresh global route and a detailed route of the
-#     whole top, and fill (6_1_fill.odb, from which ORFS's final report
-#     and GDS follow)
+#     whole top (6_0_eco_rehold.odb), after which top_touch.tcl makes the
+#     last repairs on the routed database and fills it (6_1_fill.odb, from
+#     which ORFS's final report and GDS follow)
 # The first two read the routed base's own parasitics (6_0_eco_input.spef).
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -200,8 +201,7 @@ if {$step eq "rehold"} {
     # came from, it finished with congestion where the route session's own
     # global route had none, and sent nets of hold buffers on detours of
     # about 700 um for pins about 54 um apart (slew up to 3.2 ns, setup
-    # -2351.9 ps at SS) and a clock trunk across the west ingress SRAM
-    # (port skew 86.6 ps). Its incremental detailed route had passed a
+    # -2351.9 ps at SS). Its incremental detailed route had passed a
     # million violations at 60% of its first pass when it was stopped.
     set destroyed 0
     foreach net [$block getNets] {
@@ -225,11 +225,11 @@ if {$step eq "rehold"} {
     report_tns -min
     report_check_types -max_slew -max_capacitance -violators
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_rehold_drc.rpt -verbose 1
-    filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose
-    write_db $results/6_1_fill.odb
-    write_sdc -no_timestamp $results/6_1_fill.sdc
+    # The last repairs (top_touch.tcl) follow, and fill with them
+    write_db $results/6_0_eco_rehold.odb
+    write_sdc -no_timestamp $results/6_0_eco_rehold.sdc
     exit
 }
 

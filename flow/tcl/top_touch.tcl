@@ -1,0 +1,324 @@
+# Last repairs of the routed top, after the repair stage (top_eco.tcl), by
+# threshold-voltage swaps alone
+# A cell's SLVT, LVT and RVT twins share its footprint and pins, so a swap
+# moves no cell and no wire: the routed database stays as it is, and the
+# parasitics that this stage extracts once hold for all of its sessions.
+# Runs through ORFS's run target in FLOW_VARIANT eco, one corner a session:
+#   TOP_TOUCH_STEP=clock, CORNERS=slow: extraction (6_0_touch.spef); the
+#     leaf buffer of a port register clocked more than TOP_TOUCH_PORT_PS
+#     (45) after the mean of the port registers takes its SLVT twin, and
+#     that of one as early before the mean its RVT twin; first, since it
+#     moves the registers' clocks and so their hold (6_0_touch_clock.odb)
+#   TOP_TOUCH_STEP=hold, CORNERS=fast: cells
+#     on data paths that miss hold or come within 5 ps, and the registers
+#     that launch them, take their next slower twin (SLVT to LVT, LVT to
+#     RVT), for up to four passes (6_0_touch_hold.odb, 6_0_touch_hold.txt)
+#   TOP_TOUCH_STEP=setup, CORNERS=slow: a cell swapped for hold that now
+#     stands on a setup miss goes back; cells on data paths that miss
+#     setup, or come within 5 ps, take their SLVT twin; the drivers of pins
+#     over the slew limit take their SLVT twin; then fill (6_1_fill.odb,
+#     from which ORFS's final report and GDS follow)
+# Why swaps alone: in the trial of the second hold session for top run 15
+# (hold margin 15 ps), sign-off left setup -52.7 ps at SS over 3 endpoints,
+# hold -15.0 ps at FF over 16, slew over the limit at 4 pins (up to
+# 0.374 ns) and one port register 49.0 ps after the mean against 47.15 ps.
+# A full route of the top trades such misses for new ones elsewhere, and a
+# detailed route of the changed nets alone around the other wires did not
+# work here: with the other nets' global routes in the database the
+# router took every net again (137,066 wires in track assignment), and
+# with those cleared it still counted 1,137,179 violations at 40% of its
+# first pass, on nets it had not been given, when it was stopped.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set results $::env(RESULTS_DIR)
+set step $::env(TOP_TOUCH_STEP)
+if {[llength $::env(CORNERS)] != 1} {
+    error "the top's last repairs run one corner a session, not $::env(CORNERS)"
+}
+if {$step eq "clock"} {
+    load_design 6_0_eco_rehold.odb 6_0_eco_rehold.sdc
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $results/6_0_touch.spef
+} elseif {$step eq "hold"} {
+    load_design 6_0_touch_clock.odb 6_0_eco_rehold.sdc
+} elseif {$step eq "setup"} {
+    load_design 6_0_touch_hold.odb 6_0_eco_rehold.sdc
+} else {
+    error "TOP_TOUCH_STEP must be clock, hold or setup, not $step"
+}
+read_spef $results/6_0_touch.spef
+set_propagated_clock [all_clocks]
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# The twin of a standard cell at threshold voltage vt (SL, L or R), or NULL
+proc touch_twin {db master vt} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base]} {
+        return NULL
+    }
+    return [$db findMaster ${base}_ASAP7_75t_$vt]
+}
+proc touch_vt {master} {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+        return $vt
+    }
+    return ""
+}
+# The cells on a path's data part that a swap may touch: no register,
+# clock gate, clock buffer, macro or partition; with launch set, the
+# launching register too
+proc touch_path_cells {path {launch 0}} {
+    set cells [dict create]
+    if {$launch} {
+        set start [sta::sta_to_db_pin [get_property $path startpoint]]
+        if {$start ne "NULL" && [$start getInst] ne "NULL"} {
+            set inst [$start getInst]
+            set master [$inst getMaster]
+            if {[$master getType] ne "BLOCK" && [$master isSequential] && ![string match ICG* [$master getName]] &&
+                    ![$inst isDoNotTouch]} {
+                dict set cells [$inst getName] $inst
+            }
+        }
+    }
+    foreach point [get_property $path points] {
+        set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+        if {$db_pin eq "NULL"} {
+            continue
+        }
+        set inst [$db_pin getInst]
+        if {$inst eq "NULL" || [dict exists $cells [$inst getName]]} {
+            continue
+        }
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master getType] eq "BLOCK" || [$master isSequential] || [string match ICG* $name] ||
+                [string match *DFF* $name] || [string match *DHL* $name] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {!$clock} {
+            dict set cells [$inst getName] $inst
+        }
+    }
+    return $cells
+}
+proc touch_swap {inst twin why} {
+    set old [[$inst getMaster] getName]
+    $inst swapMaster $twin
+    puts "TOUCH [$inst getName] $old -> [$twin getName] ($why)"
+}
+
+if {$step eq "clock"} {
+    # Port registers: arrivals as sign-off measures them, on the registers
+    # behind the ports' paths (scan, test and reset ports aside)
+    source /opt/signoff/sdc.tcl
+    set ::clock_tree_built 1
+    set port_ps [expr {[info exists ::env(TOP_TOUCH_PORT_PS)] ? $::env(TOP_TOUCH_PORT_PS) : 45}]
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [lindex [dict values $means] 0]
+    set latency [dict create]
+    dict for {pin corners} $pins {
+        dict set latency [get_full_name $pin] [lindex [dict values $corners] 0]
+    }
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {![regexp {^(scan_|test_mode|rst_n|ctrl_rst_n)} [get_full_name $port]]} {
+            lappend inputs $port
+        }
+    }
+    set outputs {}
+    foreach port [all_outputs] {
+        if {![string match scan_* [get_full_name $port]]} {
+            lappend outputs $port
+        }
+    }
+    set leaves [dict create]
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+            [get_fanin -to $outputs -startpoints_only -flat]] {
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK"} {
+            continue
+        }
+        set clock_pin "[get_full_name [$pin instance]]/CLK"
+        if {![dict exists $latency $clock_pin]} {
+            continue
+        }
+        set offset [expr {([dict get $latency $clock_pin] - $mean) * 1e12}]
+        if {abs($offset) <= $port_ps} {
+            continue
+        }
+        set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
+        dict set leaves [$leaf getName] [list $leaf [expr {$offset > 0 ? "SL" : "R"}] $offset [$inst getName]]
+    }
+    dict for {name entry} $leaves {
+        lassign $entry leaf vt offset register
+        set twin [touch_twin $db [$leaf getMaster] $vt]
+        if {$twin eq "NULL" || [touch_vt [$leaf getMaster]] eq $vt} {
+            puts [format "TOUCH: port register %s %.1f ps from the mean, leaf %s left" $register $offset $name]
+            continue
+        }
+        touch_swap $leaf $twin [format "port register %s %.1f ps from the mean" $register $offset]
+    }
+    puts [format "TOUCH: %d port register leaves over %.0f ps from the mean (%.1f ps)" [dict size $leaves] $port_ps [expr {$mean * 1e12}]]
+    write_db $results/6_0_touch_clock.odb
+    exit
+}
+
+if {$step eq "hold"} {
+    report_worst_slack -min
+    report_tns -min
+    set swapped [dict create]
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max 5e-12]
+        if {![llength $paths]} {
+            break
+        }
+        set count 0
+        foreach path $paths {
+            dict for {name inst} [touch_path_cells $path 1] {
+                set vt [touch_vt [$inst getMaster]]
+                set slower [dict get {SL L L R R ""} $vt]
+                if {$slower eq ""} {
+                    continue
+                }
+                set twin [touch_twin $db [$inst getMaster] $slower]
+                if {$twin eq "NULL"} {
+                    continue
+                }
+                if {![dict exists $swapped $name]} {
+                    dict set swapped $name [[$inst getMaster] getName]
+                }
+                touch_swap $inst $twin "hold, pass $pass"
+                incr count
+            }
+        }
+        puts "TOUCH: hold pass $pass, [llength $paths] paths, $count swaps"
+        if {$count == 0} {
+            break
+        }
+    }
+    report_worst_slack -min
+    report_tns -min
+    set file [open $results/6_0_touch_hold.txt w]
+    dict for {name master} $swapped {
+        puts $file [list $name $master]
+    }
+    close $file
+    write_db $results/6_0_touch_hold.odb
+    exit
+}
+
+# Setup session
+report_worst_slack -max
+report_tns -max
+# The timing graph's cells by their database names
+set sta_cells [dict create]
+foreach cell [get_cells *] {
+    dict set sta_cells [[sta::sta_to_db_inst $cell] getName] $cell
+}
+# Hold swaps that stand on a setup miss go back
+set file [open $results/6_0_touch_hold.txt]
+set back 0
+foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} {
+        continue
+    }
+    lassign $line name original
+    set inst [$block findInst $name]
+    foreach pin [get_pins -of_objects [dict get $sta_cells $name]] {
+        if {[get_property $pin direction] eq "output" && [get_property $pin slack_max] < 0} {
+            touch_swap $inst [$db findMaster $original] "setup miss through a hold swap"
+            incr back
+            break
+        }
+    }
+}
+close $file
+puts "TOUCH: $back hold swaps undone"
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 5e-12]
+    if {![llength $paths]} {
+        break
+    }
+    set count 0
+    foreach path $paths {
+        dict for {name inst} [touch_path_cells $path] {
+            if {[touch_vt [$inst getMaster]] eq "SL"} {
+                continue
+            }
+            set twin [touch_twin $db [$inst getMaster] SL]
+            if {$twin ne "NULL"} {
+                touch_swap $inst $twin "setup, pass $pass"
+                incr count
+            }
+        }
+    }
+    puts "TOUCH: setup pass $pass, [llength $paths] paths, $count swaps"
+    if {$count == 0} {
+        break
+    }
+}
+report_worst_slack -max
+report_tns -max
+
+# Slew: the driver of a standard cell's pin over the limit (320 ps at SS)
+# less 10 ps, on a signal net. A partition's or an SRAM's pins are
+# left: in the first version, which took them too, 472 drivers were
+# swapped where sign-off had found 4 pins over the limit.
+set drivers [dict create]
+dict for {name cell} $sta_cells {
+    foreach pin [get_pins -of_objects $cell] {
+        set direction [get_property $pin direction]
+        if {$direction ne "input" && $direction ne "output"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew <= 310} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL" ||
+                [[[sta::sta_to_db_inst $cell] getMaster] getType] eq "BLOCK"} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {![dict exists $drivers [$driver getName]] || [lindex [dict get $drivers [$driver getName]] 1] < $slew} {
+            dict set drivers [$driver getName] [list $driver $slew]
+        }
+    }
+}
+set count 0
+dict for {name entry} $drivers {
+    lassign $entry inst slew
+    if {[touch_vt [$inst getMaster]] eq "SL" || [[$inst getMaster] getType] eq "BLOCK"} {
+        puts [format "TOUCH: %s drives %.0f ps of slew, left" $name $slew]
+        continue
+    }
+    set twin [touch_twin $db [$inst getMaster] SL]
+    if {$twin ne "NULL"} {
+        touch_swap $inst $twin [format "slew %.0f ps on its net" $slew]
+        incr count
+    }
+}
+puts "TOUCH: $count drivers swapped for slew"
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_tns -max
+
+remove_fillers
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $results/6_1_fill.odb
+write_sdc -no_timestamp $results/6_1_fill.sdc
+exit
