@@ -36,7 +36,13 @@ proc leaf_split {block span_um} {
         }
         # A leaf: every load a register, an SRAM clock pin or an inverter
         # in front of registers, none a buffer, clock gate or partition
-        # (whose arrivals the tree step balances apart)
+        # (whose arrivals the tree step balances apart). The tree builder's
+        # dummy loads (clkload*, CKINVDC cells) count as inverters: in the
+        # trial of the second hold session on top run 14's database, the
+        # leaf clknet_leaf_9_clk_regs (9 loads over 50.8 um, one of them a
+        # dummy load) was left whole and read 91.8 ps of clock slew at the
+        # typical corner at west_data[253].
+        set is_inverter [expr {[string match INV* $load_name] || [string match CKINV* $load_name]}]
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -46,7 +52,7 @@ proc leaf_split {block span_um} {
             set load_name [$load_master getName]
             if {$load_name ne "fakeram7_64x256" && ([$load_master getType] eq "BLOCK" ||
                     [string match ICG* $load_name] || [string match BUF* $load_name] ||
-                    !([$load_master isSequential] || [string match INV* $load_name]))} {
+                    !([$load_master isSequential] || $is_inverter))} {
                 set loads {}
                 break
             }
