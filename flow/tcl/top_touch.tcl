@@ -18,8 +18,8 @@
 #     setup, or come within 5 ps, take their SLVT twin; the drivers of pins
 #     over the slew limit take their SLVT twin; then fill (6_1_fill.odb,
 #     from which ORFS's final report and GDS follow)
-# Why swaps alone: in the trial of the second hold session for top run 15
-# (hold margin 15 ps), sign-off left setup -52.7 ps at SS over 3 endpoints,
+# Why swaps alone: in the trial of the second hold session on top run 14's
+# database (hold margin 15 ps), sign-off left setup -52.7 ps at SS over 3 endpoints,
 # hold -15.0 ps at FF over 16, slew over the limit at 4 pins (up to
 # 0.374 ns) and one port register 49.0 ps after the mean against 47.15 ps.
 # A full route of the top trades such misses for new ones elsewhere, and a
