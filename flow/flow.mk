@@ -18,7 +18,11 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A stage target of the base variant: content stamps first, so that a stage
 # whose inputs changed is redone and one whose inputs did not is kept, then
 # ORFS, then the new stamps (scripts/stage_stamp.py)
-stamp = FLOW_BUILD=$(FLOW_BUILD) PARTITION_VIEWS=$(PARTITION_VIEWS) python3 $(LDC_ROOT)/scripts/stage_stamp.py
+# What this file gives ORFS on its command line counts as an input of every
+# stage; the file's own text does not.
+FLOW_STAMP_KEY = NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS=$(FLOW_DONT_USE) FLOW_ARGS=$(FLOW_ARGS)
+stamp = FLOW_BUILD=$(FLOW_BUILD) PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_STAMP_KEY="$(FLOW_STAMP_KEY)" \
+    python3 $(LDC_ROOT)/scripts/stage_stamp.py
 orfs_stage = $(stamp) sync $(1) && $(call orfs,$(1)) $(2) && $(stamp) record $(1)
 
 PARTITION_RESULTS = $(FLOW_BUILD)/results/asap7/ldc_partition/base
@@ -31,6 +35,7 @@ PARTITION_VIEWS = $(FLOW_BUILD)/views/ldc_partition
     partition-gate partition-check partition-early partition-report \
     partition-abstract top-synth top-floorplan top-gp top-place top-gate \
     top-report top-early top-early-synth top-cts top-grt top-route top-final top-eco top-eco-rehold top-eco-touch \
+    top-eco-sessions top-eco-rehold-session top-eco-touch-sessions \
     partition-views partition-abstract-final abstract-now flow-clean
 
 partition-synth:
@@ -167,11 +172,26 @@ top-final:
 	$(call orfs_stage,shale_ldc,finish)
 
 # Repair of the routed top (slew, setup, hold and the control clock gate's
-# clock wire) in the variant eco, one corner a session (hold, route, hold again, then the last
-# repairs with top-eco-touch), then ORFS's final
-# report and GDS from it (flow/tcl/top_eco.tcl)
+# clock wire) in the variant eco, one corner a session (hold, route, hold
+# again, then the last repairs with top-eco-touch), then ORFS's final report
+# and GDS from it (flow/tcl/top_eco.tcl). Each step is stamped with the
+# content of its inputs (scripts/stage_stamp.py step-check) and kept while
+# they stay the same, so that a build cut short resumes at the step it was
+# in; remove build/flow/stamps/step_*.json to redo a step by hand.
 TOP_ECO = $(FLOW_BUILD)/results/asap7/shale_ldc/eco
+ECO_ROUTE_STEP = eco_route $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_0_eco_routed.odb \
+    $(TOP_ECO)/6_0_eco_input.sdc -- $(LDC_ROOT)/flow/tcl/top_eco.tcl $(LDC_ROOT)/flow/shale_ldc.mk
+ECO_REHOLD_STEP = eco_rehold $(TOP_ECO)/6_0_eco_routed.odb $(TOP_ECO)/6_0_eco_rehold.odb \
+    $(TOP_ECO)/6_0_eco_rehold.sdc -- $(LDC_ROOT)/flow/tcl/top_eco.tcl $(LDC_ROOT)/flow/shale_ldc.mk
+ECO_TOUCH_STEP = eco_touch $(TOP_ECO)/6_0_eco_rehold.odb $(TOP_ECO)/6_1_fill.odb \
+    $(TOP_ECO)/6_1_fill.sdc -- $(LDC_ROOT)/flow/tcl/top_touch.tcl $(LDC_ROOT)/flow/shale_ldc.mk /opt/signoff/sdc.tcl
+
 top-eco:
+	$(stamp) step-check $(ECO_ROUTE_STEP) || $(MAKE) --no-print-directory top-eco-sessions
+	$(MAKE) --no-print-directory top-eco-rehold
+
+# The hold and route sessions, from the routed base
+top-eco-sessions:
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_0_eco_input.odb
@@ -181,21 +201,30 @@ top-eco:
 	    RUN_LOG_NAME_STEM=eco_hold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow TOP_ECO_STEP=route \
 	    RUN_LOG_NAME_STEM=eco_route run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
-	$(MAKE) --no-print-directory top-eco-rehold
+	$(stamp) step-record $(ECO_ROUTE_STEP)
 
-# The repair stage's second hold session again, on the route session's
-# database, and what follows it
+# The repair stage's second hold session, on the route session's database,
+# and what follows it
 top-eco-rehold:
+	$(stamp) step-check $(ECO_REHOLD_STEP) || $(MAKE) --no-print-directory top-eco-rehold-session
+	$(MAKE) --no-print-directory top-eco-touch
+
+top-eco-rehold-session:
 	test -f $(TOP_ECO)/6_0_eco_routed.odb
 	rm -f $(TOP_ECO)/6_0_eco_rehold.* $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=fast TOP_ECO_STEP=rehold \
 	    RUN_LOG_NAME_STEM=eco_rehold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
-	$(MAKE) --no-print-directory top-eco-touch
+	$(stamp) step-record $(ECO_REHOLD_STEP)
 
 # The last repairs on the routed database, by threshold-voltage swaps that
 # move no cell and no wire, one corner a session (flow/tcl/top_touch.tcl),
-# then ORFS's final report and GDS
+# then ORFS's final report and GDS (every time, since the partition's GDS
+# that the top's takes in is written again by every build)
 top-eco-touch:
+	$(stamp) step-check $(ECO_TOUCH_STEP) || $(MAKE) --no-print-directory top-eco-touch-sessions
+	$(call orfs,shale_ldc) FLOW_VARIANT=eco do-6_report do-gds
+
+top-eco-touch-sessions:
 	test -f $(TOP_ECO)/6_0_eco_rehold.odb
 	rm -f $(TOP_ECO)/6_0_touch* $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow TOP_TOUCH_STEP=clock \
@@ -204,7 +233,7 @@ top-eco-touch:
 	    RUN_LOG_NAME_STEM=touch_hold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_touch.tcl
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow TOP_TOUCH_STEP=setup \
 	    RUN_LOG_NAME_STEM=touch_setup run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_touch.tcl
-	$(call orfs,shale_ldc) FLOW_VARIANT=eco do-6_report do-gds
+	$(stamp) step-record $(ECO_TOUCH_STEP)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/objects $(FLOW_BUILD)/reports

@@ -23,6 +23,26 @@ source or run. The top's finishing stage also reads the partition's GDS.
 A level without stamps (a build made before this script) is left to the
 dates. Fails on a source that cannot be read; a built input that does
 not exist yet is hashed as missing.
+
+What flow.mk gives ORFS on its command line (thread count, cells left
+out, extra variables) comes in FLOW_STAMP_KEY and counts as an input of
+synthesis; flow.mk's own text does not, so that a new target there
+keeps the build.
+
+The top's repair stage runs outside ORFS's stages, in sessions of its
+own. Each is stamped as a step:
+
+  stage_stamp.py step-check STEP DATABASE OUTPUT... -- SCRIPT...
+                                exit 0 if STEP's outputs exist and its
+                                inputs hash as they did when it was built
+  stage_stamp.py step-record STEP DATABASE OUTPUT... -- SCRIPT...
+                                after the step ran: its hash is stored
+
+A step's inputs are the content of the database it starts from (so that
+a step before it that was redone, and came out otherwise, counts as a
+change), its scripts with those they source, the partition's views,
+FLOW_STAMP_KEY, and the repair options read from the environment
+(STEP_OPTIONS).
 """
 
 import hashlib
@@ -100,8 +120,7 @@ def sourced(path, seen=None):
 
 def stage_inputs(level):
     config, rtl, hooks = config_of(level)
-    inputs = {"synth": [config, os.path.join(ROOT, "flow", f"{level}.sdc"),
-                        os.path.join(ROOT, "flow", "flow.mk")] + rtl}
+    inputs = {"synth": [config, os.path.join(ROOT, "flow", f"{level}.sdc")] + rtl}
     if level == "shale_ldc":
         inputs["synth"] += [os.path.join(PARTITION_VIEWS, name) for name in
                             ("ldc_partition.lef", "ldc_partition_slow.lib", "ldc_partition_fast.lib")]
@@ -115,6 +134,7 @@ def stage_inputs(level):
 def hashes(level):
     """Cumulative hash of each stage's inputs"""
     digest = hashlib.sha256()
+    digest.update(b"key\0" + flow_key().encode())
     result = {}
     for stage, paths in stage_inputs(level).items():
         for path in paths:
@@ -128,6 +148,69 @@ def hashes(level):
             digest.update(os.path.relpath(path, ROOT).encode() + b"\0" + content)
         result[stage] = digest.copy().hexdigest()
     return result
+
+
+def flow_key():
+    key = os.environ.get("FLOW_STAMP_KEY")
+    if not key:
+        fail("FLOW_STAMP_KEY is not set (flow.mk sets it)")
+    return key
+
+
+# Options of the top's repair stage, read by its scripts from the
+# environment
+STEP_OPTIONS = ["TOP_ECO_KEEP_CLOCK", "PORT_CLOCK_PS", "LEAF_SPLIT_UM", "TOP_TOUCH_PORT_PS"]
+
+
+def step_path(step):
+    return os.path.join(FLOW_BUILD, "stamps", f"step_{step}.json")
+
+
+def step_hash(step, database, scripts):
+    digest = hashlib.sha256()
+    digest.update(step.encode() + b"\0" + flow_key().encode())
+    for name in STEP_OPTIONS:
+        digest.update(f"\0{name}={os.environ.get(name, '')}".encode())
+    if not os.path.exists(database):
+        return None
+    content = hashlib.sha256()
+    with open(database, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 24), b""):
+            content.update(block)
+    digest.update(b"\0database\0" + content.digest())
+    files = []
+    for script in scripts:
+        files.extend(sourced(os.path.abspath(script)) if script.endswith(".tcl") else [os.path.abspath(script)])
+    files += [os.path.join(PARTITION_VIEWS, name) for name in
+              ("ldc_partition.lef", "ldc_partition_slow.lib", "ldc_partition_fast.lib")]
+    for path in files:
+        digest.update(path.encode() + b"\0" + hashlib.sha256(read(path)).digest())
+    return digest.hexdigest()
+
+
+def step(command, args):
+    if "--" not in args or args.index("--") < 3:
+        fail("usage: stage_stamp.py step-check|step-record STEP DATABASE OUTPUT... -- SCRIPT...")
+    split = args.index("--")
+    name, database, outputs, scripts = args[0], args[1], args[2:split], args[split + 1:]
+    current = step_hash(name, database, scripts)
+    if command == "step-record":
+        missing = [path for path in outputs if not os.path.exists(path)]
+        if current is None or missing:
+            fail(f"step {name}: cannot record: missing " + ", ".join(missing or [database]))
+        os.makedirs(os.path.dirname(step_path(name)), exist_ok=True)
+        with open(step_path(name), "w") as handle:
+            json.dump({"hash": current}, handle, indent=1)
+        print(f"stage_stamp: step {name} recorded")
+        return
+    if current is not None and all(os.path.exists(path) for path in outputs) and os.path.exists(step_path(name)) \
+            and json.loads(read(step_path(name)))["hash"] == current:
+        print(f"stage_stamp: step {name} is up to date; kept")
+        sys.exit(0)
+    if os.path.exists(step_path(name)):
+        os.remove(step_path(name))
+    print(f"stage_stamp: step {name} to be done")
+    sys.exit(1)
 
 
 def results_dir(level):
@@ -202,6 +285,9 @@ def record(level):
 
 
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] in ("step-check", "step-record"):
+        step(sys.argv[1], sys.argv[2:])
+        return
     if len(sys.argv) != 3 or sys.argv[1] not in ("sync", "record") or sys.argv[2] not in ("ldc_partition", "shale_ldc"):
         fail("usage: stage_stamp.py sync|record ldc_partition|shale_ldc")
     {"sync": sync, "record": record}[sys.argv[1]](sys.argv[2])
