@@ -27,3 +27,4 @@ top_13_route eco,shale_ldc,eco 6_final (signoff),9.4,0.0,-20.0,0,0,116423,65.5,2
 partition_08_release,ldc_partition,eco 6_final (signoff; make signoff from a clean checkout),16.5,0.0,4.4,0,0,17036,54.3,37449
 top_14_release base,shale_ldc,6_final (signoff --only slack clocks electrical),-76.7,,-33.7,0,,116423,,
 top_14_release eco,shale_ldc,eco 6_final (signoff),-2351.9,-164500,-6.1,0,0,116423,65.6,29223
+top_15_release trial,shale_ldc,second hold session with a fresh global route on run 14's route-session database (signoff --only slack clocks electrical routing),-52.7,,-15.0,0,,116423,,
