@@ -184,7 +184,9 @@ def step_hash(step, database, scripts):
     files += [os.path.join(PARTITION_VIEWS, name) for name in
               ("ldc_partition.lef", "ldc_partition_slow.lib", "ldc_partition_fast.lib")]
     for path in files:
-        digest.update(path.encode() + b"\0" + hashlib.sha256(read(path)).digest())
+        # By the path from the project's root, so that a build folder
+        # moved to another checkout keeps its steps
+        digest.update(os.path.relpath(path, ROOT).encode() + b"\0" + hashlib.sha256(read(path)).digest())
     return digest.hexdigest()
 
 

@@ -8,7 +8,16 @@ The picture is the routed partition of run `partition_07_signoff_pass`; the rout
 
 ## Targets and results
 
-All figures here come from top run 14 (`runs/top_14_release.rst`): `make signoff SIGNOFF_FLAGS=--record` started on a clean clone of commit 1bb4a76 with an empty build folder, at 12 flow threads. It rebuilt the partition to GDS and its views and ran the partition's whole `signoff` (recorded in `runs/signoff.csv`), built the top to GDS, and stopped in the top's repair stage; the repair stage was fixed (commits a83c68c and 58c2fa5, the flow of this README's commit), run again by its own targets, and the top's whole `signoff` run (recorded) and our own checks were then run by hand in the same build. The partition came out as in partition run 7 to the figure. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
+The top's latest sign-off figures come from top run 14 (`runs/top_14_release.rst`): `make signoff SIGNOFF_FLAGS=--record` started on a clean clone of commit 1bb4a76 with an empty build folder, at 12 flow threads. It rebuilt the partition to GDS and its views and ran the partition's whole `signoff` (recorded in `runs/signoff.csv`), built the top to GDS, and stopped in the top's repair stage; the repair stage was fixed (commits a83c68c and 58c2fa5), run again by its own targets, and the top's whole `signoff` run (recorded) and our own checks were then run by hand in the same build. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
+
+The top's repair stage has changed since run 14, and no sign-off of the whole top has run on the changed stage yet:
+- The second hold session legalizes only the cells it adds and routes the whole top globally afresh before its full detailed route (commit a431113). Run 14's setup, slew and capacitance misses came from its incremental global route, begun from the guides stored in the database, which sent hold-buffer nets on detours of about 700 um.
+- Last repairs by threshold-voltage swaps on the routed top, which move no cell and no wire (`flow/tcl/top_touch.tcl`, commit c08f40b).
+- The clock leaf split takes the tree builder's dummy loads for inverters (commit 2d8cf9f).
+
+On a trial of the first change on run 14's route-session database, `signoff --only slack,clocks,electrical,routing` read setup -52.7 ps at SS over 3 endpoints (against run 14's -2351.9 ps), hold -15.0 ps at FF over 16, slew over the limit at 4 pins (0.374 ns), port skew 49.0 ps at one register, clock slew 91.8 ps at 1 pin, and routing passed. With the first version of the last repairs on that database, setup, hold, port skew and routing passed, and slew at 2 pins and the clock slew at 1 pin stayed (`runs/top_15_release.rst`). These are a trial's figures on a subset of sign-off's checks, not a sign-off.
+
+Top run 15 (`runs/top_15_release.rst`) ran `make signoff` from a clean checkout of commit a431113 through the partition's sign-off (SIGNOFF PASS), the top to GDS and the whole repair stage, and was lost with its machine while the top's sign-off ran. @@RUN16@@
 
 **`ldc_partition` is signed off (SIGNOFF PASS). `shale_ldc` is not signed off: its `signoff` run reads SIGNOFF FAIL (routing and electrical failed; slack and clocks open), with every miss listed in `signoff/pending`.**
 
@@ -46,7 +55,7 @@ Closed, as of the commit that carries this README:
 - `shale_ldc` from RTL to GDS (top run 14): the ingress SRAMs facing a 30 um channel, scan (20 chains through both levels), the tree with the control clock gate moved up its driver chain and two repeaters in front of it, leaf buffers moved to registers that the tree builder left across an SRAM, spare clock leaves for the interface ECO, M5 straps at 2.7 um, global routing with 0 overflow, detailed routing with 0 violations, fill and GDS with the partitions' GDS merged in, then the repair stage on the routed database (`make top-eco`: hold at FF; clock leaves whose loads spread over 40 um split, slew and setup at SS on fresh global routes and the whole top routed again; hold at FF again on that routing's extraction and the whole top routed again). Its `signoff` run passes DRC, LVS, the drop (1.99% against 2.0%), power, grid, equivalence, gate-level simulation, crossings, structure, corners, parasitics, levels and the constraint checks; its misses are listed below.
 - The bench passes from random and all-ones starts, on RTL and on the netlists; no mutant of the draw survives; coverage is in CI. The bench drives `scan_in` at random in every functional run, the assertion behind the scan multicycle paths in functional mode.
 - Own checks on the final netlists and layouts (`doc/own_checks.rst`): scan shift through all 20 chains of both levels (34,414 flops at the top), clean-read latency (6 register stages), the four-state reset simulation, the IR sum (0.35% + 1.99% = 2.34% against 2.5%), and channels, SLVT shares and pin sides pass.
-- Flow stages are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
+- Flow stages, and the steps of the top's repair stage, are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
 - The top's setup, slew and capacitance: the repair stage's second hold session (FF, on its route's extraction) took hold from -54.4 ps to +10.0 ps with 41 buffers, but runs no slew repair after them, and some drive long wires: setup -2351.9 ps at SS over 194 endpoints (`u_ingress_queue/a_valid` to the west ingress SRAM's `ce_in`), output setup -868.7 ps at `tp_wr_ready`, slew over the limit at 50 pins (up to 3.2 ns) and capacitance at 19. The worst of those nets run about 700 um for pins 54 um apart, in the rows above the ingress SRAMs at the top edge (`runs/top_14_release.rst`); a trial with a slew repair on placement estimates after the hold repair did not see them, and what forces the detours was not traced.
@@ -69,7 +78,7 @@ Tools needed, all on the machine image: the `signoff` command (the project's sig
 | `make signoff` | both levels from RTL to GDS, then the `signoff` command at each level and our own checks (hours) |
 | `make bench`, `make mutants`, `make unit`, `make model` | the bench checks, mutants, unit benches and Murphi models |
 | `make partition-views`, `make top-final` | each level through the flow; `doc/flow.rst` lists every target |
-| `make top-eco`, `make top-eco-rehold`, `make eco-trial` | the top's repair stage on the routed database (part of `make signoff`), its last session alone, and the trial of the interface ECO's register move |
+| `make top-eco`, `make top-eco-rehold`, `make top-eco-touch`, `make eco-trial` | the top's repair stage on the routed database (part of `make signoff`; each of its steps is kept while its inputs stay the same), the stage from its second hold session or from its last repairs, and the trial of the interface ECO's register move |
 | `make own-checks`, `make own-checks-selftest`, `make layout-checks-selftest` | our own checks and their bad-input self-tests |
 
 The build goes to `build/`. Run records are in `runs/` (`runs/runs.csv`, `runs/signoff.csv` and one `.rst` a run).
