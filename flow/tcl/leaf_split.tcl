@@ -42,7 +42,6 @@ proc leaf_split {block span_um} {
         # leaf clknet_leaf_9_clk_regs (9 loads over 50.8 um, one of them a
         # dummy load) was left whole and read 91.8 ps of clock slew at the
         # typical corner at west_data[253].
-        set is_inverter [expr {[string match INV* $load_name] || [string match CKINV* $load_name]}]
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -50,6 +49,7 @@ proc leaf_split {block span_um} {
             }
             set load_master [[$iterm getInst] getMaster]
             set load_name [$load_master getName]
+            set is_inverter [expr {[string match INV* $load_name] || [string match CKINV* $load_name]}]
             if {$load_name ne "fakeram7_64x256" && ([$load_master getType] eq "BLOCK" ||
                     [string match ICG* $load_name] || [string match BUF* $load_name] ||
                     !([$load_master isSequential] || $is_inverter))} {
