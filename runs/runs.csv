@@ -28,3 +28,4 @@ partition_08_release,ldc_partition,eco 6_final (signoff; make signoff from a cle
 top_14_release base,shale_ldc,6_final (signoff --only slack clocks electrical),-76.7,,-33.7,0,,116423,,
 top_14_release eco,shale_ldc,eco 6_final (signoff),-2351.9,-164500,-6.1,0,0,116423,65.6,29223
 top_15_release trial,shale_ldc,second hold session with a fresh global route on run 14's route-session database (signoff --only slack clocks electrical routing),-52.7,,-15.0,0,,116423,,
+top_16_release base,shale_ldc,6_final (signoff --only slack clocks electrical routing),0.5,,-61.1,0,,116423,,

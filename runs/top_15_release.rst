@@ -9,7 +9,7 @@ Times and figures
 -----------------
 
 - Partition to GDS and its views: 67 minutes. Its whole ``signoff`` run, beside the top's build: SIGNOFF PASS with the figures of partition run 7 (setup +16.5 ps at SS, hold +4.4 ps at FF, 26.13 mW, 31,635 synthesized cells).
-- Top to GDS: 51 minutes, detailed route 0 violations, 782,999 um of wire (run 14: 786,752 um). The top's base does not repeat from run to run at 12 threads.
+- Top to GDS: 51 minutes, detailed route 0 violations, 782,999 um of wire. Run 14 had 786,752 um from the same base inputs; top run 16, on another machine, repeated this run's 782,999 um exactly.
 - Repair stage, hold session (FF, base parasitics): hold -61.1 ps to +10.0 ps, 145 hold buffers (run 14: -33.7 ps, 333 buffers); the control clock gate stood 57.9 um from its driver and got no repeater.
 - Route session (SS): setup -41.8 ps on the base's parasitics, 23 clock leaves split, -168.9 ps on the fresh global routes; ``repair_design`` found 1,125 slew violations and inserted 1,333 buffers on 879 nets; setup repair added 29 buffers and ended at -12.4 ps on global routes; global route 0 overflow, detailed route 0 violations, 789,124 um of wire.
 - Second hold session (FF, on the route session's extraction, hold margin 20 ps): hold -35.3 ps to +20.0 ps with 108 buffers; legalization of those cells alone moved 2,384 cells and touched 4,686 nets; the fresh global route of the whole top ended with 0 overflow; hold read -27.5 ps on its estimates; detailed route 0 violations, 795,540 um of wire. Final report and GDS about 3 hours 10 minutes after the start.

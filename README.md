@@ -17,7 +17,7 @@ The top's repair stage has changed since run 14, and no sign-off of the whole to
 
 On a trial of the first change on run 14's route-session database, `signoff --only slack,clocks,electrical,routing` read setup -52.7 ps at SS over 3 endpoints (against run 14's -2351.9 ps), hold -15.0 ps at FF over 16, slew over the limit at 4 pins (0.374 ns), port skew 49.0 ps at one register, clock slew 91.8 ps at 1 pin, and routing passed. With the first version of the last repairs on that database, setup, hold, port skew and routing passed, and slew at 2 pins and the clock slew at 1 pin stayed (`runs/top_15_release.rst`). These are a trial's figures on a subset of sign-off's checks, not a sign-off.
 
-Top run 15 (`runs/top_15_release.rst`) ran `make signoff` from a clean checkout of commit a431113 through the partition's sign-off (SIGNOFF PASS), the top to GDS and the whole repair stage, and was lost with its machine while the top's sign-off ran. @@RUN16@@
+Top run 15 (`runs/top_15_release.rst`) ran `make signoff` from a clean checkout of commit a431113 through the partition's sign-off (SIGNOFF PASS), the top to GDS and the whole repair stage, and was lost with its machine while the top's sign-off ran. Top run 16 (`runs/top_16_release.rst`) ran `make signoff` from a clean checkout of commit 2d8cf9f on a machine about 2.3 times slower: the partition's sign-off passed again with the same figures, and the top reached GDS with the same wire as run 15 (782,999 um). On that routed base, before repair, `signoff --only slack,clocks,electrical,routing` read setup +0.5 ps at SS, hold -61.1 ps at FF over 174 endpoints, port skew 30.3 ps (passing), clock slew 108.7 ps at 14 pins, slew over the limit at 74 pins (0.390 ns) and 0 router violations. The repair stage then stopped on a Tcl error of commit 2d8cf9f's leaf-split change (fixed in commit 5b52eec) and was restarted on the same build; the top's sign-off and our own checks have not run on the changed repair stage.
 
 **`ldc_partition` is signed off (SIGNOFF PASS). `shale_ldc` is not signed off: its `signoff` run reads SIGNOFF FAIL (routing and electrical failed; slack and clocks open), with every miss listed in `signoff/pending`.**
 
@@ -58,14 +58,14 @@ Closed, as of the commit that carries this README:
 - Flow stages, and the steps of the top's repair stage, are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
-- The top's setup, slew and capacitance: the repair stage's second hold session (FF, on its route's extraction) took hold from -54.4 ps to +10.0 ps with 41 buffers, but runs no slew repair after them, and some drive long wires: setup -2351.9 ps at SS over 194 endpoints (`u_ingress_queue/a_valid` to the west ingress SRAM's `ce_in`), output setup -868.7 ps at `tp_wr_ready`, slew over the limit at 50 pins (up to 3.2 ns) and capacitance at 19. The worst of those nets run about 700 um for pins 54 um apart, in the rows above the ingress SRAMs at the top edge (`runs/top_14_release.rst`); a trial with a slew repair on placement estimates after the hold repair did not see them, and what forces the detours was not traced.
-- The top's hold: -6.1 ps at FF over 8 endpoints (`tp_wr_data` to `pin_data`), against -20.0 ps over 234 in run 13.
-- The top's clocks: clock slew at TT 67.0 ps at 1 pin (17 pins, up to 121.6 ps, in run 13; the leaf split closed the rest). Port skew 86.6 ps at SS against 47.15 ps, 195 of 588 port registers over: the full routes took the trunk that reaches `clkbuf_leaf_68_clk_regs` across the west ingress SRAM, 146 ps for that stage at SS. On this run's base the port skew was 60.0 ps at `u_clock_reset.passed` alone, and in run 13 after repair 36.9 ps. Holding the clock nets' wires through the repair stage (`TOP_ECO_KEEP_CLOCK=1`) failed in this run: the global router left the kept nets without routes, the estimate gave them no wire, and repair stopped on GRT-0232. The port register move (`flow/tcl/port_clock.tcl`, `PORT_CLOCK_PS`) is written and seen to act on the base, but is off, since it cannot see what the full routes do to the tree.
-- One router violation: an M2 spacing between `u_ingress_queue/net23240` and the east ingress SRAM, left by the repair stage's last detailed route (DRC's deck, which runs on a sample of windows, found none).
+- The top's setup, slew and capacitance: the repair stage's second hold session (FF, on its route's extraction) took hold from -54.4 ps to +10.0 ps with 41 buffers, but runs no slew repair after them, and some drive long wires: setup -2351.9 ps at SS over 194 endpoints (`u_ingress_queue/a_valid` to the west ingress SRAM's `ce_in`), output setup -868.7 ps at `tp_wr_ready`, slew over the limit at 50 pins (up to 3.2 ns) and capacitance at 19. The worst of those nets run about 700 um for pins 54 um apart, in the rows above the ingress SRAMs at the top edge (`runs/top_14_release.rst`); a trial with a slew repair on placement estimates after the hold repair did not see them, and what forces the detours was not traced. From commit a431113 that session routes the whole top globally afresh; on the trial of it (above) setup read -52.7 ps at SS over 3 endpoints and slew was over at 4 pins, and the last repairs by swaps then passed setup and left 2 slew pins.
+- The top's hold: -6.1 ps at FF over 8 endpoints (`tp_wr_data` to `pin_data`), against -20.0 ps over 234 in run 13. On the trial of the changed repair stage, -15.0 ps at FF over 16 endpoints before the last repairs, and passing after them.
+- The top's clocks: clock slew at TT 67.0 ps at 1 pin (17 pins, up to 121.6 ps, in run 13; the leaf split closed the rest). Port skew 86.6 ps at SS against 47.15 ps, 195 of 588 port registers over: the full routes took the trunk that reaches `clkbuf_leaf_68_clk_regs` across the west ingress SRAM, 146 ps for that stage at SS. On this run's base the port skew was 60.0 ps at `u_clock_reset.passed` alone, and in run 13 after repair 36.9 ps. Holding the clock nets' wires through the repair stage (`TOP_ECO_KEEP_CLOCK=1`) failed in this run: the global router left the kept nets without routes, the estimate gave them no wire, and repair stopped on GRT-0232. The port register move (`flow/tcl/port_clock.tcl`, `PORT_CLOCK_PS`) is written and seen to act on the base, but is off, since it cannot see what the full routes do to the tree. On the trial of the changed repair stage the port skew was 49.0 ps at one register before the last repairs and passed after them; the clock slew stayed at 91.8 ps at `west_data[253]`, on a leaf that the split had passed over for its dummy load, which it takes from commit 2d8cf9f (fixed in 5b52eec).
+- One router violation: an M2 spacing between `u_ingress_queue/net23240` and the east ingress SRAM, left by the repair stage's last detailed route (DRC's deck, which runs on a sample of windows, found none). The trial of the changed repair stage routed with none.
 - Flat timing of both levels with sign-off's netlists and parasitics (`make flat-timing`, top run 14): setup -2351.9 ps at SS inside the top (sign-off's own miss), -115.8 ps across the partition edges; hold -20.9 ps at FF across the partition edges, where the partitions' views pass both; in run 13 the edges read -65.9 ps of setup and -36.1 ps of hold.
 - Partition utilization is 54.3% on the final database against 52% within 2 points: the tree's hold repair added about 3,000 buffers after the outline was sized at placement.
 - Design review R8: with the spare leaves, the ECO trial on the tree-stage database met the clock slew limit at the moved registers (53.7 ps at typical against 60 ps, with estimated parasitics) and kept the port registers within 34.5 ps of the mean (`runs/top_eco_move_trial.rst`). The trial on a routed top has no result: on run 11 its detailed route was stopped unfinished, and on run 13, routing the whole top afresh after the move, its global route was stopped while still removing overflow after 40 congestion iterations (about 55 minutes).
-- `make signoff` ran from a clean checkout through the partition (to GDS, its views and its whole sign-off) and the top to GDS, then stopped in the top's repair stage, which was fixed twice; its last steps (the repair stage, the top's sign-off with 8 cores where the target uses 4, our own checks) were run by hand in the same build. It has not run end to end in one go; the sum of this run's step times at 12 threads is about 4 hours.
+- `make signoff` has not run end to end in one go. Run 14 stopped in the top's repair stage, which was fixed and finished by hand; run 15 (commit a431113) ran through the whole repair stage and was lost with its machine during the top's sign-off; run 16 (commit 2d8cf9f, on a machine about 2.3 times slower) stopped in the repair stage's route session on a Tcl error of that commit's change to the leaf split, fixed in commit 5b52eec, and its repair stage, restarted by `make top-eco` on the same build, was stopped in that route session's detailed route so that the work could land in time (its global routes had setup at +24.0 ps). On run 16's machine the partition to its views took about 2 hours and the top to GDS another 2; the repair stage took 70 minutes on run 15's machine.
 - Cell counts are above the plan's estimates; the locked cell ceilings (46,000 and 26,000) are met.
 
 ## Using it
