@@ -19,7 +19,7 @@ On a trial of the first change on run 14's route-session database, `signoff --on
 
 Top run 15 (`runs/top_15_release.rst`) ran `make signoff` from a clean checkout of commit a431113 through the partition's sign-off (SIGNOFF PASS), the top to GDS and the whole repair stage, and was lost with its machine while the top's sign-off ran. Top run 16 (`runs/top_16_release.rst`) ran `make signoff` from a clean checkout of commit 2d8cf9f on a machine about 2.3 times slower: the partition's sign-off passed again with the same figures, and the top reached GDS with the same wire as run 15 (782,999 um). On that routed base, before repair, `signoff --only slack,clocks,electrical,routing` read setup +0.5 ps at SS, hold -61.1 ps at FF over 174 endpoints, port skew 30.3 ps (passing), clock slew 108.7 ps at 14 pins, slew over the limit at 74 pins (0.390 ns) and 0 router violations. The repair stage then stopped on a Tcl error of commit 2d8cf9f's leaf-split change (fixed in commit 5b52eec) and was restarted on the same build; the top's sign-off and our own checks have not run on the changed repair stage.
 
-**`ldc_partition` is signed off (SIGNOFF PASS). `shale_ldc` is not signed off: its `signoff` run reads SIGNOFF FAIL (routing and electrical failed; slack and clocks open), with every miss listed in `signoff/pending`.**
+**`ldc_partition` is signed off (SIGNOFF PASS). `shale_ldc` is not signed off: its latest whole `signoff` run (top run 14) reads SIGNOFF FAIL (routing and electrical failed; slack and clocks open), with every miss listed in `signoff/pending`.**
 
 | target | specification | partition (`partition_08_release`) | top (`top_14_release`, repair stage's database) |
 |---|---|---|---|
