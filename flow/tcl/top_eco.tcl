@@ -186,7 +186,15 @@ if {$step eq "rehold"} {
             lappend held $inst
         }
     }
-    detailed_placement
+    # In top run 17 one hold buffer, u_return_merge/hold23381, found no
+    # free site within the legalizer's default window (500 sites, 100
+    # rows) among the firm cells, and the session stopped on DPL-0036. The
+    # cells still illegal then take the nearest free site within 60 um;
+    # the others stay firm.
+    if {[catch {detailed_placement} message]} {
+        puts "ECO: legalization failed ($message); again within 60 um"
+        detailed_placement -max_displacement 60
+    }
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
