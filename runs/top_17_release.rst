@@ -40,7 +40,7 @@ Sign-off
 
 Passing: lock, size, placement, structure, design, grid, parasitics, corners, equivalence, bench, crossings, rtl, macros, gate-level simulation, coverage, power (140.8 mW), exceptions, constrained, sdc, ir, mutants and levels; IR drop 1.99%, 2.34% with the partition by our own sum. 796,883 um of wire.
 
-The routing and DRC misses are new, and their cause is read from sign-off's own note, "no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it". The last repairs' first session loads the second hold session's database, extracts its parasitics, and writes the database after that: it shrank from 114.6 MB (``6_0_eco_rehold.odb``) to 105.3 MB (``6_0_touch_clock.odb``), and every later file, the final database and GDS among them, lacks the router's patch wires. The routed database before it had 0 router violations. The fix (extraction in a session that writes no database) is not written yet. The GDS miss has a second sign: the stream of the final DEF warned 31 times "Joining path (or parts of it) because of short-edged begin or end segments", at wires that end in a 6 nm segment with no extension, such as ``( 63840 * ) ( 63846 * 0 )`` at the west ingress SRAM's pins, where sign-off finds most of the missing shapes; the streams of the top's base and of the partition gave no such warning. Whether the two come from one cause was not traced.
+The routing and DRC misses are new, and their cause is read from sign-off's own note, "no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it". The last repairs' first session loads the second hold session's database, extracts its parasitics, and writes the database after that: it shrank from 114.6 MB (``6_0_eco_rehold.odb``) to 105.3 MB (``6_0_touch_clock.odb``), and every later file, the final database and GDS among them, lacks the router's patch wires. The routed database before it had 0 router violations. The commit after this record moves that extraction into a session of its own that writes no database; run alone on this run's second-hold database, it wrote the same SPEF as the run's, past the header. The last repairs, the GDS and sign-off have not run with it. The GDS miss has a second sign: the stream of the final DEF warned 31 times "Joining path (or parts of it) because of short-edged begin or end segments", at wires that end in a 6 nm segment with no extension, such as ``( 63840 * ) ( 63846 * 0 )`` at the west ingress SRAM's pins, where sign-off finds most of the missing shapes; the streams of the top's base and of the partition gave no such warning. Whether the two come from one cause was not traced.
 
 Our own checks: scan shift through all 20 chains (34,414 flops) PASS, the four-state reset simulation PASS (912 port samples, 0 unknown), clean-read latency PASS (6 register stages), IR sum PASS (0.35% + 1.99% = 2.34%); final floorplan FAIL (partition utilization 54.3%); flat timing FAIL at both corners: setup -67.5 ps at SS across the partition edges (TNS -545.6 ps), hold -2.1 ps at SS and -25.0 ps at FF across the edges (TNS -6,951.6 ps), and 2,876 loaded drivers without parasitics (``clkload0/Y`` first), which the check takes for a miss; that count was not traced either.
 

@@ -36,10 +36,26 @@ if {[llength $::env(CORNERS)] != 1} {
     error "the top's last repairs run one corner a session, not $::env(CORNERS)"
 }
 if {$step eq "clock"} {
+    # Extraction drops the router's patch wires, and in top run 17 this
+    # session wrote its database after extracting: the final database and
+    # GDS lost them, and sign-off's routing, DRC and LVS failed. So the
+    # extraction runs in a session of its own that writes no database.
+    set script $results/6_0_touch_extract.tcl
+    set file [open $script w]
+    puts $file "read_db $results/6_0_eco_rehold.odb"
+    puts $file "define_process_corner -ext_model_index 0 X"
+    puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $file "write_spef $results/6_0_touch.spef"
+    close $file
+    file delete $results/6_0_touch.spef
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    if {[catch {exec $openroad -exit -no_splash -threads $::env(NUM_CORES) $script >& $results/6_0_touch_extract.log} message]} {
+        error "extraction failed, see $results/6_0_touch_extract.log: $message"
+    }
+    if {![file exists $results/6_0_touch.spef]} {
+        error "extraction wrote no $results/6_0_touch.spef"
+    }
     load_design 6_0_eco_rehold.odb 6_0_eco_rehold.sdc
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $results/6_0_touch.spef
 } elseif {$step eq "hold"} {
     load_design 6_0_touch_clock.odb 6_0_eco_rehold.sdc
 } elseif {$step eq "setup"} {

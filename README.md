@@ -10,7 +10,7 @@ The picture is the routed partition of run `partition_07_signoff_pass`; the rout
 
 The top's latest sign-off figures come from top run 17 (`runs/top_17_release.rst`). `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` at commit 9dd7354 on the build of top run 16 (partition and top base kept by their content stamps) gave the partition's whole `signoff` run SIGNOFF PASS again (recorded, figures of partition run 7), rebuilt the top's finish and ran the repair stage's hold and route sessions, and stopped in the second hold session on a legalization failure (DPL-0036, one hold buffer). Commit 06c58a3 fixes that; `make top-eco-rehold` finished the repair stage on the same build, and the top's whole `signoff` run (recorded) and our own checks were run by hand with the commands that `make signoff` runs. So `make signoff` has still not run end to end in one go. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
 
-In that run the top's timing is close: setup -18.7 ps at one endpoint, hold -2.9 ps at two, slew 1.5 ps over at one pin, the clock slew over at three clock pins, port skew and capacitance passing (run 14: setup -2351.9 ps, slew at 50 pins, port skew 86.6 ps). But its routing, DRC and LVS fail: the repair stage's last step (`flow/tcl/top_touch.tcl`) extracts parasitics on the routed database and writes that database afterwards, and extraction drops the router's patch wires, as sign-off's own note says; thousands of corner-spacing and via-enclosure markers follow, where the routed database before that step had 0 router violations. The GDS also lacks 30 shapes of the database, at wires that the stream joined for their short end segments. Neither fix is written yet.
+In that run the top's timing is close: setup -18.7 ps at one endpoint, hold -2.9 ps at two, slew 1.5 ps over at one pin, the clock slew over at three clock pins, port skew and capacitance passing (run 14: setup -2351.9 ps, slew at 50 pins, port skew 86.6 ps). But its routing, DRC and LVS fail: the repair stage's last step (`flow/tcl/top_touch.tcl`) extracts parasitics on the routed database and writes that database afterwards, and extraction drops the router's patch wires, as sign-off's own note says; thousands of corner-spacing and via-enclosure markers follow, where the routed database before that step had 0 router violations. The GDS also lacks 30 shapes of the database, at wires that the stream joined for their short end segments. The extraction now runs in a session that writes no database (not yet run through the last repairs and sign-off); the stream's fault is not fixed.
 
 **`ldc_partition` is signed off (SIGNOFF PASS). `shale_ldc` is not signed off: its latest whole `signoff` run (top run 17) reads SIGNOFF FAIL (DRC and LVS failed; routing, slack, clocks and electrical open), with every miss listed in `signoff/pending`.**
 
@@ -51,7 +51,7 @@ Closed, as of the commit that carries this README:
 - Flow stages, and the steps of the top's repair stage, are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
-- The top's routing, DRC and LVS (top run 17): the last repairs' first session extracts parasitics on the routed database and then writes it, and extraction drops the router's patch wires, so the final database and GDS lack them: 17 of 22 routing rule items fail (corner spacing on M2 266, M3 2,283, M4 1,063 and more), DRC 6 of 8 items (V1.M2.EN.2 19,485, M3.S.6 1,759 and more). The fix, extraction in a session that writes no database, is not written yet. The GDS also lacks 30 shapes of the database, mostly at the west ingress SRAM's pins, where the stream of the final DEF joined wires ending in a 6 nm segment with no extension (31 warnings; none in the base's or the partition's stream).
+- The top's routing, DRC and LVS (top run 17): the last repairs' first session extracts parasitics on the routed database and then writes it, and extraction drops the router's patch wires, so the final database and GDS lack them: 17 of 22 routing rule items fail (corner spacing on M2 266, M3 2,283, M4 1,063 and more), DRC 6 of 8 items (V1.M2.EN.2 19,485, M3.S.6 1,759 and more). From the commit after run 17's record the extraction runs in a session of its own that writes no database; that session alone was run on run 17's second-hold database and wrote the same SPEF past its header, but the last repairs, the GDS and sign-off have not run with it. The GDS also lacks 30 shapes of the database, mostly at the west ingress SRAM's pins, where the stream of the final DEF joined wires ending in a 6 nm segment with no extension (31 warnings; none in the base's or the partition's stream).
 - The top's timing (top run 17): setup -18.7 ps at SS at one endpoint (`u_request_router.out_scrub` to `u_partition3/rd_scrub`, behind a 45 fF wire from the SLVT BUFx24 `place13485`, whose far end also has the one slew pin over, 0.3215 ns against 0.32); hold -2.9 ps at FF at two endpoints in both modes, on a scan link whose launching register is already RVT. Threshold-voltage swaps cannot mend either; a repeater on that wire, and a delay on that link, need a placement change and a route.
 - The top's clock slew at TT: 78.3 ps at 3 clock pins (`u_ingress_queue/west_data[253]` worst), on the leaf that the repair stage split in two (run 14: 67.0 ps at 1 pin). Port skew passes.
 - Flat timing of both levels with sign-off's netlists and parasitics (`make flat-timing`, top run 17): setup -67.5 ps at SS across the partition edges, hold -2.1 ps at SS and -25.0 ps at FF across them, where the partitions' views pass both; the check also counts 2,876 loaded drivers without parasitics (`clkload0/Y` first), not traced.
