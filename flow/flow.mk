@@ -35,7 +35,7 @@ PARTITION_VIEWS = $(FLOW_BUILD)/views/ldc_partition
     partition-gate partition-check partition-early partition-report \
     partition-abstract top-synth top-floorplan top-gp top-place top-gate \
     top-report top-early top-early-synth top-cts top-grt top-route top-final top-eco top-eco-rehold top-eco-touch \
-    top-eco-sessions top-eco-rehold-session top-eco-touch-sessions \
+    top-eco-sessions top-eco-rehold-session top-eco-touch-sessions top-gds-stubs \
     partition-views partition-abstract-final abstract-now flow-clean
 
 partition-synth:
@@ -219,10 +219,24 @@ top-eco-rehold-session:
 # The last repairs on the routed database, by threshold-voltage swaps that
 # move no cell and no wire, one corner a session (flow/tcl/top_touch.tcl),
 # then ORFS's final report and GDS (every time, since the partition's GDS
-# that the top's takes in is written again by every build)
+# that the top's takes in is written again by every build), then the wire
+# ends that KLayout's DEF reader draws short are added to the GDS as the
+# database has them (top-gds-stubs)
 top-eco-touch:
 	$(stamp) step-check $(ECO_TOUCH_STEP) || $(MAKE) --no-print-directory top-eco-touch-sessions
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) --no-print-directory top-gds-stubs
+
+# flow/wire_stubs.py lists, from the final database, every run of wire
+# segments that ends in a stub shorter than the wire's width with no
+# extension; flow/gds_stubs.py adds those segments to the top's GDS and
+# stops if any would add more than half a width of wire
+PYTHON_EXE ?= python3
+top-gds-stubs:
+	STUB_ODB=$(TOP_ECO)/6_final.odb STUB_RECTS=$(TOP_ECO)/6_final_stubs.txt \
+	    openroad -python -exit -no_splash $(LDC_ROOT)/flow/wire_stubs.py
+	$(PYTHON_EXE) $(LDC_ROOT)/flow/gds_stubs.py $(TOP_ECO)/6_final.gds $(TOP_ECO)/6_final_stubs.txt \
+	    $(FLOW_BUILD)/objects/asap7/shale_ldc/eco/klayout.lyt
 
 top-eco-touch-sessions:
 	test -f $(TOP_ECO)/6_0_eco_rehold.odb
