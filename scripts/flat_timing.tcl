@@ -80,10 +80,16 @@ foreach partition $partitions {
 }
 
 # Every driver with a timed load has parasitics. Unused ports have none.
+# An output pin on no net, such as that of a clock tree's dummy load
+# (clkload*), drives nothing: the timer lists it as unannotated and gives
+# the pin itself as its fanout, and in top run 17 all 2,876 drivers this
+# check counted were such pins. A pin counts when it is on a net and
+# reaches an endpoint other than itself.
 with_output_to_variable annotation {
     report_parasitic_annotation -report_unannotated
 }
 set unannotated {}
+set floating 0
 foreach line [split $annotation \n] {
     if {![regexp {^\s+(\S+)$} $line -> name]} {
         continue
@@ -91,11 +97,24 @@ foreach line [split $annotation \n] {
     set object [get_ports -quiet $name]
     if {![llength $object]} {
         set object [get_pins -quiet $name]
+        if {[llength $object] == 1 && [[lindex $object 0] net] eq "NULL"} {
+            incr floating
+            continue
+        }
     }
-    if {![llength $object] || [llength [get_fanout -from $object -flat -endpoints_only]]} {
+    if {![llength $object]} {
         lappend unannotated $name
+        continue
+    }
+    set self [get_full_name $object]
+    foreach end [get_fanout -from $object -flat -endpoints_only] {
+        if {[get_full_name $end] ne $self} {
+            lappend unannotated $name
+            break
+        }
     }
 }
+puts "drivers without parasitics on no net: $floating"
 if {[llength $unannotated]} {
     miss "[llength $unannotated] loaded drivers have no parasitics, [lindex $unannotated 0] first"
 }
