@@ -247,6 +247,8 @@ top-eco-touch-sessions:
 	    RUN_LOG_NAME_STEM=touch_hold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_touch.tcl
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow TOP_TOUCH_STEP=setup \
 	    RUN_LOG_NAME_STEM=touch_setup run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_touch.tcl
+	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=fast TOP_TOUCH_STEP=recheck \
+	    RUN_LOG_NAME_STEM=touch_recheck run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_touch.tcl
 	$(stamp) step-record $(ECO_TOUCH_STEP)
 
 flow-clean:

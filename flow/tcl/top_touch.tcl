@@ -12,12 +12,18 @@
 #   TOP_TOUCH_STEP=hold, CORNERS=fast: cells
 #     on data paths that miss hold or come within 5 ps, and the registers
 #     that launch them, take their next slower twin (SLVT to LVT, LVT to
-#     RVT), for up to four passes (6_0_touch_hold.odb, 6_0_touch_hold.txt)
+#     RVT), for up to four passes; then, at an endpoint still missing hold,
+#     the capture register or its clock leaf may take its SLVT twin
+#     (6_0_touch_hold.odb, 6_0_touch_hold.txt)
 #   TOP_TOUCH_STEP=setup, CORNERS=slow: a cell swapped for hold that now
 #     stands on a setup miss goes back; cells on data paths that miss
-#     setup, or come within 5 ps, take their SLVT twin; the drivers of pins
-#     over the slew limit take their SLVT twin; then fill (6_1_fill.odb,
-#     from which ORFS's final report and GDS follow)
+#     setup, or come within 5 ps, take their SLVT twin; at an endpoint
+#     still missing setup the launching register, and then its clock leaf,
+#     may take its SLVT twin (6_0_touch_setup.txt); the drivers of pins
+#     over the slew limit take their SLVT twin; then fill (6_1_fill.odb)
+#   TOP_TOUCH_STEP=recheck, CORNERS=fast: a launch-side swap of the setup
+#     session that makes a hold miss goes back (6_1_fill.odb again, from
+#     which ORFS's final report and GDS follow)
 # Why swaps alone: in the trial of the second hold session on top run 14's
 # database (hold margin 15 ps), sign-off left setup -52.7 ps at SS over 3 endpoints,
 # hold -15.0 ps at FF over 16, slew over the limit at 4 pins (up to
@@ -60,8 +66,10 @@ if {$step eq "clock"} {
     load_design 6_0_touch_clock.odb 6_0_eco_rehold.sdc
 } elseif {$step eq "setup"} {
     load_design 6_0_touch_hold.odb 6_0_eco_rehold.sdc
+} elseif {$step eq "recheck"} {
+    load_design 6_1_fill.odb 6_1_fill.sdc
 } else {
-    error "TOP_TOUCH_STEP must be clock, hold or setup, not $step"
+    error "TOP_TOUCH_STEP must be clock, hold, setup or recheck, not $step"
 }
 read_spef $results/6_0_touch.spef
 set_propagated_clock [all_clocks]
@@ -223,6 +231,83 @@ if {$step eq "hold"} {
             break
         }
     }
+    # Endpoints still under 0: where every cell of the data path is RVT
+    # already, the capture side is tried, the capture register's SLVT twin
+    # (a different hold time) or its clock leaf's SLVT twin (an earlier
+    # capture clock), in that order. The register is kept if it meets hold
+    # there, otherwise the one that gives the endpoint the most slack, in
+    # each case only if the design's worst hold slack is no worse and its
+    # total negative hold slack is closer to 0. In top run 18 the two
+    # endpoints left at -2.9 and -0.7 ps were seen to reach +3.1 ps with
+    # the first's leaf and +1.3 ps with the second's register, each alone.
+    # The setup session undoes such a swap where it makes a setup miss.
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set ends {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+            lappend ends [get_full_name [get_property $path endpoint]]
+        }
+        set count 0
+        foreach name $ends {
+            set pin [get_pins $name]
+            set before [get_property $pin slack_min]
+            if {$before >= 0} {
+                continue
+            }
+            set inst [[sta::sta_to_db_pin $pin] getInst]
+            set master [$inst getMaster]
+            if {[$master getType] eq "BLOCK" || ![$master isSequential] || [string match ICG* [$master getName]]} {
+                continue
+            }
+            set candidates [list $inst]
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getFirstOutput] ne "NULL"} {
+                set leaf [[[$clock getNet] getFirstOutput] getInst]
+                if {[[$leaf getMaster] getType] ne "BLOCK" && ![[$leaf getMaster] isSequential] &&
+                        ![string match ICG* [[$leaf getMaster] getName]]} {
+                    lappend candidates $leaf
+                }
+            }
+            set worst [worst_slack -min]
+            set tns [total_negative_slack -min]
+            set best {}
+            set best_slack $before
+            foreach candidate $candidates {
+                set original [$candidate getMaster]
+                if {[touch_vt $original] eq "SL"} {
+                    continue
+                }
+                set twin [touch_twin $db $original SL]
+                if {$twin eq "NULL"} {
+                    continue
+                }
+                $candidate swapMaster $twin
+                set slack [get_property [get_pins $name] slack_min]
+                if {$slack > $best_slack && [worst_slack -min] >= $worst && [total_negative_slack -min] > $tns} {
+                    set best $candidate
+                    set best_slack $slack
+                }
+                $candidate swapMaster $original
+                # The register alone, if it meets hold, before its leaf,
+                # which moves the clock of every register on it
+                if {$best_slack >= 0} {
+                    break
+                }
+            }
+            if {$best eq ""} {
+                puts [format "TOUCH: %s at %.1f ps, no capture-side swap helps" $name $before]
+                continue
+            }
+            if {![dict exists $swapped [$best getName]]} {
+                dict set swapped [$best getName] [[$best getMaster] getName]
+            }
+            touch_swap $best [touch_twin $db [$best getMaster] SL] [format "hold at %s, capture side, %.1f to %.1f ps" $name $before $best_slack]
+            incr count
+        }
+        puts "TOUCH: capture-side pass $pass, [llength $ends] endpoints, $count swaps"
+        if {$count == 0} {
+            break
+        }
+    }
     report_worst_slack -min
     report_tns -min
     set file [open $results/6_0_touch_hold.txt w]
@@ -231,6 +316,65 @@ if {$step eq "hold"} {
     }
     close $file
     write_db $results/6_0_touch_hold.odb
+    exit
+}
+
+# Recheck session, at the fast corner: a launch-side swap of the setup
+# session goes back where a register it concerns (the register, or every
+# register on the leaf) has a hold miss on one of its data pins or outputs
+if {$step eq "recheck"} {
+    report_worst_slack -min
+    report_tns -min
+    set sta_cells [dict create]
+    foreach cell [get_cells *] {
+        dict set sta_cells [[sta::sta_to_db_inst $cell] getName] $cell
+    }
+    set file [open $results/6_0_touch_setup.txt]
+    set back 0
+    foreach line [split [string trim [read $file]] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line name original
+        set inst [$block findInst $name]
+        set cells [list $inst]
+        if {![[$inst getMaster] isSequential]} {
+            set cells {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    foreach load [[$iterm getNet] getITerms] {
+                        if {[$load isInputSignal] && [[$load getInst] getMaster] ne "NULL" &&
+                                [[[$load getInst] getMaster] isSequential]} {
+                            lappend cells [$load getInst]
+                        }
+                    }
+                }
+            }
+        }
+        set miss 0
+        foreach cell $cells {
+            foreach pin [get_pins -of_objects [dict get $sta_cells [$cell getName]]] {
+                set direction [get_property $pin direction]
+                if {($direction eq "input" || $direction eq "output") &&
+                        [get_property $pin lib_pin_name] ne "CLK" && [get_property $pin slack_min] < 0} {
+                    set miss 1
+                    break
+                }
+            }
+            if {$miss} {
+                break
+            }
+        }
+        if {$miss} {
+            touch_swap $inst [$db findMaster $original] "hold miss through a launch-side setup swap"
+            incr back
+        }
+    }
+    close $file
+    puts "TOUCH: $back launch-side swaps undone"
+    report_worst_slack -min
+    report_tns -min
+    write_db $results/6_1_fill.odb
     exit
 }
 
@@ -251,12 +395,41 @@ foreach line [split [string trim [read $file]] \n] {
     }
     lassign $line name original
     set inst [$block findInst $name]
-    foreach pin [get_pins -of_objects [dict get $sta_cells $name]] {
-        if {[get_property $pin direction] eq "output" && [get_property $pin slack_max] < 0} {
-            touch_swap $inst [$db findMaster $original] "setup miss through a hold swap"
-            incr back
+    # A data cell: its outputs. A register swapped on the capture side: its
+    # data pins and outputs. A clock leaf: those of every register on it.
+    set cells [list $inst]
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$output ne "" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        set cells {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne "NULL"} {
+                lappend cells [$iterm getInst]
+            }
+        }
+    }
+    set miss 0
+    foreach cell $cells {
+        set sequential [[$cell getMaster] isSequential]
+        foreach pin [get_pins -of_objects [dict get $sta_cells [$cell getName]]] {
+            set direction [get_property $pin direction]
+            if {$direction ne "output" && !($sequential && $direction eq "input")} {
+                continue
+            }
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                continue
+            }
+            if {[get_property $pin slack_max] < 0} {
+                set miss 1
+                break
+            }
+        }
+        if {$miss} {
             break
         }
+    }
+    if {$miss} {
+        touch_swap $inst [$db findMaster $original] "setup miss through a hold swap"
+        incr back
     }
 }
 close $file
@@ -284,6 +457,88 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         break
     }
 }
+report_worst_slack -max
+report_tns -max
+
+# Endpoints still under 0: the launch side is tried, the launching
+# register's SLVT twin, then with it its clock leaf's (an earlier launch).
+# The register alone is kept if it meets setup there, otherwise the step
+# that gives the endpoint the most slack, in each case only if the design's
+# worst setup slack is no worse and its total negative setup slack is
+# closer to 0. In top run 18, u_request_router.out_scrub to u_partition3's
+# rd_scrub went from -18.7 ps to -0.4 ps with the register and to +14.4 ps
+# with its leaf too (worst +6.9 ps). Such a swap moves hold the other way,
+# so each is listed in 6_0_touch_setup.txt, and the session at the fast
+# corner that follows (TOP_TOUCH_STEP=recheck) undoes one that makes a
+# hold miss.
+set launch_swaps [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    set name [get_full_name [get_property $path endpoint]]
+    set start [sta::sta_to_db_pin [get_property $path startpoint]]
+    if {$start eq "NULL" || [$start getInst] eq "NULL"} {
+        continue
+    }
+    set register [$start getInst]
+    set master [$register getMaster]
+    if {[$master getType] eq "BLOCK" || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+    }
+    set steps [list $register]
+    set clock [$register findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL" && [[$clock getNet] getFirstOutput] ne "NULL"} {
+        set leaf [[[$clock getNet] getFirstOutput] getInst]
+        if {[[$leaf getMaster] getType] ne "BLOCK" && ![[$leaf getMaster] isSequential] &&
+                ![string match ICG* [[$leaf getMaster] getName]]} {
+            lappend steps $leaf
+        }
+    }
+    set pin [get_pins $name]
+    set before [get_property $pin slack_max]
+    if {$before >= 0} {
+        continue
+    }
+    set worst [worst_slack -max]
+    set tns [total_negative_slack -max]
+    set done {}
+    set best {}
+    set best_slack $before
+    foreach cell $steps {
+        set original [$cell getMaster]
+        if {[touch_vt $original] ne "SL" && [touch_twin $db $original SL] ne "NULL"} {
+            $cell swapMaster [touch_twin $db $original SL]
+            lappend done [list $cell $original]
+        }
+        set slack [get_property [get_pins $name] slack_max]
+        if {$slack > $best_slack && [worst_slack -max] >= $worst && [total_negative_slack -max] > $tns} {
+            set best $done
+            set best_slack $slack
+        }
+        if {$best_slack >= 0} {
+            break
+        }
+    }
+    foreach entry [lreverse $done] {
+        lassign $entry cell original
+        $cell swapMaster $original
+    }
+    if {$best eq ""} {
+        puts [format "TOUCH: %s at %.1f ps, no launch-side swap helps" $name $before]
+        continue
+    }
+    foreach entry $best {
+        lassign $entry cell original
+        if {![dict exists $launch_swaps [$cell getName]]} {
+            dict set launch_swaps [$cell getName] [$original getName]
+        }
+        touch_swap $cell [touch_twin $db $original SL] [format "setup at %s, launch side, %.1f to %.1f ps" $name $before $best_slack]
+    }
+}
+set file [open $results/6_0_touch_setup.txt w]
+dict for {name master} $launch_swaps {
+    puts $file [list $name $master]
+}
+close $file
+puts "TOUCH: [dict size $launch_swaps] launch-side swaps"
 report_worst_slack -max
 report_tns -max
 
