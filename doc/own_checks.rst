@@ -103,7 +103,7 @@ The layout checks on the final databases of partition run 7 and top run 13 and t
     final floorplan FAIL (1 misses): partition utilization 54.3 %, channels 10.02 9.97 10.02 um, SLVT 14.6 % partition, 8.3 % top, 13.6 % whole block, 4155 pins (5 s)
     IR sum PASS: worst net 0.35 + 1.99 = 2.34 % (limit 2.5 %) (0 s)
 
-Both flat-timing sessions also report 2,876 loaded drivers without parasitics (``clkload0/Y`` first), which were not traced.
+Both flat-timing sessions then also reported 2,876 loaded drivers without parasitics (``clkload0/Y`` first). Traced on top run 17's netlists and parasitics: 2,875 of them are output pins on no net, the outputs of the clock tree's dummy loads (``clkload*``), which the timer lists as unannotated and whose fanout it gives as the pin itself. The check now passes over a pin on no net and counts a driver only if it reaches an endpoint other than itself (commit 085eade); on the same files it counts none, and with the partition's SPEF cut to one net it still fails (155,623 loaded drivers without parasitics). In top run 18 the flat-timing misses are those of timing alone, with the figures of run 17 (setup -67.5 ps at SS across the partition edges, TNS -545.6 ps; hold -2.1 ps at SS, -25.0 ps at FF). The worst crossing at SS, ``g_write_bus[1].payload[93]`` into ``u_partition3/wr_data_q[93]``, has 501 ps from the output of the top's ``place13831`` (BUFx4, LVT, 75.6 fF to two partitions' pins) to the output of the partition's first hold buffer; the partitions' views pass the same pins, and the difference was not traced further.
 
 On the final netlists of top run 11, before the reset change, the reset simulation failed with ``tp_wrsp_declined`` unknown in 30 of 912 samples (``runs/rtl_freeze.rst``).
 
@@ -176,7 +176,7 @@ Three more checks read the final databases and the ``signoff`` runs of both leve
 
 ``scripts/ir_sum.tcl`` takes each net's drop where the report gives one, and otherwise the level's worst net for every rail, which can only err towards a FAIL. It reads an ``ir`` check that passed, failed or is open (failed and on the pending list), and takes a figure given as a number or as the ``value`` of a check's own figure; on the first reports of the routed top it had taken neither and stopped with no figures.
 
-Sign-off's netlists are flat, so a cell or net of a kept module has a slash in its name, and sign-off's SPEF divides with ``|`` and leaves that slash bare. Read that way against a netlist read with ``/``, nearly every net went unannotated (138,898 loaded drivers). The ``flat-timing`` target therefore times copies of both SPEFs whose divider is ``/`` and whose flat names escape the slash, made with ``sed`` in ``scripts/layout_checks.mk``; 2,870 loaded driver names still come out without parasitics on the routed top, and were not traced further.
+Sign-off's netlists are flat, so a cell or net of a kept module has a slash in its name, and sign-off's SPEF divides with ``|`` and leaves that slash bare. Read that way against a netlist read with ``/``, nearly every net went unannotated (138,898 loaded drivers). The ``flat-timing`` target therefore times copies of both SPEFs whose divider is ``/`` and whose flat names escape the slash, made with ``sed`` in ``scripts/layout_checks.mk``; the names that still came out without parasitics on the routed top were outputs on no net (above).
 
 ``scripts/flat_timing.tcl`` links the top's final netlist to the partition's, so that every copy is timed as gates, and reads each copy's SPEF with ``read_spef -path``. It loads the kit's Liberty for one corner (the slow and fast lists with the SRAM's typical view) and the top's constraints in functional mode with propagated clocks.
 

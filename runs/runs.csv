@@ -30,3 +30,4 @@ top_14_release eco,shale_ldc,eco 6_final (signoff),-2351.9,-164500,-6.1,0,0,1164
 top_15_release trial,shale_ldc,second hold session with a fresh global route on run 14's route-session database (signoff --only slack clocks electrical routing),-52.7,,-15.0,0,,116423,,
 top_16_release base,shale_ldc,6_final (signoff --only slack clocks electrical routing),0.5,,-61.1,0,,116423,,
 top_17_release eco,shale_ldc,eco 6_final (signoff; make signoff on run 16's build stopped in the second hold session, resumed by make top-eco-rehold),-18.7,-18.7,-2.9,,,116423,,
+top_18_release eco,shale_ldc,eco 6_final (signoff; make signoff end to end on run 17's build),-18.7,-18.7,-2.9,0,0,116423,,
