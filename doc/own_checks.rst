@@ -103,7 +103,7 @@ The layout checks on the final databases of partition run 7 and top run 13 and t
     final floorplan FAIL (1 misses): partition utilization 54.3 %, channels 10.02 9.97 10.02 um, SLVT 14.6 % partition, 8.3 % top, 13.6 % whole block, 4155 pins (5 s)
     IR sum PASS: worst net 0.35 + 1.99 = 2.34 % (limit 2.5 %) (0 s)
 
-Both flat-timing sessions then also reported 2,876 loaded drivers without parasitics (``clkload0/Y`` first). Traced on top run 17's netlists and parasitics: 2,875 of them are output pins on no net, the outputs of the clock tree's dummy loads (``clkload*``), which the timer lists as unannotated and whose fanout it gives as the pin itself. The check now passes over a pin on no net and counts a driver only if it reaches an endpoint other than itself (commit 085eade); on the same files it counts none, and with the partition's SPEF cut to one net it still fails (155,623 loaded drivers without parasitics). In top run 18 the flat-timing misses are those of timing alone, with the figures of run 17 (setup -67.5 ps at SS across the partition edges, TNS -545.6 ps; hold -2.1 ps at SS, -25.0 ps at FF). The worst crossing at SS, ``g_write_bus[1].payload[93]`` into ``u_partition3/wr_data_q[93]``, has 501 ps from the output of the top's ``place13831`` (BUFx4, LVT, 75.6 fF to two partitions' pins) to the output of the partition's first hold buffer; the partitions' views pass the same pins, and the difference was not traced further.
+Both flat-timing sessions then also reported 2,876 loaded drivers without parasitics (``clkload0/Y`` first). Traced on top run 17's netlists and parasitics: 2,875 of them are output pins on no net, the outputs of the clock tree's dummy loads (``clkload*``), which the timer lists as unannotated and whose fanout it gives as the pin itself. The check now passes over a pin on no net and counts a driver only if it reaches an endpoint other than itself (commit 085eade); on the same files it counts none, and with the partition's SPEF cut to one net it still fails (155,623 loaded drivers without parasitics). In top run 18 the flat-timing misses are those of timing alone, with the figures of run 17 (setup -67.5 ps at SS across the partition edges, TNS -545.6 ps; hold -2.1 ps at SS, -25.0 ps at FF). The worst crossing at SS, ``g_write_bus[1].payload[93]`` into ``u_partition3/wr_data_q[93]``, has 501 ps from the output of the top's ``place13831`` (BUFx4, LVT, 75.6 fF to two partitions' pins) to the output of the partition's first hold buffer; the partitions' views pass the same pins. Their setup and hold at each input pin are single values (``write_timing_model`` on the partition with its constraint of a BUFx4 driver at every input), so the top's sign-off does not see what the slew on the top's net costs inside the partition, and this check does.
 
 On the final netlists of top run 11, before the reset change, the reset simulation failed with ``tp_wrsp_declined`` unknown in 30 of 912 samples (``runs/rtl_freeze.rst``).
 

@@ -38,6 +38,6 @@ Sessions of the last repairs' kind, on this run's final database and extraction,
 - Setup at SS: the launching register ``u_request_router.out_scrub`` at SLVT takes the endpoint from -18.7 ps to -0.4 ps, and with its leaf ``clkbuf_leaf_6_clk_regs`` at SLVT too to +14.4 ps (worst +6.9 ps). The slew at ``rebuffer22928/A`` stays at 321.5 ps.
 - All four swaps together at FF: worst hold +0.1 ps, TNS 0.
 - Clock slew: ``west_data[253]`` sits alone on ``clknet_leaf_9_clk_regs`` 39 um from its leaf buffer (x 60.3 um against 99.2 um); the buffer's SLVT twin takes its clock slew at SS from 84.1 to 81.9 ps, far from the 60 ps limit at TT.
-- Flat timing at SS, the worst crossing: ``g_write_bus[1].payload[93]`` into ``u_partition3/wr_data_q[93]``; the top net behind ``place13831`` (BUFx4, LVT) carries 75.6 fF to two partitions' pins, and 501 ps pass from that buffer's output to the output of the partition's first hold buffer, where the partition's view passes the same pin. Not traced further.
+- Flat timing at SS, the worst crossing: ``g_write_bus[1].payload[93]`` into ``u_partition3/wr_data_q[93]``; the top net behind ``place13831`` (BUFx4, LVT) carries 75.6 fF to two partitions' pins, and 501 ps pass from that buffer's output to the output of the partition's first hold buffer, where the partition's view passes the same pin. The views' setup and hold at each input pin are single values (``write_timing_model`` on the partition with its constraint of a BUFx4 driver at every input), so sign-off at the top does not see what the slew on the top's net costs inside the partition; the flat check does.
 
 Commit 8893143 puts the capture- and launch-side swaps into the last repairs, with a last session at the fast corner that undoes a launch-side swap that makes a hold miss; in the variant it made the four swaps above and undid none (hold +0.1 ps at FF, setup +6.9 ps at SS).
