@@ -31,3 +31,4 @@ top_15_release trial,shale_ldc,second hold session with a fresh global route on 
 top_16_release base,shale_ldc,6_final (signoff --only slack clocks electrical routing),0.5,,-61.1,0,,116423,,
 top_17_release eco,shale_ldc,eco 6_final (signoff; make signoff on run 16's build stopped in the second hold session, resumed by make top-eco-rehold),-18.7,-18.7,-2.9,,,116423,,
 top_18_release eco,shale_ldc,eco 6_final (signoff; make signoff end to end on run 17's build),-18.7,-18.7,-2.9,0,0,116423,,
+top_19_release eco,shale_ldc,eco 6_final (signoff; make signoff end to end on run 18's build),6.9,0,0.1,0,0,116423,,
