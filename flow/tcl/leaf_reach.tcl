@@ -4,13 +4,14 @@
 # run 19, u_ingress_queue/west_data[253] (x 60.3 um, west of the east
 # ingress SRAM) stayed on clknet_leaf_9_clk_regs, whose buffer and other
 # registers stand east of that SRAM (x 99 to 111 um), and read 78.3 ps of
-# clock slew at the typical corner against 60 ps. A register further than
-# reach_um from its leaf buffer, with a macro between them, moves to the
-# nearest leaf of the same clock root and depth whose buffer is within
-# reach_um of it. Registers far from their buffer with no macro between
-# them pass the clock slew limit (on the tree step's database of top run
-# 20, 118 registers stood over 25 um from their buffer), and stay. Spare
-# leaves (no register yet) are never taken, and macros never move.
+# clock slew at the typical corner against 60 ps. A register among those
+# given (by name), further than reach_um from its leaf buffer with a macro
+# between them, moves to the nearest leaf of the same clock root and depth
+# whose buffer is within reach_um of it. On the tree step's database of top
+# run 20, 118 registers stood over 25 um from their buffer, 9 of them
+# across a macro, and every move routes two clock nets again, so the
+# caller gives only the registers whose clock slew is over a threshold.
+# Spare leaves (no register yet) are never taken, and macros never move.
 # Defines leaf_reach, which returns the names of the nets it changed.
 
 proc leaf_reach_is_register {master} {
@@ -60,7 +61,7 @@ proc leaf_reach_root {net} {
     return [list [$net getName] $depth]
 }
 
-proc leaf_reach {block reach_um} {
+proc leaf_reach {block reach_um registers} {
     set micron [$block getDbUnitsPerMicron]
     set reach [expr {$reach_um * $micron}]
 
@@ -107,7 +108,8 @@ proc leaf_reach {block reach_um} {
     foreach leaf $leaves {
         lassign $leaf net bx by root
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || ![leaf_reach_is_register [[$iterm getInst] getMaster]]} {
+            if {[$iterm isOutputSignal] || ![leaf_reach_is_register [[$iterm getInst] getMaster]] ||
+                    [[$iterm getInst] getName] ni $registers} {
                 continue
             }
             lassign [[$iterm getInst] getLocation] x y

@@ -43,7 +43,17 @@ global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
 
 # Clock leaves
-set changed [leaf_reach $block 25]
+# Registers whose clock pin is over 55 ps of slew at SS may move. Sign-off
+# holds clock slew to 60 ps at TT, and in top run 19 the worst clock pin
+# read 84.1 ps at SS and 78.3 ps at TT.
+set registers {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 55} {
+        lappend registers [[sta::sta_to_db_inst [$pin instance]] getName]
+    }
+}
+puts "MEND: [llength $registers] clock pins over 55 ps of slew"
+set changed [leaf_reach $block 25 $registers]
 
 # Legalization of the new cells alone, the others firm
 set held {}
