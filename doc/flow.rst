@@ -144,7 +144,9 @@ With partitions of 171.612 x 100.98 um the die is 722.142 x 162.54 um (4.44:1): 
 
 The top's grid (``flow/tcl/top_pdn.tcl``) has the partition's rails and M5 and M6 straps in the top region and the channels, and M7 straps (0.544 um, 10.8 um pitch) over the whole die, the partitions included. A macro grid on each partition only adds the vias from those straps to its M6 pins. Given M7 straps of its own, that grid cut the core's straps at the partition's edge and left each partition on an island of the grid, which the flow gate found (top run 3). M8 and M9 straps (1.6 um, 6.4 um pitch, 1.6 um apart) carry the supply to the bumps. V8 arrays get a cut pitch of 0.114 um, since the default arrays break the wide-metal spacing. The bumps stand on a 40 um grid from 20 um off the die's corner, VDD and VSS alternating, each a 16 um pad. ``scripts/bump_sources.tcl`` writes their source points on the M9 straps under each pad into ``signoff/shale_ldc.bumps.toml`` (36 bumps a net, 440 and 460 points), and ``make bump-sources-check`` writes it again from the floorplan and compares. The flow's own drop analysis is left out at the top (``PWR_NETS_VOLTAGES`` empty), since it would feed the grid over every M9 strap. The rows in the channels between partitions are only 5.9 um long, so at the 5.4 um M5 pitch one strap of each net crosses them and their 18 nm rails are fed from one end: the drop at the head of the centre channel is 3.3% against the top's 2% (top run 11). The top's M5 straps therefore stand at a 2.7 um pitch, so that two of each net cross every channel row: on the routed base of top run 13 the drop is 1.99%, at the partitions' own supply nodes, and the worst standard cell, at the head of the centre channel, is at 1.2%. The top routes up to M7. Global routing holds back 10% of M5 to M7 rather than the platform's 25% (``flow/tcl/top_grt_layers.tcl``, set before global routing so that placement keeps the platform's setting); at 25% global routing after the tree overflowed by 133 gcells on M6 over the east ingress SRAM, the only horizontal layer free there (top run 11).
 
-The partition's views come from ``flow/tcl/abstract.tcl``: the abstract LEF and a Liberty timing model for each of the slow, typical and fast corners, each written in a session with only that corner loaded, since with several loaded the fast view gets the slow clock-to-output. The typical view serves sign-off, which reads every corner. They are written from the partition's own constraints with ``ABSTRACT_VIEW`` set, which leaves out the driving cell of ``clk``. A placed partition has no clock tree, so these views have ideal clocks and estimated parasitics. Figures that rest on them are estimates.
+The partition's views come from ``flow/tcl/abstract.tcl``: the abstract LEF and a Liberty timing model for each of the slow, typical and fast corners, each written in a session with only that corner loaded, since with several loaded the fast view gets the slow clock-to-output. The typical view serves sign-off, which reads every corner. They are written from the partition's own constraints with ``ABSTRACT_VIEW`` set, which leaves out every driving cell, since the timing model would count a driving cell's delay into each arc (for the data inputs 4.0 ps of hold on average at FF, up to 12.6 ps, on partition run 7's database). A placed partition has no clock tree, so these views have ideal clocks and estimated parasitics. Figures that rest on them are estimates.
+
+``write_timing_model`` gives each input one setup and one hold value, taken at the slew that the pin has when the model is written, and its pins carry no slew limit. So the top's repair and sign-off never looked at the slew at a partition's input, and the views could not charge for it: on top run 20's final database, half the 2,312 partition inputs see over 86 ps at SS, a tenth over 453 ps and the worst 1.3 ns, on long nets that run to several partitions. The model is therefore written at input slews of 0, 20, 40, 80, 160 and 320 ps, and ``flow/view_tables.py`` merges the six into one view whose setup and hold constraints are tables indexed by the pin's own slew (``constrained_pin_transition``), with 320 ps, the design's slew limit, as each input's ``max_transition``. The clock pin stays at an ideal slew. Timed with sign-off's netlist and parasitics of top run 20, the top read setup +3.7 ps at SS and hold +0.8 ps at FF through the single-value views, and setup -146.1 ps at SS (TNS -985.6 ps; slews beyond 320 ps read off the tables' last segment) and hold +0.8 ps at FF through the tables. The top has not yet been built on these views.
 
 Checks
 ------

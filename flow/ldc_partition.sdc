@@ -38,11 +38,11 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads
-# The views for the top are written without the clock's driving cell, which
-# the timing model would otherwise add to every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The views for the top are written without driving cells, whose delay the
+# timing model would add to every arc, and take their input slews from
+# flow/tcl/abstract.tcl.
 if {![info exists ::env(ABSTRACT_VIEW)]} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 4 [all_outputs]
 

@@ -1,8 +1,6 @@
 # Partition views for the top: the abstract LEF and the Liberty of one corner
 # Run once a corner, with CORNERS naming only that corner: with several loaded
 # the fast view gets the slow clock-to-output and hides hold misses at the top.
-# ABSTRACT_VIEW leaves the clock's driving cell out of the constraints, since
-# the timing model would add its delay to every arc.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -23,6 +21,28 @@ if {[info exists ::env(ABSTRACT_PROPAGATED)]} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Input slews
+# The timing model gives each input one setup and one hold value, taken at
+# the slew that the pin has when it is written, so the top's own slew at
+# the pin never reaches it: at top run 19's worst crossing, 75.6 fF on the
+# top's net and 501 ps from its buffer to the partition's first cell, setup
+# was 67.5 ps worse flat than through the views. The model is therefore
+# written once for each slew below, with no driving cell (whose delay it
+# would count into each arc), and flow/view_tables.py merges them into
+# constraint tables indexed by the pin's own slew, with the last slew as
+# the pins' max_transition.
 file mkdir $::env(ABSTRACT_DIR)
-write_timing_model -library_name ldc_partition_$corner $::env(ABSTRACT_DIR)/ldc_partition_$corner.lib
+set liberty $::env(ABSTRACT_DIR)/ldc_partition_$corner.lib
+set models {}
+foreach slew {0 20 40 80 160 320} {
+    set_input_transition $slew [all_inputs -no_clocks]
+    set model [file rootname $liberty]_$slew.lib
+    write_timing_model -library_name ldc_partition_$corner $model
+    lappend models $slew=$model
+}
+puts [exec python3 $::env(LDC_ROOT)/flow/view_tables.py $liberty {*}$models]
+foreach model $models {
+    file delete [lindex [split $model =] 1]
+}
+
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/ldc_partition.lef
