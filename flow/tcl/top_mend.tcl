@@ -110,27 +110,38 @@ puts "MEND: [llength $changed] nets routed again: [join $changed { }]"
 global_route -end_incremental -allow_congestion
 
 # The detailed route can stop on a pin without an access point (DRT-1231)
-# on a net it was not given, as it did in top run 21 at an SRAM's data pin.
-# That net's wires go too, and the route runs again.
-for {set attempt 1} {[llength $changed] && $attempt <= 6} {incr attempt} {
+# on a net it was not given. In top run 21 it did so at the data pins of
+# the east ingress SRAM, a new pin each time when only that pin's net was
+# routed again, so every net on the pin's cell goes, and the route runs
+# again.
+for {set attempt 1} {[llength $changed] && $attempt <= 4} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_mend_drc.rpt -verbose 1} message]
     set output [utl::teeStringEnd]
     if {!$failed} {
         break
     }
-    if {$attempt == 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+    if {$attempt == 4 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
         error "detailed route failed: $message"
     }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+        error "no cell for pin $pin"
     }
-    lappend changed [$net getName]
-    puts "MEND: no access point at $pin, so [$net getName] is routed again too"
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lappend changed [$net getName]
+        incr count
+    }
+    puts "MEND: no access point at $pin, so the $count nets of [$inst getName] are routed again too"
 }
 global_connect
 write_db $results/6_0_eco_mend.odb
