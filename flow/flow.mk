@@ -35,7 +35,7 @@ PARTITION_VIEWS = $(FLOW_BUILD)/views/ldc_partition
     partition-gate partition-check partition-early partition-report \
     partition-abstract top-synth top-floorplan top-gp top-place top-gate \
     top-report top-early top-early-synth top-cts top-grt top-route top-final top-eco top-eco-rehold top-eco-touch \
-    top-eco-sessions top-eco-rehold-session top-eco-mend top-eco-mend-session top-eco-touch-sessions top-gds-stubs \
+    top-eco-sessions top-eco-rehold-session top-eco-touch-sessions top-gds-stubs \
     partition-views partition-abstract-final abstract-now flow-clean
 
 partition-synth:
@@ -183,9 +183,7 @@ ECO_ROUTE_STEP = eco_route $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_0_eco_routed.
     $(TOP_ECO)/6_0_eco_input.sdc -- $(LDC_ROOT)/flow/tcl/top_eco.tcl $(LDC_ROOT)/flow/shale_ldc.mk
 ECO_REHOLD_STEP = eco_rehold $(TOP_ECO)/6_0_eco_routed.odb $(TOP_ECO)/6_0_eco_rehold.odb \
     $(TOP_ECO)/6_0_eco_rehold.sdc -- $(LDC_ROOT)/flow/tcl/top_eco.tcl $(LDC_ROOT)/flow/shale_ldc.mk
-ECO_MEND_STEP = eco_mend $(TOP_ECO)/6_0_eco_rehold.odb $(TOP_ECO)/6_0_eco_mend.odb \
-    -- $(LDC_ROOT)/flow/tcl/top_mend.tcl $(LDC_ROOT)/flow/shale_ldc.mk
-ECO_TOUCH_STEP = eco_touch $(TOP_ECO)/6_0_eco_mend.odb $(TOP_ECO)/6_1_fill.odb \
+ECO_TOUCH_STEP = eco_touch $(TOP_ECO)/6_0_eco_rehold.odb $(TOP_ECO)/6_1_fill.odb \
     $(TOP_ECO)/6_1_fill.sdc -- $(LDC_ROOT)/flow/tcl/top_touch.tcl $(LDC_ROOT)/flow/shale_ldc.mk /opt/signoff/sdc.tcl
 
 top-eco:
@@ -209,28 +207,14 @@ top-eco-sessions:
 # and what follows it
 top-eco-rehold:
 	$(stamp) step-check $(ECO_REHOLD_STEP) || $(MAKE) --no-print-directory top-eco-rehold-session
-	$(MAKE) --no-print-directory top-eco-mend
+	$(MAKE) --no-print-directory top-eco-touch
 
 top-eco-rehold-session:
 	test -f $(TOP_ECO)/6_0_eco_routed.odb
-	rm -f $(TOP_ECO)/6_0_eco_rehold.* $(TOP_ECO)/6_0_eco_mend.* $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
+	rm -f $(TOP_ECO)/6_0_eco_rehold.* $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=fast TOP_ECO_STEP=rehold \
 	    RUN_LOG_NAME_STEM=eco_rehold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
 	$(stamp) step-record $(ECO_REHOLD_STEP)
-
-# Repeaters on pins over the slew limit and registers moved to a nearer
-# clock leaf, with only the nets they change routed again
-# (flow/tcl/top_mend.tcl), then the last repairs
-top-eco-mend:
-	$(stamp) step-check $(ECO_MEND_STEP) || $(MAKE) --no-print-directory top-eco-mend-session
-	$(MAKE) --no-print-directory top-eco-touch
-
-top-eco-mend-session:
-	test -f $(TOP_ECO)/6_0_eco_rehold.odb
-	rm -f $(TOP_ECO)/6_0_eco_mend.* $(TOP_ECO)/6_0_mend* $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
-	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow \
-	    RUN_LOG_NAME_STEM=eco_mend run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_mend.tcl
-	$(stamp) step-record $(ECO_MEND_STEP)
 
 # The last repairs on the routed database, by threshold-voltage swaps that
 # move no cell and no wire, one corner a session (flow/tcl/top_touch.tcl),
@@ -255,7 +239,7 @@ top-gds-stubs:
 	    $(FLOW_BUILD)/objects/asap7/shale_ldc/eco/klayout.lyt
 
 top-eco-touch-sessions:
-	test -f $(TOP_ECO)/6_0_eco_mend.odb
+	test -f $(TOP_ECO)/6_0_eco_rehold.odb
 	rm -f $(TOP_ECO)/6_0_touch* $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow TOP_TOUCH_STEP=clock \
 	    RUN_LOG_NAME_STEM=touch_clock run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_touch.tcl

@@ -1,5 +1,5 @@
-# Last repairs of the routed top, after the repair stage (top_eco.tcl) and
-# its mend (top_mend.tcl), by threshold-voltage swaps alone
+# Last repairs of the routed top, after the repair stage (top_eco.tcl), by
+# threshold-voltage swaps alone
 # A cell's SLVT, LVT and RVT twins share its footprint and pins, so a swap
 # moves no cell and no wire: the routed database stays as it is, and the
 # parasitics that this stage extracts once hold for all of its sessions.
@@ -24,12 +24,16 @@
 #   TOP_TOUCH_STEP=recheck, CORNERS=fast: a launch-side swap of the setup
 #     session that makes a hold miss goes back (6_1_fill.odb again, from
 #     which ORFS's final report and GDS follow)
-# Swaps alone, since a full route of the top trades misses for new ones
-# elsewhere: in the trial of the second hold session on top run 14's
-# database (hold margin 15 ps), sign-off left setup -52.7 ps at SS over 3
-# endpoints, hold -15.0 ps at FF over 16, slew over the limit at 4 pins (up
-# to 0.374 ns) and one port register 49.0 ps after the mean against
-# 47.15 ps. What needs wires is left to the mend before this stage.
+# Why swaps alone: in the trial of the second hold session on top run 14's
+# database (hold margin 15 ps), sign-off left setup -52.7 ps at SS over 3 endpoints,
+# hold -15.0 ps at FF over 16, slew over the limit at 4 pins (up to
+# 0.374 ns) and one port register 49.0 ps after the mean against 47.15 ps.
+# A full route of the top trades such misses for new ones elsewhere, and a
+# detailed route of the changed nets alone around the other wires did not
+# work here: with the other nets' global routes in the database the
+# router took every net again (137,066 wires in track assignment), and
+# with those cleared it still counted 1,137,179 violations at 40% of its
+# first pass, on nets it had not been given, when it was stopped.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
@@ -38,9 +42,26 @@ if {[llength $::env(CORNERS)] != 1} {
     error "the top's last repairs run one corner a session, not $::env(CORNERS)"
 }
 if {$step eq "clock"} {
-    source $::env(LDC_ROOT)/flow/tcl/extract_apart.tcl
-    extract_apart $results/6_0_eco_mend.odb $results/6_0_touch.spef $results/6_0_touch_extract.log
-    load_design 6_0_eco_mend.odb 6_0_eco_rehold.sdc
+    # Extraction drops the router's patch wires, and in top run 17 this
+    # session wrote its database after extracting: the final database and
+    # GDS lost them, and sign-off's routing, DRC and LVS failed. So the
+    # extraction runs in a session of its own that writes no database.
+    set script $results/6_0_touch_extract.tcl
+    set file [open $script w]
+    puts $file "read_db $results/6_0_eco_rehold.odb"
+    puts $file "define_process_corner -ext_model_index 0 X"
+    puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $file "write_spef $results/6_0_touch.spef"
+    close $file
+    file delete $results/6_0_touch.spef
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    if {[catch {exec $openroad -exit -no_splash -threads $::env(NUM_CORES) $script >& $results/6_0_touch_extract.log} message]} {
+        error "extraction failed, see $results/6_0_touch_extract.log: $message"
+    }
+    if {![file exists $results/6_0_touch.spef]} {
+        error "extraction wrote no $results/6_0_touch.spef"
+    }
+    load_design 6_0_eco_rehold.odb 6_0_eco_rehold.sdc
 } elseif {$step eq "hold"} {
     load_design 6_0_touch_clock.odb 6_0_eco_rehold.sdc
 } elseif {$step eq "setup"} {
