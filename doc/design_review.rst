@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before design work began, by work
      - With bumps on a 50 um grid the top's share of the drop allowed about 1.1 W/mm2 while the SRAMs near the centre reached 1 W/mm2; the partition's share was mostly unused.
      - serious
      - 0.5% for the partition and 2.0% for the top, bumps on a 40 um grid modelled as pads on the M9 straps, ingress SRAMs away from the centre.
-     - ``signoff`` ir of the partition, 1.13% on VDD against its 0.5% (partition run 6), traced to the last VDD rail below each SRAM and fixed in the grid: 0.35% (partition run 7). ``signoff`` ir of the top from the bumps (``signoff/shale_ldc.bumps.toml``): 3.29% on VDD and 3.21% on VSS against its 2.0% (top run 11), all at the head of the channel between partitions 1 and 2, whose rows one M5 strap of each net fed from one end. With M5 at a 2.7 um pitch: 1.99% (top run 13, whole ``signoff`` run; again 1.99% in top run 14), now at the partitions' own supply nodes, with the worst standard cell at 1.2%; the sum of both levels (``make ir-sum``) is 2.34% against 2.5%. Closed
+     - ``signoff`` ir of the partition, 1.13% on VDD against its 0.5% (partition run 6), traced to the last VDD rail below each SRAM and fixed in the grid: 0.35% (partition run 7). ``signoff`` ir of the top from the bumps (``signoff/shale_ldc.bumps.toml``): 3.29% on VDD and 3.21% on VSS against its 2.0% (top run 11), all at the head of the channel between partitions 1 and 2, whose rows one M5 strap of each net fed from one end. With M5 at a 2.7 um pitch: 1.99% (top run 13, whole ``signoff`` run; again 1.99% in top runs 14 and 20), now at the partitions' own supply nodes, with the worst standard cell at 1.2%; the sum of both levels (``make ir-sum``) is 2.34% against 2.5%. Closed
    * - R10
      - A one-cycle event pulse on ``clk`` is seen by a ``ctrl_clk`` register only every second cycle, and simultaneous events of four partitions count once.
      - minor

@@ -144,9 +144,9 @@ With partitions of 171.612 x 100.98 um the die is 722.142 x 162.54 um (4.44:1): 
 
 The top's grid (``flow/tcl/top_pdn.tcl``) has the partition's rails and M5 and M6 straps in the top region and the channels, and M7 straps (0.544 um, 10.8 um pitch) over the whole die, the partitions included. A macro grid on each partition only adds the vias from those straps to its M6 pins. Given M7 straps of its own, that grid cut the core's straps at the partition's edge and left each partition on an island of the grid, which the flow gate found (top run 3). M8 and M9 straps (1.6 um, 6.4 um pitch, 1.6 um apart) carry the supply to the bumps. V8 arrays get a cut pitch of 0.114 um, since the default arrays break the wide-metal spacing. The bumps stand on a 40 um grid from 20 um off the die's corner, VDD and VSS alternating, each a 16 um pad. ``scripts/bump_sources.tcl`` writes their source points on the M9 straps under each pad into ``signoff/shale_ldc.bumps.toml`` (36 bumps a net, 440 and 460 points), and ``make bump-sources-check`` writes it again from the floorplan and compares. The flow's own drop analysis is left out at the top (``PWR_NETS_VOLTAGES`` empty), since it would feed the grid over every M9 strap. The rows in the channels between partitions are only 5.9 um long, so at the 5.4 um M5 pitch one strap of each net crosses them and their 18 nm rails are fed from one end: the drop at the head of the centre channel is 3.3% against the top's 2% (top run 11). The top's M5 straps therefore stand at a 2.7 um pitch, so that two of each net cross every channel row: on the routed base of top run 13 the drop is 1.99%, at the partitions' own supply nodes, and the worst standard cell, at the head of the centre channel, is at 1.2%. The top routes up to M7. Global routing holds back 10% of M5 to M7 rather than the platform's 25% (``flow/tcl/top_grt_layers.tcl``, set before global routing so that placement keeps the platform's setting); at 25% global routing after the tree overflowed by 133 gcells on M6 over the east ingress SRAM, the only horizontal layer free there (top run 11).
 
-The partition's views come from ``flow/tcl/abstract.tcl``: the abstract LEF and a Liberty timing model for each of the slow, typical and fast corners, each written in a session with only that corner loaded, since with several loaded the fast view gets the slow clock-to-output. The typical view serves sign-off, which reads every corner. They are written from the partition's own constraints with ``ABSTRACT_VIEW`` set, which leaves out every driving cell, since the timing model would count a driving cell's delay into each arc (for the data inputs 4.0 ps of hold on average at FF, up to 12.6 ps, on partition run 7's database). A placed partition has no clock tree, so these views have ideal clocks and estimated parasitics. Figures that rest on them are estimates.
+The partition's views come from ``flow/tcl/abstract.tcl``: the abstract LEF and a Liberty timing model for each of the slow, typical and fast corners, each written in a session with only that corner loaded, since with several loaded the fast view gets the slow clock-to-output. The typical view serves sign-off, which reads every corner. They are written from the partition's own constraints with ``ABSTRACT_VIEW`` set, which leaves out every driving cell, since the timing model would count a driving cell's delay into each arc (for the data inputs 4.0 ps of hold on average at FF, up to 12.6 ps, on top run 20's partition). A placed partition has no clock tree, so these views have ideal clocks and estimated parasitics. Figures that rest on them are estimates.
 
-``write_timing_model`` gives each input one setup and one hold value, taken at the slew that the pin has when the model is written, and its pins carry no slew limit. So the top's repair and sign-off never looked at the slew at a partition's input, and the views could not charge for it: on top run 20's final database, half the 2,312 partition inputs see over 86 ps at SS, a tenth over 453 ps and the worst 1.3 ns, on long nets that run to several partitions. The model is therefore written at input slews of 0, 20, 40, 80, 160 and 320 ps, and ``flow/view_tables.py`` merges the six into one view whose setup and hold constraints are tables indexed by the pin's own slew (``constrained_pin_transition``), with 320 ps, the design's slew limit, as each input's ``max_transition``. The clock pin stays at an ideal slew. Timed with sign-off's netlist and parasitics of top run 20, the top read setup +3.7 ps at SS and hold +0.8 ps at FF through the single-value views, and setup -146.1 ps at SS (TNS -985.6 ps; slews beyond 320 ps read off the tables' last segment) and hold +0.8 ps at FF through the tables. The top has not yet been built on these views.
+``write_timing_model`` gives each input one setup and one hold value, taken at the slew that the pin has when the model is written, and its pins carry no slew limit. So the top's repair and sign-off never looked at the slew at a partition's input, and the views could not charge for it: on top run 20's final database, half the 2,312 partition inputs see over 86 ps at SS, a tenth over 453 ps and the worst 1.3 ns, on long nets that run to several partitions. The model is therefore written at input slews of 0, 20, 40, 80, 160 and 320 ps, and ``flow/view_tables.py`` merges the six into one view whose setup and hold constraints are tables indexed by the pin's own slew (``constrained_pin_transition``), with 320 ps, the design's slew limit, as each input's ``max_transition``. The clock pin stays at an ideal slew. The merge stops on models whose input constraints differ (seen with one pin's arcs cut from the 320 ps model) and on slews out of order. Timed with sign-off's netlist and parasitics of top run 20, the top read setup +3.7 ps at SS and hold +0.8 ps at FF through the single-value views, and setup -146.1 ps at SS (TNS -985.6 ps; slews beyond 320 ps read off the tables' last segment) and hold +0.8 ps at FF through the tables. The top has not yet been built on these views.
 
 Checks
 ------
@@ -171,7 +171,7 @@ Repair on the routed database
 
 ``flow/tcl/top_eco.tcl`` (``make top-eco``, part of ``make signoff``) repairs the routed top in the variant ``eco``, one corner a session, since with both corners loaded the generated control clock mixes them (top run 11). Each session first sets ORFS's cells to leave alone, as ORFS's own steps do. With the fast corner alone and the routed parasitics it repairs hold with a 10 ps margin, and puts a repeater in front of the control clock gate if the tree step left it more than 60 um from its driver. With the slow corner alone it splits every clock leaf whose loads spread more than 40 um on either axis (``flow/tcl/leaf_split.tcl``: the leaf buffer moves to the centre of one half and a buffer of the same master on the same input net takes the other), removes every signal wire, the clock nets' too, routes every net globally afresh, repairs slew and setup on those routes with margins of 40% and 25 ps, and routes the whole top again in detail. With the fast corner alone once more it extracts that routing, repairs hold on it with a 20 ps margin, legalizes only the cells that repair added or resized (the others stand firm meanwhile; where a cell finds no free site in the legalizer's default window of 500 sites and 100 rows, as one hold buffer did in top run 17, the cells still illegal get a second try within 60 um), removes every signal wire and global route, routes the whole top globally afresh and then in detail; ``make top-eco-rehold`` restarts from this session when its inputs changed. Two options are off by default, since they failed in top run 14: ``TOP_ECO_KEEP_CLOCK=1`` keeps the clock nets' wires through the routes (the global router left those nets without routes, so they had no parasitics and repair stopped on GRT-0232), and ``PORT_CLOCK_PS`` moves port registers clocked that much after the mean one level up the tree (``flow/tcl/port_clock.tcl``; the base's arrivals do not hold after the full routes). In top run 14 this session routed the nets it touched by an incremental global route begun from the guides stored in the database, which claim more room than the routes they came from: it finished with congestion where the route session's global route had none, and sent hold-buffer nets on detours of about 700 um (setup -2.35 ns, slew up to 3.2 ns); it also legalized the whole top, which moved cells on 4,751 nets. Hence the fresh global route and the firm cells. Cheaper ways were tried in top run 13 and failed: repair on the routed parasitics (the nets that repair made had none, and the routed result was 150 ps worse than repair's own figure), on global routes read back from the routed database (they reach only some pins of many nets, ``RSZ-0074``), and on placement estimates (60 ps optimistic). ORFS's final report and GDS follow in the variant, whose database, netlist and GDS are the top's final ones.
 
-``flow/tcl/top_touch.tcl`` (``make top-eco-touch``, the last step of ``make top-eco``) makes the last repairs on the routed top by threshold-voltage swaps alone: a cell's SLVT, LVT and RVT twins share its footprint and pins, so no cell and no wire moves, and one extraction serves its four sessions, one corner each. With the slow corner alone it extracts the routing, and the leaf buffer of a port register clocked more than 45 ps after the mean of the port registers takes its SLVT twin (one as early before the mean, its RVT twin); this comes first, since it moves those registers' clocks and so their hold. With the fast corner alone, cells on data paths that miss hold or come within 5 ps, and the registers that launch them, take their next slower twin, for up to four passes. Then, at an endpoint still missing hold, where every cell of the data path is RVT already, the capture side is tried: the capture register's SLVT twin (another hold time), kept if it meets hold there, otherwise whichever of it and the SLVT twin of its clock leaf (an earlier capture clock) gives the endpoint the most slack; a swap stands only if the design's worst hold slack is no worse and its total negative hold slack is closer to 0. With the slow corner alone again, a hold swap that now stands on a setup miss goes back (for a clock leaf, a miss at any register on it); cells on data paths that miss setup or come within 5 ps take their SLVT twin; at an endpoint still missing setup the launching register takes its SLVT twin, and its clock leaf too where the register alone does not meet setup (an earlier launch), under the same rule; and the drivers of standard-cell pins over 310 ps of slew, at their inputs or outputs, take their SLVT twin. Fill follows. A launch-side swap moves hold the other way, so a last session with the fast corner alone undoes one where a register that it concerns has a hold miss at a data pin or output. ORFS's final report and GDS follow. It replaces a detailed route of the changed nets alone around the other wires, which did not work on this top: with the other nets' global routes in the database the router took every net again, and with them cleared it still counted over a million violations at 40% of its first pass, on nets it had not been given. On the trial of the second hold session on top run 14's database (hold margin 15 ps, the flow's is 20 ps; ``runs/top_15_release.rst``) its first version, in two sessions, took hold at FF from -15.0 ps to +0.4 ps (43 swaps) and setup at SS from -52.7 ps to +0.7 ps (23 swaps), swapped 3 drivers for slew, one of the two pins over the limit staying at 329 ps, and the leaf buffer of ``u_clock_reset.passed`` (49.0 ps after the mean); those figures are the session's own, on its extraction.
+``flow/tcl/top_touch.tcl`` (``make top-eco-touch``, the last step of ``make top-eco``) makes the last repairs on the routed top by threshold-voltage swaps alone: a cell's SLVT, LVT and RVT twins share its footprint and pins, so no cell and no wire moves, and one extraction serves its four sessions, one corner each. With the slow corner alone it extracts the routing, and the leaf buffer of a port register clocked more than 45 ps after the mean of the port registers takes its SLVT twin (one as early before the mean, its RVT twin); this comes first, since it moves those registers' clocks and so their hold. With the fast corner alone, cells on data paths that miss hold or come within 5 ps, and the registers that launch them, take their next slower twin, for up to four passes. Then, at an endpoint still missing hold, where every cell of the data path is RVT already, the capture side is tried: the capture register's SLVT twin (another hold time), kept if it meets hold there, otherwise whichever of it and the SLVT twin of its clock leaf (an earlier capture clock) gives the endpoint the most slack; a swap stands only if the design's worst hold slack is no worse and its total negative hold slack is closer to 0. With the slow corner alone again, a hold swap that now stands on a setup miss goes back (for a clock leaf, a miss at any register on it); cells on data paths that miss setup or come within 5 ps take their SLVT twin; at an endpoint still missing setup the launching register takes its SLVT twin, and its clock leaf too where the register alone does not meet setup (an earlier launch), under the same rule; and the drivers of standard-cell pins over 310 ps of slew, at their inputs or outputs, take their SLVT twin. Fill follows. A launch-side swap moves hold the other way, so a last session with the fast corner alone undoes one where a register that it concerns has a hold miss at a data pin or output. ORFS's final report and GDS follow. A detailed route of the changed nets alone around the other wires stops on this top: in top run 15 it counted over half a million violations, and in top run 20's trial of a session that put repeaters on two nets before the last repairs, it kept the other wires but stopped on pins of the east ingress SRAM without an access point (``DRT-1231``), a new pin each time one pin's net was routed again. On the trial of the second hold session on top run 14's database (hold margin 15 ps, the flow's is 20 ps; ``runs/top_15_release.rst``) its first version, in two sessions, took hold at FF from -15.0 ps to +0.4 ps (43 swaps) and setup at SS from -52.7 ps to +0.7 ps (23 swaps), swapped 3 drivers for slew, one of the two pins over the limit staying at 329 ps, and the leaf buffer of ``u_clock_reset.passed`` (49.0 ps after the mean); those figures are the session's own, on its extraction.
 
 After the top's GDS, ``make top-gds-stubs`` (the end of ``make top-eco-touch``) guards the stream: ``flow/wire_stubs.py`` decodes every wire of the final database and lists each run of segments on one layer whose first or last segment is shorter than the wire's width with no extension, and ``flow/gds_stubs.py`` adds those segments to the GDS as the database defines them (end points extended by their own extension, half the width by default), stopping if one would add more than half a width of wire. KLayout's DEF reader joins such a stub to the segment before it and draws the wire half a width short. In top run 17, whose final database had been written after an extraction, the stream warned 31 times and sign-off found 30 shapes of the database missing from the GDS; on that database the step listed 39 nets and added 27 segments (0.0039 um2), and it stopped on a list shifted by 1 um and on one without its unit. In top run 18, whose final database was not extracted, the stream gave no such warning and the step listed nothing.
 
@@ -180,4 +180,4 @@ After the top's GDS, ``make top-gds-stubs`` (the end of ``make top-eco-touch``) 
 Status
 ------
 
-The partition runs to GDS and passes the whole ``signoff`` command (partition run 7). The top runs to GDS and through its repair stage (top run 17, from ``make signoff`` on top run 16's build and ``make top-eco-rehold``); its ``signoff`` run misses setup at one endpoint, hold at two, slew at one pin and clock slew at three, and fails routing, DRC and LVS on the router's patch wires that the last repairs' extraction dropped, all listed in ``signoff/pending``. The run records in ``runs/`` hold the figures.
+Both levels run to GDS from a clean checkout in one ``make signoff`` and pass the whole ``signoff`` command, the top through the partitions' single-value views (top run 20, at commit 78e4478). Flat timing of both levels fails across the partition edges (setup -152.1 ps at SS, hold -10.8 ps at FF), which the slew-table views of commit 56a577b account for in setup; no build has been made on those views yet. The run records in ``runs/`` hold the figures.

@@ -32,9 +32,8 @@ def fail(message):
     sys.exit(f"view_tables.py: {message}")
 
 
-def constraints(lines):
-    """(pin, related pin, timing type, rise or fall) -> value of every scalar constraint"""
-    found = {}
+def walk(lines):
+    """Each line with the pin, related pin and timing type it stands under"""
     pin = related = kind = None
     for number, line in enumerate(lines):
         if match := PIN.match(line):
@@ -45,7 +44,14 @@ def constraints(lines):
             related = match.group(1)
         elif match := TYPE.match(line):
             kind = match.group(1)
-        elif match := SCALAR.match(line):
+        yield number, line, pin, related, kind
+
+
+def constraints(lines):
+    """(pin, related pin, timing type, rise or fall) -> value of every scalar constraint"""
+    found = {}
+    for number, line, pin, related, kind in walk(lines):
+        if match := SCALAR.match(line):
             values = VALUES.match(lines[number + 1]) if number + 1 < len(lines) else None
             if pin is None or kind is None or values is None:
                 fail(f"unreadable constraint at line {number + 1}")
@@ -83,21 +89,12 @@ def main():
     constrained = {key[0] for key in tables[0]}
     base = models[0][1]
     merged = []
-    pin = related = kind = None
     skip = False
     templates = 0
-    for number, line in enumerate(base):
+    for number, line, pin, related, kind in walk(base):
         if skip:
             skip = False
             continue
-        if match := PIN.match(line):
-            pin, related, kind = match.group(1), None, None
-        elif GROUP.match(line):
-            pin = related = kind = None
-        elif match := RELATED.match(line):
-            related = match.group(1)
-        elif match := TYPE.match(line):
-            kind = match.group(1)
         if (match := SCALAR.match(line)) and pin in constrained:
             key = (pin, related, kind, match.group(2))
             indent = match.group(1)

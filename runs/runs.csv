@@ -32,3 +32,7 @@ top_16_release base,shale_ldc,6_final (signoff --only slack clocks electrical ro
 top_17_release eco,shale_ldc,eco 6_final (signoff; make signoff on run 16's build stopped in the second hold session, resumed by make top-eco-rehold),-18.7,-18.7,-2.9,,,116423,,
 top_18_release eco,shale_ldc,eco 6_final (signoff; make signoff end to end on run 17's build),-18.7,-18.7,-2.9,0,0,116423,,
 top_19_release eco,shale_ldc,eco 6_final (signoff; make signoff end to end on run 18's build),6.9,0,0.1,0,0,116423,,
+top_20_release partition,ldc_partition,eco 6_final (signoff; make signoff from a clean checkout),16.5,0.0,4.4,0,0,17036,54.3,37449
+top_20_release eco,shale_ldc,eco 6_final (signoff; make signoff from a clean checkout),3.7,0.0,0.8,0,0,116423,,
+top_20_release flat,shale_ldc,eco 6_final flat with the partitions' netlists (own check),-152.1,-1079.1,-10.8,,,116423,,
+top_20_release mend,shale_ldc,mend session trial on the second hold session's database (stopped on DRT-1231),,,,,,116423,,
