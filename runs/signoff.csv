@@ -19,17 +19,17 @@ shale_ldc,bench_clean_read_latency_cycles,6
 shale_ldc,bench_cycles,12494
 shale_ldc,bench_read_beats_per_cycle,0.9994
 shale_ldc,bench_write_beats_per_cycle,1
-shale_ldc,cell_area_um2,3794.74
+shale_ldc,cell_area_um2,3884.02
 shale_ldc,core_area_um2,116423
 shale_ldc,die_area_um2,117377
 shale_ldc,excepted_endpoints,250
 shale_ldc,exceptions,10
-shale_ldc,hold_slack_ns,0.000143
+shale_ldc,hold_slack_ns,0.000786
 shale_ldc,max_delays_ns,0.943
 shale_ldc,multicycles,19
 shale_ldc,period_ns,0.943
-shale_ldc,power_mw,140.852
-shale_ldc,setup_slack_ns,0.006877
+shale_ldc,power_mw,141.222
+shale_ldc,setup_slack_ns,0.003699
 shale_ldc,synth_cells,13805
 shale_ldc,timed_endpoints,22200
-shale_ldc,wire_length_um,796883
+shale_ldc,wire_length_um,801146

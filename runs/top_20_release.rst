@@ -3,7 +3,7 @@ Top run 20: make signoff from a clean checkout, end to end
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8`` started at 20:43 at commit 78e4478 on a fresh clone of the repository, with an empty build folder, on a new machine (15 cores, AMD EPYC, 47 GB), at 12 flow threads. It ran every step in one go, with no step by hand, and ended at 01:02 after its last own check: 4 hours 19 minutes.
 
-The clone stood where ``signoff`` found no lock folder next to it, so both levels' runs read ``lock`` as not applicable. Both levels' ``signoff`` runs were therefore made again on the same build at 01:03, with the lock in place and ``signoff/pending`` brought up to date (commit 6f84068, below); those are the recorded runs.
+The clone stood where ``signoff`` found no lock folder next to it, so both levels' runs read ``lock`` as not applicable. Both levels' ``signoff`` runs were therefore made again on the same build from 01:03, with the lock in place and ``signoff/pending`` brought up to date (commit 6f84068, below); those are the recorded runs. The partition's read ``SIGNOFF PASS ldc_partition: 27 passed``, with the figures of partition run 7.
 
 What ran
 --------
@@ -32,7 +32,7 @@ The top's first run read ``SIGNOFF FAIL shale_ldc (not signed off): 26 passed; f
     fail pending/*: nothing fails under the pending row shale_ldc:clocks: remove the row
     fail pending/*: nothing fails under the pending row shale_ldc:electrical: remove the row
 
-With those rows removed, the figures of the top (recorded again at 6f84068)::
+With those rows removed, the run made again at 6f84068 (01:14 to 01:37, 12 cores, DRC the longest at 1,380 s) read ``SIGNOFF PASS shale_ldc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record``, with the same figures as the first, recorded in ``runs/signoff.csv``::
 
     setup/func/SS   +3.7 ps, u_request_router.out_line[7] QN to u_partition3/rd_line[7] (TT +178.0 ps, FF +269.2 ps)
     setup/shift/SS  +266.1 ps
@@ -76,6 +76,8 @@ hold at FF across the edges     +17.0 ps               +16.3 ps               -1
 =============================== ====================== ====================== =====================
 
 The tables account for the setup gap. The driving cell, which the old views had on the data inputs, had counted 4.0 ps of hold on average into each input's arc at FF (up to 12.6 ps). The hold gap across the edges stays: the views take ``clk`` at an ideal slew, while the outer partitions' clock pins see 117 to 122 ps at FF (``u_partition0/clk``, ``u_partition3/clk``; the inner two 17 to 19 ps), and the clock pin's capacitance in the view stands for a tree it does not model. The top has not been built on the new views: with a 320 ps limit at the partitions' inputs, its repair will have to buffer the long nets into them.
+
+A further trial indexed the views by the clock's slew as well (0, 40, 80 and 160 ps at ``clk``, 24 models a corner, with the clock-to-output and the tree's latency indexed too). On the same top it read hold +6.3 ps at FF across the edges and setup -121.4 ps at SS: nearer flat timing in hold, further from it in setup, so the clock's slew at the pin is not the whole of the hold gap, and that trial is not in the flow. What else parts the two in hold was not traced.
 
 Trial of a mend session
 -----------------------
