@@ -26,6 +26,7 @@ unit:
 	$(MAKE) -C tests/unit/bch test
 	tests/unit/partition/run.sh
 	tests/unit/top/run
+	tests/cases/view_tables/run.sh
 	$(MAKE) -C tests/unit/regs
 
 model:

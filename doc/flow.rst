@@ -146,7 +146,11 @@ The top's grid (``flow/tcl/top_pdn.tcl``) has the partition's rails and M5 and M
 
 The partition's views come from ``flow/tcl/abstract.tcl``: the abstract LEF and a Liberty timing model for each of the slow, typical and fast corners, each written in a session with only that corner loaded, since with several loaded the fast view gets the slow clock-to-output. The typical view serves sign-off, which reads every corner. They are written from the partition's own constraints with ``ABSTRACT_VIEW`` set, which leaves out every driving cell, since the timing model would count a driving cell's delay into each arc (for the data inputs 4.0 ps of hold on average at FF, up to 12.6 ps, on top run 20's partition). A placed partition has no clock tree, so these views have ideal clocks and estimated parasitics. Figures that rest on them are estimates.
 
-``write_timing_model`` gives each input one setup and one hold value, taken at the slew that the pin has when the model is written, and its pins carry no slew limit. So the top's repair and sign-off never looked at the slew at a partition's input, and the views could not charge for it: on top run 20's final database, half the 2,312 partition inputs see over 86 ps at SS, a tenth over 453 ps and the worst 1.3 ns, on long nets that run to several partitions. The model is therefore written at input slews of 0, 20, 40, 80, 160 and 320 ps, and ``flow/view_tables.py`` merges the six into one view whose setup and hold constraints are tables indexed by the pin's own slew (``constrained_pin_transition``), with 320 ps, the design's slew limit, as each input's ``max_transition``. The clock pin stays at an ideal slew. The merge stops on models whose input constraints differ (seen with one pin's arcs cut from the 320 ps model) and on slews out of order. Timed with sign-off's netlist and parasitics of top run 20, the top read setup +3.7 ps at SS and hold +0.8 ps at FF through the single-value views, and setup -146.1 ps at SS (TNS -985.6 ps; slews beyond 320 ps read off the tables' last segment) and hold +0.8 ps at FF through the tables. The top has not yet been built on these views.
+``write_timing_model`` gives each input one setup and one hold value, taken at the slew that the pin has when the model is written, and its pins carry no slew limit. So the top's repair and sign-off never looked at the slew at a partition's input, and the views could not charge for it: on top run 20's final database, half the 2,312 partition inputs see over 86 ps at SS, a tenth over 453 ps and the worst 1.3 ns, on long nets that run to several partitions. The model is therefore written at input slews of 0, 20, 40, 80, 160 and 320 ps, and ``flow/view_tables.py`` merges the six into one view whose setup and hold constraints are tables indexed by the pin's own slew (``constrained_pin_transition``), with 320 ps, the design's slew limit, as each input's ``max_transition``. The merge stops on models whose input constraints differ and on slews out of order.
+
+Two more things in the model differ from what the partition sees at the top. The model leaves the constraints' derates out of every arc. At the top the partition's clock-to-output arcs are derated like any cell, but its setup and hold values are not, so the 5% of OCV inside the partition (10% on its SRAMs) is lost on every input: 10 to 13 ps of hold and about 11 ps of setup at FF, 17 to 23 ps of hold and 17 ps of setup at SS, on top run 20's partition. And the model takes the clock pin at the slew it has when written, ideal here, while the top's tree brings 117 to 122 ps to the outer partitions' clock pins and about 20 ps to the inner ones (top run 20), which delays the partition's own tree by about 15 ps. ``abstract.tcl`` therefore reads each input's worst setup and hold slack with the derates and without them, at clock slews of 0 and 130 ps, and writes one more model at a clock slew of 130 ps. ``view_tables.py`` shifts each input's tables by the difference, at each clock slew, indexes them by the clock pin's slew as well (``related_pin_transition``), and gives the clock-to-output tables the same first index (``input_net_transition``). The merge stops on a pin without its offsets, on offsets at other than two clock slews, and on a clock model whose output tables differ; ``tests/cases/view_tables`` runs it on a small model with each of these faults.
+
+On top run 20's netlist and parasitics at FF, the worst hold across the partitions' edges read +16.3 ps through views without these shifts and -10.8 ps flat. It was a port path, ``mram3_rdata[172]`` into partition 3, whose hold value at the pin was 110.7 ps in the view against 139.1 ps flat: 12 ps of lost derate and 16 ps of clock slew. Through the shifted views it reads -4.9 ps, and register paths across the edges +20.0 ps (flat +17.1 ps). Setup across the edges at SS reads -144.7 ps against -152.1 ps flat. The views are thus still 3 to 7 ps optimistic at the edges. The top was not built on views of this kind until top run 21.
 
 Checks
 ------

@@ -40,9 +40,53 @@ foreach slew {0 20 40 80 160 320} {
     write_timing_model -library_name ldc_partition_$corner $model
     lappend models $slew=$model
 }
-puts [exec python3 $::env(LDC_ROOT)/flow/view_tables.py $liberty {*}$models]
+
+# On-chip variation and the clock's slew
+# write_timing_model leaves the SDC's derates out of every arc, and takes the
+# clock pin at the ideal slew, while the top brings it 117 to 122 ps at the
+# outer partitions and about 20 ps at the inner ones (top run 20). At the top
+# the partition's own arcs are derated like any cell, but its setup and hold
+# values are not. Each input's values are therefore shifted by what the
+# derates change in its worst slack, at each clock slew below, and
+# flow/view_tables.py indexes them, and the outputs' tables, by the clock
+# pin's slew as well, from one more model written at the second clock slew.
+set clock_slews {0 130}
+set inputs [all_inputs -no_clocks]
+set clock_ports [get_ports clk]
+set_input_transition 0 $inputs
+set derated {}
+foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    foreach port $inputs {
+        dict lappend derated [get_full_name $port] $clock_slew [get_property $port slack_max] [get_property $port slack_min]
+    }
+}
+set clock_model [file rootname $liberty]_clock.lib
+write_timing_model -library_name ldc_partition_$corner $clock_model
+set_input_transition 0 $clock_ports
+unset_timing_derate
+set offsets [file rootname $liberty]_offsets.txt
+set file [open $offsets w]
+foreach port $inputs {
+    set name [get_full_name $port]
+    set nominal [list [get_property $port slack_max] [get_property $port slack_min]]
+    foreach {clock_slew setup hold} [dict get $derated $name] {
+        set shifts {}
+        foreach derated_slack [list $setup $hold] nominal_slack $nominal {
+            if {[string is double -strict $derated_slack] && [string is double -strict $nominal_slack]} {
+                lappend shifts [format %.3f [expr {$nominal_slack - $derated_slack}]]
+            } else {
+                lappend shifts none
+            }
+        }
+        puts $file [list $name $clock_slew {*}$shifts]
+    }
+}
+close $file
+puts [exec python3 $::env(LDC_ROOT)/flow/view_tables.py $liberty --offsets $offsets --clock-model $clock_model {*}$models]
 foreach model $models {
     file delete [lindex [split $model =] 1]
 }
+file delete $offsets $clock_model
 
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/ldc_partition.lef
