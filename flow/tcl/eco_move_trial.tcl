@@ -284,7 +284,7 @@ set route $::env(ECO_TRIAL_ROUTE)
 # and the leg register. Only these two move in the ECO, since the merge
 # register stays at the centre.
 set moving [dict create]
-set path_cells 0
+set leg_cells [dict create]
 foreach bterm [$block getBTerms] {
     if {![string match tp_rsp_* [$bterm getName]]} {
         continue
@@ -293,8 +293,11 @@ foreach bterm [$block getBTerms] {
     lassign $flops output leg
     dict set moving [$output getName] [list $output output]
     dict set moving [$leg getName] [list $leg leg]
-    incr path_cells [llength $others]
+    foreach inst $others {
+        dict set leg_cells [$inst getName] $inst
+    }
 }
+set path_cells [dict size $leg_cells]
 set ports [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] tp_rsp_*]]
 if {$ports != 265 || [dict size $moving] != 530} {
     error "expected 265 response ports and 530 registers, found $ports and [dict size $moving]"
@@ -339,13 +342,21 @@ if {$route} {
 
 # Mirror about the strip centre
 # The output and leg registers go as far west of the centre as they stood
-# east of it. Every other cell is locked while the legalizer finds them a
-# site, so nothing else moves, the clock tree included.
+# east of it, and so do the buffers and inverters of the leg and the
+# response pins, as in the ECO itself. Every other cell is locked while the
+# legalizer finds them a site, so nothing else moves, the clock tree
+# included.
 set core [$block getCoreArea]
 set centre [expr {([$core xMin] + [$core xMax]) / 2}]
-set grouped 0
+set mirrored [dict create]
 dict for {name entry} $moving {
-    set inst [lindex $entry 0]
+    dict set mirrored $name [lindex $entry 0]
+}
+dict for {name inst} $leg_cells {
+    dict set mirrored $name $inst
+}
+set grouped 0
+dict for {name inst} $mirrored {
     set box [$inst getBBox]
     $inst setLocation [expr {2 * $centre - [$box xMax]}] [$box yMin]
     $inst setPlacementStatus PLACED
@@ -358,18 +369,35 @@ if {$grouped} {
     puts "Taken out of their placement group: $grouped"
 }
 foreach inst [$block getInsts] {
-    if {![dict exists $moving [$inst getName]] && [$inst isPlaced]} {
+    if {![dict exists $mirrored [$inst getName]] && [$inst isPlaced]} {
         $inst setPlacementStatus LOCKED
     }
 }
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $status $name] && ![dict exists $moving $name]} {
+    if {[dict exists $status $name] && ![dict exists $mirrored $name]} {
         $inst setPlacementStatus [dict get $status $name]
     }
 }
 check_placement -verbose
+
+# Response pins
+# The write channel's pins hold the west end of the north edge on M5, so
+# the response pins go on M3 there, each at its mirror image.
+set pin_layer M3
+set pins_moved 0
+foreach bterm [$block getBTerms] {
+    if {![string match tp_rsp_* [$bterm getName]]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {(2 * $centre - ([$box xMin] + [$box xMax]) / 2) / double($micron)}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / double($micron)}]
+    place_pin -pin_name [$bterm getName] -layer $pin_layer -location [list $x $y] -pin_size {0.072 0.288} -force_to_die_boundary
+    incr pins_moved
+}
+puts "Response pins moved to the west end on $pin_layer: $pins_moved"
 
 # Each moved register joins the nearest leaf from the same clock source
 # ECO_TRIAL_LEAF_PINS, if set, passes over a leaf that already clocks that
@@ -490,11 +518,11 @@ set file [open $results/frozen.toml w]
 puts $file "# Written by flow/tcl/eco_move_trial.tcl for this trial's database; do not edit."
 puts $file "\[frozen\]"
 puts $file "start = \"[string map [list $::env(LDC_ROOT)/ {}] $results]/6_0_eco_input.odb\""
-puts $file "keep = \[\"ports\", \"logic\", \"clock_tree\", \"placement\", \"pins\", \"pin_order\", \"outline\"\]"
+puts $file "keep = \[\"ports\", \"logic\", \"clock_tree\", \"placement\", \"outline\"\]"
 set except [list u_return_merge/out_* u_return_merge/leg_*]
-lappend except {*}$idle_buffers
+lappend except {*}[dict keys $leg_cells] {*}$idle_buffers
 puts $file "except = \[[join [lmap name $except {format {"%s"} [string map {\\ \\\\} $name]}] {, }]\]"
-puts $file "reason = \"the ECO moves the response output and leg registers west and joins them to the spare leaves that the base tree holds for them; the [llength $idle_buffers] clock buffers that clocked only those registers stay in place with nothing to clock\""
+puts $file "reason = \"the ECO moves the response pins to the west end of the north edge, and the response output and leg registers with the leg's buffers and inverters west, and joins the registers to the spare leaves that the base tree holds for them; the [llength $idle_buffers] clock buffers that clocked only those registers stay in place with nothing to clock\""
 close $file
 set file [open $record w]
 puts $file [join $records \n]
@@ -512,7 +540,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] ne [$inst getLocation]} {
         incr moved
-        if {![dict exists $moving $name]} {
+        if {![dict exists $mirrored $name]} {
             puts "Moved although held: $name"
         }
         foreach iterm [$inst getITerms] {
@@ -524,8 +552,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "Moved cells: %d of %d standard cells (%.2f%%)" $moved $standard [expr {100.0 * $moved / $standard}]]
-puts [format "With the %d buffers and inverters of the leg, which the ECO moves as well: %d (%.2f%%)" \
-    $path_cells [expr {$moved + $path_cells}] [expr {100.0 * ($moved + $path_cells) / $standard}]]
+puts "Of them buffers and inverters of the leg: $path_cells"
 
 if {$route} {
     # The whole top is routed again. An incremental global route of the
