@@ -6,7 +6,7 @@ ECO_TRIAL_VARIANT ?= eco_trial
 ECO_TRIAL_RESULTS = $(ECO_TRIAL_BUILD)/results/asap7/shale_ldc/$(ECO_TRIAL_VARIANT)
 ECO_TRIAL_START ?= $(TOP_RESULTS)/6_final
 ECO_TRIAL_ROUTE ?= 1
-ECO_TRIAL_CORES = 4
+ECO_TRIAL_CORES ?= 4
 
 # The typical corner is loaded only for the clock report, since sign-off
 # holds clock slew to its limit there.

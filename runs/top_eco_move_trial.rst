@@ -100,3 +100,44 @@ response output registers, insertion   748-778    765-828    547-576    562-620 
 Sign-off holds clock slew to 60 ps at the typical corner, so the spare leaves meet it there on this estimate, and the port registers stay within 5% of the period (47 ps) of the mean at every corner. Earlier versions of the spare leaves, judged the same way, are in ``runs/top_11_route.rst``.
 
 The trial on the routed top of run 11 (``make eco-trial-move eco-trial-measure``, 4 threads, from ``base/6_final``) moved the same 530 registers onto the 23 spare leaves (37 east leaves were left clocking no register, listed in its log) and started its route of 1,213 nets. Its incremental global route took about 45 minutes and the first pass of its detailed route stood at 15,329 violations at 40% when it was stopped for lack of time, so the routed trial and sign-off's clock checks on it have no result.
+
+Third trial: the routed top of run 20, pins and leg moved
+----------------------------------------------------------
+
+The ECO moves the response pins and the whole leg, not only its registers, and the trials above left the pins and the leg's buffers in the east, so that the moved registers drove wires of 200 to 530 um back to them, and no routed trial finished. The script now moves all three (commit ed1f8da): the 265 ``tp_rsp_*`` pins go to their mirror images at the west end of the north edge, on M3, since the write channel's pins hold that stretch on M5, and the 1,608 buffers and inverters between the merge register and the pins are mirrored with the 530 registers. The pins' mirror images span x = 2.4 to 199.7 um, so the westmost ones stand over the ingress SRAMs, where the plan starts the ECO's pins at about 110 um; the trial keeps the mirror images, since the spare leaves were built for registers at theirs. It ran on a copy of top run 20's routed base (``base/6_final.odb``), on four threads, routing the whole top afresh::
+
+    make eco-trial-move ECO_TRIAL_VARIANT=routed_leg
+    make eco-trial-measure eco-trial-signoff ECO_TRIAL_VARIANT=routed_leg
+
+    Response pins moved to the west end on M3: 265
+    Spare leaves: 23, 24 moved registers each, west to east
+    Clock pins moved to 23 leaves, 0.3 to 33.7 um from the leaf buffer
+    Clock buffers left clocking nothing: 37
+    Moved cells: 2133 of 26544 standard cells (8.04%)
+    [INFO GRT-0303] Global routing runtime = 00:10:47
+    [INFO DRT-0199]   Number of violations = 0.
+
+Global routing reached 0 overflow after 31 congestion iterations (the base needed 13), with 912,395 um of wire, and detailed routing ended with 0 violations after seven passes (about 90 minutes). The clock at the moved registers, from the trial's extracted parasitics, one corner a session:
+
+====================================== ========== ========== ========== ========== ========== ==========
+figure                                 slow       slow       typical    typical    fast       fast
+                                       before     after      before     after      before     after
+====================================== ========== ========== ========== ========== ========== ==========
+clock slew at moved registers, max     46.1 ps    57.2 ps    38.0 ps    47.5 ps    34.5 ps    44.1 ps
+moved registers above 60 ps            0          0          0          0          0          0
+response output registers, insertion   720-760    759-789    536-575    568-594    433-471    459-485
+====================================== ========== ========== ========== ========== ========== ==========
+
+The spare leaves drive the moved registers within the limit: 47.5 ps at the typical corner against 60 ps, each leaf with 24 registers and 24 to 30 fF. Sign-off's clock, slew and frozen checks on the moved database (``signoff run signoff/shale_ldc_eco_trial.toml --only clocks,electrical,frozen``) read::
+
+    FAIL  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk: 0.055495 ns (at most 0.04715), u_ingress_queue/pin_data[6]$_DFF_P_/CLK at 0.7796, mean 0.7242; 9 of 588 port registers over
+            fail slew/func/TT: 85.47 ps (at most 60), u_regs/rdata_reg[16]$_SDFFE_PP0P_/CLK; 22 of 3354 pins over
+    FAIL  electrical   1 of 13 items passed
+            fail slew/func/SS: 949 pins over; worst u_return_merge/out_return[50]$_DFF_P_/SE 2.189 ns (at most 0.32)
+            fail capacitance/func/SS: 68 pins over; worst u_return_merge/out_return[58]$_DFF_P_/QN 93.63 fF (at most 46.08)
+    FAIL  frozen       4 of 6 items passed
+            fail clock_tree: 27 changes: spare_leaf_0 (added), spare_leaf_1 (added), ...
+            fail listed: 5 frozen.except names that match no change: u_return_merge/place14419, ...
+
+None of the clock failures is at a moved register. The 22 pins over 60 ps are register-block clock pins, whose wires this trial routed afresh with the rest of the top. The port registers' spread grew from 41.8 ps (run 20's sign-off) to 55.5 ps at SS, on unmoved ingress registers, and the mean at SS 10 ps later than in run 20 (724 against 714 ps), since the moved output registers are clocked 30 to 40 ps later on the spare leaves and their trunks than on their old leaves. The trial cannot tell how much of that comes from the fresh clock wiring. The electrical misses are the moved registers' scan wiring: their scan-enable inputs stay on the base's enable buffers in the east, and their scan links to the registers around them now run across half the strip, which the ECO has to rebuffer or restitch. The frozen table of this run listed five leg cells that the legalizer left in place and did not list the spare leaves, which sign-off counts as added to the tree once they clock registers; the script now writes it that way.

@@ -339,6 +339,13 @@ set busy_before [busy_clock_buffers $block]
 if {$route} {
     remove_fillers
 }
+# With ECO_TRIAL_ROUTE at 2 only the touched nets are routed again, and the
+# other wires, those of the clock tree included, stay as they are.
+if {$route == 2} {
+    source $::env(FASTROUTE_TCL)
+    source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
+    global_route -start_incremental
+}
 
 # Mirror about the strip centre
 # The output and leg registers go as far west of the centre as they stood
@@ -514,16 +521,6 @@ foreach name $busy_before {
     }
 }
 puts "Clock buffers left clocking nothing: [llength $idle_buffers]"
-set file [open $results/frozen.toml w]
-puts $file "# Written by flow/tcl/eco_move_trial.tcl for this trial's database; do not edit."
-puts $file "\[frozen\]"
-puts $file "start = \"[string map [list $::env(LDC_ROOT)/ {}] $results]/6_0_eco_input.odb\""
-puts $file "keep = \[\"ports\", \"logic\", \"clock_tree\", \"placement\", \"outline\"\]"
-set except [list u_return_merge/out_* u_return_merge/leg_*]
-lappend except {*}[dict keys $leg_cells] {*}$idle_buffers
-puts $file "except = \[[join [lmap name $except {format {"%s"} [string map {\\ \\\\} $name]}] {, }]\]"
-puts $file "reason = \"the ECO moves the response pins to the west end of the north edge, and the response output and leg registers with the leg's buffers and inverters west, and joins the registers to the spare leaves that the base tree holds for them; the [llength $idle_buffers] clock buffers that clocked only those registers stay in place with nothing to clock\""
-close $file
 set file [open $record w]
 puts $file [join $records \n]
 close $file
@@ -554,7 +551,45 @@ foreach inst [$block getInsts] {
 puts [format "Moved cells: %d of %d standard cells (%.2f%%)" $moved $standard [expr {100.0 * $moved / $standard}]]
 puts "Of them buffers and inverters of the leg: $path_cells"
 
-if {$route} {
+set file [open $results/frozen.toml w]
+puts $file "# Written by flow/tcl/eco_move_trial.tcl for this trial's database; do not edit."
+puts $file "\[frozen\]"
+puts $file "start = \"[string map [list $::env(LDC_ROOT)/ {}] $results]/6_0_eco_input.odb\""
+puts $file "keep = \[\"ports\", \"logic\", \"clock_tree\", \"placement\", \"outline\"\]"
+# Leg cells that the legalizer left where they stood are not listed, and
+# the spare leaves, which clocked only their dummy loads before, count as
+# joining the tree.
+set except [list u_return_merge/out_* u_return_merge/leg_* spare_leaf_*]
+foreach name [dict keys $leg_cells] {
+    if {[dict get $before $name] ne [[dict get $leg_cells $name] getLocation]} {
+        lappend except $name
+    }
+}
+lappend except {*}$idle_buffers
+puts $file "except = \[[join [lmap name $except {format {"%s"} [string map {\\ \\\\} $name]}] {, }]\]"
+puts $file "reason = \"the ECO moves the response pins to the west end of the north edge, and the response output and leg registers with the leg's buffers and inverters west, and joins the registers to the spare leaves that the base tree holds for them; the [llength $idle_buffers] clock buffers that clocked only those registers stay in place with nothing to clock\""
+close $file
+
+if {$route == 2} {
+    puts "Nets on moved cells: [dict size $touched]"
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_trial_route_drc.rpt -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    write_db $results/6_eco_trial.odb
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $results/6_eco_trial.spef
+    file delete $::env(DESIGN_NAME).totCap
+} elseif {$route} {
     # The whole top is routed again. An incremental global route of the
     # nets on the moved registers took about 45 minutes at 4 threads, and
     # the detailed route after it had 15,329 violations at 40% of its first

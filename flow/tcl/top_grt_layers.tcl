@@ -7,3 +7,10 @@
 # keeps the platform's setting from the floorplan.
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
+
+# The base route skips ORFS's slew and setup repair on global routes. The
+# repair stage does that work again on fresh global routes of the routed
+# top, and in top run 21, with the partitions' slew limits, the base's pass
+# had inserted 542 buffers in 35 minutes and then spent over 45 minutes on
+# one group of nets, routing globally again after each repeater.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1

@@ -39,16 +39,21 @@ Top run 20 came out otherwise than runs 17 to 19, which ran the same flow on ano
 
 ## Partition views and flat timing
 
-The partition's Liberty views come from OpenROAD's `write_timing_model`, which gives each input one setup and one hold value, taken at one input slew, and no slew limit. The top's repair and sign-off therefore never looked at the slew at a partition's input, and on top run 20 half of the 2,312 partition inputs see over 86 ps at SS, a tenth over 453 ps and the worst 1.3 ns, on nets that run to several partitions. Flat timing sees what that slew costs inside the partition.
+The partition's Liberty views come from OpenROAD's `write_timing_model`. Three things in that model differ from what the partition sees at the top, and each made the top's sign-off optimistic at the partitions' edges, where our own flat timing of both levels fails on top run 20:
 
-From commit 56a577b, `flow/tcl/abstract.tcl` writes each view at input slews of 0, 20, 40, 80, 160 and 320 ps and without driving cells, and `flow/view_tables.py` merges them into setup and hold tables indexed by the pin's own slew, with 320 ps as each input's limit. Timed on top run 20 with sign-off's netlist and parasitics:
+- Each input gets one setup and one hold value, taken at one input slew, and no slew limit. On top run 20 half of the 2,312 partition inputs see over 86 ps at SS, a tenth over 453 ps and the worst 1.3 ns.
+- The constraints' derates (5% OCV, 10% on the SRAMs) are left out of every arc. At the top the partition's clock-to-output arcs are derated like any cell, but its setup and hold values are not: 10 to 13 ps of hold and about 11 ps of setup lost at FF, 17 to 23 ps and 17 ps at SS.
+- The clock pin is taken at an ideal slew, while the top's tree brings it 117 to 122 ps at the outer partitions (about 20 ps at the inner ones), which delays the partition's own tree by about 15 ps.
 
-| | single-value views (signed off) | slew-table views | flat, own check |
+`flow/tcl/abstract.tcl` now writes each view at input slews of 0 to 320 ps and at clock slews of 0 and 130 ps, reads each input's worst setup and hold slack with and without the derates, and `flow/view_tables.py` merges all of it into setup and hold tables indexed by the clock pin's and the input's own slew, shifted by the lost derate, with 320 ps as each input's limit, and clock-to-output tables indexed by the clock pin's slew (commits 56a577b and 3de28b1, `doc/flow.rst`). Timed on top run 20 with sign-off's netlist and parasitics (`runs/top_20_release.rst`):
+
+| | single-value views (signed off) | views of commit 3de28b1 | flat, own check |
 |---|---|---|---|
-| setup at SS | +3.7 ps | -146.1 ps (TNS -985.6 ps) | -152.1 ps (TNS -1,079.1 ps) |
-| hold at FF across the edges | +17.0 ps | +16.3 ps | -10.8 ps |
+| setup at SS across the edges | +3.7 ps | -144.7 ps | -152.1 ps (TNS -1,079.1 ps) |
+| hold at FF across the edges | +17.0 ps | -4.9 ps | -10.8 ps (TNS -1,067.8 ps) |
+| hold at FF, register paths across the edges | | +20.0 ps | +17.1 ps |
 
-The tables close the setup gap. The hold gap stays: the views take the partition's clock at an ideal slew, while the outer partitions' clock pins see 117 to 122 ps at FF, and a trial that indexed the views by the clock's slew too read +6.3 ps of hold (and -121.4 ps of setup), so that is not the whole cause, and the rest was not traced. In the next build the top's repair has to meet the 320 ps limit at the partitions' inputs, and its sign-off then times those edges through the tables.
+The views now follow flat timing to within 3 to 7 ps. The worst hold crossing is a port path, `mram3_rdata[172]` into partition 3, whose hold value at the pin was 110.7 ps in the old view against 139.1 ps flat. No top has yet been signed off on these views: top run 21 builds on them and had not finished when this README was written (below).
 
 ## What is closed and what is open
 
