@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began, by work
      - About 265 flops moved by the ECO add about 126 fF to clock leaves sized for their own clusters; with no clock buffer added or resized, slew passes 60 ps and the port registers drift out of the skew window.
      - serious
      - The base clock tree has spare leaf drive at both landing sites; a trial of the ECO script on the base database proves slew and skew.
-     - ECO move trials on the top (``runs/top_eco_move_trial.rst``). On the tree-stage database of run 9, with no spare leaves, the moved registers' clock slew reached 368 ps at the typical corner against 60 ps. The base tree now holds 23 spare ``BUFx12`` leaves on four trunks at the landing sites (``flow/tcl/spare_leaves.tcl``, top run 11); on that tree's database, with estimated parasitics, the slew at the moved registers was 53.7 ps at the typical corner and the port registers stayed within 34.5 ps of the mean (30.5 to 40.5 ps over the three corners, against 47 ps). The trial on the routed top of run 11 was stopped unfinished in its detailed route; that on the routed base of top run 13, which routes the whole top afresh after the move, was stopped in its global route, still removing overflow after 40 congestion iterations (about 55 minutes). Open
+     - ECO move trials on the top (``runs/top_eco_move_trial.rst``). On the tree-stage database of run 9, with no spare leaves, the moved registers' clock slew reached 368 ps at the typical corner against 60 ps. The base tree now holds 23 spare ``BUFx12`` leaves on four trunks at the landing sites (``flow/tcl/spare_leaves.tcl``, top run 11); on that tree's database, with estimated parasitics, the slew at the moved registers was 53.7 ps at the typical corner and the port registers stayed within 34.5 ps of the mean (30.5 to 40.5 ps over the three corners, against 47 ps). The trial on the routed top of run 11 was stopped unfinished in its detailed route; that on the routed base of top run 13, which routes the whole top afresh after the move, was stopped in its global route, still removing overflow after 40 congestion iterations (about 55 minutes). With the pins and the leg's buffers moved as well, the trial on the routed base of top run 20 routed the whole top afresh with 0 overflow and 0 violations: the moved registers' clock slew was 47.5 ps at the typical corner (57.2 ps at SS), but sign-off's clocks check of the moved database failed on port skew (55.5 ps at SS against 47.15 ps, at unmoved ingress registers) and on 85.5 ps of clock slew at register-block pins whose clock wires the trial had routed afresh, and its electrical check on the moved registers' scan wiring. Open
    * - R9
      - With bumps on a 50 um grid the top's share of the drop allowed about 1.1 W/mm2 while the SRAMs near the centre reached 1 W/mm2; the partition's share was mostly unused.
      - serious

@@ -93,6 +93,14 @@ def arcs(lines):
     return found
 
 
+def table_head(indent, name, template, indexes, rows):
+    """A table's lines up to its closing brace, which stays the model's own"""
+    lines = [f"{indent}{name}({template}) {{"]
+    lines += [f'{indent}  index_{number}("{index}");' for number, index in enumerate(indexes, 1)]
+    lines.append(f'{indent}  values({", ".join(chr(34) + row + chr(34) for row in rows)});')
+    return lines
+
+
 def read_offsets(path):
     """pin -> {clock slew: {timing type: shift}}"""
     offsets = {}
@@ -202,22 +210,17 @@ def main():
             indent = match.group(1)
             rows = [", ".join(f"{table[key] + offset:.5f}" for table in tables) for offset in shift[key]]
             if offsets is None:
-                merged.append(f"{indent}{match.group(2)}_constraint({TEMPLATE}) {{")
+                merged += table_head(indent, f"{match.group(2)}_constraint", TEMPLATE, [index], rows)
             else:
-                merged.append(f"{indent}{match.group(2)}_constraint({CLOCK_TEMPLATE}) {{")
-                merged.append(f'{indent}  index_1("{clock_index}");')
-            merged.append(f'{indent}  index_{1 if offsets is None else 2}("{index}");')
-            merged.append(f'{indent}  values({", ".join(chr(34) + row + chr(34) for row in rows)});')
+                merged += table_head(indent, f"{match.group(2)}_constraint", CLOCK_TEMPLATE, [clock_index, index], rows)
             skip = 1
             continue
         if (match := ARC.match(line)) and (key := (pin, related, kind, match.group(2))) in outputs:
             indent = match.group(1)
             template, load_index, values = outputs[key]
             output_templates[template] = load_index
-            merged.append(f"{indent}{match.group(2)}(clock_{template}) {{")
-            merged.append(f'{indent}  index_1("{clock_index}");')
-            merged.append(f'{indent}  index_2("{load_index}");')
-            merged.append(f'{indent}  values("{values}", "{second[key][2]}");')
+            merged += table_head(indent, match.group(2), f"clock_{template}", [clock_index, load_index],
+                                 [values, second[key][2]])
             skip = 2
             continue
         merged.append(line)

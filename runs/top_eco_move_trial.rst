@@ -128,6 +128,10 @@ moved registers above 60 ps            0          0          0          0       
 response output registers, insertion   720-760    759-789    536-575    568-594    433-471    459-485
 ====================================== ========== ========== ========== ========== ========== ==========
 
+.. image:: ../doc/images/shale_ldc_eco_trial.png
+
+The moved top (picture from ``flow/tcl/picture_boxes.tcl`` and ``flow/picture.py`` on the trial's database): the return merge's cells in orange, the moved leg now west of the centre.
+
 The spare leaves drive the moved registers within the limit: 47.5 ps at the typical corner against 60 ps, each leaf with 24 registers and 24 to 30 fF. Sign-off's clock, slew and frozen checks on the moved database (``signoff run signoff/shale_ldc_eco_trial.toml --only clocks,electrical,frozen``) read::
 
     FAIL  clocks       11 of 16 items passed
@@ -141,3 +145,5 @@ The spare leaves drive the moved registers within the limit: 47.5 ps at the typi
             fail listed: 5 frozen.except names that match no change: u_return_merge/place14419, ...
 
 None of the clock failures is at a moved register. The 22 pins over 60 ps are register-block clock pins, whose wires this trial routed afresh with the rest of the top. The port registers' spread grew from 41.8 ps (run 20's sign-off) to 55.5 ps at SS, on unmoved ingress registers, and the mean at SS 10 ps later than in run 20 (724 against 714 ps), since the moved output registers are clocked 30 to 40 ps later on the spare leaves and their trunks than on their old leaves. The trial cannot tell how much of that comes from the fresh clock wiring. The electrical misses are the moved registers' scan wiring: their scan-enable inputs stay on the base's enable buffers in the east, and their scan links to the registers around them now run across half the strip, which the ECO has to rebuffer or restitch. The frozen table of this run listed five leg cells that the legalizer left in place and did not list the spare leaves, which sign-off counts as added to the tree once they clock registers; the script now writes it that way.
+
+To tell the move's share of the port skew from that of the fresh clock wiring, the same move was routed again keeping every wire that the move does not touch, the clock tree's included (``ECO_TRIAL_ROUTE=2``: ``global_route -start_incremental`` before the move, the wires of the 2,563 nets on moved cells removed, ``global_route -end_incremental``, then ``detailed_route``; variant ``routed_incremental``, three threads). The move and the incremental global route took under five minutes together, but the detailed route went over the whole top and converged more slowly than the fresh route: 18,091 violations after its first pass (44 minutes) and 5,360 after its second (43 minutes), against 16,130 and 1,958. It was stopped in its third pass, since it could not finish within the session and its 19 GB beside top run 21's route left the machine short of memory. So the share of the fresh clock wiring in the port skew is still unknown.

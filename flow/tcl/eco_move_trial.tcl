@@ -570,8 +570,8 @@ puts $file "except = \[[join [lmap name $except {format {"%s"} [string map {\\ \
 puts $file "reason = \"the ECO moves the response pins to the west end of the north edge, and the response output and leg registers with the leg's buffers and inverters west, and joins the registers to the spare leaves that the base tree holds for them; the [llength $idle_buffers] clock buffers that clocked only those registers stay in place with nothing to clock\""
 close $file
 
+puts "Nets on moved cells: [dict size $touched]"
 if {$route == 2} {
-    puts "Nets on moved cells: [dict size $touched]"
     foreach net [dict values $touched] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -579,24 +579,11 @@ if {$route == 2} {
         }
     }
     global_route -end_incremental
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_trial_route_drc.rpt -verbose 1
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement -verbose
-    write_db $results/6_eco_trial.odb
-
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $results/6_eco_trial.spef
-    file delete $::env(DESIGN_NAME).totCap
 } elseif {$route} {
-    # The whole top is routed again. An incremental global route of the
-    # nets on the moved registers took about 45 minutes at 4 threads, and
-    # the detailed route after it had 15,329 violations at 40% of its first
-    # pass when it was stopped (review R8). Every signal wire goes, global
-    # routing runs afresh with the flow's settings, and detailed routing
-    # follows.
-    puts "Nets on moved cells: [dict size $touched]"
+    # The whole top is routed again. Of run 20's routed base it took 11
+    # minutes of global and 90 of detailed routing at 4 threads, while the
+    # incremental route, which keeps the other wires, converged more slowly
+    # and was stopped in its third pass (review R8).
     set destroyed 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
@@ -613,6 +600,9 @@ if {$route == 2} {
     source $::env(FASTROUTE_TCL)
     source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
     global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+
+if {$route} {
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_trial_route_drc.rpt -verbose 1
     filler_placement $::env(FILL_CELLS)
     global_connect

@@ -8,9 +8,9 @@ The picture is the routed partition of run `partition_07_signoff_pass`; the rout
 
 ## Targets and results
 
-The latest figures of both levels come from top run 20 (`runs/top_20_release.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` at commit 78e4478 on a fresh clone with an empty build folder, end to end in one go, 4 hours 19 minutes on a machine of 15 cores. Both levels' `signoff` runs were then made again on that build at commit 6f84068, with the lock in place (the first runs had found none) and with the two pending rows of run 19 removed, under which nothing failed any more; those runs are recorded in `runs/signoff.csv`. Since 78e4478 the repository writes the partition's views differently (commit 56a577b, below), and no build has been made on those views yet, so `make signoff` at this commit will not give run 20's databases. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
+The latest figures of both levels come from top run 20 (`runs/top_20_release.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` at commit 78e4478 on a fresh clone with an empty build folder, end to end in one go, 4 hours 19 minutes on a machine of 15 cores. Both levels' `signoff` runs were then made again on that build at commit 6f84068, with the lock in place, and recorded in `runs/signoff.csv`. Since 78e4478 the repository writes the partition's views differently (commits 56a577b and 3de28b1, below) and builds the top's base route without ORFS's repair on global routes (commit 7975224), so `make signoff` at this commit will not give run 20's databases. Top run 21, the first on the new views, was stopped in the repair stage's first session, after its base route (`runs/top_21_partial.rst`). All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
 
-**Both levels are signed off by the `signoff` command: `SIGNOFF PASS ldc_partition: 27 passed` and `SIGNOFF PASS shale_ldc: 29 passed` (top run 20's databases, runs at commit 6f84068).** The top's sign-off times the partitions by their Liberty views, and those views are optimistic at the partitions' edges: our own flat timing of both levels fails, with setup -152.1 ps at SS on the very path that the top passes by 3.7 ps, and hold -10.8 ps at FF. The setup gap is traced to the views and mended in the repository, and the hold gap only in part; the top has not been rebuilt on the mended views, so the block's timing across the partition edges is not met.
+**The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`, runs at commit 6f84068), but the top's sign-off timed the partitions through Liberty views that were optimistic at the partitions' edges. Our own flat timing of both levels fails, with setup -152.1 ps at SS on the very path that the top passed by 3.7 ps, and hold -10.8 ps at FF. The causes are traced and the views mended: through the views written now, the same top reads -144.7 ps and -4.9 ps. The top has yet to be rebuilt and repaired against them.
 
 | target | specification | partition (`top_20_release`) | top (`top_20_release`, repair stage's database) |
 |---|---|---|---|
@@ -53,7 +53,7 @@ The partition's Liberty views come from OpenROAD's `write_timing_model`. Three t
 | hold at FF across the edges | +17.0 ps | -4.9 ps | -10.8 ps (TNS -1,067.8 ps) |
 | hold at FF, register paths across the edges | | +20.0 ps | +17.1 ps |
 
-The views now follow flat timing to within 3 to 7 ps. The worst hold crossing is a port path, `mram3_rdata[172]` into partition 3, whose hold value at the pin was 110.7 ps in the old view against 139.1 ps flat. No top has yet been signed off on these views: top run 21 builds on them and had not finished when this README was written (below).
+The views now follow flat timing to within 3 to 7 ps. The worst hold crossing is a port path, `mram3_rdata[172]` into partition 3, whose hold value at the pin was 110.7 ps in the old view against 139.1 ps flat. No top has yet been signed off on these views: top run 21 built its base on them and was stopped in the repair stage (below).
 
 ## What is closed and what is open
 
@@ -62,15 +62,18 @@ Closed, as of the commit that carries this README:
 - RTL freeze at commit 6eba026 (`runs/rtl_freeze.rst`), with one change after it: `current_declined` in the ingress queue is reset (commit 814b5a5), for the reset simulation's report.
 - `ldc_partition` from RTL to GDS, with scan (four chains), clock tree, routing, fill, an SLVT swap stage on the routed database, and its views for the top, one Liberty a corner from the routed database: SIGNOFF PASS in both modes at every corner (partition run 7's figures, repeated in top runs 14 and 17 to 20).
 - `shale_ldc` from RTL to GDS (top run 20): the ingress SRAMs facing a 30 um channel, scan (20 chains through both levels), the tree with the control clock gate moved up its driver chain, leaf buffers moved to registers that the tree builder left across an SRAM, spare clock leaves for the interface ECO, M5 straps at 2.7 um, global routing with 0 overflow, detailed routing with 0 violations, fill and GDS with the partitions' GDS merged in, then the repair stage on the routed database (`make top-eco`: hold at FF; clock leaves whose loads spread over 40 um split, slew and setup at SS on fresh global routes and the whole top routed again; hold at FF again and the whole top routed again; then the last repairs by threshold-voltage swaps). SIGNOFF PASS in both modes at every corner, timed through the partitions' single-value views.
-- `make signoff` from a clean checkout, end to end in one go (top run 20, 4 hours 19 minutes on 15 cores).
+- `make signoff` from a clean checkout, end to end in one go (top run 20 at commit 78e4478, 4 hours 19 minutes on 15 cores). At this commit the top's flow differs, and no run has yet gone through it end to end.
 - The bench passes from random and all-ones starts, on RTL and on the netlists; no mutant of the draw survives; coverage is in CI. The bench drives `scan_in` at random in every functional run, the assertion behind the scan multicycle paths in functional mode.
 - Own checks on the final netlists and layouts (`doc/own_checks.rst`): scan shift through all 20 chains of both levels (34,414 flops at the top), clean-read latency (6 register stages), the four-state reset simulation, the IR sum (0.35% + 1.99% = 2.34% against 2.5%), and channels, SLVT shares and pin sides pass.
+- Partition views that follow flat timing at the edges to within 3 to 7 ps: setup and hold tables by the input's and the clock pin's slew, shifted by the derates that the timing model leaves out (`flow/view_tables.py`, with its faults in `tests/cases/view_tables`).
+- The ECO trial on a routed top: pins, registers and the leg moved on top run 20's routed base and the whole top routed again with 0 overflow and 0 violations; the spare leaves keep the moved registers' clock slew at 47.5 ps at typical.
 - Flow stages, and the steps of the top's repair stage, are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
-- Flat timing of both levels (`make flat-timing`, top run 20): setup -152.1 ps at SS and hold -10.8 ps at FF across the partition edges, and hold -8.0 ps at SS at one top register. The slew-table views are committed and read -146.1 ps of setup on run 20's top, but neither level has been rebuilt on them, and the clock pin's slew is still outside the views (see above).
+- Flat timing of both levels (`make flat-timing`, top run 20): setup -152.1 ps at SS and hold -10.8 ps at FF across the partition edges, and hold -8.0 ps at SS at one top register. The views now written read -144.7 ps and -4.9 ps on the same top, within 3 to 7 ps of flat timing, so the top has to be repaired against them, above all by buffering the long nets into the partitions. Top run 21's base, routed on these views, reads -2,546 ps of setup at SS before repair, with 111 partition inputs over 320 ps.
+- Top run 21 (`runs/top_21_partial.rst`): its repair stage's hold session began at -1,196.6 ps at FF, against a clock leaf that joins one request-router register to ingress registers 70 um away (1.85 ns of clock slew). The leaf split, which the route session makes, has to act before the hold session, on the base tree. The route session now also carries the base's slew and setup repair on global routes, which no run has tried.
 - Partition utilization is 54.3% on the final database against 52% within 2 points: the tree's hold repair added about 3,000 buffers after the outline was sized at placement.
-- Design review R8: with the spare leaves, the ECO trial on the tree-stage database met the clock slew limit at the moved registers (53.7 ps at typical against 60 ps, with estimated parasitics) and kept the port registers within 34.5 ps of the mean (`runs/top_eco_move_trial.rst`). The trial on a routed top has no result: on run 11 its detailed route was stopped unfinished, and on run 13, routing the whole top afresh after the move, its global route was stopped while still removing overflow after 40 congestion iterations (about 55 minutes).
+- Design review R8: the ECO trial on top run 20's routed base, with the response pins, the 530 registers and the leg's buffers moved and the top routed afresh (0 overflow, 0 violations), shows the spare leaves driving the moved registers at 47.5 ps of clock slew at typical against 60 ps. Sign-off's clocks check of that database still fails: port skew 55.5 ps at SS against 47.15 ps, at unmoved ingress registers, with the mean 10 ps later than in the base, and 85.5 ps of clock slew at register-block pins whose clock wires the trial routed afresh. Its electrical check fails on the moved registers' scan enables and scan links, which the ECO has to rebuffer (`runs/top_eco_move_trial.rst`).
 - Hold at FF passes by 0.8 ps at the top, a thin margin that a rebuild can take away (top runs 17 and 18 missed by 2.9 ps).
 - Cell counts are above the plan's estimates; the locked cell ceilings (46,000 and 26,000) are met.
 
