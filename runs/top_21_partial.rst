@@ -43,7 +43,7 @@ against -74.9 ps in run 20. The worst endpoint, ``u_request_router.out_line[4]``
 What follows
 ------------
 
-- The leaf split has to act on the base tree (the tree step's hook), or at least before the hold session, so that no hold repair works against a leaf that the next session splits.
+- The leaf split now acts in the tree step's hook as well (``flow/tcl/cts_post.tcl``), repeated until no leaf is split or four times, before the tree's own hold repair. Run alone on this run's placed top (``do-4_1_cts`` on a copy of ``3_place.odb``, four threads), it split 25 leaves, then 8, then 2, and none in the fourth round, and the tree's hold repair inserted 2,978 buffers against 3,268. ``clknet_leaf_184_clk_regs`` ended in four leaves, the request-router register sharing the last with one ingress register 68 um away, since each split cuts at the median of the loads. The routed effect is not known: no run has routed such a tree yet.
 - The route session now carries the whole slew and setup repair of the base, which no run has tried yet; its own repair also runs inside an incremental global route and may meet the same slowness.
 - No top has been signed off on the new views.
 

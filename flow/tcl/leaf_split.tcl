@@ -83,14 +83,20 @@ proc leaf_split {block span_um} {
             error "leaf buffer [$buffer getName] has no input net"
         }
         set name [$net getName]
-        set new_net [odb::dbNet_create $block ${name}_split]
+        # A leaf split before keeps its first names, so a later split of the
+        # same leaf numbers its own
+        set suffix _split
+        for {set number 2} {[$block findNet $name$suffix] ne "NULL" || [$block findInst [$buffer getName]$suffix] ne "NULL"} {incr number} {
+            set suffix _split$number
+        }
+        set new_net [odb::dbNet_create $block $name$suffix]
         if {$new_net eq "NULL"} {
-            error "cannot make net ${name}_split"
+            error "cannot make net $name$suffix"
         }
         $new_net setSigType CLOCK
-        set new_buffer [odb::dbInst_create $block $master [$buffer getName]_split]
+        set new_buffer [odb::dbInst_create $block $master [$buffer getName]$suffix]
         if {$new_buffer eq "NULL"} {
-            error "cannot make buffer [$buffer getName]_split"
+            error "cannot make buffer [$buffer getName]$suffix"
         }
         [$new_buffer findITerm A] connect $parent
         [$new_buffer findITerm Y] connect $new_net
