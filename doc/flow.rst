@@ -117,7 +117,7 @@ Clock gates whose registers the tree clocks late move up their own driver chain 
 
 Before that, at the top, a leaf buffer that stands more than 30 um from the mean place of its registers moves there (``flow/tcl/leaf_buffers.tcl``, ``LEAF_BUFFER_REACH``), and the next legalization finds it a site. The tree builder places a leaf buffer between its parent and its cluster, and where a macro stands between them the buffer lands at the macro's edge: in top run 11 four of the control clock's leaf buffers stood in the channel between the ingress SRAMs, 40 to 60 um from their registers beyond the east SRAM, and those leaf nets had up to 116 ps of clock slew at the typical corner against 60. The core clock's leaves stood within 29 um of their registers and are left as built.
 
-At the top the hook also splits every leaf whose loads spread more than 40 um on either axis (``flow/tcl/leaf_split.tcl``, the split that the repair stage's route session makes), up to four rounds, since each split cuts at the median of the loads and an outlying register can stay in a wide half. In top run 21 the repair stage's first hold session, which runs before the route session, had begun at -1,196.6 ps against one such leaf. At the top the hook then adds spare leaves for the interface ECO (``flow/tcl/spare_leaves.tcl``, design review R8). The ECO moves the 530 response output and leg registers to their mirror images about the die's centre line and may not add or resize a clock buffer. The hook traces the registers from the ``tp_rsp_*`` ports, mirrors their places, sorts them west to east and cuts them into groups of 24 (``SPARE_LEAF_PINS``), and gives each group a ``BUFx12`` leaf at its centre with two ``INVx5`` dummy loads. Six leaves at a time hang on a ``BUFx12`` trunk at their centre, which takes the net two levels above the nearest register leaf, so that a spare leaf sits as deep in the tree as a register leaf. With leaves hung straight on the register leaves' parent nets, the moved registers came out up to 100 ps late.
+At the top the hook then adds spare leaves for the interface ECO (``flow/tcl/spare_leaves.tcl``, design review R8). The ECO moves the 530 response output and leg registers to their mirror images about the die's centre line and may not add or resize a clock buffer. The hook traces the registers from the ``tp_rsp_*`` ports, mirrors their places, sorts them west to east and cuts them into groups of 24 (``SPARE_LEAF_PINS``), and gives each group a ``BUFx12`` leaf at its centre with two ``INVx5`` dummy loads. Six leaves at a time hang on a ``BUFx12`` trunk at their centre, which takes the net two levels above the nearest register leaf, so that a spare leaf sits as deep in the tree as a register leaf. With leaves hung straight on the register leaves' parent nets, the moved registers came out up to 100 ps late.
 
 The same flow mode still mixes the corners for the control clock when the hook repairs hold: after repair the flow reports about -270 ps of hold on paths into the register block that one corner alone at the fast corner puts at -1.5 ps, so hold buffers are added there that sign-off does not need.
 

@@ -43,7 +43,12 @@ against -74.9 ps in run 20. The worst endpoint, ``u_request_router.out_line[4]``
 What follows
 ------------
 
-- The leaf split now acts in the tree step's hook as well (``flow/tcl/cts_post.tcl``), repeated until no leaf is split or four times, before the tree's own hold repair. Run alone on this run's placed top (``do-4_1_cts`` on a copy of ``3_place.odb``, four threads), it split 25 leaves, then 8, then 2, and none in the fourth round, and the tree's hold repair inserted 2,978 buffers against 3,268. ``clknet_leaf_184_clk_regs`` ended in four leaves, the request-router register sharing the last with one ingress register 68 um away, since each split cuts at the median of the loads. The routed effect is not known: no run has routed such a tree yet.
+- The leaf split was then put into the tree step's hook as well (commit 8af7910), repeated until no leaf is split or four times. Run alone on this run's placed top (``do-4_1_cts`` on a copy of ``3_place.odb``, four threads), it split 25 leaves, then 8, then 2, and none in a fourth round, and the tree's hold repair inserted 2,978 buffers against 3,268. ``clknet_leaf_184_clk_regs`` ended in four leaves, the request-router register sharing the last with one ingress register 68 um away, since each split cuts at the median of the loads. A third attempt (``make top-final top-eco`` at 8af7910, from the tree step, 07:11) then routed globally with 9 gcells of overflow (3 horizontal) after 67 congestion iterations, where the second attempt had reached 0, and ORFS's incremental global route after its power recovery, which does not allow congestion, stopped on it::
+
+      [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+      Error: global_route.tcl, 121 GRT-0116
+
+  The split in the tree step is taken out again, so that the base routes as in the second attempt; the numbering of repeated splits in ``flow/tcl/leaf_split.tcl`` stays. The broken leaf is thus still met by the repair stage's first hold session, and the next run has to split it before that session without breaking the base's global route.
 - The route session now carries the whole slew and setup repair of the base, which no run has tried yet; its own repair also runs inside an incremental global route and may meet the same slowness.
 - No top has been signed off on the new views.
 

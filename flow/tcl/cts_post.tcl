@@ -56,24 +56,9 @@ foreach entry $::sram_clock_pins {
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# The top's leaf buffers that stand far from their registers, and its
-# leaves whose registers spread too far
-# The split acts here and not only in the repair stage's route session,
-# since the hold session before that session repaired hold against such a
-# leaf: in top run 21 one request-router register 70 um from the leaf's
-# other registers saw 1.85 ns of clock slew on the routed base, and the
-# session began at -1,196.6 ps.
+# The top's leaf buffers that stand far from their registers
 if {[info exists ::env(LEAF_BUFFER_REACH)]} {
     source $::env(LDC_ROOT)/flow/tcl/leaf_buffers.tcl
-    source $::env(LDC_ROOT)/flow/tcl/leaf_split.tcl
-    set split_um [expr {[info exists ::env(LEAF_SPLIT_UM)] ? $::env(LEAF_SPLIT_UM) : 40}]
-    # A half can still span too far, as did that register's, so the split
-    # repeats, at most four times
-    for {set round 1} {$round <= 4} {incr round} {
-        if {![llength [leaf_split $block $split_um]]} {
-            break
-        }
-    }
 }
 source $::env(LDC_ROOT)/flow/tcl/clock_gate_balance.tcl
 
