@@ -39,4 +39,4 @@ top_20_release mend,shale_ldc,mend session trial on the second hold session's da
 top_eco_move_trial routed_leg,shale_ldc,ECO trial on top run 20's routed base: pins and leg moved, whole top routed again (clock checks only),,,,0,0,116423,,
 top_21_partial partition,ldc_partition,eco 6_final (signoff; as in run 20),16.5,0.0,4.4,0,0,17036,54.3,37449
 top_21_partial base,shale_ldc,base 6_final (new views; before repair; stopped in the repair stage's hold session),-2546.2,-99110.5,-1196.6,0,0,116423,,
-top_21_partial third,shale_ldc,5_1_grt with leaves split in the tree step (9 gcells overflow; stopped on GRT-0116),,,,9,,116423,,
+top_21_partial third,shale_ldc,5_1_grt with leaves split in the tree step (overflow 9; stopped on GRT-0116),,,,9,,116423,,

@@ -43,7 +43,7 @@ against -74.9 ps in run 20. The worst endpoint, ``u_request_router.out_line[4]``
 What follows
 ------------
 
-- The leaf split was then put into the tree step's hook as well (commit 8af7910), repeated until no leaf is split or four times. Run alone on this run's placed top (``do-4_1_cts`` on a copy of ``3_place.odb``, four threads), it split 25 leaves, then 8, then 2, and none in a fourth round, and the tree's hold repair inserted 2,978 buffers against 3,268. ``clknet_leaf_184_clk_regs`` ended in four leaves, the request-router register sharing the last with one ingress register 68 um away, since each split cuts at the median of the loads. A third attempt (``make top-final top-eco`` at 8af7910, from the tree step, 07:11) then routed globally with 9 gcells of overflow (3 horizontal) after 67 congestion iterations, where the second attempt had reached 0, and ORFS's incremental global route after its power recovery, which does not allow congestion, stopped on it::
+- The leaf split was then put into the tree step's hook as well (commit 8af7910), repeated until no leaf is split or four times. Run alone on this run's placed top (``do-4_1_cts`` on a copy of ``3_place.odb``, four threads), it split 25 leaves, then 8, then 2, and none in a fourth round, and the tree's hold repair inserted 2,978 buffers against 3,268. ``clknet_leaf_184_clk_regs`` ended in four leaves, the request-router register sharing the last with one ingress register 68 um away, since each split cuts at the median of the loads. A third attempt (``make top-final top-eco`` at 8af7910, from the tree step, 07:11) then routed globally with a total overflow of 9 (at most 3 on one horizontal edge) after 67 congestion iterations, where the second attempt had reached 0, and ORFS's incremental global route after its power recovery, which does not allow congestion, stopped on it::
 
       [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
       Error: global_route.tcl, 121 GRT-0116

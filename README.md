@@ -71,7 +71,7 @@ Closed, as of the commit that carries this README:
 
 Open (each in `signoff/pending` with its figure):
 - Flat timing of both levels (`make flat-timing`, top run 20): setup -152.1 ps at SS and hold -10.8 ps at FF across the partition edges, and hold -8.0 ps at SS at one top register. The views now written read -144.7 ps and -4.9 ps on the same top, within 3 to 7 ps of flat timing, so the top has to be repaired against them, above all by buffering the long nets into the partitions. Top run 21's base, routed on these views, reads -2,546 ps of setup at SS before repair, with 111 partition inputs over 320 ps.
-- Top run 21 (`runs/top_21_partial.rst`): its repair stage's hold session began at -1,196.6 ps at FF, against a clock leaf that joins one request-router register to ingress registers 70 um away (1.85 ns of clock slew). The route session splits such leaves, but only after that hold session. Splitting them in the tree step as well (35 leaves in three rounds on run 21's placed top) left the base's global route with 9 gcells of overflow, on which ORFS's incremental route after power recovery stopped (GRT-0116), so that split was taken out again and the leaf is still open. The route session now also carries the base's slew and setup repair on global routes, which no run has tried.
+- Top run 21 (`runs/top_21_partial.rst`): its repair stage's hold session began at -1,196.6 ps at FF, against a clock leaf that joins one request-router register to ingress registers 70 um away (1.85 ns of clock slew). The route session splits such leaves, but only after that hold session. Splitting them in the tree step as well (35 leaves in three rounds on run 21's placed top) left the base's global route with an overflow of 9, on which ORFS's incremental route after power recovery stopped (GRT-0116), so that split was taken out again and the leaf is still open. The route session now also carries the base's slew and setup repair on global routes, which no run has tried.
 - Partition utilization is 54.3% on the final database against 52% within 2 points: the tree's hold repair added about 3,000 buffers after the outline was sized at placement.
 - Design review R8: the ECO trial on top run 20's routed base, with the response pins, the 530 registers and the leg's buffers moved and the top routed afresh (0 overflow, 0 violations), shows the spare leaves driving the moved registers at 47.5 ps of clock slew at typical against 60 ps. Sign-off's clocks check of that database still fails: port skew 55.5 ps at SS against 47.15 ps, at unmoved ingress registers, with the mean 10 ps later than in the base, and 85.5 ps of clock slew at register-block pins whose clock wires the trial routed afresh. Its electrical check fails on the moved registers' scan enables and scan links, which the ECO has to rebuffer (`runs/top_eco_move_trial.rst`).
 - Hold at FF passes by 0.8 ps at the top, a thin margin that a rebuild can take away (top runs 17 and 18 missed by 2.9 ps).
