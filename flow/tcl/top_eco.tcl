@@ -143,6 +143,23 @@ if {$step eq "hold"} {
         puts [format "Control clock gate %.1f um from its driver %s: no repeater" $distance [$driver getName]]
     }
 
+    # Clock leaves whose loads spread widely are split before hold is
+    # repaired, not only in the route session: in top run 21 this session
+    # began at -1,196.6 ps against clknet_leaf_184_clk_regs, which joined
+    # one request-router register to ingress registers 70 um away (1.85 ns
+    # of clock slew at that register), and was repairing hold against that
+    # leaf. Each split cuts at the median of the loads, so a half can still
+    # span too far; the split repeats, at most four times. Split nets have
+    # no parasitics until the route session routes them; the second hold
+    # session repairs on their extracted wiring.
+    source $::env(LDC_ROOT)/flow/tcl/leaf_split.tcl
+    set split_um [expr {[info exists ::env(LEAF_SPLIT_UM)] ? $::env(LEAF_SPLIT_UM) : 40}]
+    for {set round 1} {$round <= 4} {incr round} {
+        if {![llength [leaf_split $block $split_um]]} {
+            break
+        }
+    }
+
     report_worst_slack -min
     report_tns -min
     repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
@@ -273,6 +290,19 @@ if {$step eq "rehold"} {
 remove_fillers
 report_worst_slack -max
 report_tns -max
+# The base carries no repair on global routes (flow/tcl/top_grt_layers.tcl),
+# so its longest nets reach this session unbuffered: in top run 21, 111
+# partition inputs were over their 320 ps limit on the routed base, the
+# worst at 3.03 ns, and setup read -2,546 ps at SS. Repair inside the
+# incremental global route below reroutes each net after every repeater,
+# which stalled ORFS's repair on such nets for over 45 minutes. So slew
+# and capacitance are first repaired on the routed parasitics, where the
+# long nets already have their real wires; the repeaters' own nets have
+# none yet, and the repair on global routes below judges them.
+repair_design -slew_margin 40 -cap_margin 30
+report_worst_slack -max
+report_tns -max
+detailed_placement
 # With the clock nets kept, one on a cell that the hold session added,
 # resized or moved is routed again with the rest, since its wires may miss
 # a pin
