@@ -172,8 +172,8 @@ top-final:
 	$(call orfs_stage,shale_ldc,finish)
 
 # Repair of the routed top (slew, setup, hold and the control clock gate's
-# clock wire) in the variant eco, one corner a session (hold, route, hold
-# again, then the last repairs with top-eco-touch), then ORFS's final report
+# clock wire) in the variant eco, one corner a session (clock leaves,
+# route, hold, then the last repairs with top-eco-touch), then ORFS's final report
 # and GDS from it (flow/tcl/top_eco.tcl). Each step is stamped with the
 # content of its inputs (scripts/stage_stamp.py step-check) and kept while
 # they stay the same, so that a build cut short resumes at the step it was
@@ -190,15 +190,15 @@ top-eco:
 	$(stamp) step-check $(ECO_ROUTE_STEP) || $(MAKE) --no-print-directory top-eco-sessions
 	$(MAKE) --no-print-directory top-eco-rehold
 
-# The hold and route sessions, from the routed base
+# The clock and route sessions, from the routed base
 top-eco-sessions:
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_0_eco_input.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_0_eco_input.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO)/6_0_eco_input.spef
-	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=fast TOP_ECO_STEP=hold \
-	    RUN_LOG_NAME_STEM=eco_hold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
+	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=fast TOP_ECO_STEP=clock \
+	    RUN_LOG_NAME_STEM=eco_clock run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow TOP_ECO_STEP=route \
 	    RUN_LOG_NAME_STEM=eco_route run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
 	$(stamp) step-record $(ECO_ROUTE_STEP)

@@ -3,17 +3,16 @@
 # one session the generated control clock mixes them, and hold repair there
 # saw misses of about 270 ps into the register block where the fast corner
 # alone has a few (top run 11), so the repair is split:
-#   TOP_ECO_STEP=hold, CORNERS=fast: a repeater on the control clock gate's
-#     clock wire, then hold repair on the routed parasitics; placed, not
-#     routed (6_0_eco_hold.odb)
+#   TOP_ECO_STEP=clock, CORNERS=fast: a repeater on the control clock
+#     gate's clock wire, and clock leaves whose loads spread widely are
+#     split (leaf_split.tcl); placed, not routed (6_0_eco_clock.odb)
 #   TOP_ECO_STEP=route, CORNERS=slow: optionally port registers clocked
-#     late move up the tree (port_clock.tcl), clock leaves whose loads spread widely
-#     are split (leaf_split.tcl), every signal wire goes (the clock
-#     tree's too, unless TOP_ECO_KEEP_CLOCK=1), a fresh global route,
-#     slew and setup repair on it, and a detailed route of the whole top
-#     (6_0_eco_routed.odb)
+#     late move up the tree (port_clock.tcl), slew repair on the routed
+#     parasitics, every signal wire goes (the clock tree's too, unless
+#     TOP_ECO_KEEP_CLOCK=1), a fresh global route, slew and setup repair
+#     on it, and a detailed route of the whole top (6_0_eco_routed.odb)
 #   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing, hold
-#     repair again, a fresh global route and a detailed route of the
+#     repair, a fresh global route and a detailed route of the
 #     whole top (6_0_eco_rehold.odb), after which top_touch.tcl makes the
 #     last repairs on the routed database and fills it (6_1_fill.odb, from
 #     which ORFS's final report and GDS follow)
@@ -22,14 +21,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
 set step $::env(TOP_ECO_STEP)
-if {$step eq "hold"} {
+if {$step eq "clock"} {
     load_design 6_0_eco_input.odb 6_0_eco_input.sdc
 } elseif {$step eq "route"} {
-    load_design 6_0_eco_hold.odb 6_0_eco_input.sdc
+    load_design 6_0_eco_clock.odb 6_0_eco_input.sdc
 } elseif {$step eq "rehold"} {
     load_design 6_0_eco_routed.odb 6_0_eco_input.sdc
 } else {
-    error "TOP_ECO_STEP must be hold, route or rehold, not $step"
+    error "TOP_ECO_STEP must be clock, route or rehold, not $step"
 }
 if {[llength $::env(CORNERS)] != 1} {
     error "the top's ECO runs one corner a session, not $::env(CORNERS)"
@@ -114,7 +113,7 @@ proc eco_clock_nets {block} {
 }
 set before [eco_snapshot $block]
 
-if {$step eq "hold"} {
+if {$step eq "clock"} {
     # A control clock gate far from its tree net gets a repeater. In top
     # run 11 it stood about 170 um from the net that clock_gate_balance.tcl
     # had moved it to, and at the routed top its clock pin had 0.38 ns of
@@ -143,15 +142,23 @@ if {$step eq "hold"} {
         puts [format "Control clock gate %.1f um from its driver %s: no repeater" $distance [$driver getName]]
     }
 
-    # Clock leaves whose loads spread widely are split before hold is
-    # repaired, not only in the route session: in top run 21 this session
-    # began at -1,196.6 ps against clknet_leaf_184_clk_regs, which joined
-    # one request-router register to ingress registers 70 um away (1.85 ns
-    # of clock slew at that register), and was repairing hold against that
-    # leaf. Each split cuts at the median of the loads, so a half can still
-    # span too far; the split repeats, at most four times. Split nets have
-    # no parasitics until the route session routes them; the second hold
-    # session repairs on their extracted wiring.
+    # Clock leaves whose loads spread over LEAF_SPLIT_UM (40 um by default)
+    # are split. Each split cuts at the median of the loads, so a half can
+    # still span too far; the split repeats, at most four times. On top
+    # run 21's routed base it split 25, 8, 2 and then no leaves.
+    #
+    # This session no longer repairs hold. Until top run 20 it did, on the
+    # routed base's parasitics, ahead of the route session; but that
+    # session routes every net afresh, and on top run 21's base the hold
+    # repair answered clock wires that the fresh route does not repeat:
+    # four clock nets of that base's detailed routing carry 12 to 18 kohm
+    # and 89 to 114 fF (clknet_leaf_184_clk_regs, clknet_leaf_1_clk_regs,
+    # clknet_4_0__leaf_clk_regs, clknet_3_7__leaf_ctrl_clk), against at
+    # most 46 fF on a fresh global route, and with them the session began
+    # at -1,196.6 ps, after the leaf split still at -603.7 ps over 1,938
+    # endpoints, inserted 8,529 hold buffers, and left the route session
+    # at -1,973 ps of setup at SS on the chains it had built. Hold is
+    # repaired in the rehold session, on the routing that stays.
     source $::env(LDC_ROOT)/flow/tcl/leaf_split.tcl
     set split_um [expr {[info exists ::env(LEAF_SPLIT_UM)] ? $::env(LEAF_SPLIT_UM) : 40}]
     for {set round 1} {$round <= 4} {incr round} {
@@ -162,19 +169,16 @@ if {$step eq "hold"} {
 
     report_worst_slack -min
     report_tns -min
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
-    report_worst_slack -min
-    report_tns -min
     remove_fillers
     detailed_placement
     check_placement -verbose
     global_connect
     # The nets to route again go to the route session, since it sees this
     # session's cells as they stand
-    set file [open $results/6_0_eco_hold_nets.txt w]
+    set file [open $results/6_0_eco_clock_nets.txt w]
     puts $file [join [dict keys [eco_touched_nets $block $before]] \n]
     close $file
-    write_db $results/6_0_eco_hold.odb
+    write_db $results/6_0_eco_clock.odb
     exit
 }
 
@@ -303,7 +307,7 @@ repair_design -slew_margin 40 -cap_margin 30
 report_worst_slack -max
 report_tns -max
 detailed_placement
-# With the clock nets kept, one on a cell that the hold session added,
+# With the clock nets kept, one on a cell that the clock session added,
 # resized or moved is routed again with the rest, since its wires may miss
 # a pin
 if {[info exists ::env(TOP_ECO_KEEP_CLOCK)] && $::env(TOP_ECO_KEEP_CLOCK)} {
@@ -311,7 +315,7 @@ if {[info exists ::env(TOP_ECO_KEEP_CLOCK)] && $::env(TOP_ECO_KEEP_CLOCK)} {
 } else {
     set clock_nets [dict create]
 }
-set file [open $results/6_0_eco_hold_nets.txt]
+set file [open $results/6_0_eco_clock_nets.txt]
 foreach name [split [string trim [read $file]] \n] {
     dict unset clock_nets $name
 }
