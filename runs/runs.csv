@@ -40,3 +40,8 @@ top_eco_move_trial routed_leg,shale_ldc,ECO trial on top run 20's routed base: p
 top_21_partial partition,ldc_partition,eco 6_final (signoff; as in run 20),16.5,0.0,4.4,0,0,17036,54.3,37449
 top_21_partial base,shale_ldc,base 6_final (new views; before repair; stopped in the repair stage's hold session),-2546.2,-99110.5,-1196.6,0,0,116423,,
 top_21_partial third,shale_ldc,5_1_grt with leaves split in the tree step (overflow 9; stopped on GRT-0116),,,,9,,116423,,
+top_22 route,shale_ldc,repair stage route session on run 21's base after 8529 first-session hold buffers (commit 75c296a),-546.0,-4054.6,,0,0,116423,,
+top_23 partition,ldc_partition,eco 6_final (views as in run 21),,,,0,0,17036,,
+top_23 base,shale_ldc,base 6_final (before repair),-2588.2,-67208.0,,0,0,116423,,
+top_23 route,shale_ldc,repair stage route session on global routes (commit 0aa041c),-175.0,-2370.4,,0,0,116423,,
+top_23 rehold,shale_ldc,rehold session after hold repair and a fresh global route (stopped in detailed route at 236 violations),,,-82.9,41,,116423,,

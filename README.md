@@ -8,7 +8,7 @@ The picture is the routed partition of run `partition_07_signoff_pass`; the rout
 
 ## Targets and results
 
-The latest figures of both levels come from top run 20 (`runs/top_20_release.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` at commit 78e4478 on a fresh clone with an empty build folder, end to end in one go, 4 hours 19 minutes on a machine of 15 cores. Both levels' `signoff` runs were then made again on that build at commit 6f84068, with the lock in place, and recorded in `runs/signoff.csv`. Since 78e4478 the repository writes the partition's views differently (commits 56a577b and 3de28b1, below) and builds the top's base route without ORFS's repair on global routes (commit 7975224), so `make signoff` at this commit will not give run 20's databases. Top run 21, the first on the new views, was stopped in the repair stage's first session, after its base route (`runs/top_21_partial.rst`). All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
+The latest figures of both levels come from top run 20 (`runs/top_20_release.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` at commit 78e4478 on a fresh clone with an empty build folder, end to end in one go, 4 hours 19 minutes on a machine of 15 cores. Both levels' `signoff` runs were then made again on that build at commit 6f84068, with the lock in place, and recorded in `runs/signoff.csv`. Since 78e4478 the repository writes the partition's views differently (commits 56a577b and 3de28b1, below) and builds the top's base route without ORFS's repair on global routes (commit 7975224), so `make signoff` at this commit will not give run 20's databases. Top run 21, the first on the new views, was stopped in the repair stage's first session, after its base route (`runs/top_21_partial.rst`). Top run 23, `make signoff` on a fresh clone at commit 75c296a with the repair stage of commit 0aa041c, was stopped in the repair stage's hold session (`runs/top_22_23_repair_stage.rst`). All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
 
 **The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`, runs at commit 6f84068), but the top's sign-off timed the partitions through Liberty views that were optimistic at the partitions' edges. Our own flat timing of both levels fails, with setup -152.1 ps at SS on the very path that the top passed by 3.7 ps, and hold -10.8 ps at FF. The causes are traced and the views mended: through the views written now, the same top reads -144.7 ps and -4.9 ps. The top has yet to be rebuilt and repaired against them.
 
@@ -53,7 +53,7 @@ The partition's Liberty views come from OpenROAD's `write_timing_model`. Three t
 | hold at FF across the edges | +17.0 ps | -4.9 ps | -10.8 ps (TNS -1,067.8 ps) |
 | hold at FF, register paths across the edges | | +20.0 ps | +17.1 ps |
 
-The views now follow flat timing to within 3 to 7 ps. The worst hold crossing is a port path, `mram3_rdata[172]` into partition 3, whose hold value at the pin was 110.7 ps in the old view against 139.1 ps flat. No top has yet been signed off on these views: top run 21 built its base on them and was stopped in the repair stage (below).
+The views now follow flat timing to within 3 to 7 ps. The worst hold crossing is a port path, `mram3_rdata[172]` into partition 3, whose hold value at the pin was 110.7 ps in the old view against 139.1 ps flat. No top has yet been signed off on these views: top runs 21 to 23 built their bases on them and were stopped in the repair stage (below).
 
 ## What is closed and what is open
 
@@ -61,7 +61,7 @@ Closed, as of the commit that carries this README:
 - Specification, plan, ECC code and design review (`doc/`), Murphi models (`make model`), the whole RTL, the self-checking bench and reference model.
 - RTL freeze at commit 6eba026 (`runs/rtl_freeze.rst`), with one change after it: `current_declined` in the ingress queue is reset (commit 814b5a5), for the reset simulation's report.
 - `ldc_partition` from RTL to GDS, with scan (four chains), clock tree, routing, fill, an SLVT swap stage on the routed database, and its views for the top, one Liberty a corner from the routed database: SIGNOFF PASS in both modes at every corner (partition run 7's figures, repeated in top runs 14 and 17 to 20).
-- `shale_ldc` from RTL to GDS (top run 20): the ingress SRAMs facing a 30 um channel, scan (20 chains through both levels), the tree with the control clock gate moved up its driver chain, leaf buffers moved to registers that the tree builder left across an SRAM, spare clock leaves for the interface ECO, M5 straps at 2.7 um, global routing with 0 overflow, detailed routing with 0 violations, fill and GDS with the partitions' GDS merged in, then the repair stage on the routed database (`make top-eco`: hold at FF; clock leaves whose loads spread over 40 um split, slew and setup at SS on fresh global routes and the whole top routed again; hold at FF again and the whole top routed again; then the last repairs by threshold-voltage swaps). SIGNOFF PASS in both modes at every corner, timed through the partitions' single-value views.
+- `shale_ldc` from RTL to GDS (top run 20): the ingress SRAMs facing a 30 um channel, scan (20 chains through both levels), the tree with the control clock gate moved up its driver chain, leaf buffers moved to registers that the tree builder left across an SRAM, spare clock leaves for the interface ECO, M5 straps at 2.7 um, global routing with 0 overflow, detailed routing with 0 violations, fill and GDS with the partitions' GDS merged in, then the repair stage on the routed database (`make top-eco` as run 20 ran it: hold at FF; clock leaves whose loads spread over 40 um split, slew and setup at SS on fresh global routes and the whole top routed again; hold at FF again and the whole top routed again; then the last repairs by threshold-voltage swaps). SIGNOFF PASS in both modes at every corner, timed through the partitions' single-value views.
 - `make signoff` from a clean checkout, end to end in one go (top run 20 at commit 78e4478, 4 hours 19 minutes on 15 cores). At this commit the top's flow differs, and no run has yet gone through it end to end.
 - The bench passes from random and all-ones starts, on RTL and on the netlists; no mutant of the draw survives; coverage is in CI. The bench drives `scan_in` at random in every functional run, the assertion behind the scan multicycle paths in functional mode.
 - Own checks on the final netlists and layouts (`doc/own_checks.rst`): scan shift through all 20 chains of both levels (34,414 flops at the top), clean-read latency (6 register stages), the four-state reset simulation, the IR sum (0.35% + 1.99% = 2.34% against 2.5%), and channels, SLVT shares and pin sides pass.
@@ -71,7 +71,7 @@ Closed, as of the commit that carries this README:
 
 Open (each in `signoff/pending` with its figure):
 - Flat timing of both levels (`make flat-timing`, top run 20): setup -152.1 ps at SS and hold -10.8 ps at FF across the partition edges, and hold -8.0 ps at SS at one top register. The views now written read -144.7 ps and -4.9 ps on the same top, within 3 to 7 ps of flat timing, so the top has to be repaired against them, above all by buffering the long nets into the partitions. Top run 21's base, routed on these views, reads -2,546 ps of setup at SS before repair, with 111 partition inputs over 320 ps.
-- Top run 21 (`runs/top_21_partial.rst`): its repair stage's hold session began at -1,196.6 ps at FF, against a clock leaf that joins one request-router register to ingress registers 70 um away (1.85 ns of clock slew). The route session splits such leaves, but only after that hold session. Splitting them in the tree step as well (35 leaves in three rounds on run 21's placed top) left the base's global route with an overflow of 9, on which ORFS's incremental route after power recovery stopped (GRT-0116), so that split was taken out again and the leaf is still open. The route session now also carries the base's slew and setup repair on global routes, which no run has tried.
+- The top's repair stage on the new views (top runs 21 to 23, `runs/top_21_partial.rst`, `runs/top_22_23_repair_stage.rst`). The base's detailed route leaves three or four spread clock leaves with 15 to 18 kohm and 90 to 117 fF of wire (the median clock net has 1.2 kohm), which put -2,588 ps of setup and -715 ps of hold on the base. The repair stage now splits those leaves first and repairs no hold on the base (commit 0aa041c), and first repairs slew on the routed wiring (commit 75c296a). In top run 23 the route session then ended at -175.0 ps of setup at SS (TNS -2,370.4 ps), on 49 endpoints of the write bus into the partitions (`u_partition0/wr_data[16]`), routed with 0 violations. Its rehold session repaired hold from -60.7 ps to +20.0 ps with 745 buffers, but then routes the whole top afresh: that global route overflowed by 41, hold read -82.9 ps on it, and the detailed route stalled above 200 violations. Hold has to be repaired on the routes that are kept, and the write bus needs its own repair.
 - Partition utilization is 54.3% on the final database against 52% within 2 points: the tree's hold repair added about 3,000 buffers after the outline was sized at placement.
 - Design review R8: the ECO trial on top run 20's routed base, with the response pins, the 530 registers and the leg's buffers moved and the top routed afresh (0 overflow, 0 violations), shows the spare leaves driving the moved registers at 47.5 ps of clock slew at typical against 60 ps. Sign-off's clocks check of that database still fails: port skew 55.5 ps at SS against 47.15 ps, at unmoved ingress registers, with the mean 10 ps later than in the base, and 85.5 ps of clock slew at register-block pins whose clock wires the trial routed afresh. Its electrical check fails on the moved registers' scan enables and scan links, which the ECO has to rebuffer (`runs/top_eco_move_trial.rst`).
 - Hold at FF passes by 0.8 ps at the top, a thin margin that a rebuild can take away (top runs 17 and 18 missed by 2.9 ps).
@@ -87,7 +87,7 @@ Tools needed, all on the machine image: the `signoff` command (the project's sig
 | `make signoff` | both levels from RTL to GDS, then the `signoff` command at each level and our own checks (hours) |
 | `make bench`, `make mutants`, `make unit`, `make model` | the bench checks, mutants, unit benches and Murphi models |
 | `make partition-views`, `make top-final` | each level through the flow; `doc/flow.rst` lists every target |
-| `make top-eco`, `make top-eco-rehold`, `make top-eco-touch`, `make eco-trial` | the top's repair stage on the routed database (part of `make signoff`; each of its steps is kept while its inputs stay the same), the stage from its second hold session or from its last repairs, and the trial of the interface ECO's register move |
+| `make top-eco`, `make top-eco-rehold`, `make top-eco-touch`, `make eco-trial` | the top's repair stage on the routed database (part of `make signoff`; each of its steps is kept while its inputs stay the same), the stage from its hold session or from its last repairs, and the trial of the interface ECO's register move |
 | `make own-checks`, `make own-checks-selftest`, `make layout-checks-selftest` | our own checks and their bad-input self-tests |
 
 The build goes to `build/`. Run records are in `runs/` (`runs/runs.csv`, `runs/signoff.csv` and one `.rst` a run).
