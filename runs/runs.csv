@@ -44,4 +44,4 @@ top_22 route,shale_ldc,repair stage route session on run 21's base after 8529 fi
 top_23 partition,ldc_partition,eco 6_final (views as in run 21),,,,0,0,17036,,
 top_23 base,shale_ldc,base 6_final (before repair),-2588.2,-67208.0,,0,0,116423,,
 top_23 route,shale_ldc,repair stage route session on global routes (commit 0aa041c),-175.0,-2370.4,,0,0,116423,,
-top_23 rehold,shale_ldc,rehold session after hold repair and a fresh global route (stopped in detailed route at 236 violations),,,-82.9,41,,116423,,
+top_23 rehold,shale_ldc,rehold session after hold repair and a fresh global route (stopped in detailed route at 208 violations after 16 passes),,,-82.9,41,,116423,,

@@ -50,7 +50,7 @@ Run 23's route session ended 175 ps short at ``u_partition0/wr_data[16]``, with 
 Rehold session
 --------------
 
-On the route session's extracted wiring, hold at FF began at -60.7 ps over 3,661 endpoints in run 23 (-60.4 ps over 3,336 in run 22), and repair inserted 745 hold buffers (827 in run 22) to a slack of +20.0 ps. The session then routes the whole top afresh, and that global route ended with an overflow of 41 (64 in run 22), where the route session's had none. On those routes hold read -82.9 ps again (TNS -11.6 ns), so most of the repair was undone by the new routes. The detailed route then stalled above 200 violations: run 23 stood at 236 in its 14th pass at 14:16, run 22 at 468.
+On the route session's extracted wiring, hold at FF began at -60.7 ps over 3,661 endpoints in run 23 (-60.4 ps over 3,336 in run 22), and repair inserted 745 hold buffers (827 in run 22) to a slack of +20.0 ps. The session then routes the whole top afresh, and that global route ended with an overflow of 41 (64 in run 22), where the route session's had none. On those routes hold read -82.9 ps again (TNS -11.6 ns), so most of the repair was undone by the new routes. The detailed route then converged slowly. Run 23 stood at 236 violations after its 13th pass and at 208 after its 16th, about 7 minutes a pass, when it was stopped. Run 22 stood at 468.
 
 Diagnosis and what follows
 --------------------------

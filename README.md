@@ -71,7 +71,7 @@ Closed, as of the commit that carries this README:
 
 Open (each in `signoff/pending` with its figure):
 - Flat timing of both levels (`make flat-timing`, top run 20): setup -152.1 ps at SS and hold -10.8 ps at FF across the partition edges, and hold -8.0 ps at SS at one top register. The views now written read -144.7 ps and -4.9 ps on the same top, within 3 to 7 ps of flat timing, so the top has to be repaired against them, above all by buffering the long nets into the partitions. Top run 21's base, routed on these views, reads -2,546 ps of setup at SS before repair, with 111 partition inputs over 320 ps.
-- The top's repair stage on the new views (top runs 21 to 23, `runs/top_21_partial.rst`, `runs/top_22_23_repair_stage.rst`). The base's detailed route leaves three or four spread clock leaves with 15 to 18 kohm and 90 to 117 fF of wire (the median clock net has 1.2 kohm), which put -2,588 ps of setup and -715 ps of hold on the base. The repair stage now splits those leaves first and repairs no hold on the base (commit 0aa041c), and first repairs slew on the routed wiring (commit 75c296a). In top run 23 the route session then ended at -175.0 ps of setup at SS (TNS -2,370.4 ps), on 49 endpoints of the write bus into the partitions (`u_partition0/wr_data[16]`), routed with 0 violations. Its rehold session repaired hold from -60.7 ps to +20.0 ps with 745 buffers, but then routes the whole top afresh: that global route overflowed by 41, hold read -82.9 ps on it, and the detailed route stalled above 200 violations. Hold has to be repaired on the routes that are kept, and the write bus needs its own repair.
+- The top's repair stage on the new views (top runs 21 to 23, `runs/top_21_partial.rst`, `runs/top_22_23_repair_stage.rst`). The base's detailed route leaves three or four spread clock leaves with 15 to 18 kohm and 90 to 117 fF of wire (the median clock net has 1.2 kohm), which put -2,588 ps of setup and -715 ps of hold on the base. The repair stage now splits those leaves first and repairs no hold on the base (commit 0aa041c), and first repairs slew on the routed wiring (commit 75c296a). In top run 23 the route session then ended at -175.0 ps of setup at SS (TNS -2,370.4 ps), on 49 endpoints of the write bus into the partitions (`u_partition0/wr_data[16]`), routed with 0 violations. Its rehold session repaired hold from -60.7 ps to +20.0 ps with 745 buffers, but then routes the whole top afresh: that global route overflowed by 41, hold read -82.9 ps on it, and its detailed route was still at 208 violations after 16 passes when the run was stopped. Hold has to be repaired on the routes that are kept, and the write bus needs its own repair.
 - Partition utilization is 54.3% on the final database against 52% within 2 points: the tree's hold repair added about 3,000 buffers after the outline was sized at placement.
 - Design review R8: the ECO trial on top run 20's routed base, with the response pins, the 530 registers and the leg's buffers moved and the top routed afresh (0 overflow, 0 violations), shows the spare leaves driving the moved registers at 47.5 ps of clock slew at typical against 60 ps. Sign-off's clocks check of that database still fails: port skew 55.5 ps at SS against 47.15 ps, at unmoved ingress registers, with the mean 10 ps later than in the base, and 85.5 ps of clock slew at register-block pins whose clock wires the trial routed afresh. Its electrical check fails on the moved registers' scan enables and scan links, which the ECO has to rebuffer (`runs/top_eco_move_trial.rst`).
 - Hold at FF passes by 0.8 ps at the top, a thin margin that a rebuild can take away (top runs 17 and 18 missed by 2.9 ps).
