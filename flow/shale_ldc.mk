@@ -37,8 +37,15 @@ export SYNTH_ARGS = -noabc
 # Four partitions with 10 um channels along the south edge, a band of port
 # buffers under them and the top region above. The sizes are derived in the
 # flow document.
-export DIE_AREA = 0 0 722.142 162.54
-export CORE_AREA = 0.54 0.54 721.602 162.0
+# The top region is 5.4 um taller than the first floorplan's: at the ingress
+# SRAMs, which block M1 to M4 over partition 0's west half, every wire from
+# partition 0's pins there crosses eastwards on M6 over the SRAMs or in the
+# 2.28 um gap under them. In top run 23 the global route sent 73 of those
+# nets around the whole partition, up to 630 um of wire for pins under
+# 130 um apart (setup -1,476.8 ps at SS), and with that path blocked it
+# overflowed by 126.
+export DIE_AREA = 0 0 722.142 167.94
+export CORE_AREA = 0.54 0.54 721.602 167.4
 export FOOTPRINT_TCL = $(LDC_ROOT)/flow/tcl/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

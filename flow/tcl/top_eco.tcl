@@ -11,9 +11,10 @@
 #     parasitics, every signal wire goes (the clock tree's too, unless
 #     TOP_ECO_KEEP_CLOCK=1), a fresh global route, slew and setup repair
 #     on it, and a detailed route of the whole top (6_0_eco_routed.odb)
-#   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing, hold
-#     repair, a fresh global route and a detailed route of the
-#     whole top (6_0_eco_rehold.odb), after which top_touch.tcl makes the
+#   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing (for
+#     the log), every signal wire goes, a fresh global route, hold repair
+#     on it, and a detailed route of the whole top from those routes
+#     (6_0_eco_rehold.odb), after which top_touch.tcl makes the
 #     last repairs on the routed database and fills it (6_1_fill.odb, from
 #     which ORFS's final report and GDS follow)
 # The first two read the routed base's own parasitics (6_0_eco_input.spef).
@@ -39,7 +40,8 @@ if {[llength $::env(CORNERS)] != 1} {
 set_dont_use $::env(DONT_USE_CELLS)
 if {$step eq "rehold"} {
     # The route session's wiring has no parasitics yet: extract it as
-    # ORFS's final report does
+    # ORFS's final report does, so that the log gives its hold slack
+    # before the fresh global route
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $results/6_0_eco_routed.spef
@@ -183,15 +185,48 @@ if {$step eq "clock"} {
 }
 
 if {$step eq "rehold"} {
-    # Hold at the fast corner on the route session's own extracted wiring.
-    # In top run 13 the route session came last and had taken the clock
-    # nets' wires too: 234 scan links missed hold by up to 20 ps where the
-    # hold session, on the base routing, had met them. In top run 14 this
-    # session began at -54.4 ps over 444 endpoints and ended at -6.1 ps
-    # over 8 once routed, with a 10 ps margin; the margin is now 20 ps.
+    # Hold at the fast corner, repaired on fresh global routes inside an
+    # incremental global route, as the route session repairs setup, and
+    # the whole top then routed in detail from those routes.
+    # Until top run 23 this session repaired hold on the route session's
+    # extracted wiring and then routed the whole top afresh: in run 23 it
+    # took hold from -60.7 ps over 3,661 endpoints to +20.0 ps with 745
+    # buffers, but legalization moved cells on 11,582 nets, the fresh
+    # global route overflowed by 41 gcells and on it hold read -82.9 ps
+    # again, and its detailed route stood at 208 violations after 16 passes.
+    # Before that (top run 14) the touched nets alone were routed by an
+    # incremental global route from the guides stored in the database,
+    # which claim more room than the routes they came from: congestion,
+    # detours of about 700 um, and a detailed route stopped at a million
+    # violations. Here the global route is fresh, its hold reading is
+    # logged against the extracted one, and only the repair's own nets are
+    # routed again before the detailed route.
     remove_fillers
     report_worst_slack -min
     report_tns -min
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+        $net clearGuides
+    }
+    puts "ECO: wires and global routes of $destroyed nets removed"
+    source $::env(FASTROUTE_TCL)
+    source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    estimate_parasitics -global_routing
+    report_worst_slack -min
+    report_tns -min
+    global_route -start_incremental
+    # In top run 14 this session began at -54.4 ps over 444 endpoints and
+    # ended at -6.1 ps over 8 once routed, with a 10 ps margin; the margin
+    # is 20 ps.
     repair_timing -hold -hold_margin 20 -max_buffer_percent 10 -verbose
     report_worst_slack -min
     report_tns -min
@@ -222,33 +257,8 @@ if {$step eq "rehold"} {
     check_placement -verbose
     global_connect
     puts "ECO: [dict size [eco_touched_nets $block $before]] nets on added, resized or moved cells"
-    # Every signal wire and global route goes, the clock tree's too, and
-    # the whole top is routed globally afresh and then in detail, as the
-    # route session does. In top run 14 this session routed the touched
-    # nets by an incremental global route instead: begun from the guides
-    # stored in the database, which claim more room than the routes they
-    # came from, it finished with congestion where the route session's own
-    # global route had none, and sent nets of hold buffers on detours of
-    # about 700 um for pins about 54 um apart (slew up to 3.2 ns, setup
-    # -2351.9 ps at SS). Its incremental detailed route had passed a
-    # million violations at 60% of its first pass when it was stopped.
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-        $net clearGuides
-    }
-    puts "ECO: wires and global routes of $destroyed nets removed"
-    source $::env(FASTROUTE_TCL)
-    source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
-    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-    # Hold, slew and capacitance on the new global routes, for the log
+    global_route -end_incremental -allow_congestion
+    # Hold, slew and capacitance on the final global routes, for the log
     estimate_parasitics -global_routing
     report_worst_slack -min
     report_tns -min
