@@ -140,7 +140,9 @@ The top is synthesized with the partition as a black box (its Liberty view), and
 - ``flow/tcl/top_regions.tcl`` holds the return merge (the merge register and the 930 cells in front of it, found as the fan-in of the ``merge_*`` flops) in a 60 um wide region at the centre of the top region, before global placement. ``improve_placement`` does not keep cells in their regions, so the top runs detailed placement without it (``ENABLE_DPO = 0``).
 - ``flow/tcl/top_pins.tcl`` then puts the write channel over the ingress SRAMs and the channel, the write responses, credits and read requests from there to the centre of the north edge, ``clk`` at its centre and the responses over its east 200 um. Each ``mram<p>`` port stands on M5 straight under the matching pin of partition *p*. Control, reset and scan pins go on M6 on the west edge, above the west partition, so that they cross the SRAMs on a layer that the SRAMs leave free.
 
-With partitions of 171.612 x 100.98 um the die is 722.142 x 162.54 um (4.44:1): 4 x 171.612 + 3 x 10 = 716.4 um of partitions plus 2.3 um at each end and the 0.54 um core margin, and 0.54 + 5.4 + 100.98 + 55.08 + 0.54 um from south to north. The top region above the partitions is 55.08 um.
+With partitions of 171.612 x 100.98 um the die is 722.142 x 167.94 um (4.30:1): 4 x 171.612 + 3 x 10 = 716.4 um of partitions plus 2.3 um at each end and the 0.54 um core margin, and 0.54 + 5.4 + 100.98 + 60.48 + 0.54 um from south to north. The top region above the partitions is 60.48 um.
+
+Until top run 23 the top region was 55.08 um (die 722.142 x 162.54 um), which left 2.28 um between partition 0's pin edge and the ingress SRAMs above it. The SRAMs block M1 to M4, so every wire from the partition's pins under them crosses eastwards on M6 over the SRAMs, in that gap, or in the band of rows above the SRAMs. In run 23's repair stage the fresh global route sent 73 nets of those pins around the whole partition, through the channel to partition 1, under the partition and up the die's west edge, and the detailed route followed with 22 nets of 560 to 630 um for pins 44 to 124 um apart (``doc/images/shale_ldc_run23_detours.png``). Setup at SS read -175.0 ps on the global routes and -1,476.8 ps on the extracted wiring, with slews up to 3.2 ns. With that path closed by an obstruction west of the partition, the same global route overflowed by 126 gcells. Top run 20, with the same floorplan, had no such net, so the crossing was at its limit rather than over it. The extra 5.4 um go to the gap, which is now 7.66 um and adds about 260 horizontal tracks across the SRAMs.
 
 The top's grid (``flow/tcl/top_pdn.tcl``) has the partition's rails and M5 and M6 straps in the top region and the channels, and M7 straps (0.544 um, 10.8 um pitch) over the whole die, the partitions included. A macro grid on each partition only adds the vias from those straps to its M6 pins. Given M7 straps of its own, that grid cut the core's straps at the partition's edge and left each partition on an island of the grid, which the flow gate found (top run 3). M8 and M9 straps (1.6 um, 6.4 um pitch, 1.6 um apart) carry the supply to the bumps. V8 arrays get a cut pitch of 0.114 um, since the default arrays break the wide-metal spacing. The bumps stand on a 40 um grid from 20 um off the die's corner, VDD and VSS alternating, each a 16 um pad. ``scripts/bump_sources.tcl`` writes their source points on the M9 straps under each pad into ``signoff/shale_ldc.bumps.toml`` (36 bumps a net, 440 and 460 points), and ``make bump-sources-check`` writes it again from the floorplan and compares. The flow's own drop analysis is left out at the top (``PWR_NETS_VOLTAGES`` empty), since it would feed the grid over every M9 strap. The rows in the channels between partitions are only 5.9 um long, so at the 5.4 um M5 pitch one strap of each net crosses them and their 18 nm rails are fed from one end: the drop at the head of the centre channel is 3.3% against the top's 2% (top run 11). The top's M5 straps therefore stand at a 2.7 um pitch, so that two of each net cross every channel row: on the routed base of top run 13 the drop is 1.99%, at the partitions' own supply nodes, and the worst standard cell, at the head of the centre channel, is at 1.2%. The top routes up to M7. Global routing holds back 10% of M5 to M7 rather than the platform's 25% (``flow/tcl/top_grt_layers.tcl``, set before global routing so that placement keeps the platform's setting); at 25% global routing after the tree overflowed by 133 gcells on M6 over the east ingress SRAM, the only horizontal layer free there (top run 11). The same hook leaves out ORFS's slew and setup repair on global routes (``SKIP_INCREMENTAL_REPAIR``), which the repair stage repeats on fresh global routes of the routed top: on the new partition views it stalled in top run 21, routing globally again after each repeater of one long net.
 
@@ -173,7 +175,7 @@ Repair on the routed database
 
 ``flow/tcl/eco_vt_swap.tcl`` (``make partition-vt-eco``, part of ``partition-views``) reads the routed partition with its extracted parasitics and gives every cell on a setup path within 5 ps of missing at the slow corner its SLVT twin. The twins share footprint and pins, so no wire changes, and ORFS's final report and GDS are made again from the result in the variant ``eco``, whose database, netlist and GDS are the partition's final ones. On partition run 7 it swapped seven cells and took the worst setup slack from -12.9 ps to +16.5 ps.
 
-``flow/tcl/top_eco.tcl`` (``make top-eco``, part of ``make signoff``) repairs the routed top in the variant ``eco``, one corner a session, since with both corners loaded the generated control clock mixes them (top run 11). Each session first sets ORFS's cells to leave alone, as ORFS's own steps do. The clock session, with the fast corner alone, puts a repeater in front of the control clock gate if the tree step left it more than 60 um from its driver, and splits every clock leaf whose loads spread more than 40 um on either axis (``flow/tcl/leaf_split.tcl``: the leaf buffer moves to the centre of one half and a buffer of the same master on the same input net takes the other), up to four times, since a half can still spread too far. Until top run 21 this session also repaired hold on the routed base's parasitics; but the route session routes every net afresh, and on run 21's base four clock nets of the detailed routing carried 89 to 114 fF (at most 46 fF on a fresh global route), against which that repair inserted 8,529 hold buffers and left -1,973 ps of setup at SS, so hold is now repaired only on the routing that stays. With the slow corner alone the route session repairs slew on the routed parasitics first (the base has no repair on global routes, and its longest nets would otherwise be repaired inside the incremental global route, one reroute a repeater: on run 21's base this pass inserted 2,218 buffers on 1,686 nets and took setup from -2,546 to -1,264 ps), removes every signal wire, the clock nets' too, routes every net globally afresh, repairs slew and setup on those routes with margins of 40% and 25 ps, and routes the whole top again in detail. With the fast corner alone once more the rehold session extracts that routing, repairs hold on it with a 20 ps margin, legalizes only the cells that repair added or resized (the others stand firm meanwhile; where a cell finds no free site in the legalizer's default window of 500 sites and 100 rows, as one hold buffer did in top run 17, the cells still illegal get a second try within 60 um), removes every signal wire and global route, routes the whole top globally afresh and then in detail; ``make top-eco-rehold`` restarts from this session when its inputs changed. Two options are off by default, since they failed in top run 14: ``TOP_ECO_KEEP_CLOCK=1`` keeps the clock nets' wires through the routes (the global router left those nets without routes, so they had no parasitics and repair stopped on GRT-0232), and ``PORT_CLOCK_PS`` moves port registers clocked that much after the mean one level up the tree (``flow/tcl/port_clock.tcl``; the base's arrivals do not hold after the full routes). In top run 14 this session routed the nets it touched by an incremental global route begun from the guides stored in the database, which claim more room than the routes they came from: it finished with congestion where the route session's global route had none, and sent hold-buffer nets on detours of about 700 um (setup -2.35 ns, slew up to 3.2 ns); it also legalized the whole top, which moved cells on 4,751 nets. Hence the fresh global route and the firm cells. Cheaper ways were tried in top run 13 and failed: repair on the routed parasitics (the nets that repair made had none, and the routed result was 150 ps worse than repair's own figure), on global routes read back from the routed database (they reach only some pins of many nets, ``RSZ-0074``), and on placement estimates (60 ps optimistic). ORFS's final report and GDS follow in the variant, whose database, netlist and GDS are the top's final ones.
+``flow/tcl/top_eco.tcl`` (``make top-eco``, part of ``make signoff``) repairs the routed top in the variant ``eco``, one corner a session, since with both corners loaded the generated control clock mixes them (top run 11). Each session first sets ORFS's cells to leave alone, as ORFS's own steps do. The clock session, with the fast corner alone, puts a repeater in front of the control clock gate if the tree step left it more than 60 um from its driver, and splits every clock leaf whose loads spread more than 40 um on either axis (``flow/tcl/leaf_split.tcl``: the leaf buffer moves to the centre of one half and a buffer of the same master on the same input net takes the other), up to four times, since a half can still spread too far. Until top run 21 this session also repaired hold on the routed base's parasitics; but the route session routes every net afresh, and on run 21's base four clock nets of the detailed routing carried 89 to 114 fF (at most 46 fF on a fresh global route), against which that repair inserted 8,529 hold buffers and left -1,973 ps of setup at SS, so hold is now repaired only on the routing that stays. With the slow corner alone the route session repairs slew on the routed parasitics first (the base has no repair on global routes, and its longest nets would otherwise be repaired inside the incremental global route, one reroute a repeater: on run 21's base this pass inserted 2,218 buffers on 1,686 nets and took setup from -2,546 to -1,264 ps), removes every signal wire, the clock nets' too, routes every net globally afresh, repairs slew and setup on those routes with margins of 40% and 25 ps, and routes the whole top again in detail. With the fast corner alone once more the rehold session extracts that routing for the log, removes every signal wire and global route, routes the whole top globally afresh, repairs hold on those routes with a 20 ps margin inside an incremental global route, legalizes only the cells that repair added or resized (the others stand firm meanwhile; where a cell finds no free site in the legalizer's default window of 500 sites and 100 rows, as one hold buffer did in top run 17, the cells still illegal get a second try within 60 um), routes the repair's nets globally and then the whole top in detail; ``make top-eco-rehold`` restarts from this session when its inputs changed. Until top run 23 it repaired hold on the extracted wiring and then routed the top from scratch: in run 23 that global route overflowed by 41, read hold at -82.9 ps again after a repair to +20.0 ps, and its detailed route stood at 208 violations after 16 passes. Two options are off by default, since they failed in top run 14: ``TOP_ECO_KEEP_CLOCK=1`` keeps the clock nets' wires through the routes (the global router left those nets without routes, so they had no parasitics and repair stopped on GRT-0232), and ``PORT_CLOCK_PS`` moves port registers clocked that much after the mean one level up the tree (``flow/tcl/port_clock.tcl``; the base's arrivals do not hold after the full routes). In top run 14 this session routed the nets it touched by an incremental global route begun from the guides stored in the database, which claim more room than the routes they came from: it finished with congestion where the route session's global route had none, and sent hold-buffer nets on detours of about 700 um (setup -2.35 ns, slew up to 3.2 ns); it also legalized the whole top, which moved cells on 4,751 nets. Hence the fresh global route and the firm cells. Cheaper ways were tried in top run 13 and failed: repair on the routed parasitics (the nets that repair made had none, and the routed result was 150 ps worse than repair's own figure), on global routes read back from the routed database (they reach only some pins of many nets, ``RSZ-0074``), and on placement estimates (60 ps optimistic). ORFS's final report and GDS follow in the variant, whose database, netlist and GDS are the top's final ones.
 
 ``flow/tcl/top_touch.tcl`` (``make top-eco-touch``, the last step of ``make top-eco``) makes the last repairs on the routed top by threshold-voltage swaps alone: a cell's SLVT, LVT and RVT twins share its footprint and pins, so no cell and no wire moves, and one extraction serves its four sessions, one corner each. With the slow corner alone it extracts the routing, and the leaf buffer of a port register clocked more than 45 ps after the mean of the port registers takes its SLVT twin (one as early before the mean, its RVT twin); this comes first, since it moves those registers' clocks and so their hold. With the fast corner alone, cells on data paths that miss hold or come within 5 ps, and the registers that launch them, take their next slower twin, for up to four passes. Then, at an endpoint still missing hold, where every cell of the data path is RVT already, the capture side is tried: the capture register's SLVT twin (another hold time), kept if it meets hold there, otherwise whichever of it and the SLVT twin of its clock leaf (an earlier capture clock) gives the endpoint the most slack; a swap stands only if the design's worst hold slack is no worse and its total negative hold slack is closer to 0. With the slow corner alone again, a hold swap that now stands on a setup miss goes back (for a clock leaf, a miss at any register on it); cells on data paths that miss setup or come within 5 ps take their SLVT twin; at an endpoint still missing setup the launching register takes its SLVT twin, and its clock leaf too where the register alone does not meet setup (an earlier launch), under the same rule; and the drivers of standard-cell pins over 310 ps of slew, at their inputs or outputs, take their SLVT twin. Fill follows. A launch-side swap moves hold the other way, so a last session with the fast corner alone undoes one where a register that it concerns has a hold miss at a data pin or output. ORFS's final report and GDS follow. A detailed route of the changed nets alone around the other wires stops on this top: in top run 15 it counted over half a million violations, and in top run 20's trial of a session that put repeaters on two nets before the last repairs, it kept the other wires but stopped on pins of the east ingress SRAM without an access point (``DRT-1231``), a new pin each time one pin's net was routed again. On the trial of the second hold session on top run 14's database (hold margin 15 ps, the flow's is 20 ps; ``runs/top_15_release.rst``) its first version, in two sessions, took hold at FF from -15.0 ps to +0.4 ps (43 swaps) and setup at SS from -52.7 ps to +0.7 ps (23 swaps), swapped 3 drivers for slew, one of the two pins over the limit staying at 329 ps, and the leaf buffer of ``u_clock_reset.passed`` (49.0 ps after the mean); those figures are the session's own, on its extraction.
 

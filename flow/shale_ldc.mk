@@ -66,6 +66,10 @@ export SCAN_FIRST_CHAIN = 16
 export PRE_GLOBAL_PLACE_TCL = $(LDC_ROOT)/flow/tcl/top_regions.tcl
 # improve_placement ignores regions and moved 30 merge cells out of theirs.
 export ENABLE_DPO = 0
+# Cells outside the merge must leave its 60 um wide region, and from its
+# middle the legalizer's default reach of 500 sites (27 um) is too short: in
+# top run 24 three of them found no site (DPL-0036).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 100}
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/tcl/supplies.tcl

@@ -11,10 +11,10 @@
 #     parasitics, every signal wire goes (the clock tree's too, unless
 #     TOP_ECO_KEEP_CLOCK=1), a fresh global route, slew and setup repair
 #     on it, and a detailed route of the whole top (6_0_eco_routed.odb)
-#   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing (for
-#     the log), every signal wire goes, a fresh global route, hold repair
-#     on it, and a detailed route of the whole top from those routes
-#     (6_0_eco_rehold.odb), after which top_touch.tcl makes the
+#   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing, hold
+#     repair on it, every signal wire goes, a fresh global route, a second
+#     hold repair on it, and a detailed route of the whole top from those
+#     routes (6_0_eco_rehold.odb), after which top_touch.tcl makes the
 #     last repairs on the routed database and fills it (6_1_fill.odb, from
 #     which ORFS's final report and GDS follow)
 # The first two read the routed base's own parasitics (6_0_eco_input.spef).
@@ -40,8 +40,7 @@ if {[llength $::env(CORNERS)] != 1} {
 set_dont_use $::env(DONT_USE_CELLS)
 if {$step eq "rehold"} {
     # The route session's wiring has no parasitics yet: extract it as
-    # ORFS's final report does, so that the log gives its hold slack
-    # before the fresh global route
+    # ORFS's final report does
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $results/6_0_eco_routed.spef
@@ -112,6 +111,33 @@ proc eco_clock_nets {block} {
         }
     }
     return $kept
+}
+# Legalization of the cells that repair added or resized, the others
+# standing firm meanwhile. In top run 14 legalizing the whole top here moved
+# cells on 4,751 nets, 41 hold buffers having been added. In top run 17 one
+# hold buffer, u_return_merge/hold23381, found no free site within the
+# legalizer's default window (500 sites, 100 rows) among the firm cells and
+# the session stopped on DPL-0036, so the cells still illegal then take the
+# nearest free site within 60 um.
+proc eco_legalize {block before} {
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+                [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    if {[catch {detailed_placement} message]} {
+        puts "ECO: legalization failed ($message); again within 60 um"
+        detailed_placement -max_displacement 60
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
 }
 set before [eco_snapshot $block]
 
@@ -185,25 +211,30 @@ if {$step eq "clock"} {
 }
 
 if {$step eq "rehold"} {
-    # Hold at the fast corner, repaired on fresh global routes inside an
-    # incremental global route, as the route session repairs setup, and
-    # the whole top then routed in detail from those routes.
-    # Until top run 23 this session repaired hold on the route session's
-    # extracted wiring and then routed the whole top afresh: in run 23 it
-    # took hold from -60.7 ps over 3,661 endpoints to +20.0 ps with 745
-    # buffers, but legalization moved cells on 11,582 nets, the fresh
-    # global route overflowed by 41 gcells and on it hold read -82.9 ps
-    # again, and its detailed route stood at 208 violations after 16 passes.
-    # Before that (top run 14) the touched nets alone were routed by an
+    # Hold at the fast corner: repaired on the route session's extracted
+    # wiring, then the whole top routed globally afresh, a bounded second
+    # repair on those routes inside an incremental global route, and a
+    # detailed route of the whole top from them.
+    # In top run 23 the first repair alone took hold from -60.7 ps over
+    # 3,661 endpoints to +20.0 ps with 745 buffers, and the fresh global
+    # route then read -82.9 ps again. Hold repair inside the incremental
+    # route alone, tried on run 23's routed database, took hold on fresh
+    # global routes from -65.7 ps to -38.2 ps in 670 iterations and then
+    # stalled there with TNS at -3.7 ns, inserting and removing thousands
+    # of buffers, so that repair comes second and stops at 1,000
+    # iterations. In top run 14 the touched nets alone were routed by an
     # incremental global route from the guides stored in the database,
     # which claim more room than the routes they came from: congestion,
     # detours of about 700 um, and a detailed route stopped at a million
-    # violations. Here the global route is fresh, its hold reading is
-    # logged against the extracted one, and only the repair's own nets are
-    # routed again before the detailed route.
+    # violations.
     remove_fillers
     report_worst_slack -min
     report_tns -min
+    repair_timing -hold -hold_margin 20 -max_buffer_percent 10 -verbose
+    report_worst_slack -min
+    report_tns -min
+    eco_legalize $block $before
+    puts "ECO: [dict size [eco_touched_nets $block $before]] nets on added, resized or moved cells"
     set destroyed 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
@@ -223,40 +254,12 @@ if {$step eq "rehold"} {
     estimate_parasitics -global_routing
     report_worst_slack -min
     report_tns -min
+    set before [eco_snapshot $block]
     global_route -start_incremental
-    # In top run 14 this session began at -54.4 ps over 444 endpoints and
-    # ended at -6.1 ps over 8 once routed, with a 10 ps margin; the margin
-    # is 20 ps.
-    repair_timing -hold -hold_margin 20 -max_buffer_percent 10 -verbose
+    repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -max_iterations 1000 -verbose
     report_worst_slack -min
     report_tns -min
-    # Only the cells that repair added or resized are legalized: the others
-    # stand firm meanwhile. In top run 14 legalization here moved cells on
-    # 4,751 nets, 41 hold buffers having been added.
-    set held {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-                [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            $inst setPlacementStatus FIRM
-            lappend held $inst
-        }
-    }
-    # In top run 17 one hold buffer, u_return_merge/hold23381, found no
-    # free site within the legalizer's default window (500 sites, 100
-    # rows) among the firm cells, and the session stopped on DPL-0036. The
-    # cells still illegal then take the nearest free site within 60 um;
-    # the others stay firm.
-    if {[catch {detailed_placement} message]} {
-        puts "ECO: legalization failed ($message); again within 60 um"
-        detailed_placement -max_displacement 60
-    }
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_connect
-    puts "ECO: [dict size [eco_touched_nets $block $before]] nets on added, resized or moved cells"
+    eco_legalize $block $before
     global_route -end_incremental -allow_congestion
     # Hold, slew and capacitance on the final global routes, for the log
     estimate_parasitics -global_routing
