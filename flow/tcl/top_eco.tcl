@@ -12,9 +12,8 @@
 #     TOP_ECO_KEEP_CLOCK=1), a fresh global route, slew and setup repair
 #     on it, and a detailed route of the whole top (6_0_eco_routed.odb)
 #   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing, hold
-#     repair on it, every signal wire goes, a fresh global route, a second
-#     hold repair on it, and a detailed route of the whole top from those
-#     routes (6_0_eco_rehold.odb), after which top_touch.tcl makes the
+#     repair, a fresh global route and a detailed route of the
+#     whole top (6_0_eco_rehold.odb), after which top_touch.tcl makes the
 #     last repairs on the routed database and fills it (6_1_fill.odb, from
 #     which ORFS's final report and GDS follow)
 # The first two read the routed base's own parasitics (6_0_eco_input.spef).
@@ -112,33 +111,6 @@ proc eco_clock_nets {block} {
     }
     return $kept
 }
-# Legalization of the cells that repair added or resized, the others
-# standing firm meanwhile. In top run 14 legalizing the whole top here moved
-# cells on 4,751 nets, 41 hold buffers having been added. In top run 17 one
-# hold buffer, u_return_merge/hold23381, found no free site within the
-# legalizer's default window (500 sites, 100 rows) among the firm cells and
-# the session stopped on DPL-0036, so the cells still illegal then take the
-# nearest free site within 60 um.
-proc eco_legalize {block before} {
-    set held {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-                [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-            $inst setPlacementStatus FIRM
-            lappend held $inst
-        }
-    }
-    if {[catch {detailed_placement} message]} {
-        puts "ECO: legalization failed ($message); again within 60 um"
-        detailed_placement -max_displacement 60
-    }
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_connect
-}
 set before [eco_snapshot $block]
 
 if {$step eq "clock"} {
@@ -211,30 +183,62 @@ if {$step eq "clock"} {
 }
 
 if {$step eq "rehold"} {
-    # Hold at the fast corner: repaired on the route session's extracted
-    # wiring, then the whole top routed globally afresh, a bounded second
-    # repair on those routes inside an incremental global route, and a
-    # detailed route of the whole top from them.
-    # In top run 23 the first repair alone took hold from -60.7 ps over
-    # 3,661 endpoints to +20.0 ps with 745 buffers, and the fresh global
-    # route then read -82.9 ps again. Hold repair inside the incremental
-    # route alone, tried on run 23's routed database, took hold on fresh
-    # global routes from -65.7 ps to -38.2 ps in 670 iterations and then
-    # stalled there with TNS at -3.7 ns, inserting and removing thousands
-    # of buffers, so that repair comes second and stops at 1,000
-    # iterations. In top run 14 the touched nets alone were routed by an
-    # incremental global route from the guides stored in the database,
-    # which claim more room than the routes they came from: congestion,
-    # detours of about 700 um, and a detailed route stopped at a million
-    # violations.
+    # Hold at the fast corner on the route session's own extracted wiring.
+    # In top run 13 the route session came last and had taken the clock
+    # nets' wires too: 234 scan links missed hold by up to 20 ps where the
+    # hold session, on the base routing, had met them. In top run 14 this
+    # session began at -54.4 ps over 444 endpoints and ended at -6.1 ps
+    # over 8 once routed, with a 10 ps margin; the margin is now 20 ps.
+    # Repair on fresh global routes inside an incremental route, as the
+    # route session repairs setup, was tried on top run 23's routed
+    # database: it took hold from -65.7 ps to -38.2 ps in 670 iterations
+    # and then went on inserting and removing buffers, TNS stuck at
+    # -3.7 ns, for over 1,000 more until it was stopped. Neither
+    # -max_iterations nor -max_passes stopped the same loop in a repair on
+    # placement estimates of run 23's base.
     remove_fillers
     report_worst_slack -min
     report_tns -min
     repair_timing -hold -hold_margin 20 -max_buffer_percent 10 -verbose
     report_worst_slack -min
     report_tns -min
-    eco_legalize $block $before
+    # Only the cells that repair added or resized are legalized: the others
+    # stand firm meanwhile. In top run 14 legalization here moved cells on
+    # 4,751 nets, 41 hold buffers having been added.
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
+                [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    # In top run 17 one hold buffer, u_return_merge/hold23381, found no
+    # free site within the legalizer's default window (500 sites, 100
+    # rows) among the firm cells, and the session stopped on DPL-0036. The
+    # cells still illegal then take the nearest free site within 60 um;
+    # the others stay firm.
+    if {[catch {detailed_placement} message]} {
+        puts "ECO: legalization failed ($message); again within 60 um"
+        detailed_placement -max_displacement 60
+    }
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
     puts "ECO: [dict size [eco_touched_nets $block $before]] nets on added, resized or moved cells"
+    # Every signal wire and global route goes, the clock tree's too, and
+    # the whole top is routed globally afresh and then in detail, as the
+    # route session does. In top run 14 this session routed the touched
+    # nets by an incremental global route instead: begun from the guides
+    # stored in the database, which claim more room than the routes they
+    # came from, it finished with congestion where the route session's own
+    # global route had none, and sent nets of hold buffers on detours of
+    # about 700 um for pins about 54 um apart (slew up to 3.2 ns, setup
+    # -2351.9 ps at SS). Its incremental detailed route had passed a
+    # million violations at 60% of its first pass when it was stopped.
     set destroyed 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
@@ -251,17 +255,7 @@ if {$step eq "rehold"} {
     source $::env(FASTROUTE_TCL)
     source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
     global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-    estimate_parasitics -global_routing
-    report_worst_slack -min
-    report_tns -min
-    set before [eco_snapshot $block]
-    global_route -start_incremental
-    repair_timing -hold -hold_margin 15 -max_buffer_percent 5 -max_iterations 1000 -verbose
-    report_worst_slack -min
-    report_tns -min
-    eco_legalize $block $before
-    global_route -end_incremental -allow_congestion
-    # Hold, slew and capacitance on the final global routes, for the log
+    # Hold, slew and capacitance on the new global routes, for the log
     estimate_parasitics -global_routing
     report_worst_slack -min
     report_tns -min
