@@ -61,11 +61,24 @@ if {$step eq "clock"} {
     if {![file exists $results/6_0_touch.spef]} {
         error "extraction wrote no $results/6_0_touch.spef"
     }
+    # Port constraints as sign-off sets them
+    # The input and output delays refer to the port register nearest the
+    # mean clock arrival, and the SDC that the repair stage writes keeps the
+    # register chosen on the base. In top run 24 sign-off chose another one,
+    # and 276 partition inputs behind the mram ports missed hold by up to
+    # 15.4 ps at FF where this stage had met it. Later
+    # sessions therefore read the project's constraints again on the final
+    # clock tree and its parasitics.
+    set file [open $results/6_0_touch.sdc w]
+    puts $file "read_spef $results/6_0_touch.spef"
+    puts $file "set ::clock_tree_built 1"
+    puts $file "source $::env(SDC_FILE)"
+    close $file
     load_design 6_0_eco_rehold.odb 6_0_eco_rehold.sdc
 } elseif {$step eq "hold"} {
-    load_design 6_0_touch_clock.odb 6_0_eco_rehold.sdc
+    load_design 6_0_touch_clock.odb 6_0_touch.sdc
 } elseif {$step eq "setup"} {
-    load_design 6_0_touch_hold.odb 6_0_eco_rehold.sdc
+    load_design 6_0_touch_hold.odb 6_0_touch.sdc
 } elseif {$step eq "recheck"} {
     load_design 6_1_fill.odb 6_1_fill.sdc
 } else {
