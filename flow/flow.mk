@@ -182,7 +182,8 @@ TOP_ECO = $(FLOW_BUILD)/results/asap7/shale_ldc/eco
 ECO_ROUTE_STEP = eco_route $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_0_eco_routed.odb \
     $(TOP_ECO)/6_0_eco_input.sdc -- $(LDC_ROOT)/flow/tcl/top_eco.tcl $(LDC_ROOT)/flow/shale_ldc.mk
 ECO_REHOLD_STEP = eco_rehold $(TOP_ECO)/6_0_eco_routed.odb $(TOP_ECO)/6_0_eco_rehold.odb \
-    $(TOP_ECO)/6_0_eco_rehold.sdc -- $(LDC_ROOT)/flow/tcl/top_eco.tcl $(LDC_ROOT)/flow/shale_ldc.mk
+    $(TOP_ECO)/6_0_eco_rehold.sdc -- $(LDC_ROOT)/flow/tcl/top_eco.tcl $(LDC_ROOT)/flow/shale_ldc.mk \
+    $(LDC_ROOT)/flow/shale_ldc.sdc
 ECO_TOUCH_STEP = eco_touch $(TOP_ECO)/6_0_eco_rehold.odb $(TOP_ECO)/6_1_fill.odb \
     $(TOP_ECO)/6_1_fill.sdc -- $(LDC_ROOT)/flow/tcl/top_touch.tcl $(LDC_ROOT)/flow/shale_ldc.mk \
     $(LDC_ROOT)/flow/shale_ldc.sdc /opt/signoff/sdc.tcl

@@ -26,7 +26,33 @@ if {$step eq "clock"} {
 } elseif {$step eq "route"} {
     load_design 6_0_eco_clock.odb 6_0_eco_input.sdc
 } elseif {$step eq "rehold"} {
-    load_design 6_0_eco_routed.odb 6_0_eco_input.sdc
+    # The route session's wiring is extracted in a session of its own, and
+    # the project's constraints are read again on it, so that the ports'
+    # delays refer to the port register that sign-off chooses on this clock
+    # tree rather than the base's. In top run 24 the base's choice left 276
+    # partition inputs behind the mram ports 15.4 ps short of hold at FF in
+    # sign-off, where this session had met them.
+    set script $results/6_0_eco_routed_extract.tcl
+    set file [open $script w]
+    puts $file "read_db $results/6_0_eco_routed.odb"
+    puts $file "define_process_corner -ext_model_index 0 X"
+    puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+    puts $file "write_spef $results/6_0_eco_routed.spef"
+    close $file
+    file delete $results/6_0_eco_routed.spef
+    set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+    if {[catch {exec $openroad -exit -no_splash -threads $::env(NUM_CORES) $script >& $results/6_0_eco_routed_extract.log} message]} {
+        error "extraction failed, see $results/6_0_eco_routed_extract.log: $message"
+    }
+    if {![file exists $results/6_0_eco_routed.spef]} {
+        error "extraction wrote no $results/6_0_eco_routed.spef"
+    }
+    set file [open $results/6_0_eco_routed.sdc w]
+    puts $file "read_spef $results/6_0_eco_routed.spef"
+    puts $file "set ::clock_tree_built 1"
+    puts $file "source $::env(SDC_FILE)"
+    close $file
+    load_design 6_0_eco_routed.odb 6_0_eco_routed.sdc
 } else {
     error "TOP_ECO_STEP must be clock, route or rehold, not $step"
 }
@@ -37,14 +63,7 @@ if {[llength $::env(CORNERS)] != 1} {
 # first repair of top run 13 used HB1xp67 delay cells as wire buffers, whose
 # nets then broke the slew limit at 0.68 ns once routed
 set_dont_use $::env(DONT_USE_CELLS)
-if {$step eq "rehold"} {
-    # The route session's wiring has no parasitics yet: extract it as
-    # ORFS's final report does
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $results/6_0_eco_routed.spef
-    read_spef $results/6_0_eco_routed.spef
-} else {
+if {$step ne "rehold"} {
     read_spef $results/6_0_eco_input.spef
 }
 set_propagated_clock [all_clocks]
