@@ -45,3 +45,7 @@ top_23 partition,ldc_partition,eco 6_final (views as in run 21),,,,0,0,17036,,
 top_23 base,shale_ldc,base 6_final (before repair),-2588.2,-67208.0,,0,0,116423,,
 top_23 route,shale_ldc,repair stage route session on global routes (commit 0aa041c),-175.0,-2370.4,,0,0,116423,,
 top_23 rehold,shale_ldc,rehold session after hold repair and a fresh global route (stopped in detailed route at 208 violations after 16 passes),,,-82.9,41,,116423,,
+top_24 partition,ldc_partition,eco 6_final (views as in runs 21 and 23),,,,0,0,17036,,
+top_24 base,shale_ldc,base 6_final (before repair; die 722.142 x 167.94 um),-112.2,-3364.6,-42.9,0,0,120316,,
+top_24 route,shale_ldc,repair stage route session routed and extracted (commit 6c10b04),6.4,0.0,,0,0,120316,,
+top_24 final,shale_ldc,repair stage 6_final after the rehold session and last repairs (commit 938f71a; sign-off),0.4,0.0,-5.3,0,,120316,,

@@ -8,28 +8,28 @@ The picture is the routed partition of run `partition_07_signoff_pass`; the rout
 
 ## Targets and results
 
-The latest figures of both levels come from top run 20 (`runs/top_20_release.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` at commit 78e4478 on a fresh clone with an empty build folder, end to end in one go, 4 hours 19 minutes on a machine of 15 cores. Both levels' `signoff` runs were then made again on that build at commit 6f84068, with the lock in place, and recorded in `runs/signoff.csv`. Since 78e4478 the repository writes the partition's views differently (commits 56a577b and 3de28b1, below) and builds the top's base route without ORFS's repair on global routes (commit 7975224), so `make signoff` at this commit will not give run 20's databases. Top run 21, the first on the new views, was stopped in the repair stage's first session, after its base route (`runs/top_21_partial.rst`). Top run 23, `make signoff` on a fresh clone at commit 75c296a with the repair stage of commit 0aa041c, was stopped in the repair stage's hold session (`runs/top_22_23_repair_stage.rst`). All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
+The signed-off figures of both levels come from top run 20 (`runs/top_20_release.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` at commit 78e4478 on a fresh clone with an empty build folder, end to end in one go, 4 hours 19 minutes on a machine of 15 cores. Both levels' `signoff` runs were then made again on that build at commit 6f84068, with the lock in place, and recorded in `runs/signoff.csv`. Since then the partition's views, the top's floorplan (a die 5.4 um taller) and the top's repair stage have changed, so `make signoff` at this commit will not give run 20's databases. Top run 24 (`runs/top_23_24_floorplan.rst`) is the first top built through the repair stage on the new views and the taller floorplan, at commits 4e6dede to 938f71a; its figures are given beside run 20's below. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
 
-**The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`, runs at commit 6f84068), but the top's sign-off timed the partitions through Liberty views that were optimistic at the partitions' edges. Our own flat timing of both levels fails, with setup -152.1 ps at SS on the very path that the top passed by 3.7 ps, and hold -10.8 ps at FF. The causes are traced and the views mended: through the views written now, the same top reads -144.7 ps and -4.9 ps. The top has yet to be rebuilt and repaired against them.
+**The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`, runs at commit 6f84068), but that top was timed through partition views that were optimistic at the partitions' edges, and our own flat timing of it fails (setup -152.1 ps at SS, hold -10.8 ps at FF). Top run 24, timed through the mended views, passes 27 checks of the top's sign-off and fails two: hold at FF (`fail hold/func/FF: -0.005272 ns (at least 0), mram3_rdata[236] to u_partition3/mram_rdata[236]; 148 of 9596 endpoints miss`) and port skew (64.9 ps at SS against 47.15 ps). Setup at SS passes by 0.4 ps, and our own flat timing of it misses by under 0.05 ps of setup at SS and 1.3 ps of hold at FF. Its partition passed (`SIGNOFF PASS ldc_partition: 27 passed`, views byte for byte those of runs 21 and 23).
 
-| target | specification | partition (`top_20_release`) | top (`top_20_release`, repair stage's database) |
-|---|---|---|---|
-| core clock 943 ps, setup at SS | no violation | WNS +16.5 ps, TNS 0 (FF +321.6 ps) | WNS +3.7 ps, TNS 0 (TT +178.0 ps, FF +269.2 ps); shift mode +266.1 ps. **Flat: -152.1 ps**, TNS -1,079.1 ps |
-| hold at FF (and SS, TT) | no violation | WNS +4.4 ps at FF, +22.8 ps at SS | WNS +0.8 ps at FF (a scan link), +16.2 ps at TT, +29.6 ps at SS. **Flat: -10.8 ps at FF**, -8.0 ps at SS |
-| write / read throughput | at least 0.98 beats a cycle | 1.0 / 0.9994 (bench, RTL and netlists) | same bench |
-| clean-read latency | at most 7 cycles | 6 | 6 (bench); 6 register stages on the final netlists |
-| partition utilization | 52% | **miss**: 54.3% on the final database, 54.6% with taps as `signoff` counts | |
-| channels between partitions | at most 12 um | | 10.0 um |
-| SLVT share | at most 35% of cells | 14.6% | 7.6% (13.3% over the whole block) |
-| static IR drop | 2.5% a rail (0.5% partition, 2.0% top) | 0.35% (2.2 mV) | 1.99%; sum with the partition 2.34% (`make ir-sum`) |
-| clock slew, typical | at most 60 ps | met | met: 51.7 ps |
-| port skew | within 47.15 ps of the mean | 23 ps | met: 41.8 ps at FF, 41.2 ps at SS |
-| slew and capacitance | Liberty's and the SDC's limits | met | met: 0.306 ns at SS (at most 0.32); 11.7 fF |
-| DRC / LVS | clean | 0 violations / clean | clean (the deck on 249 of 1,241 windows) / clean (metal and vias traced to the pins; the kit has no LVS deck) |
-| routing | no overflow, no router violation | 0 overflow, 0 violations | 0 overflow in the repair stage's global routes, 0 router violations; sign-off: 0 opens, shorts or rule violations |
-| power, workload at SS | | 26.1 mW | 141.2 mW for the whole block |
-| cells | about 23,000 a partition, 13,000 top | 37,449 placed (31,635 synthesized) | 13,805 synthesized at the top |
-| outline | | die 171.612 x 100.98 um (17,329 um2), core 170.532 x 99.9 um (17,036 um2) | die 722.142 x 162.54 um (117,377 um2), core 721.062 x 161.46 um (116,423 um2) |
+| target | specification | partition (`top_20_release`) | top (`top_20_release`, repair stage's database) | top (`top_24`, not signed off) |
+|---|---|---|---|---|
+| core clock 943 ps, setup at SS | no violation | WNS +16.5 ps, TNS 0 (FF +321.6 ps) | WNS +3.7 ps, TNS 0 (TT +178.0 ps, FF +269.2 ps); shift mode +266.1 ps. **Flat: -152.1 ps**, TNS -1,079.1 ps | WNS +0.4 ps, TNS 0 (TT +170.0 ps, FF +260.6 ps); shift mode +260.8 ps. Flat: **-0.0 ps** (a miss under 0.05 ps), TNS -0.0 ps |
+| hold at FF (and SS, TT) | no violation | WNS +4.4 ps at FF, +22.8 ps at SS | WNS +0.8 ps at FF (a scan link), +16.2 ps at TT, +29.6 ps at SS. **Flat: -10.8 ps at FF**, -8.0 ps at SS | **miss: -5.3 ps at FF** (148 endpoints, `mram3_rdata` into partition 3), +15.2 ps at TT, +17.6 ps at SS. Flat: **-1.3 ps at FF** at one endpoint, +2.0 ps across the partition edges; +6.7 ps at SS |
+| write / read throughput | at least 0.98 beats a cycle | 1.0 / 0.9994 (bench, RTL and netlists) | same bench | same bench |
+| clean-read latency | at most 7 cycles | 6 | 6 (bench); 6 register stages on the final netlists | 6 (bench); own check not finished on run 24 |
+| partition utilization | 52% | **miss**: 54.3% on the final database, 54.6% with taps as `signoff` counts | | |
+| channels between partitions | at most 12 um | | 10.0 um | 10.0 um |
+| SLVT share | at most 35% of cells | 14.6% | 7.6% (13.3% over the whole block) | 8.2% (13.4% over the whole block) |
+| static IR drop | 2.5% a rail (0.5% partition, 2.0% top) | 0.35% (2.2 mV) | 1.99%; sum with the partition 2.34% (`make ir-sum`) | 1.99% (12.5 mV); sum 2.34% (`make ir-sum`) |
+| clock slew, typical | at most 60 ps | met | met: 51.7 ps | met: 59.1 ps |
+| port skew | within 47.15 ps of the mean | 23 ps | met: 41.8 ps at FF, 41.2 ps at SS | **miss: 64.9 ps** at SS (5 of 588 registers) |
+| slew and capacitance | Liberty's and the SDC's limits | met | met: 0.306 ns at SS (at most 0.32); 11.7 fF | met |
+| DRC / LVS | clean | 0 violations / clean | clean (the deck on 249 of 1,241 windows) / clean (metal and vias traced to the pins; the kit has no LVS deck) | 0 violations / clean |
+| routing | no overflow, no router violation | 0 overflow, 0 violations | 0 overflow in the repair stage's global routes, 0 router violations; sign-off: 0 opens, shorts or rule violations | 0 overflow, 0 router violations; sign-off passed |
+| power, workload at SS | | 26.1 mW | 141.2 mW for the whole block | 141.4 mW for the whole block |
+| cells | about 23,000 a partition, 13,000 top | 37,449 placed (31,635 synthesized) | 13,805 synthesized at the top | 13,805 synthesized, 33,537 placed at the top |
+| outline | | die 171.612 x 100.98 um (17,329 um2), core 170.532 x 99.9 um (17,036 um2) | die 722.142 x 162.54 um (117,377 um2), core 721.062 x 161.46 um (116,423 um2) | die 722.142 x 167.94 um (121,277 um2), core 721.062 x 166.86 um (120,316 um2) |
 
 Clock of the routed partition: insertion 295 ps at SS (173 ps at FF) at the registers' mean, skew 93 ps, port skew 23 ps (partition run 7; run 20's sign-off repeats its figures). Clock of the top: port registers within 41.8 ps of their mean (435 ps at FF, 714 ps at SS) in top run 20. Coverage of the bench: 100% of lines and branches of the partition's RTL in its run, 99.8% of lines and branches over the whole RTL; mutants 100% caught at the top.
 
@@ -62,7 +62,7 @@ Closed, as of the commit that carries this README:
 - RTL freeze at commit 6eba026 (`runs/rtl_freeze.rst`), with one change after it: `current_declined` in the ingress queue is reset (commit 814b5a5), for the reset simulation's report.
 - `ldc_partition` from RTL to GDS, with scan (four chains), clock tree, routing, fill, an SLVT swap stage on the routed database, and its views for the top, one Liberty a corner from the routed database: SIGNOFF PASS in both modes at every corner (partition run 7's figures, repeated in top runs 14 and 17 to 20).
 - `shale_ldc` from RTL to GDS (top run 20): the ingress SRAMs facing a 30 um channel, scan (20 chains through both levels), the tree with the control clock gate moved up its driver chain, leaf buffers moved to registers that the tree builder left across an SRAM, spare clock leaves for the interface ECO, M5 straps at 2.7 um, global routing with 0 overflow, detailed routing with 0 violations, fill and GDS with the partitions' GDS merged in, then the repair stage on the routed database (`make top-eco` as run 20 ran it: hold at FF; clock leaves whose loads spread over 40 um split, slew and setup at SS on fresh global routes and the whole top routed again; hold at FF again and the whole top routed again; then the last repairs by threshold-voltage swaps). SIGNOFF PASS in both modes at every corner, timed through the partitions' single-value views.
-- `make signoff` from a clean checkout, end to end in one go (top run 20 at commit 78e4478, 4 hours 19 minutes on 15 cores). At this commit the top's flow differs, and no run has yet gone through it end to end.
+- `make signoff` from a clean checkout, end to end in one go (top run 20 at commit 78e4478, 4 hours 19 minutes on 15 cores). At this commit the top's flow differs. Top run 24 went through all of it, from a fresh clone with the partition's build copied, but in four attempts as its faults were mended (commits 4e6dede to 938f71a), not in one go.
 - The bench passes from random and all-ones starts, on RTL and on the netlists; no mutant of the draw survives; coverage is in CI. The bench drives `scan_in` at random in every functional run, the assertion behind the scan multicycle paths in functional mode.
 - Own checks on the final netlists and layouts (`doc/own_checks.rst`): scan shift through all 20 chains of both levels (34,414 flops at the top), clean-read latency (6 register stages), the four-state reset simulation, the IR sum (0.35% + 1.99% = 2.34% against 2.5%), and channels, SLVT shares and pin sides pass.
 - Partition views that follow flat timing at the edges to within 3 to 7 ps: setup and hold tables by the input's and the clock pin's slew, shifted by the derates that the timing model leaves out (`flow/view_tables.py`, with its faults in `tests/cases/view_tables`).
@@ -70,11 +70,12 @@ Closed, as of the commit that carries this README:
 - Flow stages, and the steps of the top's repair stage, are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
-- Flat timing of both levels (`make flat-timing`, top run 20): setup -152.1 ps at SS and hold -10.8 ps at FF across the partition edges, and hold -8.0 ps at SS at one top register. The views now written read -144.7 ps and -4.9 ps on the same top, within 3 to 7 ps of flat timing, so the top has to be repaired against them, above all by buffering the long nets into the partitions. Top run 21's base, routed on these views, reads -2,546 ps of setup at SS before repair, with 111 partition inputs over 320 ps.
-- The top's repair stage on the new views (top runs 21 to 23, `runs/top_21_partial.rst`, `runs/top_22_23_repair_stage.rst`). The base's detailed route leaves three or four spread clock leaves with 15 to 18 kohm and 90 to 117 fF of wire (the median clock net has 1.2 kohm), which put -2,588 ps of setup and -715 ps of hold on the base. The repair stage now splits those leaves first and repairs no hold on the base (commit 0aa041c), and first repairs slew on the routed wiring (commit 75c296a). In top run 23 the route session then ended at -175.0 ps of setup at SS (TNS -2,370.4 ps), on 49 endpoints of the write bus into the partitions (`u_partition0/wr_data[16]`), routed with 0 violations. Its rehold session repaired hold from -60.7 ps to +20.0 ps with 745 buffers, but then routes the whole top afresh: that global route overflowed by 41, hold read -82.9 ps on it, and its detailed route was still at 208 violations after 16 passes when the run was stopped. Hold has to be repaired on the routes that are kept, and the write bus needs its own repair.
+- Hold at FF at the top (top run 24): -5.3 ps on 148 partition 3 inputs behind the `mram3_rdata` ports, in both modes. The ports' delays refer to the port register nearest the mean clock arrival, and that register changes with each routing of the clock tree: with the base's register the repair stage met these paths and sign-off found 276 at -15.4 ps. The rehold session now reads the constraints again on the route session's wiring (commit 938f71a), which took the miss to -5.3 ps; the rerouting after its repair still moves the reference.
+- Port skew at the top (top run 24): 64.9 ps at SS against 47.15 ps, at 5 of 588 port registers of the return merge.
+- Flat timing of both levels (`make flat-timing`): top run 20 fails it (setup -152.1 ps at SS, hold -10.8 ps at FF across the partition edges). Top run 24 fails it by little: setup -0.0 ps at SS (a miss under 0.05 ps), and hold -1.3 ps at FF at one endpoint, with +2.0 ps across the partition edges and +6.7 ps at SS.
+- The top's floorplan grew 5.4 um in height (die 722.142 x 167.94 um), after top run 23's global route sent 73 nets from partition 0's pins under the ingress SRAMs around the whole partition (`doc/images/shale_ldc_run23_detours.png`, `runs/top_23_24_floorplan.rst`). On the taller floorplan run 24's routes stay in the gap under the SRAMs (`doc/images/shale_ldc_run24_p0_write_data.png`), its base reads -112.2 ps of setup at SS instead of -2,588.2 ps, and the routed repair stage meets setup (+0.4 ps at SS).
 - Partition utilization is 54.3% on the final database against 52% within 2 points: the tree's hold repair added about 3,000 buffers after the outline was sized at placement.
 - Design review R8: the ECO trial on top run 20's routed base, with the response pins, the 530 registers and the leg's buffers moved and the top routed afresh (0 overflow, 0 violations), shows the spare leaves driving the moved registers at 47.5 ps of clock slew at typical against 60 ps. Sign-off's clocks check of that database still fails: port skew 55.5 ps at SS against 47.15 ps, at unmoved ingress registers, with the mean 10 ps later than in the base, and 85.5 ps of clock slew at register-block pins whose clock wires the trial routed afresh. Its electrical check fails on the moved registers' scan enables and scan links, which the ECO has to rebuffer (`runs/top_eco_move_trial.rst`).
-- Hold at FF passes by 0.8 ps at the top, a thin margin that a rebuild can take away (top runs 17 and 18 missed by 2.9 ps).
 - Cell counts are above the plan's estimates; the locked cell ceilings (46,000 and 26,000) are met.
 
 ## Using it
@@ -82,7 +83,7 @@ Open (each in `signoff/pending` with its figure):
 Tools needed, all on the machine image: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3, and rumur from Debian for `make model`.
 
 | command | what it does |
-|---|---|
+|---|---|---|
 | `bash .ci/run` | what CI runs: bench, mutants and coverage, unit benches, the partition flow through placement with its gate and floorplan check, and the early sign-off of both levels |
 | `make signoff` | both levels from RTL to GDS, then the `signoff` command at each level and our own checks (hours) |
 | `make bench`, `make mutants`, `make unit`, `make model` | the bench checks, mutants, unit benches and Murphi models |
@@ -91,3 +92,4 @@ Tools needed, all on the machine image: the `signoff` command (the project's sig
 | `make own-checks`, `make own-checks-selftest`, `make layout-checks-selftest` | our own checks and their bad-input self-tests |
 
 The build goes to `build/`. Run records are in `runs/` (`runs/runs.csv`, `runs/signoff.csv` and one `.rst` a run).
+
