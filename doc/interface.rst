@@ -85,7 +85,7 @@ The tag pipeline resolves each request to ``set[10:0]`` and ``way[3:0]``. The pa
 Clocks
 ------
 
-``clk`` runs at 943 ps. The control clock runs at half that rate and is made inside the block by gating ``clk``. ``ctrl_clk_en`` is high in the core cycle that ends with a control-clock edge and low in the next one. The block gates ``clk`` with ``ctrl_clk_en`` and not ``passed``, where ``passed`` holds the gate's enable of the previous cycle. So the pin selects exactly the edge that ends its cycle, and an input stuck high still lets only every second edge through. The AXI4-Lite master uses the same phase. Every AXI4-Lite input is launched at a control edge and sampled at the next one, and every AXI4-Lite output and ``ctrl_irq`` changes only at a control edge.
+``clk`` runs at 943 ps. The control clock runs at half that rate and is made inside the block by gating ``clk``. ``ctrl_clk_en`` is high in the core cycle that ends with a control-clock edge and low in the next one. The block gates ``clk`` with ``ctrl_clk_en`` and not ``passed``, where ``passed`` holds the gate's enable of the previous cycle. So the pin selects exactly the edge that ends its cycle, and an input stuck high still lets only every second edge through. Outside a control reset ``ctrl_clk_en`` may stay low for any number of cycles, which stops the control clock. The AXI4-Lite master uses the same phase. Every AXI4-Lite input is launched at a control edge and sampled at the next one, and every AXI4-Lite output and ``ctrl_irq`` changes only at a control edge.
 
 Write channel
 -------------
@@ -120,7 +120,7 @@ Each bank group takes at most one command a cycle.
 - ``mram<p>_cmd_row`` is ``{set[10:5], way}`` and ``mram<p>_cmd_bank`` is ``set[4:2]``.
 - ``mram<p>_wdata`` holds the 275-bit codeword described in the ECC document. ``mram<p>_rdata`` and ``mram<p>_wdata`` are don't-care when not in use.
 
-The MRAM array is not reset. After the core domain leaves reset, every bank is taken as write-busy for 12 cycles, and read data that arrives with no read outstanding is dropped.
+The MRAM array is not reset. What the block does with the banks and with read data after a core reset is given under Resets.
 
 Ordering
 --------
@@ -133,7 +133,7 @@ These rules decide every case where two requests meet on one line or one resourc
 4. Requests to different lines, and reads of one line by themselves, are not ordered: their responses and MRAM accesses may come in any order.
 5. Restores. A line read with a corrected beat, by the tag pipeline or by the scrubber, is written back corrected, unless a write to that line was accepted after the read, or either beat was uncorrectable. A restore never overwrites a write accepted after the read that caused it. Whether a restore reaches MRAM before or after a later read of the same line is free, since both give the same data.
 6. Scrubs. A scrub read returns nothing on ``tp_rsp``, and a scrub of a line that the write buffer holds is skipped. A scrub read is not held behind writes in the ingress queue; a write that reaches its partition after the scrub read drops that scrub's restore or drains after it, so the line ends with the write's data as rule 5 requires.
-7. Bank busy. When a read and a write both wait for one bank, the order is free, subject to rules 1 and 5.
+7. Bank busy. When a read and a write both wait for one bank, the order is free, subject to rules 1 and 5. Every accepted request, scrub reads and restores included, reaches MRAM within a bounded time whatever later traffic does.
 8. Resources. The response bus, the write bus, the SRAM ports and the MRAM command port are shared by arbitration inside the block. None of these choices can be seen at the ports except as timing.
 
 Registers
@@ -166,18 +166,18 @@ offset name                access fields
 
 ``ctrl_irq`` is high while (``STATUS.UNCORRECTABLE`` and ``IRQ_UNCORRECTABLE_ENABLE``) or (``STATUS.CORRECTED`` and ``IRQ_CORRECTED_ENABLE``). It is registered at each control edge, so it follows ``STATUS`` and the enables by one control cycle, and changes only at a control edge.
 
-Counts, ``STATUS`` and ``ERROR_LOG`` are kept in the core domain, so that events of one core cycle, and events of several partitions in the same cycle, all count. A write of 1 to a ``STATUS`` bit clears it in exactly one core cycle; an event in that cycle sets it again. Clearing ``UNCORRECTABLE`` also clears ``ERROR_LOG.VALID``. The error log holds the line as the tag pipeline names it: ``SET`` and ``WAY``.
+Counts, ``STATUS`` and ``ERROR_LOG`` are kept in the core domain, so that events of one core cycle, and events of several partitions in the same cycle, all count. A write of 1 to a ``STATUS`` bit clears it in exactly one core cycle; an event in that cycle sets it again. Clearing ``UNCORRECTABLE`` also clears ``ERROR_LOG.VALID``. The error log holds the line as the tag pipeline names it: ``SET`` and ``WAY``. "First" is in the order in which beats are found uncorrectable, which can differ from the order in which they reach the south pins. Of beats found in the same cycle, the lowest partition's is logged.
 
-The scrubber patrols every line in the order of the patrol position ``{row[9:0], bank[2:0], partition[1:0]}``, partition fastest. Its line is set ``{row[9:4], bank, partition}``, way ``row[3:0]``. When ``SCRUB_ENABLE`` is set, it requests a scrub read ``SCRUB_INTERVAL`` cycles after its previous scrub read was accepted; the first scrub read after a core reset is requested as soon as ``SCRUB_ENABLE`` is set, whatever the interval. A change of ``SCRUB_INTERVAL`` takes effect at once, also on a wait in progress. A completed pass is counted when the position wraps to 0.
+The scrubber patrols every line in the order of the patrol position ``{row[9:0], bank[2:0], partition[1:0]}``, partition fastest. Its line is set ``{row[9:4], bank, partition}``, way ``row[3:0]``. When ``SCRUB_ENABLE`` is set, it requests a scrub read ``SCRUB_INTERVAL`` cycles after its previous scrub read was accepted; the first scrub read after a core reset is requested as soon as ``SCRUB_ENABLE`` is set, whatever the interval. A change of ``SCRUB_INTERVAL`` takes effect at once, also on a wait in progress. Scrub reads and tag-pipeline reads share the path to the partitions: when both wait, they are taken in turn, so at an interval of 0 to 2 the patrol takes up to every second read slot, and a waiting tag-pipeline read lets at most one scrub read go before it. A completed pass is counted when the position wraps to 0.
 
 Resets
 ------
 
 Each clock domain has its own reset, asserted asynchronously at the pin and then synchronized in its own domain, so that both assertion and release take effect at a clock edge. A domain is "in reset" from the first edge at which its logic sees the reset until the edge at which its ready outputs rise again.
 
-Core reset alone (``rst_n``). The core domain enters reset within four ``clk`` edges after ``rst_n`` falls (two plain stages behind the synchronizer and two pipeline stages) and leaves it six edges after ``rst_n`` rises (the synchronizer's two stages in addition). ``tp_wr_ready`` and ``tp_rd_ready`` fall one edge before the logic behind them enters reset, and rise only once every part of the core domain, the partitions included, has left reset. No ``tp_rsp``, ``tp_wrsp``, ``tp_credit`` or MRAM command is driven in reset. Every queue is emptied and requests in flight are dropped without a response. The tag pipeline, which shares the core reset, treats the slice as empty after it and holds 16 credits for each partition. A line being written to MRAM when the reset asserts is undefined there. After the release every bank is taken as write-busy for 12 cycles, and read data with no read outstanding is dropped. The control registers keep their values. The counts, ``STATUS``, ``ERROR_LOG`` and the scrubber's position return to 0.
+Core reset alone (``rst_n``). ``tp_wr_ready`` and ``tp_rd_ready`` fall at the fourth ``clk`` edge after ``rst_n`` falls, and the core domain is in reset from the fifth edge (two plain stages behind the synchronizer, two pipeline stages and the units' own registers) until the readies rise at the sixth edge after ``rst_n`` rises. By then every part of the core domain, the partitions included, has left reset. No ``tp_rsp``, ``tp_wrsp``, ``tp_credit`` or MRAM command is driven in reset. Every queue is emptied and requests in flight are dropped without a response. The tag pipeline, which shares the core reset, treats the slice as empty after it and holds 16 credits for each partition. A line being written to MRAM when the reset asserts is undefined there. Every bank is taken as write-busy for 12 cycles from the edge at which the readies rise, and read data with no read outstanding is dropped. The control registers keep their values. The counts, ``STATUS``, ``ERROR_LOG`` and the scrubber's position return to 0.
 
-Control reset alone (``ctrl_rst_n``). The control domain enters reset within two control edges after ``ctrl_rst_n`` falls and leaves it four control edges after it rises, so the chip's clock controller must keep ``ctrl_clk_en`` running through the reset. The AXI4-Lite port is held not ready (``axil_awready``, ``axil_wready`` and ``axil_arready`` low, no ``axil_bvalid`` or ``axil_rvalid``), ``ctrl_irq`` is low, and ``CONTROL``, ``SCRUB_INTERVAL`` and ``DECLINE_THRESHOLD`` return to their reset values, which the core then uses at once. The core keeps running, and the counts, ``STATUS`` and ``ERROR_LOG`` keep their values.
+Control reset alone (``ctrl_rst_n``). ``ctrl_rst_n`` is the AXI4-Lite port's ARESETn: the master is reset with it and abandons its transfers, as the tag pipeline does with the core reset. The AXI4-Lite readies fall at the third control edge after ``ctrl_rst_n`` falls, the edge at which the register block is first reset, and rise again at the fifth control edge after it rises, so the chip's clock controller must keep ``ctrl_clk_en`` running through the reset. A transfer taken just before the control domain enters reset gets no response. The AXI4-Lite port is held not ready (``axil_awready``, ``axil_wready`` and ``axil_arready`` low, no ``axil_bvalid`` or ``axil_rvalid``), ``ctrl_irq`` is low, and ``CONTROL``, ``SCRUB_INTERVAL`` and ``DECLINE_THRESHOLD`` return to their reset values, which the core then uses at once. The core keeps running, and the counts, ``STATUS`` and ``ERROR_LOG`` keep their values.
 
 The first transfer after a reset may come in the first cycle in which the ready output is high.
 

@@ -185,7 +185,7 @@ Write responses and credits. The write response is registered and leaves two cyc
 Request router
 ~~~~~~~~~~~~~~
 
-Reads are registered at the pins and wait in that register until the read's partition has a read-queue credit and no hold applies; ``tp_rd_ready`` is low meanwhile, and in the cycle after every transfer, since a ready that followed ``tp_rd_valid`` in the same cycle would need logic after the pin. The register is clocked through a clock gate enabled by the ready, so a waiting read holds without a multiplexer. A waiting scrub read has priority over the next tag-pipeline read. The router output register feeds all partitions.
+Reads are registered at the pins and wait in that register until the read's partition has a read-queue credit and no hold applies; ``tp_rd_ready`` is low meanwhile, and in the cycle after every transfer, since a ready that followed ``tp_rd_valid`` in the same cycle would need logic after the pin. The register is clocked through a clock gate enabled by the ready, so a waiting read holds without a multiplexer. When a scrub read and a tag-pipeline read can both leave, they go in turn, so at a short ``SCRUB_INTERVAL`` the patrol takes at most every second read slot of the router while tag-pipeline reads wait. The router output register feeds all partitions.
 
 Holds. A read is held while a write to its line, accepted before it, is in the ingress queue, counted from the write's beat 0 (a line joins the queue only with beat 1, and a hold on queued lines alone lets the read pass while beat 1 is still to come), or has left the queue so recently that it could reach the partition's CAM after the read would. A write's beat 0 that arrives while a read of its line waits in the router (or arrives in the same cycle as it) is marked held, and cannot leave the queue until that read has left the router. Because a write takes longer from leaving the queue to the CAM than a read takes from leaving the router, a write released when the read leaves always searches the CAM after it. The router keeps the lines of departed writes in a delay line as long as the difference between the two path lengths, so each hold ends only when the earlier request is sure to reach the CAM first. Both path lengths are parameters of ``shale_ldc``, so adding a bus register changes the delay line with it (review case D4). The write path must be at least as long as the read path (``WR_BUS_STAGES`` at least ``RD_BUS_STAGES``). Scrub reads are not held behind queued writes (interface specification, ordering rule 6), but they do wait while a write of their line is in the delay line, so the two never reach the CAM in the same cycle.
 

@@ -1,11 +1,12 @@
 // Bank scheduler of one partition: read queue, return slots, the four lines
 // of the corrected-line buffer, bank timing, command issue and restores.
-// A missed read is bound to a line-slot request together with a buffer line
-// and its bank, which stays reserved until the grant issues the read, so a
-// granted read always issues. The staged write issues in the other cycles
-// when its bank is ready. Bank-ready vectors and the bind candidate are
-// registered a cycle ahead, so the issue loop is only the pick and the
-// counter load.
+// The oldest missed read whose bank is free is bound to a line-slot request
+// together with a buffer line and its bank, which stays reserved until the
+// grant issues the read, so a granted read always issues. The staged write
+// issues in the other cycles when its bank is ready, and reads and writes
+// that wait for one bank take it in turn. Bank-ready vectors and the bind
+// candidate are registered a cycle ahead, so the issue loop is only the pick
+// and the counter load.
 module ldc_bank_scheduler (
     input clk,
     input rst,
@@ -106,6 +107,7 @@ module ldc_bank_scheduler (
     reg [15:0] rq_bound;
     reg [15:0] rq_issued;
     reg [15:0] rq_superseded;
+    reg [15:0] rq_covered;
     reg [16*6-1:0] rq_id;
     reg [16*13-1:0] rq_line;
     reg [16*6-1:0] rq_entry;
@@ -121,6 +123,7 @@ module ldc_bank_scheduler (
     reg arrival_hit;
     reg [5:0] arrival_entry;
     reg arrival_superseded;
+    reg arrival_covered;
 
     // Corrected-line buffer lines
     reg [3:0] buffer_busy;
@@ -154,14 +157,18 @@ module ldc_bank_scheduler (
     reg [7:0] bank_reserved;
     reg [7:0] bank_bindable;
     reg write_ready;
-    reg [4:0] stage_wait;
+    reg [7:0] bank_written;
+    reg written_valid;
+    reg [12:0] written_line;
 
     // Bind candidate
     reg bind_valid;
     reg [3:0] bind_read;
     reg [15:0] bind_onehot_q;
     reg [2:0] bind_bank;
-    reg [3:0] bind_pointer;
+
+    // Arrival order of each pair of queue entries (i, j) with i < j, set while entry i is the older
+    reg [119:0] arrival_older;
 
     // Forward
     reg forward_active;
@@ -176,6 +183,7 @@ module ldc_bank_scheduler (
     reg restore_superseded_q;
     reg beat0_q;
     reg [1:0] restore_buffer;
+    reg [1:0] restore_pointer;
 
     reg [4:0] credit_count;
 
@@ -226,13 +234,17 @@ module ldc_bank_scheduler (
     wire [7:0] bind_set;
     wire [7:0] reserved_next;
     wire [7:0] ready_next;
-    wire [7:0] starve;
+    wire [7:0] write_turn;
 
     assign load_read = read_issue ? (8'd1 << read_bank) : 8'd0;
     assign load_write = write_go ? (8'd1 << write_bank) : 8'd0;
     assign bind_set = bind_go ? (8'd1 << bind_bank) : 8'd0;
     assign reserved_next = (bank_reserved & ~load_read) | bind_set;
-    assign starve = stage_wait[4] ? (8'd1 << write_bank) : 8'd0;
+
+    // A staged write takes its bank next unless the bank's last command was a write. A bound
+    // read holds its bank until its slot grant, so without this turn the staged write could
+    // wait behind one bound read after another.
+    assign write_turn = (staged_loaded & ~bank_written[write_bank]) ? (8'd1 << write_bank) : 8'd0;
 
     genvar bank;
     generate
@@ -255,7 +267,7 @@ module ldc_bank_scheduler (
                     end else if (count != 4'd0) begin
                         bank_count[bank*4 +: 4] <= count - 4'd1;
                     end
-                    bank_bindable[bank] <= ~loaded & (count <= 4'd4) & ~reserved_next[bank] & ~starve[bank];
+                    bank_bindable[bank] <= ~loaded & (count <= 4'd4) & ~reserved_next[bank] & ~write_turn[bank];
                 end
             end
         end
@@ -266,7 +278,8 @@ module ldc_bank_scheduler (
             bank_reserved <= 8'd0;
             bank_ready <= 8'd0;
             write_ready <= 1'b0;
-            stage_wait <= 5'd0;
+            bank_written <= 8'd0;
+            written_valid <= 1'b0;
             mram_cmd_valid <= 1'b0;
             mram_cmd_write <= 1'b0;
             mram_cmd_bank <= 3'd0;
@@ -275,11 +288,8 @@ module ldc_bank_scheduler (
             bank_reserved <= reserved_next;
             bank_ready <= ready_next;
             write_ready <= staged_loaded & ~write_go & ready_next[write_bank] & ~reserved_next[write_bank];
-            if (staged_loaded & ~write_go) begin
-                stage_wait <= stage_wait + {4'd0, ~stage_wait[4]};
-            end else begin
-                stage_wait <= 5'd0;
-            end
+            bank_written <= (bank_written | load_write) & ~load_read;
+            written_valid <= write_go;
             mram_cmd_valid <= read_issue | write_go;
             mram_cmd_write <= write_go;
             if (read_issue) begin
@@ -292,6 +302,12 @@ module ldc_bank_scheduler (
         end
     end
 
+    always @(posedge clk) begin
+        if (write_go) begin
+            written_line <= staged_line;
+        end
+    end
+
     // Read arrivals
     wire rq_take;
     wire [15:0] scrub_done;
@@ -300,8 +316,16 @@ module ldc_bank_scheduler (
     wire [12:0] compare_line;
     wire new_superseded;
     wire arrival_superseded_now;
+    wire new_compare;
+    wire arrival_compare;
+    wire new_covered;
+    wire arrival_covered_now;
+    wire [15:0] issued_now;
+    wire [15:0] covered_match;
+    wire [15:0] written_match;
     wire keep_arrival;
     wire [15:0] compare_match;
+    wire [15:0] issue_set_read;
     wire [15:0] drain_match;
     wire [15:0] keep_match;
     wire [15:0] bind_request;
@@ -324,24 +348,59 @@ module ldc_bank_scheduler (
     assign scrub_done = rq_valid & rq_scrub & rq_hit;
     assign rq_take_vector = rq_take ? (16'd1 << rq_free) : 16'd0;
 
-    // A write's beat 0, or a restore that becomes visible, supersedes older reads of its line
+    // A write's beat 0 supersedes every older read of its line. A restore that becomes visible
+    // supersedes the reads of its line that have read MRAM and covers the others, which it then
+    // supersedes if they read MRAM before its own write is issued. A covered read that issues
+    // later may find a new error, so it keeps its own restore.
     assign compare_valid = beat0 | restore_finish;
     assign compare_line = beat0 ? wr_line : buffer_line[restore_buffer*13 +: 13];
-    assign new_superseded = compare_valid & (rd_line == compare_line);
-    assign arrival_superseded_now = arrival_superseded | (compare_valid & (arrival_line == compare_line));
+    assign new_compare = rd_line == compare_line;
+    assign arrival_compare = arrival_line == compare_line;
+    assign new_superseded = beat0 & new_compare;
+    assign arrival_superseded_now = arrival_superseded | (beat0 & arrival_compare);
+    assign new_covered = restore_finish & new_compare;
+    assign arrival_covered_now = arrival_covered | (restore_finish & arrival_compare);
+    assign issued_now = rq_issued | issue_set_read;
 
     genvar read;
+    genvar other;
     generate
         for (read = 0; read < 16; read = read + 1) begin : queue
             wire [12:0] line;
             wire [2:0] line_bank;
             assign line = rq_line[read*13 +: 13];
             assign line_bank = line[6:4];
-            assign compare_match[read] = rq_valid[read] & compare_valid & (line == compare_line);
+            assign compare_match[read] = rq_valid[read] & compare_valid & (beat0 | issued_now[read]) & (line == compare_line);
+            assign covered_match[read] = rq_valid[read] & restore_finish & ~issued_now[read] & (line == compare_line);
+            assign written_match[read] = written_valid & (line == written_line);
             assign drain_match[read] = rq_valid[read] & ~rq_hit[read] & ~rq_issued[read] & (line == drain_line);
             assign keep_match[read] = rq_valid[read] & rq_hit[read] & ~rq_scrub[read] & ~rq_forward[read] & (rq_entry[read*6 +: 6] == fwd_entry);
-            assign bind_request[read] = rq_valid[read] & ~rq_hit[read] & ~rq_bound[read] & bank_bindable[line_bank] & ~bind_onehot_q[read] & ~(bind_valid & (bind_bank == line_bank));
+            assign bind_request[read] = rq_valid[read] & ~rq_hit[read] & ~rq_bound[read] & bank_bindable[line_bank] & ~(bind_go & (bind_bank == line_bank));
             assign forward_request[read] = rq_valid[read] & rq_hit[read] & ~rq_scrub[read] & ~rq_forward[read];
+
+            // The oldest bindable read wins the bind pick
+            wire [15:0] older;
+            for (other = 0; other < 16; other = other + 1) begin : order
+                if (other < read) begin : below
+                    assign older[other] = arrival_older[(other * (31 - other)) / 2 + read - other - 1];
+                end else if (other > read) begin : above
+                    assign older[other] = ~arrival_older[(read * (31 - read)) / 2 + other - read - 1];
+                end else begin : self
+                    assign older[other] = 1'b0;
+                end
+            end
+            assign bind_onehot[read] = bind_request[read] & ~|(older & bind_request);
+
+            // An arrival is newer than every entry in the queue
+            for (other = read + 1; other < 16; other = other + 1) begin : order_state
+                always @(posedge clk) begin
+                    if (arrival_vector[read]) begin
+                        arrival_older[(read * (31 - read)) / 2 + other - read - 1] <= 1'b0;
+                    end else if (arrival_vector[other]) begin
+                        arrival_older[(read * (31 - read)) / 2 + other - read - 1] <= 1'b1;
+                    end
+                end
+            end
 
             wire fields_clk;
 
@@ -478,17 +537,21 @@ module ldc_bank_scheduler (
     assign bind_ready = bind_valid & bank_bindable[bind_bank] & ~(write_ready & (write_bank == bind_bank)) & buffer_free_any & |(bind_onehot_q & rq_valid & ~rq_bound);
     assign bind_go = request_room & ~request_beat & ~request_forward & bind_ready;
 
-    // Bind candidate for the next cycle
-    ldc_priority_pick #(
-        .WIDTH(16),
-        .INDEX_WIDTH(4)
-    ) u_bind_pick (
-        .request(bind_request),
-        .last(bind_pointer),
-        .any(bind_any),
-        .onehot(bind_onehot),
-        .index(bind_index)
-    );
+    // Bind candidate for the next cycle. The candidate and its bank are struck out only
+    // when it binds, so a candidate that has to wait is picked again.
+    assign bind_any = |bind_request;
+
+    genvar index_bit;
+    genvar index_read;
+    generate
+        for (index_bit = 0; index_bit < 4; index_bit = index_bit + 1) begin : bind_encode
+            wire [15:0] select;
+            for (index_read = 0; index_read < 16; index_read = index_read + 1) begin : member
+                assign select[index_read] = (((index_read >> index_bit) & 1) != 0) ? bind_onehot[index_read] : 1'b0;
+            end
+            assign bind_index[index_bit] = |select;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (rst) begin
@@ -496,15 +559,11 @@ module ldc_bank_scheduler (
             bind_read <= 4'd0;
             bind_onehot_q <= 16'd0;
             bind_bank <= 3'd0;
-            bind_pointer <= 4'd0;
         end else begin
             bind_valid <= bind_any;
             bind_read <= bind_index;
             bind_onehot_q <= bind_onehot;
             bind_bank <= pick_bank;
-            if (bind_go) begin
-                bind_pointer <= bind_read;
-            end
         end
     end
 
@@ -638,11 +697,14 @@ module ldc_bank_scheduler (
         end
     endgenerate
 
-    ldc_first_pick #(
+    // Restores are picked in turn by buffer line, since a waiting restore must not lose to
+    // restores of lines bound after it
+    ldc_priority_pick #(
         .WIDTH(4),
         .INDEX_WIDTH(2)
     ) u_restore_pick (
         .request(restore_waiting),
+        .last(restore_pointer),
         .any(restore_pick_any),
         .onehot(),
         .index(restore_pick)
@@ -664,6 +726,7 @@ module ldc_bank_scheduler (
             restore_active <= 1'b0;
             restore_candidate <= 1'b0;
             restore_buffer <= 2'd0;
+            restore_pointer <= 2'd0;
             restore_superseded_q <= 1'b0;
             beat0_q <= 1'b0;
         end else begin
@@ -681,6 +744,9 @@ module ldc_bank_scheduler (
                 restore_candidate <= 1'b0;
             end else if (~restore_candidate) begin
                 restore_candidate <= restore_pick_any;
+                if (restore_pick_any) begin
+                    restore_pointer <= restore_pick;
+                end
             end
         end
     end
@@ -770,7 +836,6 @@ module ldc_bank_scheduler (
 
     // Read queue flags
     wire [15:0] bind_set_read;
-    wire [15:0] issue_set_read;
     wire [15:0] forward_set_read;
 
     assign bind_set_read = bind_go ? bind_onehot_q : 16'd0;
@@ -786,6 +851,7 @@ module ldc_bank_scheduler (
             rq_bound <= 16'd0;
             rq_issued <= 16'd0;
             rq_superseded <= 16'd0;
+            rq_covered <= 16'd0;
             rq_free_valid <= 1'b1;
             rq_free <= 4'd0;
             arrival_valid <= 1'b0;
@@ -793,6 +859,7 @@ module ldc_bank_scheduler (
             arrival_scrub <= 1'b0;
             arrival_hit <= 1'b0;
             arrival_superseded <= 1'b0;
+            arrival_covered <= 1'b0;
         end else begin
             rq_valid <= (rq_valid & ~rq_release) | arrival_vector;
             rq_scrub <= (rq_scrub & ~arrival_vector) | (arrival_scrub ? arrival_vector : 16'd0);
@@ -800,7 +867,8 @@ module ldc_bank_scheduler (
             rq_forward <= (rq_forward & ~arrival_vector) | forward_set_read;
             rq_bound <= (rq_bound & ~arrival_vector) | bind_set_read;
             rq_issued <= (rq_issued & ~arrival_vector) | issue_set_read;
-            rq_superseded <= (rq_superseded & ~arrival_vector) | compare_match | (arrival_superseded_now ? arrival_vector : 16'd0);
+            rq_superseded <= (rq_superseded & ~arrival_vector) | compare_match | (arrival_superseded_now ? arrival_vector : 16'd0) | (issue_set_read & rq_covered);
+            rq_covered <= (rq_covered & ~arrival_vector & ~written_match) | covered_match | (arrival_covered_now ? arrival_vector : 16'd0);
             rq_free_valid <= rq_free_any;
             rq_free <= rq_free_index;
             arrival_valid <= rq_take;
@@ -808,6 +876,7 @@ module ldc_bank_scheduler (
             arrival_scrub <= rd_scrub;
             arrival_hit <= rd_hit;
             arrival_superseded <= new_superseded;
+            arrival_covered <= new_covered;
         end
     end
 

@@ -2,8 +2,9 @@
 // until its partition has a read-queue credit and no earlier write to its line
 // could still reach the partition's CAM after it. A write whose beat 0 arrives
 // while a read of its line waits here, or in the same cycle, is held in the
-// ingress queue until that read leaves. Scrub reads go ahead of a waiting read
-// and wait only for writes of their line already on the way to the partition.
+// ingress queue until that read leaves. When a scrub read and a tag-pipeline
+// read can both leave, they go in turn. Scrub reads wait only for writes of
+// their line already on the way to the partition.
 module ldc_request_router #(
     parameter WR_BUS_STAGES = 2,
     parameter RD_BUS_STAGES = 1
@@ -172,13 +173,29 @@ module ldc_request_router #(
     // A scrub may pass a queued write of its line, since that write drops or
     // supersedes any restore the scrub causes. It must not reach the CAM in
     // the same cycle as one, so it waits while such a write is on the bus.
-    wire scrub_go = scrub_valid & ~(|chain_scrub_match) & credit_ready[scrub_partition];
-    wire read_go = waiting & ~write_ahead & credit_ready[read_partition] & ~scrub_go;
+    wire scrub_able = scrub_valid & ~(|chain_scrub_match) & credit_ready[scrub_partition];
+    wire read_able = waiting & ~write_ahead & credit_ready[read_partition];
+    reg scrub_turn;
+    wire scrub_go = scrub_able & (scrub_turn | ~read_able);
+    wire read_go = read_able & ~scrub_go;
     wire [3:0] scrub_onehot = {4{scrub_go}} & (4'b0001 << scrub_partition);
     wire [3:0] read_onehot = {4{read_go}} & (4'b0001 << read_partition);
 
     assign send = scrub_onehot | read_onehot;
     assign scrub_ready = scrub_go;
+
+    // Turn
+    // The scrubber offers its next read in the cycle its last one leaves, so
+    // without turns a waiting read would leave only when the scrub lacks a credit.
+    always @(posedge clk) begin
+        if (rst) begin
+            scrub_turn <= 1'b0;
+        end else if (scrub_go) begin
+            scrub_turn <= 1'b0;
+        end else if (read_go) begin
+            scrub_turn <= 1'b1;
+        end
+    end
 
     // Ready
     // The ready register cannot see tp_rd_valid without logic after the pin,

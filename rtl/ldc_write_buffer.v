@@ -84,6 +84,9 @@ module ldc_write_buffer (
 
     // Drain candidate and staging
     reg [5:0] drain_pointer;
+    reg turn_valid;
+    reg [5:0] turn_entry;
+    reg [1:0] pass_count;
     reg pick_valid;
     reg [5:0] pick_entry;
     reg candidate_valid;
@@ -124,6 +127,7 @@ module ldc_write_buffer (
     wire [63:0] read_match;
     wire [63:0] write_match;
     wire [63:0] drain_request;
+    wire [63:0] drain_ready;
     wire [63:0] staged_vector;
     wire [63:0] hold_vector;
 
@@ -137,7 +141,8 @@ module ldc_write_buffer (
             assign line = entry_line[entry*13 +: 13];
             assign read_match[entry] = entry_newest[entry] & (line == rd_line);
             assign write_match[entry] = entry_newest[entry] & (line == wr_line);
-            assign drain_request[entry] = entry_newest[entry] & ~entry_pinned[entry];
+            assign drain_request[entry] = entry_newest[entry] & ~entry_pinned[entry] & ~staged_vector[entry];
+            assign drain_ready[entry] = drain_request[entry] & bank_ready[line[6:4]];
         end
     endgenerate
 
@@ -266,22 +271,47 @@ module ldc_write_buffer (
     assign choice_valid = prefer_odd ? {usable[1:0], usable[3:2]} : usable;
     assign alloc_next = choice_valid[0] ? choice_entry[5:0] : (choice_valid[1] ? choice_entry[11:6] : (choice_valid[2] ? choice_entry[17:12] : choice_entry[23:18]));
 
-    // Drain candidate: pick, line select and read-queue check take a cycle each
+    // Drain candidate: pick, line select and read-queue check take a cycle each. The
+    // entry next in turn after the pointer is picked when its bank is ready, otherwise the
+    // next entry whose bank is ready. The pointer moves only when the entry in turn is
+    // staged, and after three others have been staged ahead of it only that entry is
+    // picked, so an entry waits behind a bounded number of others.
+    wire turn_any;
+    wire [5:0] turn_index;
+    wire ready_any;
+    wire [5:0] ready_index;
+    wire turn_only;
     wire drain_any;
     wire [5:0] drain_index;
+    wire check_turn;
     wire candidate_ok;
     wire drain_accept;
 
     ldc_priority_pick #(
         .WIDTH(64),
         .INDEX_WIDTH(6)
-    ) u_drain_pick (
+    ) u_turn_pick (
         .request(drain_request),
         .last(drain_pointer),
-        .any(drain_any),
+        .any(turn_any),
         .onehot(),
-        .index(drain_index)
+        .index(turn_index)
     );
+
+    ldc_priority_pick #(
+        .WIDTH(64),
+        .INDEX_WIDTH(6)
+    ) u_ready_pick (
+        .request(drain_ready),
+        .last(drain_pointer),
+        .any(ready_any),
+        .onehot(),
+        .index(ready_index)
+    );
+
+    assign turn_only = &pass_count;
+    assign drain_any = turn_any;
+    assign drain_index = (ready_any & ~turn_only) ? ready_index : turn_index;
 
     wire [63:0] pick_onehot;
     wire [64*13-1:0] pick_lines;
@@ -303,10 +333,13 @@ module ldc_write_buffer (
         end
     end
 
-    // The bank is checked at acceptance rather than in the pick, which keeps the pick small
+    // The bank is checked again at acceptance, three cycles after the pick. A candidate is
+    // taken in the cycle its predecessor issues, so the staging register never idles for it,
+    // but not for the bank of that write, which bank_ready shows only a cycle later.
     assign drain_line = candidate_line;
-    assign candidate_ok = check_valid & entry_newest[check_entry] & ~entry_pinned[check_entry] & bank_ready[check_line[6:4]] & (entry_restore[check_entry] | ~drain_blocked);
-    assign drain_accept = candidate_ok & ~stage_busy;
+    assign check_turn = turn_valid & (check_entry == turn_entry);
+    assign candidate_ok = check_valid & entry_newest[check_entry] & ~entry_pinned[check_entry] & ~(stage_busy & (stage_entry == check_entry)) & bank_ready[check_line[6:4]] & (entry_restore[check_entry] | ~drain_blocked) & (check_turn | ~turn_only);
+    assign drain_accept = candidate_ok & (~stage_busy | (write_issue & (check_line[6:4] != stage_line[6:4])));
 
     // SRAM ports: bus write, restore write, forward read, drain read
     wire [1:0] bus_write;
@@ -509,13 +542,17 @@ module ldc_write_buffer (
     end
 
     // Drain candidate and staging
-    // Beat 1 is captured at the end of phase 2, so a command picked in the next cycle finds both beats
-    assign staged_loaded = stage_busy & stage_phase[1];
+    // Loaded from the cycle beat 1 is read, so a write issued in the next cycle takes beat 1
+    // straight from the SRAM output into the beat 0 register
+    assign staged_loaded = stage_busy & (stage_phase[1] | (stage_phase[0] & stage_read));
     assign staged_line = stage_line;
 
     always @(posedge clk) begin
         if (rst) begin
             drain_pointer <= 6'd0;
+            turn_valid <= 1'b0;
+            turn_entry <= 6'd0;
+            pass_count <= 2'd0;
             pick_valid <= 1'b0;
             pick_entry <= 6'd0;
             candidate_valid <= 1'b0;
@@ -523,8 +560,13 @@ module ldc_write_buffer (
             check_valid <= 1'b0;
             check_entry <= 6'd0;
         end else begin
-            if (drain_any) begin
-                drain_pointer <= drain_index;
+            turn_valid <= turn_any;
+            turn_entry <= turn_index;
+            if (drain_accept & check_turn) begin
+                drain_pointer <= check_entry;
+                pass_count <= 2'd0;
+            end else if (drain_accept) begin
+                pass_count <= pass_count + 2'd1;
             end
             pick_valid <= drain_any;
             pick_entry <= drain_index;
@@ -621,7 +663,7 @@ module ldc_write_buffer (
     end
 
     always @(posedge stage0_clk) begin
-        stage_beat0 <= write_issue ? stage_beat1 : read_data;
+        stage_beat0 <= (write_issue & ~capture_stage1) ? stage_beat1 : read_data;
     end
 
     always @(posedge stage1_clk) begin

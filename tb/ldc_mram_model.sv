@@ -31,6 +31,8 @@ package ldc_mram_model_pkg;
     longint version [int];
     bit undefined [int];
     bit restore_due [int];
+    codeword_t armed0 [int];
+    codeword_t armed1 [int];
     bit version_written [longint];
     int restore_due_count [4];
 
@@ -168,6 +170,18 @@ package ldc_mram_model_pkg;
       if (beat == 0) error0[line] = pattern;
       else error1[line] = pattern;
       set_restore_due(line, 0);
+    endfunction
+
+    // An error armed on a line appears on its stored word as soon as the
+    // line is next written, so that a read issued after that write sees it
+    function void inject_after_write(int line, int beat, int bits);
+      if (beat == 0) armed0[line] = error_pattern(bits);
+      else armed1[line] = error_pattern(bits);
+    endfunction
+
+    function void disarm(int line);
+      if (armed0.exists(line)) armed0.delete(line);
+      if (armed1.exists(line)) armed1.delete(line);
     endfunction
 
     function void clear_errors(int line);
@@ -368,6 +382,9 @@ package ldc_mram_model_pkg;
       version[line] = content_version;
       if (undefined.exists(line)) undefined.delete(line);
       clear_errors(line);
+      if (armed0.exists(line)) inject_bits(line, 0, armed0[line]);
+      if (armed1.exists(line)) inject_bits(line, 1, armed1[line]);
+      disarm(line);
     endfunction
 
     // Reads of a line issued in a window of cycles

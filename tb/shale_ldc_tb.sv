@@ -267,6 +267,8 @@ module shale_ldc_tb;
     int tag;
     int partition;
     longint accept_cycle;
+    int window_of_beat0;
+    int window_of_beat1;
   } write_response_t;
 
   localparam int W_IDLE = 0;
@@ -291,6 +293,7 @@ module shale_ldc_tb;
   write_request_t current_write;
   longint current_write_serial = 0;
   int current_write_id = 0;
+  int current_write_window = -1;
   int write_gap_count = 0;
   bit read_active = 0;
   read_request_t current_read;
@@ -306,6 +309,7 @@ module shale_ldc_tb;
   localparam int TRAFFIC_NONE = 0;
   localparam int TRAFFIC_WORKLOAD = 1;
   localparam int TRAFFIC_RANDOM = 2;
+  localparam int TRAFFIC_SPARSE = 3;
   int traffic_mode = TRAFFIC_NONE;
   int traffic_read_gap = 2;
   int traffic_write_percent = 50;
@@ -315,7 +319,9 @@ module shale_ldc_tb;
   // Statistics
   longint window_start = 0;
   longint window_end = 0;
-  longint window_write_beats = 0;
+  localparam int WORKLOAD_WINDOWS = 3;
+  longint window_length = 10000;
+  longint window_kept_beats [WORKLOAD_WINDOWS];
   longint window_read_beats = 0;
   longint reads_accepted = 0;
   longint writes_accepted = 0;
@@ -440,6 +446,14 @@ module shale_ldc_tb;
         void'(push_read(traffic_lines[$urandom_range(traffic_lines.size() - 1, 0)]));
       end
     end
+
+    // A read and a write each about one cycle in ten, over every line
+    if (traffic_mode == TRAFFIC_SPARSE) begin
+      if (write_queue.size() == 0 && write_phase == W_IDLE && $urandom_range(9, 0) == 0) begin
+        void'(push_write(random_line(), 1'($urandom_range(1, 0))));
+      end
+      if (read_queue.size() == 0 && !read_active && $urandom_range(9, 0) == 0) void'(push_read(random_line()));
+    end
   endfunction
 
   function automatic bit read_start_allowed(read_request_t request);
@@ -530,7 +544,7 @@ module shale_ldc_tb;
           accepted_cycle[current_write.tag] = cycle_now;
           serial_of_tag[current_write.tag] = current_write_serial;
           occupancy_accept(p, current_write_serial, current_write.line, cycle_now);
-          count_write_beat();
+          current_write_window = window_of_cycle();
           write_gap_count = current_write.gap;
           write_phase = current_write.gap > 0 ? W_GAP : W_BEAT1;
         end
@@ -557,8 +571,9 @@ module shale_ldc_tb;
           response.tag = current_write.tag;
           response.partition = line_partition(current_write.line);
           response.accept_cycle = accepted_cycle[current_write.tag];
+          response.window_of_beat0 = current_write_window;
+          response.window_of_beat1 = window_of_cycle();
           expected_responses.push_back(response);
-          count_write_beat();
           writes_accepted++;
           write_phase = W_IDLE;
         end
@@ -571,8 +586,10 @@ module shale_ldc_tb;
     endcase
   endfunction
 
-  function automatic void count_write_beat();
-    if (cycle_now >= window_start && cycle_now < window_end) window_write_beats++;
+  // Index of the measurement window that holds this cycle, or -1
+  function automatic int window_of_cycle();
+    if (cycle_now < window_start || cycle_now >= window_end) return -1;
+    return int'((cycle_now - window_start) / window_length);
   endfunction
 
   // Responses and credits
@@ -597,9 +614,14 @@ module shale_ldc_tb;
       end
       declined_tag[head.tag] = tp_wrsp_declined;
       completed_cycle[head.tag] = cycle_now;
+      // The window counts beats of kept writes alone, since a declined line
+      // goes to DRAM
       if (tp_wrsp_declined) begin
         writes_declined++;
         declined_in_partition[head.partition]++;
+      end else begin
+        if (head.window_of_beat0 >= 0) window_kept_beats[head.window_of_beat0]++;
+        if (head.window_of_beat1 >= 0) window_kept_beats[head.window_of_beat1]++;
       end
       occupancy_resolve(head.partition, head.serial, head.accept_cycle, tp_wrsp_declined);
     end else if (due_now) begin
@@ -1452,11 +1474,12 @@ module shale_ldc_tb;
   task automatic run_workload();
     longint start;
     real write_rate;
+    real window_rate;
     real read_rate;
     real latency;
     start = cycle_now;
-    window_start = start + 2000;
-    window_end = start + 12000;
+    window_start = start + 3000;
+    window_end = window_start + WORKLOAD_WINDOWS * window_length;
     reference.window_start = window_start;
     reference.window_end = window_end;
     traffic_read_gap = 2;
@@ -1464,7 +1487,14 @@ module shale_ldc_tb;
     wait (cycle_now >= window_end);
     traffic_mode = TRAFFIC_NONE;
     check_idle_state("after the workload");
-    write_rate = real'(window_write_beats) / real'(window_end - window_start);
+
+    // Kept write beats in the worst window, since declines come in bursts
+    write_rate = 2.0;
+    for (int w = 0; w < WORKLOAD_WINDOWS; w++) begin
+      window_rate = real'(window_kept_beats[w]) / real'(window_length);
+      $display("workload window %0d: %0.4f kept write beats a cycle", w, window_rate);
+      if (window_rate < write_rate) write_rate = window_rate;
+    end
     read_rate = real'(window_read_beats) / real'(window_end - window_start);
     if (reference.latency_count == 0) begin
       bench_fail("no clean MRAM beat was seen on tp_rsp in the measurement window");
@@ -1716,6 +1746,7 @@ module shale_ldc_tb;
     require_reached("tag-pipeline read of an erroneous line issued after a later write was accepted", mram.late_corrected_reads);
     case_c6();
     case_c11();
+    restore_behind_restore();
 
     // C6 with scrub reads: writes timed from the scrub reads
     reg_read(REG_SCRUB_STATUS, value);
@@ -1869,6 +1900,9 @@ module shale_ldc_tb;
     wait_idle();
 
     // A whole pass at the shortest interval
+    reg_read(REG_SCRUB_STATUS, value);
+    position = int'(value[14:0]);
+    scrubs_at_start = mram.scrub_lines.size();
     reg_write(REG_SCRUB_INTERVAL, 32'd0);
     reg_write(REG_CONTROL, 32'h1);
     started = cycle_now;
@@ -1884,7 +1918,143 @@ module shale_ldc_tb;
     if (value[31:16] != 16'd1) bench_fail($sformatf("SCRUB_STATUS counts %0d passes after one patrol, expected 1", value[31:16]));
     if (mram.scrub_lines.size() < 32768) bench_fail($sformatf("only %0d scrub reads in a completed pass", mram.scrub_lines.size()));
     $display("scrub: pass completed in %0d cycles", cycle_now - started);
+    check_scrub_waits(scrubs_at_start, position);
+    scrub_read_share();
     check_idle_state("after scrubbing");
+  endtask
+
+  // Scrub reads are accepted in patrol order, so a scrub read that reaches
+  // MRAM long after the scrub read of a later position waited at least that
+  // long in its partition. With no other traffic a partition binds a line
+  // slot about every 8 cycles and holds 16 reads, so in patrol order no
+  // scrub read waits much over 150 cycles.
+  localparam int SCRUB_WAIT_LIMIT = 600;
+
+  function automatic int scrub_line_position(int line);
+    return (line_row(line) << 5) | (line_bank(line) << 2) | line_partition(line);
+  endfunction
+
+  task automatic check_scrub_waits(input int first, input int start_position);
+    longint read_cycle [];
+    int read_line [];
+    int laps [int];
+    int position;
+    int order;
+    int over;
+    int worst_order;
+    longint later;
+    longint worst;
+    read_cycle = new[2 * 32768];
+    read_line = new[2 * 32768];
+    foreach (read_cycle[k]) read_cycle[k] = -1;
+
+    // Patrol order from the start position, a second lap after the wrap
+    for (int i = first; i < mram.scrub_lines.size(); i++) begin
+      position = scrub_line_position(mram.scrub_lines[i]);
+      if (!laps.exists(position)) laps[position] = 0;
+      order = ((position - start_position) & 32767) + 32768 * laps[position];
+      laps[position]++;
+      if (order >= read_cycle.size()) continue;
+      read_cycle[order] = mram.scrub_cycles[i];
+      read_line[order] = mram.scrub_lines[i];
+    end
+
+    // Each read against the earliest read of any later position
+    over = 0;
+    worst = 0;
+    worst_order = -1;
+    later = 64'h7fffffffffffffff;
+    for (int k = read_cycle.size() - 1; k >= 0; k--) begin
+      if (read_cycle[k] < 0) continue;
+      if (read_cycle[k] - later > SCRUB_WAIT_LIMIT) over++;
+      if (read_cycle[k] - later > worst) begin
+        worst = read_cycle[k] - later;
+        worst_order = k;
+      end
+      if (read_cycle[k] < later) later = read_cycle[k];
+    end
+    $display("scrub: longest wait shown by patrol order %0d cycles, %0d scrub reads over %0d", worst, over, SCRUB_WAIT_LIMIT);
+    if (over > 0) begin
+      bench_fail($sformatf("%0d scrub reads reached MRAM over %0d cycles after a scrub read of a later patrol position, the worst %s at cycle %0d by %0d cycles",
+                           over, SCRUB_WAIT_LIMIT, line_name(read_line[worst_order]), read_cycle[worst_order], worst));
+    end
+    require_reached("scrub reads ordered over a whole pass", mram.scrub_lines.size() - first);
+  endtask
+
+  // Tag-pipeline reads and writes, each about one cycle in ten, while the
+  // patrol runs at SCRUB_INTERVAL 1, 0 and 2. The reads need a fifth of the
+  // response bus, so with any fair share of the read path a read is taken
+  // within tens of cycles and answered within a few hundred. The limits
+  // leave several times that, and the rate limit is half of what is offered.
+  localparam int SHARE_CYCLES = 2000;
+  localparam int SHARE_TAKE_LIMIT = 300;
+  localparam int SHARE_ANSWER_LIMIT = 1000;
+  localparam real SHARE_BEATS_PER_CYCLE = 0.08;
+
+  task automatic scrub_read_share();
+    int intervals [$];
+    int first_tag;
+    int last_tag;
+    int reported;
+    int reads;
+    longint scrubs;
+    longint beats;
+    longint started;
+    longint take;
+    longint answer;
+    longint worst_take;
+    longint worst_answer;
+    real rate;
+    intervals = '{1, 0, 2};
+    foreach (intervals[i]) begin
+      reg_write(REG_SCRUB_INTERVAL, 32'(intervals[i]));
+      scrubs = mram.scrub_reads;
+      first_tag = next_tag;
+      reg_write(REG_CONTROL, 32'h1);
+      beats = read_beats;
+      started = cycle_now;
+      traffic_mode = TRAFFIC_SPARSE;
+      reported = 0;
+      while (cycle_now < started + SHARE_CYCLES) begin
+        if (read_active && current_read.tag != reported && cycle_now - offered_cycle[current_read.tag] > SHARE_TAKE_LIMIT) begin
+          bench_fail($sformatf("read of %s offered at cycle %0d not taken within %0d cycles at SCRUB_INTERVAL %0d",
+                               line_name(current_read.line), offered_cycle[current_read.tag], SHARE_TAKE_LIMIT, intervals[i]));
+          reported = current_read.tag;
+        end
+        @(posedge clk);
+      end
+      traffic_mode = TRAFFIC_NONE;
+      rate = real'(read_beats - beats) / real'(cycle_now - started);
+      last_tag = next_tag;
+      reg_write(REG_CONTROL, 32'h0);
+      wait_idle();
+      scrubs = mram.scrub_reads - scrubs;
+
+      reads = 0;
+      worst_take = 0;
+      worst_answer = 0;
+      for (int tag = first_tag; tag < last_tag; tag++) begin
+        if (!offered_cycle.exists(tag) || !completed_cycle.exists(tag)) continue;
+        reads++;
+        take = accepted_cycle[tag] - offered_cycle[tag];
+        answer = completed_cycle[tag] - accepted_cycle[tag];
+        if (take > worst_take) worst_take = take;
+        if (answer > worst_answer) worst_answer = answer;
+        if (answer > SHARE_ANSWER_LIMIT) begin
+          bench_fail($sformatf("read accepted at cycle %0d answered %0d cycles later at SCRUB_INTERVAL %0d, limit %0d",
+                               accepted_cycle[tag], answer, intervals[i], SHARE_ANSWER_LIMIT));
+        end
+      end
+      $display("scrub share, SCRUB_INTERVAL %0d: %0d reads and %0d scrub reads, longest %0d cycles to take and %0d to answer, %0.3f read beats a cycle",
+               intervals[i], reads, scrubs, worst_take, worst_answer, rate);
+      if (worst_take > SHARE_TAKE_LIMIT && reported == 0) begin
+        bench_fail($sformatf("a read waited %0d cycles to be taken at SCRUB_INTERVAL %0d, limit %0d", worst_take, intervals[i], SHARE_TAKE_LIMIT));
+      end
+      if (rate < SHARE_BEATS_PER_CYCLE) begin
+        bench_fail($sformatf("read channel returned %0.4f beats a cycle at SCRUB_INTERVAL %0d, limit %0.2f", rate, intervals[i], SHARE_BEATS_PER_CYCLE));
+      end
+      require_reached($sformatf("reads with the patrol at SCRUB_INTERVAL %0d", intervals[i]), scrubs > 0 ? reads : 0);
+    end
   endtask
 
   task automatic run_declines();
@@ -1951,6 +2121,7 @@ module shale_ldc_tb;
     int partition;
 
     reg_write(REG_DECLINE_THRESHOLD, 32'd127);
+    drain_bound();
     for (int i = 0; i < 6; i++) same.push_back(distinct_line(0, 0, used));
     for (int i = 0; i < 16; i++) erroneous.push_back(distinct_line(0, 1 + i % 3, used));
     write_and_drain(erroneous);
@@ -1984,6 +2155,88 @@ module shale_ldc_tb;
     case_c9();
     buffer_stream_all();
     for (int partition = 0; partition < 4; partition++) forward_stream(partition);
+  endtask
+
+  // Writes of distinct rows of partition 1 bank 2, as fast as credits allow,
+  // at DECLINE_THRESHOLD 127. The bank writes a line about every 12.5
+  // cycles, and a write waits behind at most 16 queued and 64 buffered
+  // lines, so in arrival order none waits much over 1,000 cycles. Reads of
+  // four lines of the bank with a corrected beat add restores in the second
+  // half, held to the same limit from their MRAM read.
+  localparam int DRAIN_WAIT_LIMIT = 2500;
+  localparam int DRAIN_STREAM_CYCLES = 6000;
+
+  function automatic longint first_restore_after(int line, longint cycle);
+    if (mram.restore_log.exists(line)) begin
+      foreach (mram.restore_log[line][i]) if (mram.restore_log[line][i] >= cycle) return mram.restore_log[line][i];
+    end
+    return -1;
+  endfunction
+
+  task automatic drain_bound();
+    bit used [int];
+    int touched [$];
+    int erroneous [$];
+    int tags [$];
+    longint started;
+    longint written;
+    longint read;
+    longint worst;
+    longint worst_restore;
+    int over;
+    int sent;
+    sent = 0;
+    for (int i = 0; i < 4; i++) erroneous.push_back(distinct_line(1, 2, used));
+    write_and_drain(erroneous);
+    foreach (erroneous[i]) mram.inject(erroneous[i], i & 1, 1);
+    started = cycle_now;
+    while (cycle_now < started + DRAIN_STREAM_CYCLES) begin
+      if (write_queue.size() == 0) begin
+        touched.push_back(distinct_line(1, 2, used));
+        tags.push_back(push_write(touched[touched.size() - 1]));
+      end
+      if (cycle_now - started >= DRAIN_STREAM_CYCLES / 2 && (cycle_now - started) % 400 == 0 && sent < erroneous.size()) begin
+        void'(push_read(erroneous[sent]));
+        sent++;
+      end
+      @(posedge clk);
+    end
+    wait_idle();
+
+    worst = 0;
+    over = 0;
+    foreach (tags[i]) begin
+      written = write_command_cycle(tags[i]);
+      if (written < 0) begin
+        bench_fail($sformatf("write of %s accepted at cycle %0d never reached MRAM", line_name(touched[i]), accepted_cycle[tags[i]]));
+        continue;
+      end
+      if (written - accepted_cycle[tags[i]] > worst) worst = written - accepted_cycle[tags[i]];
+      if (written - accepted_cycle[tags[i]] > DRAIN_WAIT_LIMIT) begin
+        if (over == 0) begin
+          bench_fail($sformatf("write of %s accepted at cycle %0d reached MRAM %0d cycles later, limit %0d",
+                               line_name(touched[i]), accepted_cycle[tags[i]], written - accepted_cycle[tags[i]], DRAIN_WAIT_LIMIT));
+        end
+        over++;
+      end
+    end
+    worst_restore = 0;
+    foreach (erroneous[i]) begin
+      read = first_read_after(erroneous[i], started);
+      written = read < 0 ? -1 : first_restore_after(erroneous[i], read);
+      if (written < 0) bench_fail($sformatf("%s read with a corrected beat at cycle %0d and not restored", line_name(erroneous[i]), read));
+      else if (written - read > worst_restore) worst_restore = written - read;
+      if (written - read > DRAIN_WAIT_LIMIT) begin
+        bench_fail($sformatf("restore of %s read at cycle %0d reached MRAM %0d cycles later, limit %0d",
+                             line_name(erroneous[i]), read, written - read, DRAIN_WAIT_LIMIT));
+      end
+    end
+    $display("drain bound: %0d writes to one bank, longest %0d cycles to MRAM, %0d over %0d; longest restore %0d cycles",
+             tags.size(), worst, over, DRAIN_WAIT_LIMIT, worst_restore);
+    if (over > 1) bench_fail($sformatf("%0d writes of the stream reached MRAM over %0d cycles after acceptance", over, DRAIN_WAIT_LIMIT));
+    require_reached("writes to one bank as fast as credits allow", tags.size());
+    foreach (erroneous[i]) touched.push_back(erroneous[i]);
+    finish_case("the drain bound", touched);
   endtask
 
   task automatic run_registers();
@@ -2740,6 +2993,51 @@ module shale_ldc_tb;
     require_reached("C11 restore written before the write", drained_first);
     finish_case("C11", touched);
     check_counters("after C11");
+  endtask
+
+  // Read A of a clean line of partition 1 with a corrected beat 1, then,
+  // from 16 cycles later, reads of other rows of its bank as fast as the
+  // port takes them and read B of the line. B reads MRAM after A's restore
+  // was written and finds a new corrected beat 0, so it needs a restore of
+  // its own. The count of other reads is swept, since B must be accepted
+  // while A's restore is pending.
+  task automatic restore_behind_restore();
+    int touched [$];
+    bit used [int];
+    int line;
+    int bank;
+    int first_tag;
+    int second_tag;
+    longint restored;
+    longint second_read;
+    int reached;
+    reached = 0;
+    for (int pile = 4; pile <= 9; pile++) begin
+      used.delete();
+      bank = $urandom_range(7, 0);
+      line = distinct_line(1, bank, used);
+      touched.push_back(line);
+      void'(push_write(line));
+      wait_idle();
+      mram.inject(line, 1, 1);
+      mram.inject_after_write(line, 0, 1);
+      first_tag = push_read(line);
+      void'(push_read(distinct_line(1, bank, used), first_tag, 16));
+      for (int i = 1; i < pile; i++) void'(push_read(distinct_line(1, bank, used)));
+      second_tag = push_read(line);
+      wait_idle();
+      mram.disarm(line);
+      restored = first_restore_after(line, accepted_cycle[first_tag]);
+      second_read = restored < 0 ? -1 : first_read_after(line, restored);
+      if (second_read < 0 || second_read > completed_cycle[second_tag]) continue;
+      reached++;
+      if (first_restore_after(line, second_read) < 0) begin
+        bench_fail($sformatf("%s read from MRAM with a corrected beat 0 at cycle %0d, after the restore of an earlier read at cycle %0d, and never written back",
+                             line_name(line), second_read, restored));
+      end
+    end
+    require_reached("read of a line from MRAM after an earlier read's restore of it was written", reached);
+    finish_case("the restore behind a restore", touched);
   endtask
 
   // Right after reset, the first read bound to each line of a partition's

@@ -844,7 +844,7 @@ module tb_ldc_partition;
                     cover_drain_blocked = cover_drain_blocked + 1;
                 end
             end
-            if (u_dut.u_bank_scheduler.stage_wait[4]) begin
+            if (u_dut.u_bank_scheduler.write_turn != 8'd0) begin
                 cover_starve = cover_starve + 1;
             end
             if (u_dut.u_bank_scheduler.beat_grant) begin
