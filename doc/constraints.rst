@@ -44,7 +44,7 @@ The partition's budgets come from what its ports connect to at the top. Every po
 
 North ports. Every north port is fed by, or feeds, a top register one cycle of buffered wire away: the write-bus and read-request registers and the slot allocator sit at the strip centre, about 250 um from ``u_partition0`` and up to 320 um from the partitions at the ends, and the merge register takes the return data there. We measured such a path at the slow corner with the flow's wire model and the 5% derate: an LVT flop driving 320 um of M4 through four ``BUFx8_ASAP7_75t_L`` repeaters arrives 330 ps after its clock edge (303 ps on M6, and 385 ps with ``BUFx4_ASAP7_75t_L``). We give the outside 400 ps, which leaves 70 ps for the skew between the top's registers and the partition's own tree. Inside, the partition then has 943 - 30 - 400 = 513 ps from a pin to its boundary register, or from that register to the pin.
 
-South ports. The ``mram_*`` pins face the top's ``mram<p>`` pins across the few microns between the partition's south edge and the die edge, so they carry the top's MRAM budgets plus 15 ps for the top's port buffer and that wire.
+South ports. The ``mram_*`` pins face the top's ``mram<p>`` pins across the few microns between the partition's south edge and the die edge, so they carry the top's MRAM budgets plus 15 ps for the top's port buffer and that wire. Their earliest arrival is 0 ps, except that read data must hold from 20 ps ahead of the partition's mean clock. The read data goes straight from the top's port buffers to the partition's input registers, so its hold at the top depends only on the top's clock at the partition and at its port registers, which moves each time the top's tree is routed again. In top run 24 the top had met these paths by 20 ps on one routing of its tree and missed them by 5.3 ps at FF after the next, so the partition now takes 20 ps of that hold into its own delay.
 
 ================================== ========= ======= ==========================================
 ports                              direction outside reason
@@ -59,7 +59,7 @@ ports                              direction outside reason
 ``mram_cmd_*``, ``mram_wdata``     out       345 ps  top's 330 ps, port buffer and wire
 ================================== ========= ======= ==========================================
 
-The partition's timing views for the top are written from the same file with ``ABSTRACT_VIEW`` set, which leaves out the driving cell of ``clk``. The timing model would otherwise add that cell's delay (about 25 ps) to every arc of the view.
+The partition's timing views for the top are written from the same file, with every input's driving cell left out, at several input and clock slews that are merged into slew-indexed tables. The flow document describes how, in its section on the top.
 
 Exceptions
 ----------

@@ -67,10 +67,13 @@ if {$mode eq "flow"} {
 
 # South edge
 # The top's MRAM budgets plus 15 ps for its port buffer and the wire to the
-# die edge.
+# die edge. Read data is held 20 ps ahead of the partition's mean clock,
+# because these pins feed input registers straight from the top's port
+# buffers: in top run 24 the top met their hold by 20 ps on one clock tree,
+# and its reroute of the tree left them 5.3 ps short at FF.
 set south_in [get_ports {mram_rdata[*] mram_rvalid}]
 set south_out [get_ports {mram_cmd_* mram_cmd_bank[*] mram_cmd_row[*] mram_wdata[*]}]
 set_input_delay {*}$outside -max 485 $south_in
-set_input_delay {*}$outside -min 0 $south_in
+set_input_delay {*}$outside -min -20 $south_in
 set_output_delay {*}$outside -max 345 $south_out
 set_output_delay {*}$outside -min 0 $south_out
