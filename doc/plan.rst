@@ -132,18 +132,18 @@ Reads. A read's line searches the CAM on arrival. A hit pins the newest entry fo
 
 Forwarding. One forward at a time: a hit read, chosen by rotating priority, has both beats of its entry copied into a one-line forward buffer (two SRAM reads), which unpins the entry, and then asks for a line slot. The forward buffer drives ``ret_*`` in the slot.
 
-Draining. The write buffer offers the scheduler one candidate entry at a time for staging: a valid, newest, unpinned, unstaged entry, chosen by rotating priority, whose bank is ready, and, unless it is a restore, with no read of its line waiting in the read queue that missed (ordering rule: a write is never issued to MRAM ahead of an older read of its line that missed). Restores are exempt from that last condition because they write back the data that such a read will return anyway; without the exemption, four lines read twice can deadlock the partition (review case D1). Staging copies both beats into the staging register (two SRAM reads) and marks the entry staged from the first of them. The entry is freed, and its credit returned, once its write command has issued and no read is pinned to it; freed at the command, it could be taken by another write before a forward that hit it has read it. Free restore entries go back to the restore reserve, not to the top's credits.
+Draining. The write buffer offers the scheduler one candidate entry at a time for staging: a valid, newest, unpinned, unstaged entry whose bank is ready, and, unless it is a restore, with no read of its line waiting in the read queue that missed (ordering rule: a write is never issued to MRAM ahead of an older read of its line that missed). Restores are exempt from that last condition because they write back the data that such a read will return anyway; without the exemption, four lines read twice can deadlock the partition (review case D1). A drain pointer names the entry whose turn it is. That entry is offered whenever its bank is ready, and otherwise the next entry after it whose bank is ready. The pointer moves past the entry in turn only when that entry is staged, and after three other entries have been staged ahead of it only the entry in turn may be offered, so an entry waits for at most three others in each round. A pointer that followed every offer lost the entry in turn whenever the staging register was busy or its bank not ready at acceptance, and the same entries could lose every round. Staging copies both beats into the staging register (two SRAM reads) and marks the entry staged from the first of them. The next candidate is accepted in the cycle in which the staged write issues, for another bank, so a write holds the staging register for three cycles plus its wait for the bank. The entry is freed, and its credit returned, once its write command has issued and no read is pinned to it; freed at the command, it could be taken by another write before a forward that hit it has read it. Free restore entries go back to the restore reserve, not to the top's credits.
 
-Restores. The top's 60 credits leave four entries for restores, which take no credit. A restore copies its line through a holding register and writes the SRAM only in cycles with no bus beat, because both SRAMs share one write-data path; it has priority over forward and drain reads. A restore entry becomes visible to the CAM once both beats are written, and then supersedes older missed reads of its line, so a second read of the line cannot create a second newest entry.
+Restores. The top's 60 credits leave four entries for restores, which take no credit. A restore copies its line through a holding register and writes the SRAM only in cycles with no bus beat, because both SRAMs share one write-data path; it has priority over forward and drain reads. A restore entry becomes visible to the CAM once both beats are written. It then supersedes the reads of its line that have already read MRAM, so a second read of the line cannot create a second newest entry. Reads of the line that have not read MRAM yet are marked covered: a covered read that reads MRAM before the restore's write command is superseded then, since the restore writes the data it read, and the mark is cleared by that write command, after which the read keeps its own restore.
 
 SRAM port priority, per SRAM: bus write, restore write, forward read, drain read.
 
 Bank scheduler
 ~~~~~~~~~~~~~~
 
-Read queue. Sixteen entries, each with ID, line, scrub, hit (answered by forward), issued, superseded (a write to its line arrived after it, for the restore decision) and its corrected-line buffer line. A write's beat 0 compares its line against every entry and sets superseded on the matches. An entry is freed, and its credit returned, when the read has completed: both beats returned or found clean for a scrub, corrections done and the restore handed to the write buffer or dropped.
+Read queue. Sixteen entries, each with ID, line, scrub, hit (answered by forward), issued, superseded (a write to its line arrived after it, for the restore decision), covered (see Restores) and its corrected-line buffer line. An arrival-order matrix of one bit per pair of entries records which of two entries arrived first. A write's beat 0 compares its line against every entry and sets superseded on the matches. An entry is freed, and its credit returned, when the read has completed: both beats returned or found clean for a scrub, corrections done and the restore handed to the write buffer or dropped.
 
-Slots and binding. For each line-slot request the scheduler binds one waiting read: a missed read, chosen by rotating priority, whose bank is not reserved, will be free by the earliest cycle a grant can arrive, and for which a corrected-line buffer line is free (rule: a read issues only when the buffer has room for it). The buffer line is allocated and the bank reserved at binding. Writes and other reads never issue to a reserved bank, so the bound read can always issue when its grant arrives, and no slot is lost in normal operation. Once the staged write has waited 16 cycles, no read is bound to its bank, so the drain cannot starve. Scrub reads that missed are bound and issued in line slots too, and their slot carries nothing to the top; a scrub every few thousand cycles costs far less than a separate read port would.
+Slots and binding. For each line-slot request the scheduler binds one waiting read: the oldest missed read whose bank is not reserved, will be free by the earliest cycle a grant can arrive, and for which a corrected-line buffer line is free (rule: a read issues only when the buffer has room for it). The buffer line is allocated and the bank reserved at binding. Writes and other reads never issue to a reserved bank, so the bound read can always issue when its grant arrives, and no slot is lost in normal operation. A staged write and the reads of its bank take turns: while a write is staged, no read is bound to its bank unless that bank's last command was a write, so the write waits for at most one bound read and a read for at most one write. The read is left out of the next cycle's pick only when it binds. A pick by rotating index let a newer read of a bank win each time the bank came free, so under the patrol's regular pattern one read of a bank could wait for tens of thousands of cycles. Scrub reads that missed are bound and issued in line slots too, and their slot carries nothing to the top; a scrub every few thousand cycles costs far less than a separate read port would.
 
 Command issue. One command a cycle, with only the pick and the counter load in the loop: bank-ready vectors and one candidate per bank are registered a cycle ahead.
 
@@ -154,7 +154,7 @@ Bank busy. A read loads its bank's counter with 4, a write with 12; a bank is re
 
 Returning beats. Clean beats of tag-pipeline reads go from the syndrome register straight into the return register in their slot. Every beat is also written into the read's corrected-line buffer line. A beat that is not clean gives up its place in the slot; when the decoder has finished it, the scheduler asks for a beat slot and returns it from the buffer (``ret_error`` set if uncorrectable). Read data that arrives with no read outstanding is dropped.
 
-Restore decision. A read keeps its read-queue entry and its corrected-line buffer line until its restore is in the CAM, so that a write of its line that arrives during the copy still marks it superseded and drops the restore. When both beats of a read are final and at least one was corrected: if either was uncorrectable, or the read is superseded, the restore is dropped; otherwise the line is copied from the corrected-line buffer into a reserved write-buffer entry with the restore flag. A write's beat 0 that arrives in the same cycle as the restore takes its entry drops the restore.
+Restore decision. A read keeps its read-queue entry and its corrected-line buffer line until its restore is in the CAM, so that a write of its line that arrives during the copy still marks it superseded and drops the restore. When both beats of a read are final and at least one was corrected: if either was uncorrectable, or the read is superseded, the restore is dropped; otherwise the line is copied from the corrected-line buffer into a reserved write-buffer entry with the restore flag. Restores waiting for the copy are taken by rotating priority over the buffer lines. A write's beat 0 that arrives in the same cycle as the restore takes its entry drops the restore.
 
 Decoder and encoder
 ~~~~~~~~~~~~~~~~~~~
