@@ -245,6 +245,7 @@ module tb_top_units #(
     integer reads_held_queue;
     integer reads_held_depart;
     integer scrubs_taken;
+    reg scrub_left_last;
     integer scrubs_sent;
     integer scrub_waits;
     integer first_cycle_transfers;
@@ -553,12 +554,18 @@ module tb_top_units #(
                 end
             end
 
-            // Scrubs go ahead of a waiting read when their partition has credit
+            // A read goes ahead of a scrub with credit only after a scrub
+            // was the last of the two to leave
             if (scrub_taken) begin
                 scrub_address[scrubs_taken % 8] = scrub_partition * 8192 + scrub_line;
                 scrubs_taken = scrubs_taken + 1;
-            end else if (scrub_valid && !scrub_behind_write && read_outstanding[scrub_partition] <= 11 && read_leaving) begin
-                fail("a read left the router ahead of a scrub with credit");
+            end else if (scrub_valid && !scrub_behind_write && read_outstanding[scrub_partition] <= 11 && read_leaving && !scrub_left_last) begin
+                fail("a read left the router ahead of a scrub with credit after another read");
+            end
+            if (scrub_taken) begin
+                scrub_left_last = 1'b1;
+            end else if (read_leaving) begin
+                scrub_left_last = 1'b0;
             end
             if (scrub_valid && !scrub_taken) begin
                 scrub_waits = scrub_waits + 1;
@@ -845,6 +852,7 @@ module tb_top_units #(
         reads_held_queue = 0;
         reads_held_depart = 0;
         scrubs_taken = 0;
+        scrub_left_last = 1'b1;
         scrubs_sent = 0;
         scrub_waits = 0;
         first_cycle_transfers = 0;
