@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R14 come from that review. D1 to D5 come from a second reading of the plan and the requirements, made after the first RTL had been specified. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. A covering item marked "not yet run" is planned and has not been run on the design.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Findings R1 to R14 come from that review. D1 to D5 come from a second reading of the plan and the requirements, made after the first RTL had been specified. P1 to P5 are faults of the laid-out RTL seen at the block's ports, whose mends changed the plan's picks and its restore rule. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and the test or run that covers it. A covering item marked "not yet run" is planned and has not been run on the design.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,28 @@ The plan was reviewed against the requirements before design work began, by work
      - minor
      - The read is ordered first, in both holds and in the reference model.
      - both models, broken variant ``same-cycle-write-first`` (case C14); bench run ``test=ordering``
+   * - P1
+     - ``SCRUB_INTERVAL`` 1 and ``SCRUB_ENABLE`` set, tag-pipeline reads and writes about one cycle in ten. The scrubber offers its next read in the cycle its last one leaves, and a waiting scrub read always won the router, so a tag-pipeline read waited 12,791 cycles for ``tp_rd_ready`` and the channel returned 0.001 beats a cycle.
+     - serious
+     - A scrub read and a tag-pipeline read that can both leave go in turn.
+     - bench run ``test=scrub`` (reads taken within 300 cycles and answered within 1,000 at intervals 0, 1 and 2); unit bench of the top's units (a read passes a scrub with credit only after a scrub left last)
+   * - P2
+     - Writes of distinct rows of one bank, back to back, at ``DECLINE_THRESHOLD`` 127. The drain pointer followed every offer while the bank and the staging register were checked at acceptance, so the entry whose turn came while the register was busy lost every round: a write was not in MRAM 6,000 cycles after acceptance.
+     - serious
+     - The pointer moves past the entry in turn only when it is staged, and at most three entries are staged ahead of it.
+     - bench run ``test=pressure`` (every write of the stream and every restore in MRAM within 2,500 cycles)
+   * - P3
+     - ``SCRUB_INTERVAL`` 0 with no other traffic. The bind pick rotated by read-queue index, so whenever a bank came free a newer read of it won: one scrub read waited 1,774 cycles at the default bus stages and up to 64,000 with three write-bus and two read-bus stages.
+     - serious
+     - The bind pick takes the oldest bindable read, from an arrival-order matrix.
+     - bench run ``test=scrub`` (no scrub read reaches MRAM over 600 cycles after one of a later patrol position)
+   * - P4
+     - Read A of line L finds a corrected beat; read B of L is accepted while A's restore is pending and reads MRAM after that restore was written, with a new corrected beat. A's restore, on becoming visible, superseded B as well, and B's restore was dropped (ordering rule 5).
+     - serious
+     - A visible restore supersedes only reads of its line that have read MRAM; later reads are marked covered and keep their own restore unless they read MRAM before the restore's write.
+     - bench run ``test=errors`` (read B after A's restore gets its own restore); pipeline model, as its document states
+   * - P5
+     - A write beat every cycle and a read whenever ``tp_rd_ready`` allows, at the reset threshold of 64. The drain staged one write at a time for at least five cycles, and a staged write waited behind reads bound to its bank for up to 16 cycles, so the drain barely kept up with one line in eight cycles and 0.4% to 8% of lines were declined.
+     - serious
+     - The next candidate is accepted in the issue cycle of the previous write, only entries whose bank is ready are offered, and a staged write and the reads of its bank take turns.
+     - bench run ``test=workload`` (kept write beats in the worst of three 10,000-cycle windows, the goal ``bench_write_beats_per_cycle``)
