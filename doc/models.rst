@@ -18,9 +18,13 @@ data                     Every returned beat holds the latest write to its line 
                          entry or another line's entry.
 order                    When everything has drained, MRAM holds the latest accepted write of
                          every line. A restore never replaces or overwrites a later write.
+restores                 When everything has drained, every line that a read found with a
+                         corrected beat has had a write command since that read.
 deadlock                 From every reachable state the partition drains with no new
                          request.
 ======================== ===================================================================
+
+Restores are tracked with one flag per line. A corrected beat sets its line's flag and a write command of the line clears it, so a flag still set once the partition has drained is a corrected read that was never written back (interface specification, ordering rule 5). The rule's exception for a write accepted after the read needs no tracking of its own, because such a write is drained only after every older missed read of its line has read MRAM, and its write command then clears the flag. Uncorrectable beats are not modelled, so the other exception does not arise.
 
 Data are tracked with one marked write. Every write carries 0 except one, chosen freely, that carries 1, so a read that returns the wrong write's data fails in the run where either of the two writes is the marked one. The design never looks at data, so this loses nothing.
 
@@ -35,7 +39,7 @@ Message model
 - the ingress queue: the header of a write between beat 0 and beat 1, the queue, the decline at beat 0 and the top's write-buffer credits;
 - the write bus, one line at a time, and the router, with its read register, read-queue credits and one read on its way to the partition;
 - the write buffer: entries with valid, line, data, newest, restore, staged, written and pin count, and one staging register;
-- the read queue, with hit, issued and superseded, and the corrected-line buffer;
+- the read queue, with hit, issued, superseded and covered, and the corrected-line buffer;
 - one MRAM bank holding both lines.
 
 Sizes: two lines, an ingress queue of 2 lines, a write buffer of 3 entries with 1 reserved for restores (the top holds 2 credits), a read queue of 2, a corrected-line buffer of 1 line, and a decline threshold of 3 of the 4 lines that can be held. Scrub reads can be sent at any time.
@@ -50,9 +54,9 @@ Pipeline model
 ``ldc_pipeline.m`` steps one cycle per rule. Inside the cycle every unit reads the registers as they stood at the start, as the hardware does, and the model carries:
 
 - the write channel's input register, the ingress header, the queue, the drain of beat 0 and beat 1 from the two ingress SRAMs, and the three bus registers (SRAM output, west, centre) to the partition's input register;
-- the router's read register, the scrubber's offered read, the delay line of departed writes, the router's output register and the partition's input register;
+- the router's read register, the scrubber's offered read and the turn between the two, the delay line of departed writes, the router's output register and the partition's input register;
 - the write-buffer entries and their SRAM contents by beat, the even and odd SRAM ports with their priority (bus write, restore write, forward read, drain read), the forward engine and forward buffer, and the staging engine and register;
-- the read queue (hit, forwarding, returning, missed, bound, issued, superseded), the corrected-line buffer line with the read it belongs to, the error locator, the line-slot and beat-slot requests, the bank reservation, the bank busy counter and the write-after-write rule;
+- the read queue (hit, forwarding, returning, missed, bound, issued, superseded, covered) with the arrival order of its missed reads, the corrected-line buffer line with the read it belongs to, the error locator, the line-slot and beat-slot requests, the bank reservation, the bank busy counter, the write-after-write rule and whether the bank's last command was a write;
 - the restore copy, which writes the SRAM only in a cycle with no bus beat and enters the CAM once both beats are written.
 
 Sizes are those of the message model, with a decline threshold of 2, and these times:
@@ -67,31 +71,39 @@ read busy                                  2         4
 write busy                                 3         12
 grant to beat 0 at the syndrome stage      2         7
 error locator, per beat                    1         4
-wait of a staged write that stops binding  2         16
 line-slot requests outstanding             2         4
 ========================================== ========= ===========
 
 The slot allocator is free: it may grant a pending request in any cycle, beat slots first, never in two consecutive cycles, which stands for the other three partitions' traffic.
 
-The pipeline model cannot be run with unlimited requests in five minutes. Each run has a budget of writes and of reads (scrubs included): one write and three reads, two and two, and three and one. Every counterexample below needs no more than four requests. Runs of two writes and three reads (18,994,506 states) and of three writes and two reads (18,182,542 states) also pass, but take about four minutes each, so they are left out of ``make model``. ``make -C model PIPELINE_BUDGETS="w2r3 w3r2"`` runs them.
+The rules that share the router and the bank are those of the plan. A scrub read and a tag-pipeline read that can both leave the router go in turn. While a write is staged, no read is bound unless the bank's last command was a write, so the staged write and the bound reads take the bank in turn. The bind pick takes the oldest missed read, counted by arrival at the CAM. A restore that enters the CAM supersedes the reads of its line that have issued and marks the others covered. A covered read that issues before the restore's write command is superseded then, and that write command clears the mark, after which the read keeps its own restore.
 
-The pipeline model also leaves out rotating priorities (the forward, staging and binding picks take the lowest index), the allocation's preference for the SRAM with no copy pending (the lowest free entry is taken), uncorrectable beats, write responses, error events, resets and the return path past the partition. MRAM is read at the command and written with both beats at the command, which the bank busy time makes equivalent.
+With a read queue of 2, this last case cannot be reached. The restore's own read keeps one entry until the restore enters the CAM, and the one other missed read of the line is bound as soon as the corrected-line buffer line is free, before the restore can be staged, so it always issues ahead of the restore's write. One run therefore has a read queue of 3, in which a third read of the line arrives as the restore enters the CAM and is bound behind the second, after the restore's write.
+
+The pipeline model cannot be run with unlimited requests in five minutes. Each run has a budget of writes and of reads (scrubs included): one write and three reads, two and two, and three and one, and one write and three reads again with a read queue of 3. Every counterexample below needs no more than four requests. Runs of two writes and three reads and of three writes and two reads passed on the previous revision of the model, at about four minutes each, and have not been run on this one. ``make -C model PIPELINE_BUDGETS="w2r3 w3r2"`` runs them.
+
+The pipeline model also leaves out the rotating priorities. The forward and staging picks take the lowest index, and a write takes the lowest free entry, so neither pick follows arrival order, and the drain pointer with its entry in turn is not modelled. Only the bind pick keeps the RTL's order, oldest first. The registered bind candidate is left out too, since the model picks and binds in one cycle. The model checks the orders that these fixed picks give, not every order that the drain pointer can produce. Its staging pick still takes only unpinned entries, while the RTL also drains pinned ones, so the model does not check staging an entry that a read is pinned to when the staging starts. Neither model checks that a request waits for a bounded time while later traffic goes on (interface specification, ordering rule 7): the deadlock check only asks that the partition drains once requests stop. The model also leaves out the allocation's preference for the SRAM with no copy pending (the lowest free entry is taken), uncorrectable beats, write responses, error events, resets and the return path past the partition. MRAM is read at the command and written with both beats at the command, which the bank busy time makes equivalent.
 
 Results
 -------
 
-These are the results of ``make model`` on this revision, with rumur 2025.02.02 from Debian, verifiers built with ``cc -std=c11 -O2 -mcx16`` and run on 4 threads of the development machine.
+These are the results of ``make model`` on this revision, with rumur 2025.02.02 from Debian, verifiers built with ``cc -std=c11 -O2 -mcx16`` and run on 4 threads of the development machine. The machine was shared with other work (a load average of about 16 on 15 cores), so the times are longer than on an idle machine. The whole of ``make model``, rumur and the C compiler included, took 6 minutes 54 seconds.
 
-=================================== ============ ============= ========== ======
-run                                 states       rules fired   time (s)   result
-=================================== ============ ============= ========== ======
-``ldc_messages``                    6,789,240    36,504,595    61         pass
-``ldc_pipeline``, 1 write, 3 reads  1,184,558    3,186,360     14         pass
-``ldc_pipeline``, 2 writes, 2 reads 2,666,726    6,955,620     35         pass
-``ldc_pipeline``, 3 writes, 1 read  984,198      2,637,256     12         pass
-=================================== ============ ============= ========== ======
+===================================================== ============ ============= ========== ======
+run                                                   states       rules fired   time (s)   result
+===================================================== ============ ============= ========== ======
+``ldc_messages``                                      9,791,236    52,517,155    134        pass
+``ldc_pipeline``, 1 write, 3 reads                    1,283,582    3,367,968     20         pass
+``ldc_pipeline``, 2 writes, 2 reads                   2,936,102    7,460,336     50         pass
+``ldc_pipeline``, 3 writes, 1 read                    1,185,410    3,035,162     19         pass
+``ldc_pipeline``, 1 write, 3 reads, read queue of 3   1,772,646    4,459,664     31         pass
+===================================================== ============ ============= ========== ======
 
-Every run also reaches the named cases (rumur ``cover``), among them a read after a declined write of its line, a read and a write's beat 0 to one line taken in the same cycle, a write held behind a read, a read held only by the delay line, a restore in the buffer while an older read of its line waits, a read pinned to a staged entry and a restore copy held off by bus beats.
+The covered mark and the restore flags take the message model from 6,789,240 states to 9,791,236, and the pipeline runs grow by 8% to 20% with the router's turn, the bank's last command and the arrival order.
+
+Every run also reaches the named cases (rumur ``cover``), among them a read after a declined write of its line, a read and a write's beat 0 to one line taken in the same cycle, a write held behind a read, a read held only by the delay line, a restore in the buffer while an older read of its line waits, a read pinned to a staged entry, a restore copy held off by bus beats, a covered read issued before the restore's write, a read bound while a write is staged, and a read leaving the router on its turn while a scrub waits.
+
+The old restore rule, under which a restore that enters the CAM supersedes every missed read of its line, finds no error in the pipeline runs of 1 write and 3 reads and of 2 and 2 with a read queue of 2, for the reason given above. It fails the new check in the message model and in the pipeline model with a read queue of 3 (variant restore-supersedes-unread below). With the covered mark, the run with a read queue of 3 passes, and a check added to one run of it showed that it reaches a covered read whose mark is cleared by the restore's write before the read issues.
 
 Decisions
 ---------
@@ -103,7 +115,7 @@ Where the plan was silent or could be read two ways, the models take the reading
 3. A restore keeps its read-queue entry and corrected-line buffer line until its entry is in the CAM, and a write's beat 0 of its line before then drops it. A restore handed over when its copy starts is missed by a write that reaches the CAM during the copy, and then replaces that write (case C7).
 4. An entry counts as staged from its first drain read. Marked after the second, a write retiring it in between frees it under the drain (case C4).
 5. A retired entry that is pinned or staged is freed once it is unpinned and, if staged, written. A restore entry that a write retires while a read is pinned to it stays, and its copy goes on, until the forward has read it.
-6. A restore that enters the CAM asserts that its line has no newest entry, and sets superseded on the other reads of its line that missed.
+6. A restore that enters the CAM asserts that its line has no newest entry. It sets superseded on the other reads of its line that have issued and covered on those that missed and have not issued. Superseding every missed read, as an earlier plan did, drops the restore of a read that reads MRAM after the restore's write and finds a new corrected beat (case C17).
 7. The delay line of departed writes is exactly the difference of the two path lengths. A read and a write of one line never search the CAM in the same cycle, which the model treats as an error.
 8. A write's beat 0 that meets a read of its line leaving the router in that same cycle is not held.
 9. A read is bound after the cycle's command is chosen, and only if its bank will be idle in the next cycle.
@@ -114,7 +126,7 @@ The drain rule for a write with idle cycles between its beats, now in the plan, 
 Broken rules
 ------------
 
-``make -C model broken`` flips one rule of a model at a time (a constant near the top of each file, changed by ``sed`` in ``model/broken.sh``) and requires the run to fail with the stated error. Pipeline variants run with the smallest budget that shows the failure. All 25 fail as required, in about five minutes.
+``make -C model broken`` flips one rule of a model at a time (a constant near the top of each file, changed by ``sed`` in ``model/broken.sh``) and requires the run to fail with the stated error. Pipeline variants run with the smallest budget that shows the failure, and the pipeline's restore-supersedes-unread with a read queue of 3, no writes and three reads. 26 of the 27 fail as required. The pipeline's restore-not-exempt now passes at 1 write and 3 reads (1,323,314 states): with the oldest-first bind pick, the deadlock of case C10 is no longer reached at that budget, and it comes back when the pick takes the lowest index again. The message model's restore-not-exempt still deadlocks, and a pipeline budget that shows the deadlock with the oldest-first pick has not been found yet.
 
 ============================ ======== ====================================================== =========================================== =====
 variant                      model    rule broken                                            failure                                     case
@@ -128,6 +140,8 @@ free-pinned-at-command       both     entry freed at its command while pinned   
 supersede-after-issue        messages superseded set only by writes after the read issued    restore would replace a later write         C6
                                       (R4)
 restore-handed-at-start      pipeline restore's read-queue entry freed when its copy starts  restore would replace a later write         C7
+restore-supersedes-unread    both     restore in the CAM supersedes every missed read of its  corrected line not written back             C17
+                                      line
 retire-keeps-credit          messages retired entry's credit not returned (R5)               write-buffer credits not conserved          C8
 decline-keeps-credit         messages declined line's credit not returned                    ingress credits not conserved               C8
 scrub-hit-keeps-credit       messages skipped scrub's credit not returned                    read-queue credits not conserved            C8
@@ -180,6 +194,8 @@ C15
    Send beat 0 of a write W to L, a read of L in the next cycle, and W's beat 1 ten cycles later. The read returns W's data.
 C16
    Write W1 to partition 0 with back-to-back beats, then W2 to partition 0 with beat 0 in the next cycle and one idle cycle before its beat 1 (model: cycles 1, 2, 3 and 5). Sweep the gap from 1 to 3 cycles. Both lines read back whole.
+C17
+   Inject a 1-bit error into L's beat 0 and read L (read A). Accept a second read B of L before A's restore enters the write buffer, and keep L's bank busy with reads of other lines so that B reads MRAM only after A's restore has been written. Inject a new 1-bit error into L's beat 0 before B reads it. B returns corrected data, and L must be written in MRAM after B's read (model: three scrubs of L in cycles 1, 3 and 10, A's restore in the CAM in cycle 13 and written in cycle 18, the third scrub reading MRAM in cycle 22 and finding a corrected beat in cycle 24). Repeat with scrub reads.
 
 Running the models
 ------------------

@@ -132,7 +132,7 @@ Reads. A read's line searches the CAM on arrival. A hit pins the newest entry fo
 
 Forwarding. One forward at a time: a hit read, chosen by rotating priority, has both beats of its entry copied into a one-line forward buffer (two SRAM reads), which unpins the entry, and then asks for a line slot. The forward buffer drives ``ret_*`` in the slot.
 
-Draining. The write buffer offers the scheduler one candidate entry at a time for staging: a valid, newest, unpinned, unstaged entry whose bank is ready, and, unless it is a restore, with no read of its line waiting in the read queue that missed (ordering rule: a write is never issued to MRAM ahead of an older read of its line that missed). Restores are exempt from that last condition because they write back the data that such a read will return anyway; without the exemption, four lines read twice can deadlock the partition (review case D1). A drain pointer names the entry whose turn it is. That entry is offered whenever its bank is ready, and otherwise the next entry after it whose bank is ready. The pointer moves past the entry in turn only when that entry is staged, and after three other entries have been staged ahead of it only the entry in turn may be offered, so an entry waits for at most three others in each round. A pointer that followed every offer lost the entry in turn whenever the staging register was busy or its bank not ready at acceptance, and the same entries could lose every round. Staging copies both beats into the staging register (two SRAM reads) and marks the entry staged from the first of them. The next candidate is accepted in the cycle in which the staged write issues, for another bank, so a write holds the staging register for three cycles plus its wait for the bank. The entry is freed, and its credit returned, once its write command has issued and no read is pinned to it; freed at the command, it could be taken by another write before a forward that hit it has read it. Free restore entries go back to the restore reserve, not to the top's credits.
+Draining. The write buffer offers the scheduler one candidate entry at a time for staging: a valid, newest, unstaged entry whose bank is ready, and, unless it is a restore, with no read of its line waiting in the read queue that missed (ordering rule: a write is never issued to MRAM ahead of an older read of its line that missed). Restores are exempt from that last condition because they write back the data that such a read will return anyway; without the exemption, four lines read twice can deadlock the partition (review case D1). A drain pointer names the entry whose turn it is. That entry is offered whenever its bank is ready, and otherwise the next entry after it whose bank is ready. A pinned entry is drained too, so that reads that keep hitting it cannot hold its write back from MRAM, and its pin only delays its release. The pointer moves past the entry in turn only when that entry is staged, or when an older missed read of its line blocks it, and after three other entries have been staged ahead of it only the entry in turn may be offered, so an entry waits for at most three others in each round. A pointer that followed every offer lost the entry in turn whenever the staging register was busy or its bank not ready at acceptance, and the same entries could lose every round. Staging copies both beats into the staging register (two SRAM reads) and marks the entry staged from the first of them. The next candidate is accepted in the cycle in which the staged write issues, for another bank, so a write holds the staging register for three cycles plus its wait for the bank. The entry is freed, and its credit returned, once its write command has issued and no read is pinned to it; freed at the command, it could be taken by another write before a forward that hit it has read it. Free restore entries go back to the restore reserve, not to the top's credits.
 
 Restores. The top's 60 credits leave four entries for restores, which take no credit. A restore copies its line through a holding register and writes the SRAM only in cycles with no bus beat, because both SRAMs share one write-data path; it has priority over forward and drain reads. A restore entry becomes visible to the CAM once both beats are written. It then supersedes the reads of its line that have already read MRAM, so a second read of the line cannot create a second newest entry. Reads of the line that have not read MRAM yet are marked covered: a covered read that reads MRAM before the restore's write command is superseded then, since the restore writes the data it read, and the mark is cleared by that write command, after which the read keeps its own restore.
 

@@ -8,7 +8,10 @@ RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuttering --pack-state
 
 # The pipeline model runs once for each budget of writes and reads.
 PIPELINE_BUDGETS := w1r3 w2r2 w3r1
-RUNS := ldc_messages $(PIPELINE_BUDGETS:%=ldc_pipeline_%)
+# A third read-queue entry lets a read of a line arrive as the line's restore
+# enters the CAM, so that it can be bound after the restore's write.
+QUEUE3_BUDGETS := w1r3
+RUNS := ldc_messages $(PIPELINE_BUDGETS:%=ldc_pipeline_%) $(QUEUE3_BUDGETS:%=ldc_pipeline_queue3_%)
 
 .PHONY: model broken clean rumur
 .SECONDARY:
@@ -34,6 +37,12 @@ $(BUILD)/ldc_pipeline_%.m: ldc_pipeline.m | $(BUILD)
 	  -e 's/^  READ_BUDGET: [0-9]*;/  READ_BUDGET: $(call budget,$*,2);/' $< > $@
 	grep -q "^  WRITE_BUDGET: $(call budget,$*,1);" $@
 	grep -q "^  READ_BUDGET: $(call budget,$*,2);" $@
+
+$(BUILD)/ldc_pipeline_queue3_%.m: ldc_pipeline.m | $(BUILD)
+	sed -e 's/^  WRITE_BUDGET: [0-9]*;/  WRITE_BUDGET: $(call budget,$*,1);/' \
+	  -e 's/^  READ_BUDGET: [0-9]*;/  READ_BUDGET: $(call budget,$*,2);/' \
+	  -e 's/^  READ_QUEUE_ENTRIES: [0-9]*;/  READ_QUEUE_ENTRIES: 3;/' $< > $@
+	grep -q "^  READ_QUEUE_ENTRIES: 3;" $@
 
 $(BUILD)/%.c: $(BUILD)/%.m | rumur
 	rumur $(RUMUR_FLAGS) --output $@ $<

@@ -35,6 +35,7 @@ expect_failure() {
 
 data="read returned data other than the latest earlier write"
 drained="drained MRAM holds the latest writes"
+written_back="drained MRAM holds every corrected line written back"
 
 # message model
 expect_failure ldc_messages write-hold "s/^  WRITE_HOLD: true;/  WRITE_HOLD: false;/" "$data"
@@ -43,6 +44,7 @@ expect_failure ldc_messages read-hold-bus "s/^  READ_HOLD_BUS: true;/  READ_HOLD
 expect_failure ldc_messages same-cycle-write-first "s/^  SAME_CYCLE_READ_FIRST: true;/  SAME_CYCLE_READ_FIRST: false;/" "$data"
 expect_failure ldc_messages drain-past-missed-read "s/^  MISSED_READ_BLOCKS_DRAIN: true;/  MISSED_READ_BLOCKS_DRAIN: false;/" "$data"
 expect_failure ldc_messages restore-not-exempt "s/^  RESTORE_EXEMPT: true;/  RESTORE_EXEMPT: false;/" "deadlock"
+expect_failure ldc_messages restore-supersedes-unread "s/^  RESTORE_COVERS_UNREAD: true;/  RESTORE_COVERS_UNREAD: false;/" "$written_back"
 expect_failure ldc_messages supersede-after-issue "s/^  SUPERSEDE_FROM_ARRIVAL: true;/  SUPERSEDE_FROM_ARRIVAL: false;/" "restore would replace a later write\|restore overwrites a later write\|$drained"
 expect_failure ldc_messages retire-frees-pinned "s/^  RETIRE_FREES_PINNED: false;/  RETIRE_FREES_PINNED: true;/" "forward from a freed entry\|$data"
 expect_failure ldc_messages retire-frees-staged "s/^  RETIRE_FREES_STAGED: false;/  RETIRE_FREES_STAGED: true;/" "staged entry freed before its write command\|$drained"
@@ -66,6 +68,7 @@ expect_failure ldc_pipeline staged-after-second-read "$(budget 2 0);s/^  STAGED_
 expect_failure ldc_pipeline free-pinned-at-command "$(budget 1 1);s/^  FREE_PINNED_AT_COMMAND: false;/  FREE_PINNED_AT_COMMAND: true;/" "forward from a freed entry"
 expect_failure ldc_pipeline restore-not-exempt "$(budget 1 3);s/^  RESTORE_EXEMPT: true;/  RESTORE_EXEMPT: false;/" "deadlock"
 expect_failure ldc_pipeline retire-frees-pinned "$(budget 2 2);s/^  RETIRE_FREES_PINNED: false;/  RETIRE_FREES_PINNED: true;/" "forward from a freed entry\|$data"
+expect_failure ldc_pipeline restore-supersedes-unread "$(budget 0 3);s/^  READ_QUEUE_ENTRIES: 2;/  READ_QUEUE_ENTRIES: 3;/;s/^  RESTORE_COVERS_UNREAD: true;/  RESTORE_COVERS_UNREAD: false;/" "$written_back"
 expect_failure ldc_pipeline restore-handed-at-start "$(budget 1 1);s/^  RESTORE_HELD_UNTIL_VISIBLE: true;/  RESTORE_HELD_UNTIL_VISIBLE: false;/" "restore would replace a later write"
 
 echo "$failures variant(s) did not fail as required"

@@ -19,6 +19,7 @@ const
   MISSED_READ_BLOCKS_DRAIN: true;
   RESTORE_EXEMPT: true;
   SUPERSEDE_FROM_ARRIVAL: true;
+  RESTORE_COVERS_UNREAD: true;
   RETIRE_FREES_PINNED: false;
   RETIRE_FREES_STAGED: false;
   MERGE_INTO_RESTORE: false;
@@ -76,6 +77,7 @@ type
     entry: entry_t;
     issued: boolean;
     superseded: boolean;
+    covered: boolean;
     data: value_t;
   end;
 
@@ -91,6 +93,7 @@ var
   quiet: boolean;
   marked_sent: boolean;
   latest: array [line_t] of value_t;
+  restore_owed: array [line_t] of boolean;
   tp_credits: 0..INGRESS_LINES;
 
   -- ingress queue
@@ -499,8 +502,10 @@ begin
         end;
         if reads[r].hit then
           undefine reads[r].superseded;
+          undefine reads[r].covered;
         else
           reads[r].superseded := false;
+          reads[r].covered := false;
         end;
       end;
     end;
@@ -574,6 +579,11 @@ ruleset r: read_slot_t; corrected: boolean do
       reads[r].issued := true;
       reads[r].data := mram[reads[r].request.line];
       undefine reads[r].request.expect;
+      restore_owed[reads[r].request.line] := true;
+      if reads[r].covered then
+        reads[r].superseded := true;
+      end;
+      undefine reads[r].covered;
     else
       finish_read(r);
     end;
@@ -591,11 +601,16 @@ ruleset r: read_slot_t do
         error "restore would replace a later write";
       end;
       allocate(reads[r].request.line, reads[r].data, true);
-      -- older reads of the line that missed drop their own restores
+      -- Reads of the line that have read MRAM drop their own restores. The
+      -- others are covered until the restore's write command.
       for k: read_slot_t do
         if reads[k].valid & !reads[k].hit & k != r then
           if reads[k].request.line = reads[r].request.line then
-            reads[k].superseded := true;
+            if RESTORE_COVERS_UNREAD & !reads[k].issued then
+              reads[k].covered := true;
+            else
+              reads[k].superseded := true;
+            end;
           end;
         end;
       end;
@@ -642,6 +657,14 @@ begin
     error "restore overwrites a later write";
   end;
   mram[staging.line] := staging.value;
+  restore_owed[staging.line] := false;
+  for r: read_slot_t do
+    if reads[r].valid & !reads[r].hit & !reads[r].issued then
+      if reads[r].request.line = staging.line then
+        reads[r].covered := false;
+      end;
+    end;
+  end;
   entries[i].written := true;
   if FREE_PINNED_AT_COMMAND & entries[i].pins > 0 then
     if !entries[i].restore then
@@ -668,6 +691,7 @@ begin
   for l: line_t do
     latest[l] := 0;
     mram[l] := 0;
+    restore_owed[l] := false;
   end;
   tp_credits := INGRESS_LINES;
 
@@ -759,6 +783,12 @@ end;
 
 invariant "drained MRAM holds the latest writes"
   drained() -> forall l: line_t do mram[l] = latest[l] end;
+
+-- A corrected read marks its line until a write command of the line. A write
+-- accepted after the read needs no exception, because it drains only after
+-- every older missed read of its line has read MRAM.
+invariant "drained MRAM holds every corrected line written back"
+  drained() -> forall l: line_t do !restore_owed[l] end;
 
 -- Every state has a quiet copy that takes no new requests. Quiet steps only
 -- move requests on or retire them, so a quiet state that cannot drain ends

@@ -17,7 +17,6 @@ const
   READ_BUSY: 2;
   WRITE_BUSY: 3;
   READ_LATENCY: 2;
-  STAGED_WAIT: 2;
 
   -- top paths as built: a write reaches the CAM 4 cycles after it leaves
   -- the ingress queue, a read 2 cycles after it leaves the router
@@ -34,6 +33,7 @@ const
   RESTORE_EXEMPT: true;
   RETIRE_FREES_PINNED: false;
   RESTORE_HELD_UNTIL_VISIBLE: true;
+  RESTORE_COVERS_UNREAD: true;
 
 type
   line_t: 0..LINE_COUNT - 1;
@@ -101,6 +101,8 @@ type
     expect: value_t;
     entry: entry_t;
     superseded: boolean;
+    covered: boolean;
+    age: 0..READ_QUEUE_ENTRIES - 1;
   end;
 
   forward_phase_t: enum { FORWARD_IDLE, FORWARD_BEAT1, FORWARD_SLOT, FORWARD_RETURN1 };
@@ -117,7 +119,6 @@ type
     entry: entry_t;
     line: line_t;
     data: line_data_t;
-    waited: 0..STAGED_WAIT;
   end;
 
   -- the corrected-line buffer line, with the MRAM read it belongs to
@@ -145,6 +146,7 @@ type
     reads_left: 0..READ_BUDGET;
     marked_sent: boolean;
     latest: array [line_t] of value_t;
+    restore_owed: array [line_t] of boolean;
     tp_credits: 0..INGRESS_LINES;
     tp_open: boolean;
 
@@ -160,6 +162,7 @@ type
 
     -- request router and scrubber
     scrub: delay_t;
+    scrub_turn: boolean;
     router: request_t;
     router_out: request_t;
     read_credits: 0..READ_QUEUE_ENTRIES;
@@ -186,6 +189,7 @@ type
     bank_busy: 0..WRITE_BUSY;
     reserved: boolean;
     wrote_last: boolean;
+    bank_written: boolean;
     mram: array [line_t] of line_data_t;
   end;
 
@@ -228,8 +232,24 @@ begin
   s.read_credits := s.read_credits + 1;
 end;
 
+function missed(r: read_slot_t): boolean;
+begin
+  return s.reads[r].phase = READ_MISS | s.reads[r].phase = READ_BOUND
+    | s.reads[r].phase = READ_ISSUED;
+end;
+
+-- age counts the older missed reads, which is all the bind pick needs
 procedure free_read(r: read_slot_t);
 begin
+  if missed(r) then
+    for k: read_slot_t do
+      if k != r & missed(k) then
+        if s.reads[k].age > s.reads[r].age then
+          s.reads[k].age := s.reads[k].age - 1;
+        end;
+      end;
+    end;
+  end;
   undefine s.reads[r];
   s.reads[r].phase := READ_FREE;
   return_read_credit();
@@ -428,7 +448,15 @@ ruleset write_input: 0..5; read_input: 0..4; grant: grant_t; fault: boolean do
         end;
       end;
     end;
-    leaves := p.router.valid & p.read_credits > 0 & !held & !scrub_goes;
+    -- a scrub and a read that can both leave go in turn
+    leaves := p.router.valid & p.read_credits > 0 & !held;
+    scrub_goes := scrub_goes & (p.scrub_turn | !leaves);
+    leaves := leaves & !scrub_goes;
+    if scrub_goes then
+      s.scrub_turn := false;
+    elsif leaves then
+      s.scrub_turn := true;
+    end;
     s.part_rd := p.router_out;
     if scrub_goes then
       s.router_out.valid := true;
@@ -637,8 +665,15 @@ ruleset write_input: 0..5; read_input: 0..4; grant: grant_t; fault: boolean do
           end;
         end;
         if !found then
+          s.reads[r].age := 0;
+          for k: read_slot_t do
+            if missed(k) then
+              s.reads[r].age := s.reads[r].age + 1;
+            end;
+          end;
           s.reads[r].phase := READ_MISS;
           s.reads[r].superseded := false;
+          s.reads[r].covered := false;
         end;
       end;
     end;
@@ -676,6 +711,7 @@ ruleset write_input: 0..5; read_input: 0..4; grant: grant_t; fault: boolean do
         if fault then
           s.corrected.beats[arriving] := BEAT_LOCATE;
           s.corrected.corrected := true;
+          s.restore_owed[p.reads[r].line] := true;
         else
           check_return(r, p.corrected.data[arriving]);
           s.corrected.beats[arriving] := BEAT_DONE;
@@ -746,11 +782,17 @@ ruleset write_input: 0..5; read_input: 0..4; grant: grant_t; fault: boolean do
           end;
         end;
         s.entries[i].newest := true;
-        -- older reads of the line that missed drop their own restores
+        -- Reads of the line that have read MRAM drop their own restores. The
+        -- others are only covered, since one that reads MRAM after the
+        -- restore's write may find a new error.
         for k: read_slot_t do
-          if s.reads[k].phase = READ_MISS | s.reads[k].phase = READ_BOUND | s.reads[k].phase = READ_ISSUED then
+          if missed(k) then
             if s.reads[k].line = line then
-              s.reads[k].superseded := true;
+              if RESTORE_COVERS_UNREAD & s.reads[k].phase != READ_ISSUED then
+                s.reads[k].covered := true;
+              else
+                s.reads[k].superseded := true;
+              end;
             end;
           end;
         end;
@@ -847,7 +889,6 @@ ruleset write_input: 0..5; read_input: 0..4; grant: grant_t; fault: boolean do
         end;
         s.staging.data[1] := s.sram[i][1];
         s.staging.phase := STAGING_FULL;
-        s.staging.waited := 0;
         s.entries[i].staged := true;
       end;
     end;
@@ -863,6 +904,9 @@ ruleset write_input: 0..5; read_input: 0..4; grant: grant_t; fault: boolean do
         read_issued := true;
         r := p.corrected.read;
         s.reads[r].phase := READ_ISSUED;
+        if p.reads[r].covered then
+          s.reads[r].superseded := true;
+        end;
         s.corrected.phase := CORRECTED_READ;
         s.corrected.wait := READ_LATENCY - 1;
         s.corrected.data := p.mram[p.reads[r].line];
@@ -870,6 +914,7 @@ ruleset write_input: 0..5; read_input: 0..4; grant: grant_t; fault: boolean do
         s.corrected.beats[1] := BEAT_FLIGHT;
         s.corrected.corrected := false;
         s.bank_busy := READ_BUSY;
+        s.bank_written := false;
         s.reserved := false;
       else
         if p.forward.phase != FORWARD_SLOT then
@@ -903,7 +948,16 @@ ruleset write_input: 0..5; read_input: 0..4; grant: grant_t; fault: boolean do
         error "restore overwrites a later write";
       end;
       s.mram[p.staging.line] := p.staging.data;
+      s.restore_owed[p.staging.line] := false;
+      for k: read_slot_t do
+        if missed(k) then
+          if s.reads[k].line = p.staging.line then
+            s.reads[k].covered := false;
+          end;
+        end;
+      end;
       s.bank_busy := WRITE_BUSY;
+      s.bank_written := true;
       s.entries[i].written := true;
       if FREE_PINNED_AT_COMMAND & s.entries[i].pins > 0 then
         clear_entry(i);
@@ -912,24 +966,28 @@ ruleset write_input: 0..5; read_input: 0..4; grant: grant_t; fault: boolean do
       end;
       undefine s.staging;
       s.staging.phase := STAGING_IDLE;
-    elsif p.staging.phase = STAGING_FULL & p.staging.waited < STAGED_WAIT then
-      s.staging.waited := p.staging.waited + 1;
     end;
     s.wrote_last := write_issued;
     if !read_issued & !write_issued & p.bank_busy > 0 then
       s.bank_busy := p.bank_busy - 1;
     end;
 
-    -- binding: a missed read takes the corrected-line buffer and reserves
-    -- the bank, which must be ready by the earliest grant
+    -- binding: the oldest missed read takes the corrected-line buffer and
+    -- reserves the bank, which must be ready by the earliest grant. A staged
+    -- write and the reads of its bank take turns, so no read is bound while a
+    -- write is staged unless the bank's last command was a write.
     if p.corrected.phase = CORRECTED_FREE & s.corrected.phase = CORRECTED_FREE
        & !p.reserved & s.bank_busy = 0 & s.line_slot_count < 2
-       & !(p.staging.phase = STAGING_FULL & p.staging.waited = STAGED_WAIT) then
+       & !(p.staging.phase = STAGING_FULL & !p.bank_written) then
       found := false;
       for k: read_slot_t do
-        if !found & p.reads[k].phase = READ_MISS & s.reads[k].phase = READ_MISS then
-          found := true;
-          r := k;
+        if p.reads[k].phase = READ_MISS & s.reads[k].phase = READ_MISS then
+          if !found then
+            found := true;
+            r := k;
+          elsif s.reads[k].age < s.reads[r].age then
+            r := k;
+          end;
         end;
       end;
       if found then
@@ -960,6 +1018,7 @@ begin
   s.marked_sent := false;
   for l: line_t do
     s.latest[l] := 0;
+    s.restore_owed[l] := false;
     for b: beat_t do
       s.mram[l][b] := 0;
     end;
@@ -980,6 +1039,7 @@ begin
   end;
 
   s.scrub.valid := false;
+  s.scrub_turn := false;
   s.router.valid := false;
   s.router_out.valid := false;
   s.read_credits := READ_QUEUE_ENTRIES;
@@ -1001,6 +1061,7 @@ begin
   s.bank_busy := 0;
   s.reserved := false;
   s.wrote_last := false;
+  s.bank_written := false;
 end;
 
 -- ownership
@@ -1084,6 +1145,14 @@ end;
 invariant "drained MRAM holds the latest writes"
   drained() -> forall l: line_t do s.mram[l][0] = s.latest[l] & s.mram[l][1] = s.latest[l] end;
 
+-- A fault marks its line until a write command of the line follows the read.
+-- The fault is taken before the cycle's write command, which comes no earlier
+-- than the read's beat 1. A write accepted after the read needs no exception,
+-- because it drains only after every older missed read of its line has read
+-- MRAM.
+invariant "drained MRAM holds every corrected line written back"
+  drained() -> forall l: line_t do !s.restore_owed[l] end;
+
 -- Every state has a quiet copy that takes no new requests. Quiet cycles
 -- only move requests on, retire them or count timers down, so a quiet state
 -- that cannot drain ends in one that no cycle changes, which the verifier,
@@ -1107,8 +1176,10 @@ cover "read and write beat 0 of one line taken together"
   s.router.valid & s.wr_in.valid & !s.wr_in.last & s.wr_in.line = s.router.line
   & !s.header.valid & s.queue_count = 0;
 
+-- needs two writes when no read waits for a credit
 cover "write held behind an earlier read"
-  (s.header.valid & s.header.held)
+  (READ_QUEUE_ENTRIES >= READ_BUDGET & WRITE_BUDGET < 2)
+  | (s.header.valid & s.header.held)
   | exists q: 0..INGRESS_LINES - 1 do q < s.queue_count & s.queue[q].held end;
 
 cover "read held only by a write that has left the ingress queue"
@@ -1130,3 +1201,15 @@ cover "corrected beat waiting for its slot"
 
 cover "restore copy held off by a bus write"
   s.corrected.phase = CORRECTED_COPY & s.part_wr.valid;
+
+cover "read bound while a write is staged"
+  s.staging.phase = STAGING_FULL & s.reserved;
+
+-- needs two reads
+cover "covered read issued before the restore's write"
+  READ_BUDGET < 2
+  | exists r: read_slot_t do s.reads[r].phase = READ_ISSUED & s.reads[r].covered end;
+
+cover "scrub waiting while a read leaves on its turn"
+  READ_BUDGET < 2
+  | s.scrub.valid & s.scrub_turn & s.router_out.valid & !s.router_out.scrub;

@@ -141,7 +141,7 @@ module ldc_write_buffer (
             assign line = entry_line[entry*13 +: 13];
             assign read_match[entry] = entry_newest[entry] & (line == rd_line);
             assign write_match[entry] = entry_newest[entry] & (line == wr_line);
-            assign drain_request[entry] = entry_newest[entry] & ~entry_pinned[entry] & ~staged_vector[entry];
+            assign drain_request[entry] = entry_newest[entry] & ~staged_vector[entry];
             assign drain_ready[entry] = drain_request[entry] & bank_ready[line[6:4]];
         end
     endgenerate
@@ -338,8 +338,13 @@ module ldc_write_buffer (
     // but not for the bank of that write, which bank_ready shows only a cycle later.
     assign drain_line = candidate_line;
     assign check_turn = turn_valid & (check_entry == turn_entry);
-    assign candidate_ok = check_valid & entry_newest[check_entry] & ~entry_pinned[check_entry] & ~(stage_busy & (stage_entry == check_entry)) & bank_ready[check_line[6:4]] & (entry_restore[check_entry] | ~drain_blocked) & (check_turn | ~turn_only);
+    assign candidate_ok = check_valid & entry_newest[check_entry] & ~(stage_busy & (stage_entry == check_entry)) & bank_ready[check_line[6:4]] & (entry_restore[check_entry] | ~drain_blocked) & (check_turn | ~turn_only);
     assign drain_accept = candidate_ok & (~stage_busy | (write_issue & (check_line[6:4] != stage_line[6:4])));
+
+    // An entry in turn that waits for an older missed read of its line loses its turn. Kept in
+    // turn, it would be offered alone while its bank is ready, and the restores behind it could
+    // then hold every corrected-line buffer line that the blocking read needs.
+    wire turn_blocked = check_valid & check_turn & ~entry_restore[check_entry] & drain_blocked;
 
     // SRAM ports: bus write, restore write, forward read, drain read
     wire [1:0] bus_write;
@@ -562,7 +567,7 @@ module ldc_write_buffer (
         end else begin
             turn_valid <= turn_any;
             turn_entry <= turn_index;
-            if (drain_accept & check_turn) begin
+            if ((drain_accept & check_turn) | turn_blocked) begin
                 drain_pointer <= check_entry;
                 pass_count <= 2'd0;
             end else if (drain_accept) begin

@@ -1643,6 +1643,7 @@ module shale_ldc_tb;
     case_c14();
     case_c15();
     case_c16();
+    write_under_read_stream();
     check_idle_state("after the ordering cases");
   endtask
 
@@ -1747,6 +1748,7 @@ module shale_ldc_tb;
     case_c6();
     case_c11();
     restore_behind_restore();
+    restore_reserve_behind_turn();
 
     // C6 with scrub reads: writes timed from the scrub reads
     reg_read(REG_SCRUB_STATUS, value);
@@ -3001,6 +3003,63 @@ module shale_ldc_tb;
   // was written and finds a new corrected beat 0, so it needs a restore of
   // its own. The count of other reads is swept, since B must be accepted
   // while A's restore is pending.
+  // Corrected reads that fill the restore reserve, ahead of a read R of line
+  // L and a write W of L just after it. W waits for R, and the restores and
+  // R must still drain past it.
+  task automatic restore_reserve_behind_turn();
+    int touched [$];
+    bit used [int];
+    int erroneous [$];
+    int line;
+    int read_tag;
+    int write_tag;
+    longint start;
+    for (int count = 10; count <= 12; count += 2) begin
+      used.delete();
+      erroneous.delete();
+      line = distinct_line(0, 5, used);
+      for (int i = 0; i < count; i++) erroneous.push_back(distinct_line(0, i % 4, used));
+      touched = erroneous;
+      touched.push_back(line);
+      write_and_drain(touched);
+      foreach (erroneous[i]) mram.inject(erroneous[i], i & 1, 1);
+      foreach (erroneous[i]) void'(push_read(erroneous[i]));
+      read_tag = push_read(line);
+      write_tag = push_write(line, 0, read_tag, 0);
+      start = cycle_now;
+      while (cycle_now < start + 4000 && !(completed_cycle.exists(read_tag) && write_command_cycle(write_tag) >= 0)) @(posedge clk);
+      if (!completed_cycle.exists(read_tag) || write_command_cycle(write_tag) < 0) begin
+        bench_fail($sformatf("%0d corrected reads, then read and write of %s: read done %0d, write in MRAM %0d, 4000 cycles after the read was offered",
+                             count, line_name(line), completed_cycle.exists(read_tag) ? completed_cycle[read_tag] : -1, write_command_cycle(write_tag)));
+        $fatal(1, "BENCH FAIL restore reserve behind the entry in turn");
+      end
+      finish_case("the restore reserve behind the entry in turn", touched);
+    end
+  endtask
+
+  // A write of line L followed by a stream of reads of L that hit it in the
+  // write buffer. The write must reach MRAM within the drain bound while the
+  // stream goes on.
+  task automatic write_under_read_stream();
+    int touched [$];
+    bit used [int];
+    int line;
+    int write_tag;
+    int last_tag;
+    line = distinct_line(0, 3, used);
+    for (int i = 0; i < 8; i++) touched.push_back(distinct_line(0, 3, used));
+    foreach (touched[i]) void'(push_write(touched[i]));
+    write_tag = push_write(line);
+    for (int i = 0; i < 1500; i++) last_tag = push_read(line, i == 0 ? write_tag : 0, i == 0 ? 4 : 0);
+    wait_idle(100000);
+    if (write_command_cycle(write_tag) < 0 || write_command_cycle(write_tag) - accepted_cycle[write_tag] > 2500) begin
+      bench_fail($sformatf("write of %s accepted at cycle %0d reached MRAM at %0d, under 1500 reads of its line that ended at %0d, limit 2500 cycles",
+                           line_name(line), accepted_cycle[write_tag], write_command_cycle(write_tag), completed_cycle[last_tag]));
+    end
+    touched.push_back(line);
+    finish_case("the write under a read stream", touched);
+  endtask
+
   task automatic restore_behind_restore();
     int touched [$];
     bit used [int];
@@ -3331,14 +3390,14 @@ module shale_ldc_tb;
     for (int i = 0; i < 12; i++) erroneous.push_back(distinct_line(partition, i & 7, used));
     write_and_drain(erroneous);
     foreach (erroneous[i]) mram.inject(erroneous[i], $urandom_range(1, 0), 1);
-    for (int i = 0; i < 150; i++) begin
+    for (int i = 0; i < 300; i++) begin
       burst.push_back(distinct_line(partition, $urandom_range(7, 0), used));
       write_tags.push_back(push_write(burst[i]));
       if (i % 3 == 2) begin
         read_tags.push_back(push_read(burst[i], write_tags[i], 3));
         read_lines.push_back(burst[i]);
       end
-      if (i % 12 == 5) void'(push_read(erroneous[i / 12]));
+      if (i % 12 == 5 && i < 144) void'(push_read(erroneous[i / 12]));
     end
     wait_idle();
     first = accepted_cycle[write_tags[0]];
