@@ -168,7 +168,7 @@ offset name                access fields
 
 Counts, ``STATUS`` and ``ERROR_LOG`` are kept in the core domain, so that events of one core cycle, and events of several partitions in the same cycle, all count. A write of 1 to a ``STATUS`` bit clears it in exactly one core cycle; an event in that cycle sets it again. Clearing ``UNCORRECTABLE`` also clears ``ERROR_LOG.VALID``. The error log holds the line as the tag pipeline names it: ``SET`` and ``WAY``. "First" is in the order in which beats are found uncorrectable, which can differ from the order in which they reach the south pins. Of beats found in the same cycle, the lowest partition's is logged.
 
-The scrubber patrols every line in the order of the patrol position ``{row[9:0], bank[2:0], partition[1:0]}``, partition fastest. Its line is set ``{row[9:4], bank, partition}``, way ``row[3:0]``. When ``SCRUB_ENABLE`` is set, it requests a scrub read ``SCRUB_INTERVAL`` cycles after its previous scrub read was accepted; the first scrub read after a core reset is requested as soon as ``SCRUB_ENABLE`` is set, whatever the interval. A change of ``SCRUB_INTERVAL`` takes effect at once, also on a wait in progress. Scrub reads and tag-pipeline reads share the path to the partitions: when both wait, they are taken in turn, so at an interval of 0 to 2 the patrol takes up to every second read slot, and a waiting tag-pipeline read lets at most one scrub read go before it. A completed pass is counted when the position wraps to 0.
+The scrubber patrols every line in the order of the patrol position ``{row[9:0], bank[2:0], partition[1:0]}``, partition fastest. Its line is set ``{row[9:4], bank, partition}``, way ``row[3:0]``. When ``SCRUB_ENABLE`` is set, it requests a scrub read ``SCRUB_INTERVAL`` cycles after its previous scrub read was accepted; the first scrub read after a core reset is requested as soon as ``SCRUB_ENABLE`` is set, whatever the interval. A change of ``SCRUB_INTERVAL`` takes effect at once, also on a wait in progress. Scrub reads and tag-pipeline reads share the path to the partitions: when both wait, they are taken in turn, so at an interval of 0 to 2 the patrol takes up to every second read slot, and a tag-pipeline read that can leave lets at most one scrub read go before it. A completed pass is counted when the position wraps to 0.
 
 Resets
 ------

@@ -143,7 +143,7 @@ Bank scheduler
 
 Read queue. Sixteen entries, each with ID, line, scrub, hit (answered by forward), issued, superseded (a write to its line arrived after it, for the restore decision), covered (see Restores) and its corrected-line buffer line. An arrival-order matrix of one bit per pair of entries records which of two entries arrived first. A write's beat 0 compares its line against every entry and sets superseded on the matches. An entry is freed, and its credit returned, when the read has completed: both beats returned or found clean for a scrub, corrections done and the restore handed to the write buffer or dropped.
 
-Slots and binding. For each line-slot request the scheduler binds one waiting read: the oldest missed read whose bank is not reserved, will be free by the earliest cycle a grant can arrive, and for which a corrected-line buffer line is free (rule: a read issues only when the buffer has room for it). The buffer line is allocated and the bank reserved at binding. Writes and other reads never issue to a reserved bank, so the bound read can always issue when its grant arrives, and no slot is lost in normal operation. A staged write and the reads of its bank take turns: while a write is staged, no read is bound to its bank unless that bank's last command was a write, so the write waits for at most one bound read and a read for at most one write. The read is left out of the next cycle's pick only when it binds. A pick by rotating index let a newer read of a bank win each time the bank came free, so under the patrol's regular pattern one read of a bank could wait for tens of thousands of cycles. Scrub reads that missed are bound and issued in line slots too, and their slot carries nothing to the top; a scrub every few thousand cycles costs far less than a separate read port would.
+Slots and binding. For each line-slot request the scheduler binds one waiting read: the oldest missed read whose bank is not reserved, will be free by the earliest cycle a grant can arrive, and for which a corrected-line buffer line is free (rule: a read issues only when the buffer has room for it). The buffer line is allocated and the bank reserved at binding. Writes and other reads never issue to a reserved bank, so the bound read can always issue when its grant arrives, and no slot is lost in normal operation. A staged write and the reads of its bank take turns: while a write is staged, no read is bound to its bank unless that bank's last command was a write, so the write waits for at most one bound read, and a read that can bind waits for at most one write. The read is left out of the next cycle's pick only when it binds. A pick by rotating index let a newer read of a bank win each time the bank came free, so under the patrol's regular pattern one read of a bank could wait for tens of thousands of cycles. Scrub reads that missed are bound and issued in line slots too, and their slot carries nothing to the top; a scrub every few thousand cycles costs far less than a separate read port would.
 
 Command issue. One command a cycle, with only the pick and the counter load in the loop: bank-ready vectors and one candidate per bank are registered a cycle ahead.
 
