@@ -274,7 +274,7 @@ module ldc_write_buffer (
     // Drain candidate: pick, line select and read-queue check take a cycle each. The
     // entry next in turn after the pointer is picked when its bank is ready, otherwise the
     // next entry whose bank is ready. The pointer moves only when the entry in turn is
-    // staged or loses its turn (below), and after three others have been staged ahead of it only that entry is
+    // staged, and after three others have been staged ahead of it only that entry is
     // picked, so an entry waits behind a bounded number of others.
     wire turn_any;
     wire [5:0] turn_index;
