@@ -1010,13 +1010,17 @@ module tb_ldc_partition;
         push_read(line_a, 1'b0);
         quiesce("coalesce");
 
-        // Superseding a pinned entry: the read holds the first data
+        // Superseding a pinned entry: the read holds the first data. A
+        // missed read of the line, held without grants, keeps the entry
+        // from draining, since pinned entries drain too.
         grant_hold = 1'b1;
         push_write(pool_line(13));
         step(2);
         push_read(pool_line(13), 1'b0);
         step(4);
         line_a = pool_line(3);
+        push_read(line_a, 1'b0);
+        step(4);
         push_write(line_a);
         step(2);
         push_read(line_a, 1'b0);
