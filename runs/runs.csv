@@ -49,3 +49,5 @@ top_24 partition,ldc_partition,eco 6_final (views as in runs 21 and 23),,,,0,0,1
 top_24 base,shale_ldc,base 6_final (before repair; die 722.142 x 167.94 um),-112.2,-3364.6,-42.9,0,0,120316,,
 top_24 route,shale_ldc,repair stage route session routed and extracted (commit 6c10b04),6.4,0.0,,0,0,120316,,
 top_24 final,shale_ldc,repair stage 6_final after the rehold session and last repairs (commit 938f71a; sign-off),0.4,0.0,-5.3,0,,120316,,
+top_26 partition,ldc_partition,base 6_final (this RTL; first sign-off at commit f3ce3b7),0.4,0.0,-2.5,0,0,17036,56.3,40029
+top_26 partition eco,ldc_partition,eco 6_final after the last repairs of commit 0bcbb9f (second sign-off),,,-0.5,0,,17036,56.3,
