@@ -2157,6 +2157,7 @@ module shale_ldc_tb;
     case_c9();
     buffer_stream_all();
     for (int partition = 0; partition < 4; partition++) forward_stream(partition);
+    forward_turns_all();
   endtask
 
   // Writes of distinct rows of partition 1 bank 2, as fast as credits allow,
@@ -3468,6 +3469,80 @@ module shale_ldc_tb;
     end
     $display("forward stream, partition %0d: %0d reads, longest %0d cycles", partition, tags.size(), worst);
     finish_case("the forward stream", lines);
+  endtask
+
+  // Hit reads of two buffered lines of one partition, four outstanding at a
+  // time, so three wait for the forward engine while it serves the fourth.
+  // A forward takes about 17 cycles, so with the waiting reads taken in turn
+  // every read is answered within about 70 cycles. A pick that keeps passing
+  // over one waiting read shows only when each new read arrives at one phase
+  // of the forward, so the delay of each new read steps from 0 to 2 cycles
+  // over three equal parts of the stream. A pile of writes ahead of the
+  // lines in their bank keeps them buffered for the whole stream.
+  localparam int TURN_READS = 4;
+  localparam int TURN_STREAM_CYCLES = 660;
+  localparam int TURN_ANSWER_LIMIT = 160;
+
+  task automatic forward_turns(input int partition, ref int touched [$], ref int forwarded);
+    bit used [int];
+    int lines [$];
+    int tags [$];
+    int tag_lines [$];
+    int bank;
+    int open;
+    int delay;
+    longint started;
+    longint answer;
+    longint worst;
+    bank = $urandom_range(7, 0);
+
+    // One write to the idle partition takes entry 0 and turns the drain to
+    // it, so that the pile below drains in entry order with both lines last
+    touched.push_back(distinct_line(partition, bank, used));
+    void'(push_write(touched[touched.size() - 1]));
+    wait_idle();
+
+    for (int i = 0; i < 60; i++) void'(push_write(distinct_line(partition, bank, used)));
+    for (int i = 0; i < 2; i++) begin
+      lines.push_back(distinct_line(partition, bank, used));
+      void'(push_write(lines[i]));
+      touched.push_back(lines[i]);
+    end
+    wait_writes_sent();
+
+    started = cycle_now;
+    while (cycle_now < started + TURN_STREAM_CYCLES) begin
+      open = 0;
+      foreach (tags[i]) if (!completed_cycle.exists(tags[i])) open++;
+      if (open < TURN_READS) begin
+        delay = int'((cycle_now - started) * 3 / TURN_STREAM_CYCLES);
+        tag_lines.push_back(lines[tags.size() % 2]);
+        tags.push_back(push_read(tag_lines[tags.size()], 0, 0, -1, cycle_now + delay));
+      end
+      @(posedge clk);
+    end
+    wait_idle();
+
+    worst = 0;
+    foreach (tags[i]) begin
+      answer = completed_cycle[tags[i]] - accepted_cycle[tags[i]];
+      if (answer > worst) worst = answer;
+      if (answer > TURN_ANSWER_LIMIT) begin
+        bench_fail($sformatf("hit read of %s accepted at cycle %0d answered %0d cycles later with %0d reads outstanding, limit %0d",
+                             line_name(tag_lines[i]), accepted_cycle[tags[i]], answer, TURN_READS, TURN_ANSWER_LIMIT));
+      end
+      if (read_from_buffer(tags[i], tag_lines[i])) forwarded++;
+    end
+    $display("forward turns, partition %0d: %0d reads, longest %0d cycles", partition, tags.size(), worst);
+  endtask
+
+  task automatic forward_turns_all();
+    int touched [$];
+    int forwarded;
+    forwarded = 0;
+    for (int partition = 0; partition < 4; partition++) forward_turns(partition, touched, forwarded);
+    require_reached("hit reads answered from the buffer with four outstanding", forwarded);
+    finish_case("the forward turns", touched);
   endtask
 
   // ------------------------------------------------------------------
