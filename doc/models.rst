@@ -82,26 +82,26 @@ With a read queue of 2, this last case cannot be reached. The restore's own read
 
 The pipeline model cannot be run with unlimited requests in five minutes. Each run has a budget of writes and of reads (scrubs included): one write and three reads, two and two, and three and one, and one write and three reads again with a read queue of 3. Every counterexample below needs no more than four requests. Runs of two writes and three reads and of three writes and two reads passed on the previous revision of the model, at about four minutes each, and have not been run on this one. ``make -C model PIPELINE_BUDGETS="w2r3 w3r2"`` runs them.
 
-The pipeline model also leaves out the rotating priorities. The forward and staging picks take the lowest index, and a write takes the lowest free entry, so neither pick follows arrival order, and the drain pointer with its entry in turn is not modelled. Only the bind pick keeps the RTL's order, oldest first. The registered bind candidate is left out too, since the model picks and binds in one cycle. The model checks the orders that these fixed picks give, not every order that the drain pointer can produce. Its staging pick still takes only unpinned entries, while the RTL also drains pinned ones, so the model does not check staging an entry that a read is pinned to when the staging starts. Neither model checks that a request waits for a bounded time while later traffic goes on (interface specification, ordering rule 7): the deadlock check only asks that the partition drains once requests stop. The model also leaves out the allocation's preference for the SRAM with no copy pending (the lowest free entry is taken), uncorrectable beats, write responses, error events, resets and the return path past the partition. MRAM is read at the command and written with both beats at the command, which the bank busy time makes equivalent.
+The pipeline model also leaves out the rotating priorities. The forward and staging picks take the lowest index, and a write takes the lowest free entry, so neither pick follows arrival order, and the drain pointer with its entry in turn is not modelled. Only the bind pick keeps the RTL's order, oldest first. The registered bind candidate is left out too, since the model picks and binds in one cycle. The model checks the orders that these fixed picks give, not every order that the drain pointer can produce. As in the RTL, the staging pick also takes an entry that a read is pinned to, and the pin only delays the entry's release. Neither model checks that a request waits for a bounded time while later traffic goes on (interface specification, ordering rule 7): the deadlock check only asks that the partition drains once requests stop. The model also leaves out the allocation's preference for the SRAM with no copy pending (the lowest free entry is taken), uncorrectable beats, write responses, error events, resets and the return path past the partition. MRAM is read at the command and written with both beats at the command, which the bank busy time makes equivalent.
 
 Results
 -------
 
-These are the results of ``make model`` on this revision, with rumur 2025.02.02 from Debian, verifiers built with ``cc -std=c11 -O2 -mcx16`` and run on 4 threads of the development machine. The machine was shared with other work (a load average of about 16 on 15 cores), so the times are longer than on an idle machine. The whole of ``make model``, rumur and the C compiler included, took 6 minutes 54 seconds.
+These are the results of ``make model`` on this revision, with rumur 2025.02.02 from Debian, verifiers built with ``cc -std=c11 -O2 -mcx16`` and run on 4 threads of the development machine. The machine was shared with other work (load averages of 5 to 11 on 15 cores), so the times are longer than on an idle machine. The whole of ``make model``, rumur and the C compiler included, took 7 minutes 11 seconds.
 
 ===================================================== ============ ============= ========== ======
 run                                                   states       rules fired   time (s)   result
 ===================================================== ============ ============= ========== ======
-``ldc_messages``                                      9,791,236    52,517,155    134        pass
-``ldc_pipeline``, 1 write, 3 reads                    1,283,582    3,367,968     20         pass
-``ldc_pipeline``, 2 writes, 2 reads                   2,936,102    7,460,336     50         pass
-``ldc_pipeline``, 3 writes, 1 read                    1,185,410    3,035,162     19         pass
-``ldc_pipeline``, 1 write, 3 reads, read queue of 3   1,772,646    4,459,664     31         pass
+``ldc_messages``                                      9,791,236    52,517,155    133        pass
+``ldc_pipeline``, 1 write, 3 reads                    1,283,362    3,367,566     23         pass
+``ldc_pipeline``, 2 writes, 2 reads                   2,934,046    7,456,320     50         pass
+``ldc_pipeline``, 3 writes, 1 read                    1,185,410    3,035,162     22         pass
+``ldc_pipeline``, 1 write, 3 reads, read queue of 3   1,770,618    4,455,598     32         pass
 ===================================================== ============ ============= ========== ======
 
-The covered mark and the restore flags take the message model from 6,789,240 states to 9,791,236, and the pipeline runs grow by 8% to 20% with the router's turn, the bank's last command and the arrival order.
+The covered mark and the restore flags take the message model from 6,789,240 states to 9,791,236, and the pipeline runs grow by 8% to 20% with the router's turn, the bank's last command and the arrival order. Staging pinned entries as well changes the pipeline runs by less than 0.2%. An entry staged while a read is pinned to it is reached only with two reads or more, so the run of 3 writes and 1 read is unchanged.
 
-Every run also reaches the named cases (rumur ``cover``), among them a read after a declined write of its line, a read and a write's beat 0 to one line taken in the same cycle, a write held behind a read, a read held only by the delay line, a restore in the buffer while an older read of its line waits, a read pinned to a staged entry, a restore copy held off by bus beats, a covered read issued before the restore's write, a read bound while a write is staged, and a read leaving the router on its turn while a scrub waits.
+Every run also reaches the named cases (rumur ``cover``), among them a read after a declined write of its line, a read and a write's beat 0 to one line taken in the same cycle, a write held behind a read, a read held only by the delay line, a restore in the buffer while an older read of its line waits, a read pinned to a staged entry, an entry staged while a read is pinned to it, a restore copy held off by bus beats, a covered read issued before the restore's write, a read bound while a write is staged, and a read leaving the router on its turn while a scrub waits.
 
 The old restore rule, under which a restore that enters the CAM supersedes every missed read of its line, finds no error in the pipeline runs of 1 write and 3 reads and of 2 and 2 with a read queue of 2, for the reason given above. It fails the new check in the message model and in the pipeline model with a read queue of 3 (variant restore-supersedes-unread below). With the covered mark, the run with a read queue of 3 passes, and a check added to one run of it showed that it reaches a covered read whose mark is cleared by the restore's write before the read issues.
 
@@ -126,7 +126,11 @@ The drain rule for a write with idle cycles between its beats, now in the plan, 
 Broken rules
 ------------
 
-``make -C model broken`` flips one rule of a model at a time (a constant near the top of each file, changed by ``sed`` in ``model/broken.sh``) and requires the run to fail with the stated error. Pipeline variants run with the smallest budget that shows the failure, and the pipeline's restore-supersedes-unread with a read queue of 3, no writes and three reads. 26 of the 27 fail as required. The pipeline's restore-not-exempt now passes at 1 write and 3 reads (1,323,314 states): with the oldest-first bind pick, the deadlock of case C10 is no longer reached at that budget, and it comes back when the pick takes the lowest index again. The message model's restore-not-exempt still deadlocks, and a pipeline budget that shows the deadlock with the oldest-first pick has not been found yet.
+``make -C model broken`` flips one rule of a model at a time (a constant near the top of each file, changed by ``sed`` in ``model/broken.sh``) and requires the run to fail with the stated error. Pipeline variants run with the smallest budget that shows the failure. All 27 fail as required.
+
+Two pipeline variants need more than they used to. With the oldest-first bind pick, restore-not-exempt no longer deadlocks at 1 write and 3 reads with a read queue of 2 (1,323,314 states, no error). The deadlock of case C10 needs a read of the line that misses while the line's restore enters the buffer, behind an older read of another line, and with a read queue of 2 the restore's own read still holds the second entry then. The variant therefore runs with a read queue of 3, no writes and three reads, as restore-supersedes-unread does, and deadlocks within 1,600 states. Since pinned entries are staged, retire-frees-pinned no longer fails at 2 writes and 2 reads: that run ends with the same 2,934,046 states as the unbroken model, so a write never retires an entry that is pinned and not yet staged. At 2 writes and 3 reads it fails after 4 to 7 million states, depending on how the verifier's threads share the work, where a write retires a restore entry that a read is pinned to. The cycles given under case C3 are those of the earlier model.
+
+The verifier's threads can also reach a different error first. The message model's drain-past-missed-read usually returns a later write's data, but one run of five failed the restore check first, because a read that misses and then reads the later write from MRAM can find a corrected beat whose restore that write drops. ``broken.sh`` accepts either error for it.
 
 ============================ ======== ====================================================== =========================================== =====
 variant                      model    rule broken                                            failure                                     case
@@ -181,7 +185,7 @@ C8
 C9
    Set ``DECLINE_THRESHOLD`` to its maximum. Keep partition 0's write buffer full with writes to lines of one bank while reads of four other lines, each with an injected 1-bit error, cause restores. No write is lost, reads of partitions 1 to 3 keep completing, and every credit is home when idle.
 C10
-   Inject a 1-bit error into lines A to H of partition 0. Read A to H, then read A to D again before their first reads complete. Every read completes and A to H end corrected. In the model's size the same deadlock came from a scrub of A, a write to another line, a read of A as A's restore entered the buffer, then a scrub of B (cycles 1, 5, 12 and 15).
+   Inject a 1-bit error into lines A to H of partition 0. Read A to H, then read A to D again before their first reads complete. Every read completes and A to H end corrected. In the model's size, with a read queue of 3, the same deadlock came from reads of A and B in cycles 1 and 3 and a second read of A in cycle 11, which missed as A's restore entered the buffer. The bind pick took B, the older read, which found a corrected beat and then waited for the restore reserve. A's restore held that reserve while it waited behind the second read of A, which could not be bound while B held the corrected-line buffer.
 C11
    Inject a 1-bit error into L. Read L twice in consecutive transfers, then write W to L once the first read's restore is in the buffer (sweep 10 to 30 cycles after the first read). Both reads return the old data, and L ends with W's data.
 C12

@@ -42,7 +42,9 @@ expect_failure ldc_messages write-hold "s/^  WRITE_HOLD: true;/  WRITE_HOLD: fal
 expect_failure ldc_messages read-hold-header "s/^  READ_HOLD_HEADER: true;/  READ_HOLD_HEADER: false;/" "$data"
 expect_failure ldc_messages read-hold-bus "s/^  READ_HOLD_BUS: true;/  READ_HOLD_BUS: false;/" "$data"
 expect_failure ldc_messages same-cycle-write-first "s/^  SAME_CYCLE_READ_FIRST: true;/  SAME_CYCLE_READ_FIRST: false;/" "$data"
-expect_failure ldc_messages drain-past-missed-read "s/^  MISSED_READ_BLOCKS_DRAIN: true;/  MISSED_READ_BLOCKS_DRAIN: false;/" "$data"
+# The restore check relies on this rule too, and the verifier's threads can
+# reach either error first.
+expect_failure ldc_messages drain-past-missed-read "s/^  MISSED_READ_BLOCKS_DRAIN: true;/  MISSED_READ_BLOCKS_DRAIN: false;/" "$data\|$written_back"
 expect_failure ldc_messages restore-not-exempt "s/^  RESTORE_EXEMPT: true;/  RESTORE_EXEMPT: false;/" "deadlock"
 expect_failure ldc_messages restore-supersedes-unread "s/^  RESTORE_COVERS_UNREAD: true;/  RESTORE_COVERS_UNREAD: false;/" "$written_back"
 expect_failure ldc_messages supersede-after-issue "s/^  SUPERSEDE_FROM_ARRIVAL: true;/  SUPERSEDE_FROM_ARRIVAL: false;/" "restore would replace a later write\|restore overwrites a later write\|$drained"
@@ -66,8 +68,8 @@ expect_failure ldc_pipeline same-cycle-write-first "$(budget 1 3);s/^  SAME_CYCL
 expect_failure ldc_pipeline short-hold-delay "$(budget 1 1);s/^  HOLD_DELAY: 2;/  HOLD_DELAY: 1;/" "a read and a write of one line reach the CAM in one cycle"
 expect_failure ldc_pipeline staged-after-second-read "$(budget 2 0);s/^  STAGED_AT_FIRST_READ: true;/  STAGED_AT_FIRST_READ: false;/" "$drained\|drain read from a freed entry"
 expect_failure ldc_pipeline free-pinned-at-command "$(budget 1 1);s/^  FREE_PINNED_AT_COMMAND: false;/  FREE_PINNED_AT_COMMAND: true;/" "forward from a freed entry"
-expect_failure ldc_pipeline restore-not-exempt "$(budget 1 3);s/^  RESTORE_EXEMPT: true;/  RESTORE_EXEMPT: false;/" "deadlock"
-expect_failure ldc_pipeline retire-frees-pinned "$(budget 2 2);s/^  RETIRE_FREES_PINNED: false;/  RETIRE_FREES_PINNED: true;/" "forward from a freed entry\|$data"
+expect_failure ldc_pipeline restore-not-exempt "$(budget 0 3);s/^  READ_QUEUE_ENTRIES: 2;/  READ_QUEUE_ENTRIES: 3;/;s/^  RESTORE_EXEMPT: true;/  RESTORE_EXEMPT: false;/" "deadlock"
+expect_failure ldc_pipeline retire-frees-pinned "$(budget 2 3);s/^  RETIRE_FREES_PINNED: false;/  RETIRE_FREES_PINNED: true;/" "forward from a freed entry\|$data"
 expect_failure ldc_pipeline restore-supersedes-unread "$(budget 0 3);s/^  READ_QUEUE_ENTRIES: 2;/  READ_QUEUE_ENTRIES: 3;/;s/^  RESTORE_COVERS_UNREAD: true;/  RESTORE_COVERS_UNREAD: false;/" "$written_back"
 expect_failure ldc_pipeline restore-handed-at-start "$(budget 1 1);s/^  RESTORE_HELD_UNTIL_VISIBLE: true;/  RESTORE_HELD_UNTIL_VISIBLE: false;/" "restore would replace a later write"
 

@@ -858,12 +858,13 @@ ruleset write_input: 0..5; read_input: 0..4; grant: grant_t; fault: boolean do
       end;
     end;
 
+    -- A pinned entry is staged too, so that reads hitting it cannot hold its
+    -- write back. The pin only delays its release.
     if p.staging.phase = STAGING_IDLE & p.bank_busy = 0 then
       found := false;
       for e: entry_t do
         if !found & p.entries[e].valid & s.entries[e].valid then
-          if p.entries[e].newest & p.entries[e].pins = 0 & !p.entries[e].staged
-             & !p.entries[e].written
+          if p.entries[e].newest & !p.entries[e].staged & !p.entries[e].written
              & ((p.entries[e].restore & RESTORE_EXEMPT) | !older_missed_read(p.entries[e].line)) then
             found := true;
             i := e;
@@ -871,6 +872,9 @@ ruleset write_input: 0..5; read_input: 0..4; grant: grant_t; fault: boolean do
         end;
       end;
       if found & !port_used[i % 2] then
+        -- needs two reads
+        cover "entry staged while a read is pinned to it"
+          READ_BUDGET < 2 | p.entries[i].pins > 0;
         port_used[i % 2] := true;
         s.staging.phase := STAGING_BEAT1;
         s.staging.entry := i;

@@ -100,7 +100,6 @@ Open (each in `signoff/pending` with its figure):
 - Cell counts are above the plan's estimates; the locked cell ceilings (46,000 and 26,000) are met.
 - Three mutants of the draw survive on this RTL (the rotating restore pick's mask, the forward pointer's update, the reset value of the drain's pass count). The check passes its bars, but no better test for them has been written yet.
 - `duplicates` finds the bind pick's one-hot encoder in the bank scheduler the same shape as the write buffer's hit encoder. They were left as they are, since the partition was already being laid out.
-- `make model broken` fails: with the oldest-first bind pick, the pipeline model's variant restore-not-exempt no longer deadlocks at any budget tried, while the message model's still does (`doc/models.rst`). The pipeline model's staging pick still takes only unpinned entries, while the RTL now drains pinned ones too.
 - The scripts of the interface ECO's trial (`flow/tcl/eco_move_trial.tcl`, `make eco-trial`) ran on top run 20's routed base at commit ed1f8da and have not been run on a later layout.
 
 ## Using it
