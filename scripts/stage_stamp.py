@@ -29,7 +29,8 @@ out, extra variables) comes in FLOW_STAMP_KEY and counts as an input of
 synthesis; flow.mk's own text does not, so that a new target there
 keeps the build.
 
-The top's repair stage runs outside ORFS's stages, in sessions of its
+The top's repair stage, and the partition's repairs on its routed
+database and its views, run outside ORFS's stages, in sessions of their
 own. Each is stamped as a step:
 
   stage_stamp.py step-check STEP DATABASE OUTPUT... -- SCRIPT...
@@ -40,9 +41,9 @@ own. Each is stamped as a step:
 
 A step's inputs are the content of the database it starts from (so that
 a step before it that was redone, and came out otherwise, counts as a
-change), its scripts with those they source, the partition's views,
-FLOW_STAMP_KEY, and the repair options read from the environment
-(STEP_OPTIONS).
+change), its scripts with those they source, the partition's views (for
+the top's steps, those not named partition_*), FLOW_STAMP_KEY, and the
+repair options read from the environment (STEP_OPTIONS).
 """
 
 import hashlib
@@ -181,8 +182,9 @@ def step_hash(step, database, scripts):
     files = []
     for script in scripts:
         files.extend(sourced(os.path.abspath(script)) if script.endswith(".tcl") else [os.path.abspath(script)])
-    files += [os.path.join(PARTITION_VIEWS, name) for name in
-              ("ldc_partition.lef", "ldc_partition_slow.lib", "ldc_partition_fast.lib")]
+    if not step.startswith("partition_"):
+        files += [os.path.join(PARTITION_VIEWS, name) for name in
+                  ("ldc_partition.lef", "ldc_partition_slow.lib", "ldc_partition_fast.lib")]
     for path in files:
         # By the path from the project's root, so that a build folder
         # moved to another checkout keeps its steps

@@ -1,5 +1,17 @@
 # Before the clock tree: clock wires on M5, SRAM clock pins set aside
 
+# The return merge's region has done its work once its cells are placed.
+# The tree's buffers join no group and must leave it: in top run 27 a dummy
+# load that the tree builder put 28 um inside found no site within the
+# legalizer's reach (DPL-0036).
+set merge_group [[ord::get_db_block] findGroup return_merge]
+if {$merge_group ne "NULL"} {
+    set merge_region [$merge_group getRegion]
+    odb::dbGroup_destroy $merge_group
+    odb::dbRegion_destroy $merge_region
+    puts "Region return_merge released before the clock tree"
+}
+
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
 # and above, which has 19.
 set_wire_rc -clock -layer M5

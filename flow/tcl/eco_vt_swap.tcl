@@ -7,10 +7,13 @@
 
 set margin 5e-12
 
+# ECO_INPUT names the database, constraints and parasitics to start from:
+# the routed base, or the result of the routed repair after its extraction
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_0_eco_input"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_input.odb 6_0_eco_input.sdc
+load_design $input.odb $input.sdc
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_input.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$input.spef
 }
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
