@@ -90,7 +90,7 @@ Power grid
 
 ``flow/tcl/partition_pdn.tcl`` builds M1 and M2 rails on every row, M5 straps (0.12 um, in pairs, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch), with vias from M2 to M5 and from M5 to M6. Over each SRAM a macro grid adds M5 straps that meet the SRAM's M4 supply bars, and the core's M6 straps join those. The M6 straps are the partition's supply pins, so the abstract carries VDD and VSS on M6 across its whole width. The top joins them from its M7 straps with a cut pitch of 0.078 um, because pdngen's own V6 arrays stand 34 nm apart where the rules want 45 nm.
 
-The rows beside each SRAM stop at its 2 um row halo. On the east SRAM's side the last M5 strap pair that lies over those rows is 5 um from their end (the next pair falls in the halo), so the last 5 um of each rail there is fed from one side only, over 18 nm of M1 and M2. In top run 26 two BUFx12 clock buffers and a dummy load at such a row end dropped 4.7 mV (0.74%) against 0.5%, twice the rest of the partition. The repair on the routed database moves clock cells off these row ends (below).
+The rows beside each SRAM stop at its 2 um row halo. On the east SRAM's side the last M5 strap pair that lies over those rows is 5 um from their end (the next pair falls in the halo), so the last 5 um of each rail there is fed from one side only, over 18 nm of M1 and M2. In top run 26 two BUFx12 clock buffers and a dummy load at such a row end dropped 4.7 mV (0.74%) against 0.5%, twice the rest of the partition. A routed repair that moves clock cells off these row ends was tried (below), and a row halo of 1.5 um would bring that strap pair over the rows; neither is part of the build yet.
 
 Taps use the platform's script (every 25 um, inside the kit's 30 um).
 
@@ -177,7 +177,7 @@ Repair on the routed database
 
 ``flow/tcl/eco_vt_swap.tcl`` (``make partition-vt-eco``, part of ``partition-views``) reads the routed partition with its extracted parasitics and gives every cell on a setup path within 5 ps of missing at the slow corner its SLVT twin. The twins share footprint and pins, so no wire changes, and ORFS's final report and GDS are made again from the result in the variant ``eco``, whose database, netlist and GDS are the partition's final ones. On partition run 7 it swapped seven cells and took the worst setup slack from -12.9 ps to +16.5 ps. It then gives the data cells of a path that misses hold at the fast corner their next slower twin, all of them going back if setup at the slow corner would then miss, and the driver of a net with a pin over 310 ps of slew its SLVT twin. On top run 26's partition that took one scan input's hold at FF from -2.5 ps to -0.5 ps and the worst slew at FF from 324.5 ps to 322.6 ps, both still short of sign-off.
 
-``flow/tcl/eco_partition_route.tcl`` follows in the same variant and changes wires. It finds the rows that end at an SRAM's halo, and the stretch of each between its end and the last M5 strap that lies wholly over it, and moves every clock buffer, inverter and dummy load standing there to a site just past that strap. It then repairs slew and capacitance with 5% margins and hold with a 4 ps margin, with both corners loaded and ORFS's cells to leave alone, and setup if that repair broke it. Only moved, added and resized cells are legalized (the others stand firm), and the added and moved ones keep a free site on each side. The nets on those cells lose their wires and are routed again, globally and then in detail. The detailed route of that database stopped twice, each time after about 16 minutes, on a pin without an access point (``DRT-1231``), the scan enable of a write-buffer flop 27 um from the nearest changed cell, whose net the step had not touched. Padding the changed cells did not help, so the step now reads the router's log, takes the wires off the net of each pin that it names, and routes again, up to three times. After ORFS's final report has extracted the result, ``eco_vt_swap.tcl`` runs once more on that extraction (``partition-eco-swaps``), since the new route moves setup and hold by a few picoseconds, and the final report and GDS are made again. ``make partition-vt-eco`` runs all of it; it and ``partition-abstract-final`` are stamped as steps, like the top's repair stage, and kept while their inputs stay the same.
+``flow/tcl/eco_partition_route.tcl`` (``make partition-eco-route``) is a routed repair that can follow in the same variant. It is not part of the build, because its detailed route did not come out clean (``runs/top_27_partition_repair.rst``). It finds the rows that end at an SRAM's halo, and the stretch of each between its end and the last M5 strap that lies wholly over it, and moves every clock buffer, inverter and dummy load standing there to a site just past that strap. It then repairs slew and capacitance with 5% margins and hold with a 4 ps margin, with both corners loaded and ORFS's cells to leave alone, and setup if that repair broke it. Only moved, added and resized cells are legalized (the others stand firm), and the added and moved ones keep a free site on each side. The nets on those cells lose their wires and are routed again, globally and then in detail. On top run 26's partition the detailed route stopped after about 16 minutes on a pin without an access point (``DRT-1231``), the scan enable of a write-buffer flop 27 um from the nearest changed cell, whose net the step had not touched. Routed again in the same session with that net's wires taken off, the partition ended at 617 spacing violations and shorts beside clock nets with the tree's non-default rule, far from any change, which 60 more passes did not reduce. The step therefore writes the pins that the router names to a file and stops, and the target starts a new session, up to three, that takes the wires off those pins' nets before its route. That second session passed the pin, counted 775 violations of the same kind after its first pass and 628 after its second, and was stopped in its third. After the route the target runs ``eco_vt_swap.tcl`` once more on the repair's own extraction (``ECO_INPUT``). The partition's repairs on its routed database (``partition-vt-eco``) and its views (``partition-abstract-final``) are stamped as steps, like the top's repair stage, and kept while their inputs stay the same.
 
 ``flow/tcl/top_eco.tcl`` (``make top-eco``, part of ``make signoff``) repairs the routed top in the variant ``eco``, one corner a session, since with both corners loaded the generated control clock mixes them (top run 11). Each session first sets ORFS's cells to leave alone, as ORFS's own steps do. The clock session, with the fast corner alone, puts a repeater in front of the control clock gate if the tree step left it more than 60 um from its driver, and splits every clock leaf whose loads spread more than 40 um on either axis (``flow/tcl/leaf_split.tcl``: the leaf buffer moves to the centre of one half and a buffer of the same master on the same input net takes the other), up to four times, since a half can still spread too far. Until top run 21 this session also repaired hold on the routed base's parasitics; but the route session routes every net afresh, and on run 21's base four clock nets of the detailed routing carried 89 to 114 fF (at most 46 fF on a fresh global route), against which that repair inserted 8,529 hold buffers and left -1,973 ps of setup at SS, so hold is now repaired only on the routing that stays. With the slow corner alone the route session repairs slew on the routed parasitics first (the base has no repair on global routes, and its longest nets would otherwise be repaired inside the incremental global route, one reroute a repeater: on run 21's base this pass inserted 2,218 buffers on 1,686 nets and took setup from -2,546 to -1,264 ps), removes every signal wire, the clock nets' too, routes every net globally afresh, repairs slew and setup on those routes with margins of 40% and 25 ps, and routes the whole top again in detail. With the fast corner alone once more the rehold session extracts that routing, repairs hold on it with a 20 ps margin, legalizes only the cells that repair added or resized (the others stand firm meanwhile; where a cell finds no free site in the legalizer's default window of 500 sites and 100 rows, as one hold buffer did in top run 17, the cells still illegal get a second try within 60 um), removes every signal wire and global route, routes the whole top globally afresh and then in detail; ``make top-eco-rehold`` restarts from this session when its inputs changed. In top run 23 the fresh global route after that repair overflowed by 41 and read hold at -82.9 ps again after a repair to +20.0 ps, and its detailed route stood at 208 violations after 16 passes. Hold repair on fresh global routes inside an incremental route, as the route session repairs setup, was tried on run 23's routed database and stalled: from -65.7 ps it reached -38.2 ps in 670 iterations and then inserted and removed buffers for over 1,000 more with TNS unchanged, and neither ``-max_iterations`` nor ``-max_passes`` stopped that loop in a trial on placement estimates. Two options are off by default, since they failed in top run 14: ``TOP_ECO_KEEP_CLOCK=1`` keeps the clock nets' wires through the routes (the global router left those nets without routes, so they had no parasitics and repair stopped on GRT-0232), and ``PORT_CLOCK_PS`` moves port registers clocked that much after the mean one level up the tree (``flow/tcl/port_clock.tcl``; the base's arrivals do not hold after the full routes). In top run 14 this session routed the nets it touched by an incremental global route begun from the guides stored in the database, which claim more room than the routes they came from: it finished with congestion where the route session's global route had none, and sent hold-buffer nets on detours of about 700 um (setup -2.35 ns, slew up to 3.2 ns); it also legalized the whole top, which moved cells on 4,751 nets. Hence the fresh global route and the firm cells. Cheaper ways were tried in top run 13 and failed: repair on the routed parasitics (the nets that repair made had none, and the routed result was 150 ps worse than repair's own figure), on global routes read back from the routed database (they reach only some pins of many nets, ``RSZ-0074``), and on placement estimates (60 ps optimistic). ORFS's final report and GDS follow in the variant, whose database, netlist and GDS are the top's final ones.
 

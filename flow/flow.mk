@@ -36,7 +36,7 @@ PARTITION_VIEWS = $(FLOW_BUILD)/views/ldc_partition
     partition-abstract top-synth top-floorplan top-gp top-place top-gate \
     top-report top-early top-early-synth top-cts top-grt top-route top-final top-eco top-eco-rehold top-eco-touch \
     top-eco-sessions top-eco-rehold-session top-eco-touch-sessions top-gds-stubs \
-    partition-views partition-abstract-final partition-vt-eco partition-eco-session partition-eco-swaps abstract-now flow-clean
+    partition-views partition-abstract-final partition-vt-eco partition-eco-session partition-eco-route abstract-now flow-clean
 
 partition-synth:
 	$(call orfs_stage,ldc_partition,synth)
@@ -110,14 +110,12 @@ partition-eco:
 	$(call orfs,ldc_partition) FLOW_VARIANT=eco do-6_report do-gds
 
 # Setup misses left on the routed partition go to SLVT twins of their
-# cells, then a routed repair moves clock cells off weakly fed row ends and
-# mends slew and hold, in the variant eco, with ORFS's final report and GDS
-# from it. The repairs and the views are stamped as steps, like the top's
-# repair stage, so that they are kept while their inputs stay the same.
+# cells, in the variant eco, with ORFS's final report and GDS from it. The
+# repairs and the views are stamped as steps, like the top's repair stage,
+# so that they are kept while their inputs stay the same.
 PARTITION_ECO_STEP = partition_eco $(PARTITION_RESULTS)/6_final.odb $(PARTITION_ECO)/6_final.odb \
     $(PARTITION_ECO)/6_final.gds -- $(LDC_ROOT)/flow/tcl/eco_vt_swap.tcl \
-    $(LDC_ROOT)/flow/tcl/eco_partition_route.tcl $(LDC_ROOT)/flow/ldc_partition.mk \
-    $(LDC_ROOT)/flow/ldc_partition.sdc
+    $(LDC_ROOT)/flow/ldc_partition.mk $(LDC_ROOT)/flow/ldc_partition.sdc
 PARTITION_VIEWS_STEP = partition_views $(PARTITION_ECO)/6_final.odb $(PARTITION_VIEWS)/ldc_partition.lef \
     $(PARTITION_VIEWS)/ldc_partition_slow.lib $(PARTITION_VIEWS)/ldc_partition_typical.lib \
     $(PARTITION_VIEWS)/ldc_partition_fast.lib -- $(LDC_ROOT)/flow/tcl/abstract.tcl \
@@ -133,19 +131,30 @@ partition-eco-session:
 	cp $(PARTITION_RESULTS)/6_final.sdc $(PARTITION_ECO)/6_0_eco_input.sdc
 	cp $(PARTITION_RESULTS)/6_final.spef $(PARTITION_ECO)/6_0_eco_input.spef
 	$(call orfs,ldc_partition) FLOW_VARIANT=eco run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/eco_vt_swap.tcl
-	$(call orfs,ldc_partition) FLOW_VARIANT=eco run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/eco_partition_route.tcl
 	$(call orfs,ldc_partition) FLOW_VARIANT=eco do-6_report do-gds
-	$(MAKE) --no-print-directory partition-eco-swaps
 	$(stamp) step-record $(PARTITION_ECO_STEP)
 
-# The swaps once more, on the routed repair's own extraction, since its
-# route can move setup and hold by a few picoseconds
-partition-eco-swaps:
+# Routed repair of the partition after the swaps, not part of the build:
+# clock cells off the weakly fed row ends beside the east SRAM, slew and
+# hold, and a route of what changed, tried again in a new session, up to
+# three, with the nets of pins that the router found without access; then
+# the swaps once more on its extraction. In top run 27 its detailed route
+# ended at about 600 spacing violations beside clock nets with the tree's
+# non-default rule, far from any change (flow/tcl/eco_partition_route.tcl).
+partition-eco-route: partition-vt-eco
+	for attempt in 1 2 3; do \
+	    lines=$$(cat $(PARTITION_ECO)/route_pins.txt 2>/dev/null | wc -l); \
+	    $(call orfs,ldc_partition) FLOW_VARIANT=eco ECO_ROUTE_PINS=$(PARTITION_ECO)/route_pins.txt \
+	        run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/eco_partition_route.tcl && break; \
+	    test $$(cat $(PARTITION_ECO)/route_pins.txt 2>/dev/null | wc -l) -gt $$lines -a $$attempt -lt 3 || exit 1; \
+	done
+	$(call orfs,ldc_partition) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(PARTITION_ECO)/6_final.odb $(PARTITION_ECO)/6_2_eco_routed.odb
 	cp $(PARTITION_ECO)/6_1_fill.sdc $(PARTITION_ECO)/6_2_eco_routed.sdc
 	cp $(PARTITION_ECO)/6_final.spef $(PARTITION_ECO)/6_2_eco_routed.spef
 	$(call orfs,ldc_partition) FLOW_VARIANT=eco ECO_INPUT=6_2_eco_routed run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/eco_vt_swap.tcl
 	$(call orfs,ldc_partition) FLOW_VARIANT=eco do-6_report do-gds
+	rm -f $(FLOW_BUILD)/stamps/step_partition_eco.json $(FLOW_BUILD)/stamps/step_partition_views.json
 
 partition-abstract-final:
 	$(stamp) step-check $(PARTITION_VIEWS_STEP) || { \

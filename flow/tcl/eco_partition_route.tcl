@@ -1,7 +1,7 @@
 # Routed repair of the partition after the Vt swaps: clock cells off weakly
 # fed row ends, slew and hold, then an incremental route of what changed.
 # Runs through ORFS's run target in FLOW_VARIANT eco, reads and writes the
-# variant's 6_1_fill.odb.
+# variant's 6_1_fill.odb (make partition-eco-route, not part of the build).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -157,6 +157,17 @@ foreach inst [$block getInsts] {
         }
     }
 }
+if {[file exists $::env(ECO_ROUTE_PINS)]} {
+    set file [open $::env(ECO_ROUTE_PINS)]
+    foreach pin [split [string trim [read $file]] \n] {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        puts "ECO: [$net getName] at $pin, without access in an earlier session, is routed again"
+        dict set touched [$net getName] $net
+    }
+    close $file
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -168,30 +179,28 @@ puts "ECO: [dict size $touched] nets to route again: [lsort [dict keys $touched]
 global_route -end_incremental
 
 # A pin that loses its access point stops the router (DRT-1231), on a net
-# that this step did not touch: in the first trials of this step a scan
-# enable of the write buffer, 27 um from the nearest changed cell. The net
-# of each such pin loses its wires and the route is tried again.
+# that this step did not touch: in the first trial of this step a scan
+# enable of the write buffer, 27 um from the nearest changed cell. A route
+# tried again in the same session, with that net's wires taken off, ended at
+# 617 spacing violations that no pass reduced. So the pins that the router
+# names go into ECO_ROUTE_PINS and the session stops; the next session (the
+# make target runs up to three) takes the wires off their nets before its
+# route.
 proc eco_detailed_route {} {
-    set ::route_failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} ::route_error]
+    set ::route_failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+        -droute_end_iter 64 -verbose 1} ::route_error]
 }
-for {set attempt 1} {1} {incr attempt} {
-    tee -variable ::route_log eco_detailed_route
-    if {!$::route_failed} {
-        break
-    }
+tee -variable ::route_log eco_detailed_route
+if {$::route_failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $::route_log]
-    if {$attempt >= 3 || ![llength $pins]} {
-        error $::route_error
+    if {[llength $pins]} {
+        set file [open $::env(ECO_ROUTE_PINS) a]
+        foreach {match pin} $pins {
+            puts $file $pin
+        }
+        close $file
     }
-    global_route -start_incremental
-    foreach {match pin} $pins {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-        puts "ECO: [$net getName] at $pin loses its wires"
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
+    error $::route_error
 }
 
 filler_placement $::env(FILL_CELLS)
