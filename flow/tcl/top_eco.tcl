@@ -386,7 +386,10 @@ report_worst_slack -max
 report_tns -max
 global_route -start_incremental
 repair_design -slew_margin 40 -cap_margin 30
-repair_timing -setup -setup_margin 25 -skip_last_gasp -verbose
+# At most 300 iterations: in top run 27 this repair reached -63.2 ps after
+# 330, gained 0.5 ps in the next 110 and then stopped inside its
+# incremental global route on an overflowed edge count (GRT-0229).
+repair_timing -setup -setup_margin 25 -skip_last_gasp -max_iterations 300 -verbose
 report_worst_slack -max
 report_tns -max
 detailed_placement
