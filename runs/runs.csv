@@ -51,3 +51,6 @@ top_24 route,shale_ldc,repair stage route session routed and extracted (commit 6
 top_24 final,shale_ldc,repair stage 6_final after the rehold session and last repairs (commit 938f71a; sign-off),0.4,0.0,-5.3,0,,120316,,
 top_26 partition,ldc_partition,base 6_final (this RTL; first sign-off at commit f3ce3b7),0.4,0.0,-2.5,0,0,17036,56.3,40029
 top_26 partition eco,ldc_partition,eco 6_final after the last repairs of commit 0bcbb9f (second sign-off),,,-0.5,0,,17036,56.3,
+top_27 partition repair,ldc_partition,eco_partition_route.tcl on run 26's routed partition (commit 495bdf7; 628 router violations after its second pass; stopped),,,,,628,17036,,
+top_27 base,shale_ldc,base 6_final routed (commit 008078f; partition views of run 26),-101.5,-1721.6,-79.7,0,0,120316,63,
+top_27 route,shale_ldc,repair stage route session repair on fresh global routes (stopped on GRT-0229 after 440 iterations),-62.7,,,,,120316,,

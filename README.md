@@ -8,20 +8,20 @@ The picture is the routed partition of run `partition_07_signoff_pass`; the rout
 
 ## Targets and results
 
-The RTL changed after top run 24: five faults seen at the block's ports were mended (commits e36be52 to f3ce3b7, design review rows P1 to P5), so the layouts of top runs 20 and 24 are of the earlier RTL. The function figures below come from this commit's bench. Top run 26 (`runs/top_25_26_port_faults.rst`) lays out this RTL with `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` at commit f3ce3b7 on a fresh clone with an empty build folder, at 12 flow threads. Its partition was routed with 0 violations and its views written; the top was stopped after its base placement, before landing, and has no figures here. The partition's last repairs were then extended (commit 0bcbb9f) and run again on the same routed partition, with its views and `signoff` (run 26, second sign-off).
+The RTL changed after top run 24: five faults seen at the block's ports were mended (commits e36be52 to f3ce3b7, design review rows P1 to P5), so the layouts of top runs 20 and 24 are of the earlier RTL. The function figures below come from this commit's bench. Top run 26 (`runs/top_25_26_port_faults.rst`) laid out the partition on this RTL with `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` at commit f3ce3b7 on a fresh clone with an empty build folder, at 12 flow threads, and its last repairs ran again at commit 0bcbb9f (second sign-off). Top run 27 (`runs/top_27_partition_repair.rst`, commits 008078f to 495bdf7) found the cause of that partition's IR drop, tried a routed repair of it that did not route clean, and built a top on this RTL that stopped in its repair stage (`GRT-0229`).
 
 The last signed-off figures of both levels come from top run 20 (`runs/top_20_release.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` at commit 78e4478 on a fresh clone with an empty build folder, end to end in one go, 4 hours 19 minutes on a machine of 15 cores, with both levels' `signoff` runs made again on that build at commit 6f84068 with the lock in place. Top run 24 (`runs/top_23_24_floorplan.rst`) is the last top built through the whole repair stage, on the mended partition views and the taller floorplan, at commits 4e6dede to 938f71a. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
 
-**The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`), but that top was timed through partition views that were optimistic at the partitions' edges, and our own flat timing of it fails (setup -152.1 ps at SS, hold -10.8 ps at FF). Top run 24, timed through the mended views, passes 27 checks of the top's sign-off and fails two: hold at FF (`fail hold/func/FF: -0.005272 ns (at least 0), mram3_rdata[236] to u_partition3/mram_rdata[236]; 148 of 9596 endpoints miss`) and port skew (64.9 ps at SS against 47.15 ps). Neither layout is of this commit's RTL. The partition of top run 26, which is, passes 24 of its sign-off checks and fails three (second sign-off, below): IR drop, hold at FF by 0.5 ps on one scan input, and slew at FF at 4 pins of one net.
+**The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`), but that top was timed through partition views that were optimistic at the partitions' edges, and our own flat timing of it fails (setup -152.1 ps at SS, hold -10.8 ps at FF). Top run 24, timed through the mended views, passes 27 checks of the top's sign-off and fails two: hold at FF (`fail hold/func/FF: -0.005272 ns (at least 0), mram3_rdata[236] to u_partition3/mram_rdata[236]; 148 of 9596 endpoints miss`) and port skew (64.9 ps at SS against 47.15 ps). Neither layout is of this commit's RTL. The partition of top run 26, which is, passes 24 of its sign-off checks and fails three (second sign-off, below): IR drop, hold at FF by 0.5 ps on one scan input, and slew at FF at 4 pins of one net. No top on this RTL has reached sign-off.
 
-Partition of top run 26, on this commit's RTL (`signoff run signoff/ldc_partition.toml -j 6 --record`; first sign-off at commit f3ce3b7, second after the last repairs of commit 0bcbb9f):
+Partition of top run 26, on this commit's RTL and the flow before the row halo of commit 7ae5c14 (`signoff run signoff/ldc_partition.toml -j 6 --record`; first sign-off at commit f3ce3b7, second after the last repairs of commit 0bcbb9f):
 
 | target | specification | first sign-off | second sign-off |
 |---|---|---|---|
 | setup at SS | no violation | WNS +0.4 ps (TT +238.2 ps, FF +290.1 ps) | WNS +0.4 ps, unchanged |
 | hold at FF (and SS, TT) | no violation | **miss: -2.5 ps at FF**, `scan_in[0]` to `u_bank_scheduler/rq_line[90]` (SI), 1 endpoint; +14.8 ps at SS, +1.5 ps at TT | **miss: -0.5 ps at FF**, the same endpoint |
 | slew | 320 ps | **miss: 324.5 ps at FF**, 7 pins of one net (a BUFx10 with 36 loads in the write buffer) | **miss: 322.6 ps at FF**, 4 pins, with the driver's SLVT twin |
-| static IR drop | 0.5% | **miss: 0.74%** (4.69 mV on VSS, 0.73% on VDD), at clock buffers near (135, 55) um | **miss**: unchanged (swaps change no wire) |
+| static IR drop | 0.5% | **miss: 0.74%** (4.69 mV on VSS, 0.73% on VDD), at clock buffers at a row end beside the east SRAM, fed from one side over 5 um of rail (top run 27) | **miss**: unchanged (swaps change no wire) |
 | utilization as `signoff` counts (taps included) | 52% | **miss**: 56.3% | same cells |
 | cells | | 34,052 synthesized, 40,029 placed | |
 | power, workload at SS | | 26.5 mW | |
@@ -49,7 +49,7 @@ Both levels on the RTL before the mends (top runs 20 and 24), except the through
 | cells | about 23,000 a partition, 13,000 top | 37,449 placed (31,635 synthesized) | 13,805 synthesized at the top | 13,805 synthesized, 33,537 placed at the top |
 | outline | | die 171.612 x 100.98 um (17,329 um2), core 170.532 x 99.9 um (17,036 um2) | die 722.142 x 162.54 um (117,377 um2), core 721.062 x 161.46 um (116,423 um2) | die 722.142 x 167.94 um (121,277 um2), core 721.062 x 166.86 um (120,316 um2) |
 
-Clock of the routed partition: insertion 295 ps at SS (173 ps at FF) at the registers' mean, skew 93 ps, port skew 23 ps (partition run 7; run 20's sign-off repeats its figures). Clock of the top: port registers within 41.8 ps of their mean (435 ps at FF, 714 ps at SS) in top run 20. Coverage of the bench on this commit's RTL: 99.8% of lines and branches over the whole RTL; mutants 96.7% caught over all modules and 90% in control logic (29 of 30 and 18 of 20).
+Clock of the routed partition: insertion 295 ps at SS (173 ps at FF) at the registers' mean, skew 93 ps, port skew 23 ps (partition run 7; run 20's sign-off repeats its figures). Clock of the top: port registers within 41.8 ps of their mean (435 ps at FF, 714 ps at SS) in top run 20. Coverage of the bench on this commit's RTL: 99.8% of lines and branches over the whole RTL; mutants 96.7% caught over all modules and 95% in control logic (29 of 30 and 19 of 20).
 
 Top run 20 came out otherwise than runs 17 to 19, which ran the same flow on another machine: run 19's two open pins (a slew of 0.3215 ns, a clock slew of 78.3 ps) do not exist in it, and its last repairs met both limits by swaps.
 
@@ -81,15 +81,15 @@ Closed, as of the commit that carries this README:
 - `ldc_partition` from RTL to GDS on the RTL before the mends, with scan (four chains), clock tree, routing, fill, an SLVT swap stage on the routed database, and its views for the top, one Liberty a corner from the routed database: SIGNOFF PASS in both modes at every corner (partition run 7's figures, repeated in top runs 14 and 17 to 20).
 - `shale_ldc` from RTL to GDS on the RTL before the mends (top run 20): the ingress SRAMs facing a 30 um channel, scan (20 chains through both levels), the tree with the control clock gate moved up its driver chain, leaf buffers moved to registers that the tree builder left across an SRAM, spare clock leaves for the interface ECO, M5 straps at 2.7 um, global routing with 0 overflow, detailed routing with 0 violations, fill and GDS with the partitions' GDS merged in, then the repair stage on the routed database (`make top-eco` as run 20 ran it: hold at FF; clock leaves whose loads spread over 40 um split, slew and setup at SS on fresh global routes and the whole top routed again; hold at FF again and the whole top routed again; then the last repairs by threshold-voltage swaps). SIGNOFF PASS in both modes at every corner, timed through the partitions' single-value views.
 - `make signoff` from a clean checkout, end to end in one go (top run 20 at commit 78e4478, 4 hours 19 minutes on 15 cores). At this commit the top's flow differs. Top run 24 went through all of it, from a fresh clone with the partition's build copied, but in four attempts as its faults were mended (commits 4e6dede to 938f71a), not in one go.
-- The bench passes on this commit's RTL; gate-level runs from random and all-ones starts passed on the netlists of top run 20 and have not been run on this RTL. Mutants and coverage are in CI. The mutants check passes its bars with three survivors on this RTL: the rotating restore pick's mask, the forward pointer's update and the reset value of the drain's pass count (`runs/top_25_26_port_faults.rst`). The bench drives `scan_in` at random in every functional run, the assertion behind the scan multicycle paths in functional mode.
+- The bench passes on this commit's RTL; gate-level runs from random and all-ones starts passed on the netlists of top run 20 and have not been run on this RTL. Mutants and coverage are in CI. The mutants check passes its bars with two survivors on this RTL: the rotating restore pick's mask and the reset value of the drain's pass count (the first of the 30 drawn over all modules, the second of the 20 drawn in control logic). The bench drives `scan_in` at random in every functional run, the assertion behind the scan multicycle paths in functional mode.
 - Own checks on the final netlists and layouts (`doc/own_checks.rst`): scan shift through all 20 chains of both levels (34,414 flops at the top), clean-read latency (6 register stages), the four-state reset simulation, the IR sum (0.35% + 1.99% = 2.34% against 2.5%), and channels, SLVT shares and pin sides pass.
 - Partition views that follow flat timing at the edges to within 3 to 7 ps: setup and hold tables by the input's and the clock pin's slew, shifted by the derates that the timing model leaves out (`flow/view_tables.py`, with its faults in `tests/cases/view_tables`).
 - The ECO trial on a routed top: pins, registers and the leg moved on top run 20's routed base and the whole top routed again with 0 overflow and 0 violations; the spare leaves keep the moved registers' clock slew at 47.5 ps at typical.
 - Flow stages, and the steps of the top's repair stage, are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
-- The top has not been built on this commit's RTL: top run 26 was stopped after its base placement. Every top figure above is of the earlier RTL.
-- The partition on this commit's RTL (top run 26) fails three sign-off checks: static IR drop 0.74% against 0.5% (0.35% on the earlier RTL, at the same power within 0.4 mW; the cause has not been looked into), hold at FF by 0.5 ps on `scan_in[0]` to one scan input, and slew at FF of 322.6 ps at 4 pins of one net of the write buffer. The last two need a buffer and a routing change on the routed partition, which threshold-voltage swaps alone could not give.
+- No top on this commit's RTL has reached sign-off. Top run 27 built its base (routed with 0 violations; setup -101.5 ps at SS and hold -79.7 ps at FF before the repair stage), and its route session stopped inside the repair on fresh global routes, on an overflowed edge count of the global router (`GRT-0229`) after 440 iterations, at -62.7 ps. That repair now stops after 300 iterations (commit bb9410a). Every top figure above is of the earlier RTL.
+- The partition on this commit's RTL (top run 26) fails three sign-off checks: static IR drop 0.74% against 0.5%, hold at FF by 0.5 ps on `scan_in[0]` to one scan input, and slew at FF of 322.6 ps at 4 pins of one net of the write buffer. The drop is at clock buffers at a row end beside the east SRAM, where the M5 strap pair nearest the row end falls inside the SRAM's 2 um row halo, so the last 5 um of rail is fed from one side only. The routed repair of top run 27 (`make partition-eco-route`, outside the build) moves those clock cells and adds the hold and slew buffers, but its detailed route of the routed partition did not come out clean: it stopped on a pin without access (`DRT-1231`) and, routed again, stood at about 600 spacing violations beside non-default-rule clock nets far from any change. The partition's rows now stop 1.5 um from the SRAMs instead of 2 um (`flow/ldc_partition.mk`), which puts that strap pair over them: a trial through the clock tree read 0.33% with run 26's power per cell, but no partition has been routed with it, so the partition of this commit's flow has no layout figures yet.
 - Partition hold margin at the MRAM read data: the partition now holds `mram_rdata` and `mram_rvalid` from 20 ps ahead of its mean clock (commit 29fc148), to cover the top's hold miss of run 24 inside the partition. No top has been built on it yet, so its effect on that miss is not measured.
 - Hold at FF at the top (top run 24): -5.3 ps on 148 partition 3 inputs behind the `mram3_rdata` ports, in both modes. The ports' delays refer to the port register nearest the mean clock arrival, and that register changes with each routing of the clock tree: with the base's register the repair stage met these paths and sign-off found 276 at -15.4 ps. The rehold session now reads the constraints again on the route session's wiring (commit 938f71a), which took the miss to -5.3 ps; the rerouting after its repair still moves the reference.
 - Port skew at the top (top run 24): 64.9 ps at SS against 47.15 ps, at 5 of 588 port registers of the return merge.
@@ -98,7 +98,7 @@ Open (each in `signoff/pending` with its figure):
 - Partition utilization is 54.3% on the final database against 52% within 2 points: the tree's hold repair added about 3,000 buffers after the outline was sized at placement.
 - Design review R8: the ECO trial on top run 20's routed base, with the response pins, the 530 registers and the leg's buffers moved and the top routed afresh (0 overflow, 0 violations), shows the spare leaves driving the moved registers at 47.5 ps of clock slew at typical against 60 ps. Sign-off's clocks check of that database still fails: port skew 55.5 ps at SS against 47.15 ps, at unmoved ingress registers, with the mean 10 ps later than in the base, and 85.5 ps of clock slew at register-block pins whose clock wires the trial routed afresh. Its electrical check fails on the moved registers' scan enables and scan links, which the ECO has to rebuffer (`runs/top_eco_move_trial.rst`).
 - Cell counts are above the plan's estimates; the locked cell ceilings (46,000 and 26,000) are met.
-- Three mutants of the draw survive on this RTL (the rotating restore pick's mask, the forward pointer's update, the reset value of the drain's pass count). The check passes its bars, but no better test for them has been written yet.
+- Two mutants of the draw survive on this RTL: the rotating restore pick's mask and the reset value of the drain's pass count. They change only orders that ordering rules 4 and 5 leave free, and no check from the specification was found for them. The third survivor of commit f3ce3b7, the forward pointer's update, is caught by the pressure run's forward-turns case (commit 3ea6e0e).
 - `duplicates` finds the bind pick's one-hot encoder in the bank scheduler the same shape as the write buffer's hit encoder. They were left as they are, since the partition was already being laid out.
 - The scripts of the interface ECO's trial (`flow/tcl/eco_move_trial.tcl`, `make eco-trial`) ran on top run 20's routed base at commit ed1f8da and have not been run on a later layout.
 
