@@ -16,7 +16,9 @@ Sign-off's worst nodes all sat at one row end beside the east SRAM. A probe of r
     clkbuf_leaf_109_clk_regs      2.51 mV    134.5, 52.4 um
     worst node elsewhere          2.5 mV     (0.40%)
 
-Beside the west SRAM the first strap pair over the rows is 2.8 um from their start, and the drop there is 1.2 mV. Sign-off's own drop scripts (its ``ir`` folder), run again on the same database with only its path changed, gave the same 4.693 mV.
+Beside the west SRAM the first strap pair over the rows is 2.8 um from their start, and the drop there is 1.2 mV.
+
+``doc/images/ldc_partition_run26_row_end.png`` shows the window from 122 to 142 um across and 48 to 62 um up of run 26's final partition: cells grey, clock buffers, inverters and dummy loads red, row ends green, M5 straps yellow (VDD) and orange (VSS), their M2 to M5 via stacks blue, and the east SRAM dark blue. The third strap pair from the left has its via stacks only below the rows that the halo cuts. ``doc/images/ldc_partition_halo15_row_end.png`` is the same window of the floorplan with the halo of 1.5 um (below), with the stacks on every row. Both were drawn by ``flow/tcl/row_end_boxes.tcl`` (``PICTURE_ODB``, ``PICTURE_BOXES``, ``PICTURE_WINDOW="122 48 142 62"``) and ``klayout -zz -r flow/picture.py -rd boxes=FILE -rd image=FILE.png -rd width=1000 -rd height=700``. Sign-off's own drop scripts (its ``ir`` folder), run again on the same database with only its path changed, gave the same 4.693 mV.
 
 Routed repair
 -------------
