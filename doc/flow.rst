@@ -90,7 +90,7 @@ Power grid
 
 ``flow/tcl/partition_pdn.tcl`` builds M1 and M2 rails on every row, M5 straps (0.12 um, in pairs, 5.4 um pitch) and M6 straps (0.288 um, 5.4 um pitch), with vias from M2 to M5 and from M5 to M6. Over each SRAM a macro grid adds M5 straps that meet the SRAM's M4 supply bars, and the core's M6 straps join those. The M6 straps are the partition's supply pins, so the abstract carries VDD and VSS on M6 across its whole width. The top joins them from its M7 straps with a cut pitch of 0.078 um, because pdngen's own V6 arrays stand 34 nm apart where the rules want 45 nm.
 
-The rows beside each SRAM stop at its row halo. At a halo of 2 um, the M5 strap pair of the core nearest the east SRAM (at 135.78 and 135.97 um) fell inside the halo, so the last 5 um of each rail beside the SRAM was fed from one side only, over 18 nm of M1 and M2. In top run 26 two BUFx12 clock buffers and a dummy load at such a row end dropped 4.7 mV (0.74%) against 0.5%, twice the rest of the partition. The halo is now 1.5 um (``MACRO_ROWS_HALO_X``), and the rows end at 136.296 um, under that pair, with its vias to the rails. Beside the west SRAM the rows start at 35.316 um. A trial of this setting through the clock tree (top run 27) read 0.33% with run 26's power per cell, which matched 96.5% of that partition's power by cell name; no partition has been routed with it yet.
+The rows beside each SRAM stop at its row halo. At a halo of 2 um, the M5 strap pair of the core nearest the east SRAM (at 135.78 and 135.97 um) fell inside the halo, so the last 5 um of each rail beside the SRAM was fed from one side only, over 18 nm of M1 and M2. In top run 26 two BUFx12 clock buffers and a dummy load at such a row end dropped 4.7 mV (0.74%) against 0.5%, twice the rest of the partition. At a halo of 1.5 um the rows end at 136.296 um, under that pair, with its vias to the rails, and a trial of it through the clock tree (top run 27) read 0.33% with run 26's power per cell, which matched 96.5% of that partition's power by cell name. The halo stays at 2 um, since the floorplan check holds every cell 2 um from the SRAMs, a target of the floorplan, and a grid that reaches the row ends at 2 um has not been built yet.
 
 Taps use the platform's script (every 25 um, inside the kit's 30 um).
 

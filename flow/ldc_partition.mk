@@ -42,11 +42,7 @@ export DIE_AREA = 0 0 171.612 100.98
 export CORE_AREA = 0.54 0.54 171.072 100.44
 export FOOTPRINT_TCL = $(LDC_ROOT)/flow/tcl/partition_pins.tcl
 export MACRO_PLACEMENT_TCL = $(LDC_ROOT)/flow/tcl/partition_macros.tcl
-# At 2 um the core's M5 strap pair nearest the east SRAM fell inside the
-# halo, and the last 5 um of each row beside it was fed from one side: in
-# top run 26 two clock buffers there dropped 4.7 mV (0.74%). At 1.5 um the
-# rows reach under that pair.
-export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(LDC_ROOT)/flow/tcl/partition_pdn.tcl
 export MIN_ROUTING_LAYER = M2

@@ -18,7 +18,7 @@ Sign-off's worst nodes all sat at one row end beside the east SRAM. A probe of r
 
 Beside the west SRAM the first strap pair over the rows is 2.8 um from their start, and the drop there is 1.2 mV.
 
-``doc/images/ldc_partition_run26_row_end.png`` shows the window from 122 to 142 um across and 48 to 62 um up of run 26's final partition: cells grey, clock buffers, inverters and dummy loads red, row ends green, M5 straps yellow (VDD) and orange (VSS), their M2 to M5 via stacks blue, and the east SRAM dark blue. The third strap pair from the left has its via stacks only below the rows that the halo cuts. ``doc/images/ldc_partition_halo15_row_end.png`` is the same window of the floorplan with the halo of 1.5 um (below), with the stacks on every row. Both were drawn by ``flow/tcl/row_end_boxes.tcl`` (``PICTURE_ODB``, ``PICTURE_BOXES``, ``PICTURE_WINDOW="122 48 142 62"``) and ``klayout -zz -r flow/picture.py -rd boxes=FILE -rd image=FILE.png -rd width=1000 -rd height=700``. Sign-off's own drop scripts (its ``ir`` folder), run again on the same database with only its path changed, gave the same 4.693 mV.
+``doc/images/ldc_partition_run26_row_end.png`` shows the window from 122 to 142 um across and 48 to 62 um up of run 26's final partition: cells grey, clock buffers, inverters and dummy loads red, row ends green, M5 straps yellow (VDD) and orange (VSS), their M2 to M5 via stacks blue, and the east SRAM dark blue. The third strap pair from the left has its via stacks only below the rows that the halo cuts. ``doc/images/ldc_partition_halo15_row_end.png`` is the same window of the floorplan of the trial with a halo of 1.5 um (below), with the stacks on every row. Both were drawn by ``flow/tcl/row_end_boxes.tcl`` (``PICTURE_ODB``, ``PICTURE_BOXES``, ``PICTURE_WINDOW="122 48 142 62"``) and ``klayout -zz -r flow/picture.py -rd boxes=FILE -rd image=FILE.png -rd width=1000 -rd height=700``. Sign-off's own drop scripts (its ``ir`` folder), run again on the same database with only its path changed, gave the same 4.693 mV.
 
 Routed repair
 -------------
@@ -41,7 +41,7 @@ The nearest changed cell stood 27 um from the flop. The violations left in the l
 Row halo of 1.5 um
 ------------------
 
-A third clone took the partition from synthesis through its clock tree with the rows' halo beside the SRAMs at 1.5 um instead of 2 um (``MACRO_ROWS_HALO_X``). The rows beside the east SRAM then end at 136.296 um, and the strap pair at 135.78 and 135.97 um has its M2 to M5 vias on every one of them; beside the west SRAM the rows start at 35.316 um, under the pair at 35.78 and 35.97 um. The tree's stage met setup (+49.6 ps after repair, on placement estimates) and inserted 3,560 hold buffers (3,793 in run 26). Sign-off's drop scripts, run on the database after the tree with run 26's power for each cell (cells matched by name carry 96.5% of run 26's 26.5 mW), read 2.07 mV on VSS and 1.99 mV on VDD, 0.33% at most, against 4.69 mV at the old halo. Commit 7ae5c14 sets the halo to 1.5 um. The partition has not been routed with it, and the drop of a routed partition with its own power has not been measured.
+A third clone took the partition from synthesis through its clock tree with the rows' halo beside the SRAMs at 1.5 um instead of 2 um (``MACRO_ROWS_HALO_X``). The rows beside the east SRAM then end at 136.296 um, and the strap pair at 135.78 and 135.97 um has its M2 to M5 vias on every one of them; beside the west SRAM the rows start at 35.316 um, under the pair at 35.78 and 35.97 um. The tree's stage met setup (+49.6 ps after repair, on placement estimates) and inserted 3,560 hold buffers (3,793 in run 26). Sign-off's drop scripts, run on the database after the tree with run 26's power for each cell (cells matched by name carry 96.5% of run 26's 26.5 mW), read 2.07 mV on VSS and 1.99 mV on VDD, 0.33% at most, against 4.69 mV at the old halo. Commit 7ae5c14 set the halo to 1.5 um, and CI's floorplan check then failed: it holds every standard cell 2 um from the SRAMs, a target of the floorplan, and the physical cells at the new row ends stood within it. The change was reverted. The partition has not been routed with it, and the drop of a routed partition with its own power has not been measured. A fix that keeps the 2 um keep-out has to bring the supply to the row ends from the grid, for example a strap pair of the core's grid over the last row sites beside each SRAM; it has not been built.
 
 The top
 -------

@@ -14,7 +14,7 @@ The last signed-off figures of both levels come from top run 20 (`runs/top_20_re
 
 **The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`), but that top was timed through partition views that were optimistic at the partitions' edges, and our own flat timing of it fails (setup -152.1 ps at SS, hold -10.8 ps at FF). Top run 24, timed through the mended views, passes 27 checks of the top's sign-off and fails two: hold at FF (`fail hold/func/FF: -0.005272 ns (at least 0), mram3_rdata[236] to u_partition3/mram_rdata[236]; 148 of 9596 endpoints miss`) and port skew (64.9 ps at SS against 47.15 ps). Neither layout is of this commit's RTL. The partition of top run 26, which is, passes 24 of its sign-off checks and fails three (second sign-off, below): IR drop, hold at FF by 0.5 ps on one scan input, and slew at FF at 4 pins of one net. No top on this RTL has reached sign-off.
 
-Partition of top run 26, on this commit's RTL and the flow before the row halo of commit 7ae5c14 (`signoff run signoff/ldc_partition.toml -j 6 --record`; first sign-off at commit f3ce3b7, second after the last repairs of commit 0bcbb9f):
+Partition of top run 26, on this commit's RTL (`signoff run signoff/ldc_partition.toml -j 6 --record`; first sign-off at commit f3ce3b7, second after the last repairs of commit 0bcbb9f):
 
 | target | specification | first sign-off | second sign-off |
 |---|---|---|---|
@@ -89,7 +89,7 @@ Closed, as of the commit that carries this README:
 
 Open (each in `signoff/pending` with its figure):
 - No top on this commit's RTL has reached sign-off. Top run 27 built its base (routed with 0 violations; setup -101.5 ps at SS and hold -79.7 ps at FF before the repair stage), and its route session stopped inside the repair on fresh global routes, on an overflowed edge count of the global router (`GRT-0229`) after 440 iterations, at -62.7 ps. That repair now stops after 300 iterations (commit bb9410a). Every top figure above is of the earlier RTL.
-- The partition on this commit's RTL (top run 26) fails three sign-off checks: static IR drop 0.74% against 0.5%, hold at FF by 0.5 ps on `scan_in[0]` to one scan input, and slew at FF of 322.6 ps at 4 pins of one net of the write buffer. The drop is at clock buffers at a row end beside the east SRAM, where the M5 strap pair nearest the row end falls inside the SRAM's 2 um row halo, so the last 5 um of rail is fed from one side only. The routed repair of top run 27 (`make partition-eco-route`, outside the build) moves those clock cells and adds the hold and slew buffers, but its detailed route of the routed partition did not come out clean: it stopped on a pin without access (`DRT-1231`) and, routed again, stood at about 600 spacing violations beside non-default-rule clock nets far from any change. The partition's rows now stop 1.5 um from the SRAMs instead of 2 um (`flow/ldc_partition.mk`), which puts that strap pair over them: a trial through the clock tree read 0.33% with run 26's power per cell, but no partition has been routed with it, so the partition of this commit's flow has no layout figures yet.
+- The partition on this commit's RTL (top run 26) fails three sign-off checks: static IR drop 0.74% against 0.5%, hold at FF by 0.5 ps on `scan_in[0]` to one scan input, and slew at FF of 322.6 ps at 4 pins of one net of the write buffer. The drop is at clock buffers at a row end beside the east SRAM, where the M5 strap pair nearest the row end falls inside the SRAM's 2 um row halo, so the last 5 um of rail is fed from one side only. The routed repair of top run 27 (`make partition-eco-route`, outside the build) moves those clock cells and adds the hold and slew buffers, but its detailed route of the routed partition did not come out clean: it stopped on a pin without access (`DRT-1231`) and, routed again, stood at about 600 spacing violations beside non-default-rule clock nets far from any change. Rows stopping 1.5 um from the SRAMs instead of 2 um would put that strap pair over them: a trial through the clock tree read 0.33% with run 26's power per cell. The flow keeps 2 um, since the floorplan check holds every cell 2 um from the SRAMs (commit 7ae5c14 set 1.5 um and CI's floorplan check failed on it; it was reverted). A grid that feeds the row ends at 2 um has not been built.
 - Partition hold margin at the MRAM read data: the partition now holds `mram_rdata` and `mram_rvalid` from 20 ps ahead of its mean clock (commit 29fc148), to cover the top's hold miss of run 24 inside the partition. No top has been built on it yet, so its effect on that miss is not measured.
 - Hold at FF at the top (top run 24): -5.3 ps on 148 partition 3 inputs behind the `mram3_rdata` ports, in both modes. The ports' delays refer to the port register nearest the mean clock arrival, and that register changes with each routing of the clock tree: with the base's register the repair stage met these paths and sign-off found 276 at -15.4 ps. The rehold session now reads the constraints again on the route session's wiring (commit 938f71a), which took the miss to -5.3 ps; the rerouting after its repair still moves the reference.
 - Port skew at the top (top run 24): 64.9 ps at SS against 47.15 ps, at 5 of 588 port registers of the return merge.
