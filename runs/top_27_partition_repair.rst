@@ -62,6 +62,6 @@ The top was then built on the partition views of run 26:
                                                                                   after 440 (u_partition3/rd_id[5]);
                                                                                   stopped on GRT-0229
 
-The repair on the fresh global routes stopped inside its incremental global route on ``GRT-0229`` (vertical edge usage 65,535 against a limit of 3,400 at gcell 197, 209), an overflow of the router's usage count, after 110 iterations that gained 0.5 ps. The repair now stops after 300 iterations (commit bb9410a). A second attempt of the repair stage from the same base, at that commit, ended its repair at -79.5 ps (TNS -596.6 ps) on the global routes, 11,610 violations after the first pass of its detailed route, and was stopped in that route before landing, with the hold session and the last repairs still to run.
+The repair on the fresh global routes stopped inside its incremental global route on ``GRT-0229`` (vertical edge usage 65,535 against a limit of 3,400 at gcell 197, 209), an overflow of the router's usage count, after 110 iterations that gained 0.5 ps. The repair now stops after 300 iterations (commit bb9410a). A second attempt of the repair stage from the same base, at that commit, ended its repair at -79.5 ps (TNS -596.6 ps) on the global routes, and its detailed route of the whole top reached 0 violations (11,610 after the first pass, 1,407 after the second). The hold session then read hold at FF at -80.4 ps (TNS -2,709.7 ps) on that wiring's extraction (run 24: -22.1 ps), and was stopped in its repair at -36.3 ps before landing, with its route and the last repairs still to run. Setup on the extracted wiring of the route session was not read.
 
 Not run on this RTL: the top's sign-off, flat timing, the own checks on final netlists (scan shift, reset, latency, IR sum) and the final-floorplan check.

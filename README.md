@@ -88,7 +88,7 @@ Closed, as of the commit that carries this README:
 - Flow stages, and the steps of the top's repair stage, are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
-- No top on this commit's RTL has reached sign-off. Top run 27 built its base (routed with 0 violations; setup -101.5 ps at SS and hold -79.7 ps at FF before the repair stage), and its route session stopped inside the repair on fresh global routes, on an overflowed edge count of the global router (`GRT-0229`) after 440 iterations, at -62.7 ps. That repair now stops after 300 iterations (commit bb9410a). Every top figure above is of the earlier RTL.
+- No top on this commit's RTL has reached sign-off. Top run 27 built its base (routed with 0 violations; setup -101.5 ps at SS and hold -79.7 ps at FF before the repair stage), and its route session stopped inside the repair on fresh global routes, on an overflowed edge count of the global router (`GRT-0229`) after 440 iterations, at -62.7 ps. That repair now stops after 300 iterations (commit bb9410a): a second attempt ended it at -79.5 ps on global routes, routed the top with 0 violations, and was stopped in the hold session's repair (hold at FF -80.4 ps on the extracted wiring, -36.3 ps when stopped). Every top figure above is of the earlier RTL.
 - The partition on this commit's RTL (top run 26) fails three sign-off checks: static IR drop 0.74% against 0.5%, hold at FF by 0.5 ps on `scan_in[0]` to one scan input, and slew at FF of 322.6 ps at 4 pins of one net of the write buffer. The drop is at clock buffers at a row end beside the east SRAM, where the M5 strap pair nearest the row end falls inside the SRAM's 2 um row halo, so the last 5 um of rail is fed from one side only. The routed repair of top run 27 (`make partition-eco-route`, outside the build) moves those clock cells and adds the hold and slew buffers, but its detailed route of the routed partition did not come out clean: it stopped on a pin without access (`DRT-1231`) and, routed again, stood at about 600 spacing violations beside non-default-rule clock nets far from any change. Rows stopping 1.5 um from the SRAMs instead of 2 um would put that strap pair over them: a trial through the clock tree read 0.33% with run 26's power per cell. The flow keeps 2 um, since the floorplan check holds every cell 2 um from the SRAMs (commit 7ae5c14 set 1.5 um and CI's floorplan check failed on it; it was reverted). A grid that feeds the row ends at 2 um has not been built.
 - Partition hold margin at the MRAM read data: the partition now holds `mram_rdata` and `mram_rvalid` from 20 ps ahead of its mean clock (commit 29fc148), to cover the top's hold miss of run 24 inside the partition. No top has been built on it yet, so its effect on that miss is not measured.
 - Hold at FF at the top (top run 24): -5.3 ps on 148 partition 3 inputs behind the `mram3_rdata` ports, in both modes. The ports' delays refer to the port register nearest the mean clock arrival, and that register changes with each routing of the clock tree: with the base's register the repair stage met these paths and sign-off found 276 at -15.4 ps. The rehold session now reads the constraints again on the route session's wiring (commit 938f71a), which took the miss to -5.3 ps; the rerouting after its repair still moves the reference.
