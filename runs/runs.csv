@@ -54,3 +54,5 @@ top_26 partition eco,ldc_partition,eco 6_final after the last repairs of commit 
 top_27 partition repair,ldc_partition,eco_partition_route.tcl on run 26's routed partition (commit 495bdf7; 628 router violations after its second pass; stopped),,,,,628,17036,,
 top_27 base,shale_ldc,base 6_final routed (commit 008078f; partition views of run 26),-101.5,-1721.6,-79.7,0,0,120316,63,
 top_27 route,shale_ldc,repair stage route session repair on fresh global routes (stopped on GRT-0229 after 440 iterations),-62.7,,,,,120316,,
+top_27 route 2,shale_ldc,repair stage route session at commit bb9410a: repair on fresh global routes capped at 300 iterations then detailed route,-79.5,-596.6,,,0,120316,,
+top_27 rehold 2,shale_ldc,repair stage hold session on the route session's extracted wiring (stopped in its repair at -36.3 ps),,,-80.4,,,120316,,
