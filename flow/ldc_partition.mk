@@ -68,14 +68,16 @@ export PRE_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_pre.tcl
 export POST_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Hold reads a few ps worse in flat timing and after routing.
-export HOLD_SLACK_MARGIN = 8
+# Hold reads a few ps worse in flat timing and after routing: with 8 ps,
+# a scan input missed hold at FF by 0.5 ps at sign-off (partition run 26).
+export HOLD_SLACK_MARGIN = 14
 export SETUP_SLACK_MARGIN = 5
 
 # Slew and load repair keeps a margin, since the extracted wires of long
 # scan links and write-buffer nets were slower than global routing's
-# estimate (partition run 6).
-export SLEW_MARGIN = 20
+# estimate (partition run 6). At 20%, a 36-load buffer's net came out at
+# 322.6 ps against 320 at FF (partition run 26).
+export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 
 # Routing and finishing
