@@ -77,7 +77,7 @@ The views now follow flat timing to within 3 to 7 ps. The worst hold crossing is
 
 Closed, as of the commit that carries this README:
 - Specification, plan, ECC code and design review (`doc/`), Murphi models (`make model`), the whole RTL, the self-checking bench and reference model.
-- RTL freeze at commit 6eba026 (`runs/rtl_freeze.rst`), with two changes after it: `current_declined` in the ingress queue is reset (commit 814b5a5), for the reset simulation's report, and the mends of five faults seen at the ports (commits e36be52 to f3ce3b7, design review P1 to P5). The router now serves scrub and tag-pipeline reads in turn, the write buffer's drain and the scheduler's bind pick serve every request within a bounded wait, a visible restore supersedes only reads that have read MRAM, and the drain overlaps its staging, so no line is declined at the sustained load. Each fault has a bench case that fails on the RTL before its mend (`runs/top_25_26_port_faults.rst`).
+- RTL freeze at commit 6eba026 (`runs/rtl_freeze.rst`), with two changes after it: `current_declined` in the ingress queue is reset (commit 814b5a5), for the reset simulation's report, and the mends of five faults seen at the ports (commits e36be52 to f3ce3b7, design review P1 to P5). The router now serves scrub and tag-pipeline reads in turn, the write buffer's drain and the scheduler's bind pick serve every request within a bounded wait, a visible restore supersedes only reads that have read MRAM, and the drain overlaps its staging, so that the sustained load keeps at least 0.98 write beats a cycle: 1.0000 in the worst of the bench workload's three 10,000-cycle windows, though a window of another random stream can still decline a few lines. Each fault has a bench case that fails on the RTL before its mend (`runs/top_25_26_port_faults.rst`).
 - `ldc_partition` from RTL to GDS on the RTL before the mends, with scan (four chains), clock tree, routing, fill, an SLVT swap stage on the routed database, and its views for the top, one Liberty a corner from the routed database: SIGNOFF PASS in both modes at every corner (partition run 7's figures, repeated in top runs 14 and 17 to 20).
 - `shale_ldc` from RTL to GDS on the RTL before the mends (top run 20): the ingress SRAMs facing a 30 um channel, scan (20 chains through both levels), the tree with the control clock gate moved up its driver chain, leaf buffers moved to registers that the tree builder left across an SRAM, spare clock leaves for the interface ECO, M5 straps at 2.7 um, global routing with 0 overflow, detailed routing with 0 violations, fill and GDS with the partitions' GDS merged in, then the repair stage on the routed database (`make top-eco` as run 20 ran it: hold at FF; clock leaves whose loads spread over 40 um split, slew and setup at SS on fresh global routes and the whole top routed again; hold at FF again and the whole top routed again; then the last repairs by threshold-voltage swaps). SIGNOFF PASS in both modes at every corner, timed through the partitions' single-value views.
 - `make signoff` from a clean checkout, end to end in one go (top run 20 at commit 78e4478, 4 hours 19 minutes on 15 cores). At this commit the top's flow differs. Top run 24 went through all of it, from a fresh clone with the partition's build copied, but in four attempts as its faults were mended (commits 4e6dede to 938f71a), not in one go.
