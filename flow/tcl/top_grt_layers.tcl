@@ -8,6 +8,16 @@
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
 
+# The clock tree is built for wires on M5 (flow/tcl/cts_pre.tcl), and is
+# routed on M5 and above. Left to any layer, one of top run 27's level-4
+# clock nets (19 loads, 106 um across) came to 6.0 kohm in the extraction,
+# its leaves' clock arrived 95 ps after its buffer at FF, and the register
+# tree's arrivals spread from 381 to 545 ps. Global routes of that run's tree
+# (4_cts) read hold at FF before repair as -37.6 ps (TNS -1.19 ns) with the
+# clock on M5 to M7, against -65.2 ps (TNS -18.9 ns) without.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock M5-$::env(MAX_ROUTING_LAYER)
+
 # The base route skips ORFS's slew and setup repair on global routes. The
 # repair stage does that work again on fresh global routes of the routed
 # top, and in top run 21, with the partitions' slew limits, the base's pass
