@@ -58,7 +58,7 @@ signoff:
 	signoff run signoff/ldc_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	    > build/logs/signoff_ldc_partition.log 2>&1 & partition_job=$$!; \
 	built=1; \
-	$(MAKE) top-final bump-sources-check && $(MAKE) top-eco || built=0; \
+	$(MAKE) top-grt bump-sources-check && $(MAKE) top-eco || built=0; \
 	wait $$partition_job || status=1; \
 	tail -n 30 build/logs/signoff_ldc_partition.log; \
 	if [ $$built -eq 0 ]; then echo "make signoff: the top's build failed"; exit 1; fi; \

@@ -219,7 +219,7 @@ top-final:
 # they stay the same, so that a build cut short resumes at the step it was
 # in; remove build/flow/stamps/step_*.json to redo a step by hand.
 TOP_ECO = $(FLOW_BUILD)/results/asap7/shale_ldc/eco
-ECO_ROUTE_STEP = eco_route $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_0_eco_routed.odb \
+ECO_ROUTE_STEP = eco_route $(TOP_RESULTS)/5_1_grt.odb $(TOP_ECO)/6_0_eco_routed.odb \
     $(TOP_ECO)/6_0_eco_input.sdc -- $(LDC_ROOT)/flow/tcl/top_eco.tcl $(LDC_ROOT)/flow/shale_ldc.mk
 ECO_REHOLD_STEP = eco_rehold $(TOP_ECO)/6_0_eco_routed.odb $(TOP_ECO)/6_0_eco_rehold.odb \
     $(TOP_ECO)/6_0_eco_rehold.sdc -- $(LDC_ROOT)/flow/tcl/top_eco.tcl $(LDC_ROOT)/flow/shale_ldc.mk \
@@ -232,13 +232,15 @@ top-eco:
 	$(stamp) step-check $(ECO_ROUTE_STEP) || $(MAKE) --no-print-directory top-eco-sessions
 	$(MAKE) --no-print-directory top-eco-rehold
 
-# The clock and route sessions, from the routed base
+# The clock and route sessions, from the base's global route. The base
+# is not routed in detail: the route session takes every wire and global
+# route and routes the whole top again, so a detailed route of the base
+# (86 minutes in top run 27) served only its parasitics.
 top-eco-sessions:
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO)/6_0_eco_input.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_0_eco_input.sdc
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO)/6_0_eco_input.spef
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_ECO)/6_0_eco_input.odb
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_ECO)/6_0_eco_input.sdc
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=fast TOP_ECO_STEP=clock \
 	    RUN_LOG_NAME_STEM=eco_clock run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow TOP_ECO_STEP=route \

@@ -16,7 +16,9 @@
 #     whole top (6_0_eco_rehold.odb), after which top_touch.tcl makes the
 #     last repairs on the routed database and fills it (6_1_fill.odb, from
 #     which ORFS's final report and GDS follow)
-# The first two read the routed base's own parasitics (6_0_eco_input.spef).
+# The first two start from the base's global route (5_1_grt.odb): the base
+# is not routed in detail, since the route session routes the whole top
+# again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set results $::env(RESULTS_DIR)
@@ -64,7 +66,10 @@ if {[llength $::env(CORNERS)] != 1} {
 # nets then broke the slew limit at 0.68 ns once routed
 set_dont_use $::env(DONT_USE_CELLS)
 if {$step ne "rehold"} {
-    read_spef $results/6_0_eco_input.spef
+    # Placement estimates, until the route session's global route. A global
+    # route here as well left the session's second one without routes to
+    # many pins (EST-0026), on top run 29's base.
+    estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -289,8 +294,8 @@ if {$step eq "rehold"} {
 }
 
 # Route step: slew and setup at the slow corner
-# Slack from the routed parasitics first. Then every signal wire but the
-# clock tree's goes, every other net is routed globally afresh, and repair
+# Slack and a first slew repair on placement estimates. Then every signal
+# wire but the clock tree's goes, every other net is routed globally afresh, and repair
 # works on parasitics from those routes, as the flow's own repair does;
 # detailed routing of the whole top follows from the new routes. Four
 # cheaper ways failed in top run 13:
@@ -326,9 +331,9 @@ report_tns -max
 # worst at 3.03 ns, and setup read -2,546 ps at SS. Repair inside the
 # incremental global route below reroutes each net after every repeater,
 # which stalled ORFS's repair on such nets for over 45 minutes. So slew
-# and capacitance are first repaired on the routed parasitics, where the
-# long nets already have their real wires; the repeaters' own nets have
-# none yet, and the repair on global routes below judges them.
+# and capacitance are first repaired on placement estimates (until top run
+# 27, on the base's detailed routing), which give the long nets their
+# length; the repair on the fresh global routes below judges the rest.
 repair_design -slew_margin 40 -cap_margin 30
 report_worst_slack -max
 report_tns -max

@@ -9,12 +9,15 @@ set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
 
 # The clock tree is built for wires on M5 (flow/tcl/cts_pre.tcl), and is
-# routed on M5 and above. Left to any layer, one of top run 27's level-4
-# clock nets (19 loads, 106 um across) came to 6.0 kohm in the extraction,
-# its leaves' clock arrived 95 ps after its buffer at FF, and the register
-# tree's arrivals spread from 381 to 545 ps. Global routes of that run's tree
-# (4_cts) read hold at FF before repair as -37.6 ps (TNS -1.19 ns) with the
-# clock on M5 to M7, against -65.2 ps (TNS -18.9 ns) without.
+# routed on M5 and above, with the signal range in the same command. The
+# platform's fastroute.tcl sets a clock range of M4 up in a command of its
+# own, and global routes of top run 27's tree (4_cts) read the same slack
+# with it as with no clock range at all. In that run one level-4 clock net
+# (19 loads, 106 um across) came to 6.0 kohm in the extraction, its leaves'
+# clock arrived 95 ps after its buffer at FF, and the register tree's
+# arrivals spread from 381 to 545 ps. On the same tree, hold at FF before
+# repair read -37.6 ps (TNS -1.19 ns) with the clock on M5 to M7, against
+# -65.2 ps (TNS -18.9 ns) with the platform's settings.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock M5-$::env(MAX_ROUTING_LAYER)
 
