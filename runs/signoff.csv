@@ -1,20 +1,20 @@
 name,figure,value
 ldc_partition,bench_clean_read_latency_cycles,6
-ldc_partition,bench_cycles,12494
-ldc_partition,bench_read_beats_per_cycle,0.9994
+ldc_partition,bench_cycles,33208
+ldc_partition,bench_read_beats_per_cycle,0.9996
 ldc_partition,bench_write_beats_per_cycle,1
-ldc_partition,cell_area_um2,6141.18
+ldc_partition,cell_area_um2,6606.93
 ldc_partition,core_area_um2,17036.1
 ldc_partition,die_area_um2,17329.4
 ldc_partition,excepted_endpoints,0
 ldc_partition,exceptions,2
-ldc_partition,hold_slack_ns,0.004435
+ldc_partition,hold_slack_ns,0.00388
 ldc_partition,period_ns,0.943
-ldc_partition,power_mw,26.1325
-ldc_partition,setup_slack_ns,0.016509
-ldc_partition,synth_cells,31635
-ldc_partition,timed_endpoints,33482
-ldc_partition,wire_length_um,395182
+ldc_partition,power_mw,26.8153
+ldc_partition,setup_slack_ns,0.010849
+ldc_partition,synth_cells,34052
+ldc_partition,timed_endpoints,34118
+ldc_partition,wire_length_um,406183
 shale_ldc,bench_clean_read_latency_cycles,6
 shale_ldc,bench_cycles,12494
 shale_ldc,bench_read_beats_per_cycle,0.9994
