@@ -56,3 +56,7 @@ top_27 base,shale_ldc,base 6_final routed (commit 008078f; partition views of ru
 top_27 route,shale_ldc,repair stage route session repair on fresh global routes (stopped on GRT-0229 after 440 iterations),-62.7,,,,,120316,,
 top_27 route 2,shale_ldc,repair stage route session at commit bb9410a: repair on fresh global routes capped at 300 iterations then detailed route,-79.5,-596.6,,,0,120316,,
 top_27 rehold 2,shale_ldc,repair stage hold session on the route session's extracted wiring (stopped in its repair at -36.3 ps),,,-80.4,,,120316,,
+top_28 partition,ldc_partition,sign-off of the final partition (commit 018f171; grid pair at the SRAM row ends; hold margin 14 ps; slew margin 30%),10.8,0,3.9,0,0,17036,57.3,42303
+top_29 route,shale_ldc,repair stage route session repair on fresh global routes (clock on M5 to M7; base ended at global route),1.7,0,,0,,120316,,
+top_29 rehold,shale_ldc,repair stage hold session on the route session's extracted wiring (before repair; +20.0 ps after 77 hold buffers),,,-60.2,,0,120316,,
+top_29 final,shale_ldc,sign-off of the final top (commit 6c2928a; partition views of run 26),0.06,0,1.7,0,0,120316,63.6,31341

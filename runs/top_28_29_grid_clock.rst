@@ -77,3 +77,29 @@ The base ends at its global route (commit 6c2928a). The route session takes ever
                                                                                       hold at FF +1.7 ps
 
 From the tree to the final GDS the repair stage took 3 hours (17:42 to 20:41), with the partition's build and sign-off, and CI, on the machine beside it. The route session's repair on global routes met setup where run 27's, on the same base placement and tree, ended at -79.5 ps: with the clock on M5 to M7 the fresh global route itself read -120.1 ps instead of -176.4 ps.
+
+Sign-off of run 29 (``signoff run signoff/shale_ldc.toml -j 8`` on the run's build at commit 6c2928a, with top run 26's partition sign-off copied in for the levels check), 52 minutes, most of it in DRC:
+
+::
+
+    SIGNOFF FAIL shale_ldc (not signed off): 24 passed; failed: ir, slack, clocks, electrical, levels, record
+    fail slew/func/SS: 5 pins over; worst u_ingress_queue/_05962_/A 0.3398 ns (at most 0.32), u_return_merge/place17463/A 0.3327 ns (at most 0.32)
+    fail drop/VSS: 2.016 % (at most 2), 12.7 mV at u_partition3 (633.486, 55.593)
+    fail ldc_partition: .../signoff/ldc_partition/report.json says FAIL
+    fail pending/hold/*/FF: nothing fails under the pending row shale_ldc:slack:hold/*/FF: remove the row
+    fail pending/port_skew/func/*: nothing fails under the pending row shale_ldc:clocks:port_skew/func/*: remove the row
+    fail bench_cycles: 33208, recorded as 12494 (within 250)        (and core and die area, wire length)
+
+Setup passed at +0.06 ps at SS, hold at +1.7 ps at FF (+30.2 ps at SS, +16.5 ps at TT), port skew at 38.3 ps, clock slew at 47.1 ps at TT; DRC (249 of 1,241 windows) and LVS passed; 143.5 mW at SS. The two pending rows have gone (commit 00e3c84). The record check compares with the figures recorded for top run 20, on the lower die and the bench before the mends' cases; they are recorded again only by a sign-off of a release. The five slew pins come after the hold session's route of the whole top, which runs with the fast corner alone (at FF the worst of them is 297.2 ps), so no slew repair at SS sees that routing, and the last repairs' SLVT swaps for slew took 6 drivers but not these.
+
+Flat timing of run 29 with run 26's partition (``make -k flat-timing``, sign-off's netlists and parasitics of both levels):
+
+::
+
+    corner   setup WNS (TNS)               hold WNS (TNS)          across the partition edges
+    SS       -3.2 ps (-7.9 ps)             +1.2 ps                 setup +0.4 ps, hold +33.4 ps
+    FF       +252.4 ps                     -2.6 ps (-12.3 ps)      setup +252.4 ps, hold -0.6 ps
+
+The setup miss is at ``u_partition3/u_write_buffer/line_store[59].u_line_gate.u_icg/ENA`` and the hold miss at ``u_partition3/mram_wdata[93]``, both inside partition 3, whose own sign-off (run 26) read setup +0.4 ps and hold -0.5 ps; run 28's partition reads +10.8 ps and +3.9 ps.
+
+Not run: a top on run 28's partition, and the own checks on final netlists (scan shift, reset, latency, IR sum) and the final-floorplan check on either run. The partition's routed repair of run 27 (``make partition-eco-route``) is not needed by run 28's partition and was not run again.

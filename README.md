@@ -8,25 +8,45 @@ The picture is the routed partition of run `partition_07_signoff_pass`; the rout
 
 ## Targets and results
 
-The RTL changed after top run 24: five faults seen at the block's ports were mended (commits e36be52 to f3ce3b7, design review rows P1 to P5), so the layouts of top runs 20 and 24 are of the earlier RTL. The function figures below come from this commit's bench. Top run 26 (`runs/top_25_26_port_faults.rst`) laid out the partition on this RTL with `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` at commit f3ce3b7 on a fresh clone with an empty build folder, at 12 flow threads, and its last repairs ran again at commit 0bcbb9f (second sign-off). Top run 27 (`runs/top_27_partition_repair.rst`, commits 008078f to 495bdf7) found the cause of that partition's IR drop, tried a routed repair of it that did not route clean, and built a top on this RTL that stopped in its repair stage (`GRT-0229`).
+The RTL changed after top run 24: five faults seen at the block's ports were mended (commits e36be52 to f3ce3b7, design review rows P1 to P5), so the layouts of top runs 20 and 24 are of the earlier RTL. The function figures below come from this commit's bench. Top run 26 (`runs/top_25_26_port_faults.rst`) laid out the partition on this RTL with `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` at commit f3ce3b7 on a fresh clone with an empty build folder, at 12 flow threads, and its last repairs ran again at commit 0bcbb9f (second sign-off). Top run 27 (`runs/top_27_partition_repair.rst`, commits 008078f to 495bdf7) found the cause of that partition's IR drop, tried a routed repair of it that did not route clean, and built a top on this RTL that stopped in its repair stage (`GRT-0229`). Top runs 28 and 29 (`runs/top_28_29_grid_clock.rst`) signed off the partition on this RTL with a grid that feeds the row ends beside the SRAMs (run 28, commits 7da91e8 and 018f171), and built a top on this RTL through the whole repair stage and sign-off, with its clock routed on M5 to M7 and its base ending at the global route (run 29, commits 105833d and 6c2928a, on top run 26's partition views, since no top was built on run 28's partition in the time).
 
 The last signed-off figures of both levels come from top run 20 (`runs/top_20_release.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` at commit 78e4478 on a fresh clone with an empty build folder, end to end in one go, 4 hours 19 minutes on a machine of 15 cores, with both levels' `signoff` runs made again on that build at commit 6f84068 with the lock in place. Top run 24 (`runs/top_23_24_floorplan.rst`) is the last top built through the whole repair stage, on the mended partition views and the taller floorplan, at commits 4e6dede to 938f71a. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
 
-**The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`), but that top was timed through partition views that were optimistic at the partitions' edges, and our own flat timing of it fails (setup -152.1 ps at SS, hold -10.8 ps at FF). Top run 24, timed through the mended views, passes 27 checks of the top's sign-off and fails two: hold at FF (`fail hold/func/FF: -0.005272 ns (at least 0), mram3_rdata[236] to u_partition3/mram_rdata[236]; 148 of 9596 endpoints miss`) and port skew (64.9 ps at SS against 47.15 ps). Neither layout is of this commit's RTL. The partition of top run 26, which is, passes 24 of its sign-off checks and fails three (second sign-off, below): IR drop, hold at FF by 0.5 ps on one scan input, and slew at FF at 4 pins of one net. No top on this RTL has reached sign-off.
+**The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`), but that top was timed through partition views that were optimistic at the partitions' edges, and our own flat timing of it fails (setup -152.1 ps at SS, hold -10.8 ps at FF). Top run 24, timed through the mended views, passes 27 checks of the top's sign-off and fails two: hold at FF (`fail hold/func/FF: -0.005272 ns (at least 0), mram3_rdata[236] to u_partition3/mram_rdata[236]; 148 of 9596 endpoints miss`) and port skew (64.9 ps at SS against 47.15 ps). Neither layout is of this commit's RTL. On this commit's RTL the partition of top run 28 is signed off (below). Top run 29, the top on this RTL, was built on the views of top run 26's partition, which fails three of its checks, and its own sign-off fails on slew at SS (5 pins over 320 ps, the worst at 339.8 ps), static IR drop on VSS (2.016% against 2%) and the levels check (run 26's partition fails its own), and its figures differ from those recorded for top run 20 (record); it passes setup (+0.06 ps at SS) and hold (+1.7 ps at FF) at every corner, port skew, and the mram ports' hold that failed in run 24 (table below). No top has been built on top run 28's partition.
 
-Partition of top run 26, on this commit's RTL (`signoff run signoff/ldc_partition.toml -j 6 --record`; first sign-off at commit f3ce3b7, second after the last repairs of commit 0bcbb9f):
+Partition of top run 28, on this commit's RTL (`runs/top_28_29_grid_clock.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` at commit 7da91e8 on a fresh clone with an empty build folder, at 12 flow threads, its top half stopped once the partition's views were written; the partition's sign-off made again on that build at commit 018f171 (`signoff run signoff/ldc_partition.toml -j 6 --record`), after the pending rows of top run 26's three misses went, passed: `SIGNOFF PASS ldc_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record`. The figures are the sign-off's; top run 26 built the same RTL before the grid's strap pairs at the row ends and the larger hold and slew margins of commit 7da91e8.
 
-| target | specification | first sign-off | second sign-off |
+| target | specification | top run 28 | top run 26 (second sign-off) |
 |---|---|---|---|
-| setup at SS | no violation | WNS +0.4 ps (TT +238.2 ps, FF +290.1 ps) | WNS +0.4 ps, unchanged |
-| hold at FF (and SS, TT) | no violation | **miss: -2.5 ps at FF**, `scan_in[0]` to `u_bank_scheduler/rq_line[90]` (SI), 1 endpoint; +14.8 ps at SS, +1.5 ps at TT | **miss: -0.5 ps at FF**, the same endpoint |
-| slew | 320 ps | **miss: 324.5 ps at FF**, 7 pins of one net (a BUFx10 with 36 loads in the write buffer) | **miss: 322.6 ps at FF**, 4 pins, with the driver's SLVT twin |
-| static IR drop | 0.5% | **miss: 0.74%** (4.69 mV on VSS, 0.73% on VDD), at clock buffers at a row end beside the east SRAM, fed from one side over 5 um of rail (top run 27) | **miss**: unchanged (swaps change no wire) |
-| utilization as `signoff` counts (taps included) | 52% | **miss**: 56.3% | same cells |
-| cells | | 34,052 synthesized, 40,029 placed | |
-| power, workload at SS | | 26.5 mW | |
-| clock | | insertion 290 ps at SS, skew 63 ps, port skew 21.5 ps, slew 49.3 ps | |
-| routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | |
+| setup at SS | no violation | WNS +10.8 ps (TT +193.1 ps, FF +258.5 ps) | +0.4 ps |
+| hold at FF (and SS, TT) | no violation | +3.9 ps at FF (`wr_last`), +24.0 ps at SS, +13.6 ps at TT | **miss: -0.5 ps at FF** on `scan_in[0]` |
+| slew | 320 ps | 280.6 ps at SS, 250.3 ps at FF | **miss: 322.6 ps at FF**, 4 pins |
+| static IR drop | 0.5% | 0.36% (2.25 mV on VDD; VSS 0.34%) | **miss: 0.74%**, at a row end beside the east SRAM fed from one side |
+| utilization as `signoff` counts (taps included) | 52% | **miss**: 57.3% (5,597 hold buffers after the tree) | **miss**: 56.3% (3,793) |
+| cells | | 34,052 synthesized, 42,303 placed | 34,052, 40,029 |
+| power, workload at SS | | 26.8 mW | 26.5 mW |
+| clock | | insertion 293 ps at SS, skew 66 ps, port skew 25.4 ps, slew 42.1 ps | 290 ps, 63 ps, 21.5 ps, 49.3 ps |
+| routing, DRC, LVS | clean | 0 router violations, 0 opens and shorts; DRC and LVS pass | the same |
+
+![Row end beside the east SRAM of top run 28's partition: cells grey, clock cells red, row end green, M5 straps yellow (VDD) and orange (VSS), M2 to M5 via stacks blue, SRAM dark blue](doc/images/ldc_partition_run28_row_end.png)
+
+Top run 29, on this commit's RTL and top run 26's partition views (`signoff run signoff/shale_ldc.toml -j 8` on the run's build at commit 6c2928a, whose pending rows for the top's hold and port skew were still in place and failed the slack and clocks checks with nothing failing under them; those rows have gone since): `SIGNOFF FAIL shale_ldc (not signed off): 24 passed; failed: ir, slack, clocks, electrical, levels, record`.
+
+| target | specification | top run 29 |
+|---|---|---|
+| setup at SS | no violation | WNS +0.06 ps (`ctrl_clk_en` to the control clock gate's enable; TT +168.1 ps, FF +257.8 ps); shift mode +278.5 ps |
+| hold at FF (and SS, TT) | no violation | +1.7 ps at FF (a scan link), +30.2 ps at SS, +16.5 ps at TT |
+| slew | 320 ps | **miss: 339.8 ps at SS**, 5 pins (`u_ingress_queue/_05962_/A`, `u_return_merge/place17463/A` 332.7 ps); 309.6 ps at TT, 297.2 ps at FF |
+| static IR drop | 2.0% at the top | **miss: 2.016% on VSS** (12.7 mV at `u_partition3`), 1.96% on VDD |
+| port skew | within 47.15 ps of the mean | 38.3 ps at SS (589 port registers); control clock 23.6 ps |
+| clock slew, typical | at most 60 ps | 47.1 ps |
+| partitions signed off (levels) | | **fails**: top run 26's partition, whose views the top used, fails its own sign-off |
+| routing, DRC, LVS | clean | 0 router violations; DRC (249 of 1,241 windows) and LVS pass |
+| power, workload at SS | | 143.5 mW for the whole block |
+| cells | | 13,816 synthesized, 31,341 placed at the top; 138,475 over all levels |
+| flat timing, own check | no violation | **miss**: setup -3.2 ps at SS and hold -2.6 ps at FF, both inside partition 3 (run 26's); +0.4 ps and -0.6 ps across the partition edges |
+
+![Top run 29 after its repair stage: partitions and SRAMs dark blue, ingress queue yellow, register block red, return merge orange](doc/images/shale_ldc_run29_routed.png)
 
 Both levels on the RTL before the mends (top runs 20 and 24), except the throughput row's first column:
 
@@ -78,6 +98,7 @@ The views now follow flat timing to within 3 to 7 ps. The worst hold crossing is
 Closed, as of the commit that carries this README:
 - Specification, plan, ECC code and design review (`doc/`), Murphi models (`make model`), the whole RTL, the self-checking bench and reference model.
 - RTL freeze at commit 6eba026 (`runs/rtl_freeze.rst`), with two changes after it: `current_declined` in the ingress queue is reset (commit 814b5a5), for the reset simulation's report, and the mends of five faults seen at the ports (commits e36be52 to f3ce3b7, design review P1 to P5). The router now serves scrub and tag-pipeline reads in turn, the write buffer's drain and the scheduler's bind pick serve every request within a bounded wait, a visible restore supersedes only reads that have read MRAM, and the drain overlaps its staging, so that the sustained load keeps at least 0.98 write beats a cycle: 1.0000 in the worst of the bench workload's three 10,000-cycle windows, though a window of another random stream can still decline a few lines. Each fault has a bench case that fails on the RTL before its mend (`runs/top_25_26_port_faults.rst`).
+- `ldc_partition` on this commit's RTL (top run 28, `runs/top_28_29_grid_clock.rst`): SIGNOFF PASS in both modes at every corner, with a strap pair of the core's grid 0.5 um inside each row end beside an SRAM (IR drop 0.36% against 0.5%, where run 26 dropped 0.74% at a row end fed from one side) and hold and slew margins of 14 ps and 30% in the flow's repairs.
 - `ldc_partition` from RTL to GDS on the RTL before the mends, with scan (four chains), clock tree, routing, fill, an SLVT swap stage on the routed database, and its views for the top, one Liberty a corner from the routed database: SIGNOFF PASS in both modes at every corner (partition run 7's figures, repeated in top runs 14 and 17 to 20).
 - `shale_ldc` from RTL to GDS on the RTL before the mends (top run 20): the ingress SRAMs facing a 30 um channel, scan (20 chains through both levels), the tree with the control clock gate moved up its driver chain, leaf buffers moved to registers that the tree builder left across an SRAM, spare clock leaves for the interface ECO, M5 straps at 2.7 um, global routing with 0 overflow, detailed routing with 0 violations, fill and GDS with the partitions' GDS merged in, then the repair stage on the routed database (`make top-eco` as run 20 ran it: hold at FF; clock leaves whose loads spread over 40 um split, slew and setup at SS on fresh global routes and the whole top routed again; hold at FF again and the whole top routed again; then the last repairs by threshold-voltage swaps). SIGNOFF PASS in both modes at every corner, timed through the partitions' single-value views.
 - `make signoff` from a clean checkout, end to end in one go (top run 20 at commit 78e4478, 4 hours 19 minutes on 15 cores). At this commit the top's flow differs. Top run 24 went through all of it, from a fresh clone with the partition's build copied, but in four attempts as its faults were mended (commits 4e6dede to 938f71a), not in one go.
@@ -88,19 +109,19 @@ Closed, as of the commit that carries this README:
 - Flow stages, and the steps of the top's repair stage, are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
-- No top on this commit's RTL has reached sign-off. Top run 27 built its base (routed with 0 violations; setup -101.5 ps at SS and hold -79.7 ps at FF before the repair stage), and its route session stopped inside the repair on fresh global routes, on an overflowed edge count of the global router (`GRT-0229`) after 440 iterations, at -62.7 ps. That repair now stops after 300 iterations (commit bb9410a): a second attempt ended it at -79.5 ps on global routes, routed the top with 0 violations, and was stopped in the hold session's repair (hold at FF -80.4 ps on the extracted wiring, -36.3 ps when stopped). Every top figure above is of the earlier RTL.
-- The partition on this commit's RTL (top run 26) fails three sign-off checks: static IR drop 0.74% against 0.5%, hold at FF by 0.5 ps on `scan_in[0]` to one scan input, and slew at FF of 322.6 ps at 4 pins of one net of the write buffer. The drop is at clock buffers at a row end beside the east SRAM, where the M5 strap pair nearest the row end falls inside the SRAM's 2 um row halo, so the last 5 um of rail is fed from one side only. The routed repair of top run 27 (`make partition-eco-route`, outside the build) moves those clock cells and adds the hold and slew buffers, but its detailed route of the routed partition did not come out clean: it stopped on a pin without access (`DRT-1231`) and, routed again, stood at about 600 spacing violations beside non-default-rule clock nets far from any change. Rows stopping 1.5 um from the SRAMs instead of 2 um would put that strap pair over them: a trial through the clock tree read 0.33% with run 26's power per cell. The flow keeps 2 um, since the floorplan check holds every cell 2 um from the SRAMs (commit 7ae5c14 set 1.5 um and CI's floorplan check failed on it; it was reverted). A grid that feeds the row ends at 2 um has not been built.
-- Partition hold margin at the MRAM read data: the partition now holds `mram_rdata` and `mram_rvalid` from 20 ps ahead of its mean clock (commit 29fc148), to cover the top's hold miss of run 24 inside the partition. No top has been built on it yet, so its effect on that miss is not measured.
-- Hold at FF at the top (top run 24): -5.3 ps on 148 partition 3 inputs behind the `mram3_rdata` ports, in both modes. The ports' delays refer to the port register nearest the mean clock arrival, and that register changes with each routing of the clock tree: with the base's register the repair stage met these paths and sign-off found 276 at -15.4 ps. The rehold session now reads the constraints again on the route session's wiring (commit 938f71a), which took the miss to -5.3 ps; the rerouting after its repair still moves the reference.
-- Port skew at the top (top run 24): 64.9 ps at SS against 47.15 ps, at 5 of 588 port registers of the return merge.
-- Flat timing of both levels (`make flat-timing`): top run 20 fails it (setup -152.1 ps at SS, hold -10.8 ps at FF across the partition edges). Top run 24 fails it by little: setup -0.0 ps at SS (a miss under 0.05 ps), and hold -1.3 ps at FF at one endpoint, with +2.0 ps across the partition edges and +6.7 ps at SS.
+- The top on this commit's RTL is not signed off. Top run 29 (`runs/top_28_29_grid_clock.rst`) went through the whole repair stage and routed with 0 violations, on top run 26's partition views; its sign-off fails on slew at SS (5 pins over 320 ps, the worst at 339.8 ps), static IR drop on VSS (2.016% against 2%) and the levels check (run 26's partition fails its own), and its figures differ from those recorded for top run 20 (record). The slew misses come after the hold session's route of the whole top, which runs with the fast corner alone, so no slew repair at SS follows it, and the last repairs' SLVT swaps of 6 drivers did not reach them. Flat timing of run 29 with run 26's partition (`make flat-timing`) fails inside partition 3: setup -3.2 ps at SS at a write-buffer clock gate's enable and hold -2.6 ps at FF at `mram_wdata[93]`, with +0.4 ps and -0.6 ps across the partition edges; that partition's own sign-off had +0.4 ps and -0.5 ps, where run 28's has +10.8 ps and +3.9 ps. No top has been built on run 28's partition.
+- The routed repair of top run 27 (`flow/tcl/eco_partition_route.tcl`, `make partition-eco-route`, outside the build and CI) is not needed by top run 28's partition, whose grid reaches the row ends. It ran at commit 495bdf7 on top run 26's routed partition, and its detailed route did not come out clean (about 600 spacing violations beside clock nets with the tree's non-default rule, cause not found).
+- Partition hold margin at the MRAM read data: the partition holds `mram_rdata` and `mram_rvalid` from 20 ps ahead of its mean clock (commit 29fc148), for top run 24's hold miss at FF behind the `mram3_rdata` ports. Top run 29, on a partition with it, passes hold at FF there.
+- Hold at FF at the top: top run 24 missed by 5.3 ps on 148 partition 3 inputs behind the `mram3_rdata` ports, in both modes; top run 29 passes hold at every corner (the ports' delays refer to the port register nearest the mean clock arrival, which moves with each routing of the clock tree, so the margin there changes from run to run).
+- Port skew at the top: top run 24 had 64.9 ps at SS against 47.15 ps at 5 of 588 port registers of the return merge; top run 29 passes.
+- Flat timing of both levels (`make flat-timing`): top run 29 with run 26's partition fails it by little (above), as top run 24 did (setup -0.0 ps at SS, hold -1.3 ps at FF); top run 20 fails it by far (setup -152.1 ps at SS, hold -10.8 ps at FF across the partition edges).
 - The top's floorplan grew 5.4 um in height (die 722.142 x 167.94 um), after top run 23's global route sent 73 nets from partition 0's pins under the ingress SRAMs around the whole partition (`doc/images/shale_ldc_run23_detours.png`, `runs/top_23_24_floorplan.rst`). On the taller floorplan run 24's routes stay in the gap under the SRAMs (`doc/images/shale_ldc_run24_p0_write_data.png`), its base reads -112.2 ps of setup at SS instead of -2,588.2 ps, and the routed repair stage meets setup (+0.4 ps at SS).
-- Partition utilization is 54.3% on the final database against 52% within 2 points: the tree's hold repair added about 3,000 buffers after the outline was sized at placement.
+- Partition utilization against 52% within 2 points: 57.3% with taps as `signoff` counts on top run 28's final partition (54.3% on partition run 7's final database, before the mends). The tree's hold repair adds buffers after the outline was sized at placement: 5,597 in run 28 at a 14 ps hold margin.
 - Design review R8: the ECO trial on top run 20's routed base, with the response pins, the 530 registers and the leg's buffers moved and the top routed afresh (0 overflow, 0 violations), shows the spare leaves driving the moved registers at 47.5 ps of clock slew at typical against 60 ps. Sign-off's clocks check of that database still fails: port skew 55.5 ps at SS against 47.15 ps, at unmoved ingress registers, with the mean 10 ps later than in the base, and 85.5 ps of clock slew at register-block pins whose clock wires the trial routed afresh. Its electrical check fails on the moved registers' scan enables and scan links, which the ECO has to rebuffer (`runs/top_eco_move_trial.rst`).
 - Cell counts are above the plan's estimates; the locked cell ceilings (46,000 and 26,000) are met.
 - Two mutants of the draw survive on this RTL: the rotating restore pick's mask and the reset value of the drain's pass count. They change only orders that ordering rules 4 and 5 leave free, and no check from the specification was found for them. The third survivor of commit f3ce3b7, the forward pointer's update, is caught by the pressure run's forward-turns case (commit 3ea6e0e).
 - `duplicates` finds the bind pick's one-hot encoder in the bank scheduler the same shape as the write buffer's hit encoder. They were left as they are, since the partition was already being laid out.
-- The scripts of the interface ECO's trial (`flow/tcl/eco_move_trial.tcl`, `make eco-trial`) ran on top run 20's routed base at commit ed1f8da and have not been run on a later layout.
+- The scripts of the interface ECO's trial (`flow/tcl/eco_move_trial.tcl`, `make eco-trial`) ran on top run 20's routed base at commit ed1f8da and have not been run on a later layout. They start from the base routed in detail (`make top-final`), which the build no longer makes.
 
 ## Using it
 
@@ -111,8 +132,8 @@ Tools needed, all on the machine image: the `signoff` command (the project's sig
 | `bash .ci/run` | what CI runs: bench, mutants and coverage, unit benches, the partition flow through placement with its gate and floorplan check, and the early sign-off of both levels |
 | `make signoff` | both levels from RTL to GDS, then the `signoff` command at each level and our own checks (hours) |
 | `make bench`, `make mutants`, `make unit`, `make model` | the bench checks, mutants, unit benches and Murphi models |
-| `make partition-views`, `make top-final` | each level through the flow; `doc/flow.rst` lists every target |
-| `make top-eco`, `make top-eco-rehold`, `make top-eco-touch`, `make eco-trial` | the top's repair stage on the routed database (part of `make signoff`; each of its steps is kept while its inputs stay the same), the stage from its hold session or from its last repairs, and the trial of the interface ECO's register move |
+| `make partition-views`, `make top-grt` | the partition through the flow to its views, the top's base to its global route; `doc/flow.rst` lists every target |
+| `make top-eco`, `make top-eco-rehold`, `make top-eco-touch`, `make eco-trial` | the top's repair stage from its base's global route, with its detailed routes (part of `make signoff`; each of its steps is kept while its inputs stay the same), the stage from its hold session or from its last repairs, and the trial of the interface ECO's register move |
 | `make own-checks`, `make own-checks-selftest`, `make layout-checks-selftest` | our own checks and their bad-input self-tests |
 
 The build goes to `build/`. Run records are in `runs/` (`runs/runs.csv`, `runs/signoff.csv` and one `.rst` a run).
