@@ -211,7 +211,7 @@ top-route:
 top-final:
 	$(call orfs_stage,shale_ldc,finish)
 
-# Repair of the routed top (slew, setup, hold and the control clock gate's
+# Repair of the top from its base's global route (slew, setup, hold and the control clock gate's
 # clock wire) in the variant eco, one corner a session (clock leaves,
 # route, hold, then the last repairs with top-eco-touch), then ORFS's final report
 # and GDS from it (flow/tcl/top_eco.tcl). Each step is stamped with the
