@@ -40,7 +40,7 @@ The utilization, 57.3% against the specification's 52% within 2 points, is an ow
 Run 29: the top
 ---------------
 
-Run 29 started from top run 27's build (its partition views, those of run 26, and its stages through the clock tree, which the stamps kept), in a clone of commit 105833d and then 6c2928a. No top was built on run 28's partition in this session.
+Run 29 started from top run 27's build (its partition views, those of run 26, and its stages through the clock tree, which the stamps kept), in a clone of commit 105833d and then 6c2928a, while run 28's partition was being built.
 
 Clock wires on M5 to M7 (commit 105833d). Top run 27's hold session had begun at -80.4 ps at FF. Its register tree's clock arrivals at FF spread from 381 to 545 ps on the routed base, and one level-4 clock net (``clknet_4_0_0_clk_regs``, 19 loads, 106 um across) came to 6.0 kohm in the extraction: its leaves' clock arrived 95 ps after their level-4 buffer. The tree builder sizes the tree for wires on M5 (``set_wire_rc -clock -layer M5``), while the global router took the clock nets on any layer: the platform's ``fastroute.tcl`` sets a clock range from M4 in a command of its own, and a global route of run 27's tree with it read the same slack as one with no clock range at all. ``flow/tcl/top_grt_layers.tcl`` now sets the signal range and a clock range of M5 to M7 in one command. Global routes of run 27's tree (``4_cts.odb``), estimated at FF before any hold repair:
 
@@ -102,4 +102,4 @@ Flat timing of run 29 with run 26's partition (``make -k flat-timing``, sign-off
 
 The setup miss is at ``u_partition3/u_write_buffer/line_store[59].u_line_gate.u_icg/ENA`` and the hold miss at ``u_partition3/mram_wdata[93]``, both inside partition 3, whose own sign-off (run 26) read setup +0.4 ps and hold -0.5 ps; run 28's partition reads +10.8 ps and +3.9 ps.
 
-Not run: a top on run 28's partition, and the own checks on final netlists (scan shift, reset, latency, IR sum) and the final-floorplan check on either run. The partition's routed repair of run 27 (``make partition-eco-route``) is not needed by run 28's partition and was not run again.
+A top on run 28's views (top run 30) was built at commit 168882e through its global route, which had 0 overflow (17.4% of the resources used; 3,351 hold buffers after the tree, 3,245 in run 27's), and stopped there; its repair stage and sign-off were not run. Not run: the top's repair stage on run 28's partition, and the own checks on final netlists (scan shift, reset, latency, IR sum) and the final-floorplan check on either run. The partition's routed repair of run 27 (``make partition-eco-route``) is not needed by run 28's partition and was not run again.

@@ -8,11 +8,11 @@ The picture is the routed partition of run `partition_07_signoff_pass`; the rout
 
 ## Targets and results
 
-The RTL changed after top run 24: five faults seen at the block's ports were mended (commits e36be52 to f3ce3b7, design review rows P1 to P5), so the layouts of top runs 20 and 24 are of the earlier RTL. The function figures below come from this commit's bench. Top run 26 (`runs/top_25_26_port_faults.rst`) laid out the partition on this RTL with `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` at commit f3ce3b7 on a fresh clone with an empty build folder, at 12 flow threads, and its last repairs ran again at commit 0bcbb9f (second sign-off). Top run 27 (`runs/top_27_partition_repair.rst`, commits 008078f to 495bdf7) found the cause of that partition's IR drop, tried a routed repair of it that did not route clean, and built a top on this RTL that stopped in its repair stage (`GRT-0229`). Top runs 28 and 29 (`runs/top_28_29_grid_clock.rst`) signed off the partition on this RTL with a grid that feeds the row ends beside the SRAMs (run 28, commits 7da91e8 and 018f171), and built a top on this RTL through the whole repair stage and sign-off, with its clock routed on M5 to M7 and its base ending at the global route (run 29, commits 105833d and 6c2928a, on top run 26's partition views, since no top was built on run 28's partition in the time).
+The RTL changed after top run 24: five faults seen at the block's ports were mended (commits e36be52 to f3ce3b7, design review rows P1 to P5), so the layouts of top runs 20 and 24 are of the earlier RTL. The function figures below come from this commit's bench. Top run 26 (`runs/top_25_26_port_faults.rst`) laid out the partition on this RTL with `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` at commit f3ce3b7 on a fresh clone with an empty build folder, at 12 flow threads, and its last repairs ran again at commit 0bcbb9f (second sign-off). Top run 27 (`runs/top_27_partition_repair.rst`, commits 008078f to 495bdf7) found the cause of that partition's IR drop, tried a routed repair of it that did not route clean, and built a top on this RTL that stopped in its repair stage (`GRT-0229`). Top runs 28 and 29 (`runs/top_28_29_grid_clock.rst`) signed off the partition on this RTL with a grid that feeds the row ends beside the SRAMs (run 28, commits 7da91e8 and 018f171), and built a top on this RTL through the whole repair stage and sign-off, with its clock routed on M5 to M7 and its base ending at the global route (run 29, commits 105833d and 6c2928a, on top run 26's partition views, started while run 28's partition was being built).
 
 The last signed-off figures of both levels come from top run 20 (`runs/top_20_release.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` at commit 78e4478 on a fresh clone with an empty build folder, end to end in one go, 4 hours 19 minutes on a machine of 15 cores, with both levels' `signoff` runs made again on that build at commit 6f84068 with the lock in place. Top run 24 (`runs/top_23_24_floorplan.rst`) is the last top built through the whole repair stage, on the mended partition views and the taller floorplan, at commits 4e6dede to 938f71a. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
 
-**The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`), but that top was timed through partition views that were optimistic at the partitions' edges, and our own flat timing of it fails (setup -152.1 ps at SS, hold -10.8 ps at FF). Top run 24, timed through the mended views, passes 27 checks of the top's sign-off and fails two: hold at FF (`fail hold/func/FF: -0.005272 ns (at least 0), mram3_rdata[236] to u_partition3/mram_rdata[236]; 148 of 9596 endpoints miss`) and port skew (64.9 ps at SS against 47.15 ps). Neither layout is of this commit's RTL. On this commit's RTL the partition of top run 28 is signed off (below). Top run 29, the top on this RTL, was built on the views of top run 26's partition, which fails three of its checks, and its own sign-off fails on slew at SS (5 pins over 320 ps, the worst at 339.8 ps), static IR drop on VSS (2.016% against 2%) and the levels check (run 26's partition fails its own), and its figures differ from those recorded for top run 20 (record); it passes setup (+0.06 ps at SS) and hold (+1.7 ps at FF) at every corner, port skew, and the mram ports' hold that failed in run 24 (table below). No top has been built on top run 28's partition.
+**The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`), but that top was timed through partition views that were optimistic at the partitions' edges, and our own flat timing of it fails (setup -152.1 ps at SS, hold -10.8 ps at FF). Top run 24, timed through the mended views, passes 27 checks of the top's sign-off and fails two: hold at FF (`fail hold/func/FF: -0.005272 ns (at least 0), mram3_rdata[236] to u_partition3/mram_rdata[236]; 148 of 9596 endpoints miss`) and port skew (64.9 ps at SS against 47.15 ps). Neither layout is of this commit's RTL. On this commit's RTL the partition of top run 28 is signed off (below). Top run 29, the top on this RTL, was built on the views of top run 26's partition, which fails three of its checks, and its own sign-off fails on slew at SS (5 pins over 320 ps, the worst at 339.8 ps), static IR drop on VSS (2.016% against 2%) and the levels check (run 26's partition fails its own), and its figures differ from those recorded for top run 20 (record); it passes setup (+0.06 ps at SS) and hold (+1.7 ps at FF) at every corner, port skew, and the mram ports' hold that failed in run 24 (table below). On top run 28's partition only a top's base has been built (top run 30, through its global route with 0 overflow, at commit 168882e); its repair stage and sign-off were not run.
 
 Partition of top run 28, on this commit's RTL (`runs/top_28_29_grid_clock.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` at commit 7da91e8 on a fresh clone with an empty build folder, at 12 flow threads, its top half stopped once the partition's views were written; the partition's sign-off made again on that build at commit 018f171 (`signoff run signoff/ldc_partition.toml -j 6 --record`), after the pending rows of top run 26's three misses went, passed: `SIGNOFF PASS ldc_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record`. The figures are the sign-off's; top run 26 built the same RTL before the grid's strap pairs at the row ends and the larger hold and slew margins of commit 7da91e8.
 
@@ -109,7 +109,7 @@ Closed, as of the commit that carries this README:
 - Flow stages, and the steps of the top's repair stage, are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
-- The top on this commit's RTL is not signed off. Top run 29 (`runs/top_28_29_grid_clock.rst`) went through the whole repair stage and routed with 0 violations, on top run 26's partition views; its sign-off fails on slew at SS (5 pins over 320 ps, the worst at 339.8 ps), static IR drop on VSS (2.016% against 2%) and the levels check (run 26's partition fails its own), and its figures differ from those recorded for top run 20 (record). The slew misses come after the hold session's route of the whole top, which runs with the fast corner alone, so no slew repair at SS follows it, and the last repairs' SLVT swaps of 6 drivers did not reach them. Flat timing of run 29 with run 26's partition (`make flat-timing`) fails inside partition 3: setup -3.2 ps at SS at a write-buffer clock gate's enable and hold -2.6 ps at FF at `mram_wdata[93]`, with +0.4 ps and -0.6 ps across the partition edges; that partition's own sign-off had +0.4 ps and -0.5 ps, where run 28's has +10.8 ps and +3.9 ps. No top has been built on run 28's partition.
+- The top on this commit's RTL is not signed off. Top run 29 (`runs/top_28_29_grid_clock.rst`) went through the whole repair stage and routed with 0 violations, on top run 26's partition views; its sign-off fails on slew at SS (5 pins over 320 ps, the worst at 339.8 ps), static IR drop on VSS (2.016% against 2%) and the levels check (run 26's partition fails its own), and its figures differ from those recorded for top run 20 (record). The slew misses come after the hold session's route of the whole top, which runs with the fast corner alone, so no slew repair at SS follows it, and the last repairs' SLVT swaps of 6 drivers did not reach them. Flat timing of run 29 with run 26's partition (`make flat-timing`) fails inside partition 3: setup -3.2 ps at SS at a write-buffer clock gate's enable and hold -2.6 ps at FF at `mram_wdata[93]`, with +0.4 ps and -0.6 ps across the partition edges; that partition's own sign-off had +0.4 ps and -0.5 ps, where run 28's has +10.8 ps and +3.9 ps. On top run 28's partition only a top's base has been built (top run 30, through its global route with 0 overflow, at commit 168882e); its repair stage and sign-off were not run.
 - The routed repair of top run 27 (`flow/tcl/eco_partition_route.tcl`, `make partition-eco-route`, outside the build and CI) is not needed by top run 28's partition, whose grid reaches the row ends. It ran at commit 495bdf7 on top run 26's routed partition, and its detailed route did not come out clean (about 600 spacing violations beside clock nets with the tree's non-default rule, cause not found).
 - Partition hold margin at the MRAM read data: the partition holds `mram_rdata` and `mram_rvalid` from 20 ps ahead of its mean clock (commit 29fc148), for top run 24's hold miss at FF behind the `mram3_rdata` ports. Top run 29, on a partition with it, passes hold at FF there.
 - Hold at FF at the top: top run 24 missed by 5.3 ps on 148 partition 3 inputs behind the `mram3_rdata` ports, in both modes; top run 29 passes hold at every corner (the ports' delays refer to the port register nearest the mean clock arrival, which moves with each routing of the clock tree, so the margin there changes from run to run).
