@@ -60,3 +60,4 @@ top_28 partition,ldc_partition,sign-off of the final partition (commit 018f171; 
 top_29 route,shale_ldc,repair stage route session repair on fresh global routes (clock on M5 to M7; base ended at global route),1.7,0,,0,,120316,,
 top_29 rehold,shale_ldc,repair stage hold session on the route session's extracted wiring (before repair; +20.0 ps after 77 hold buffers),,,-60.2,,0,120316,,
 top_29 final,shale_ldc,sign-off of the final top (commit 6c2928a; partition views of run 26),0.06,0,1.7,0,0,120316,63.6,31341
+top_30 base,shale_ldc,base global route on top run 28's partition views (commit 168882e; repair stage not run),,,,0,,120316,,
