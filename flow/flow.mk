@@ -248,16 +248,18 @@ top-eco-sessions:
 	$(stamp) step-record $(ECO_ROUTE_STEP)
 
 # The repair stage's second hold session, on the route session's database,
-# and what follows it
+# its route at the slow corner, and what follows them
 top-eco-rehold:
 	$(stamp) step-check $(ECO_REHOLD_STEP) || $(MAKE) --no-print-directory top-eco-rehold-session
 	$(MAKE) --no-print-directory top-eco-touch
 
 top-eco-rehold-session:
 	test -f $(TOP_ECO)/6_0_eco_routed.odb
-	rm -f $(TOP_ECO)/6_0_eco_rehold.* $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
+	rm -f $(TOP_ECO)/6_0_eco_reheld.* $(TOP_ECO)/6_0_eco_rehold.* $(TOP_ECO)/6_1_fill.odb $(TOP_ECO)/6_final.*
 	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=fast TOP_ECO_STEP=rehold \
 	    RUN_LOG_NAME_STEM=eco_rehold run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
+	$(call orfs,shale_ldc) FLOW_VARIANT=eco CORNERS=slow TOP_ECO_STEP=reroute \
+	    RUN_LOG_NAME_STEM=eco_reroute run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/top_eco.tcl
 	$(stamp) step-record $(ECO_REHOLD_STEP)
 
 # The last repairs on the routed database, by threshold-voltage swaps that

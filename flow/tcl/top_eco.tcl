@@ -11,11 +11,13 @@
 #     parasitics, every signal wire goes (the clock tree's too, unless
 #     TOP_ECO_KEEP_CLOCK=1), a fresh global route, slew and setup repair
 #     on it, and a detailed route of the whole top (6_0_eco_routed.odb)
-#   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing, hold
-#     repair, a fresh global route and a detailed route of the
-#     whole top (6_0_eco_rehold.odb), after which top_touch.tcl makes the
-#     last repairs on the routed database and fills it (6_1_fill.odb, from
-#     which ORFS's final report and GDS follow)
+#   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing and
+#     hold repair; placed, not routed (6_0_eco_reheld.odb)
+#   TOP_ECO_STEP=reroute, CORNERS=slow: every signal wire goes, a fresh
+#     global route, slew and capacitance repair on it, and a detailed
+#     route of the whole top (6_0_eco_rehold.odb), after which
+#     top_touch.tcl makes the last repairs on the routed database and
+#     fills it (6_1_fill.odb, from which ORFS's final report and GDS follow)
 # The first two start from the base's global route (5_1_grt.odb): the base
 # is not routed in detail, since the route session routes the whole top
 # again.
@@ -55,8 +57,15 @@ if {$step eq "clock"} {
     puts $file "source $::env(SDC_FILE)"
     close $file
     load_design 6_0_eco_routed.odb 6_0_eco_routed.sdc
+} elseif {$step eq "reroute"} {
+    # No wiring stays, so the constraints are read without parasitics
+    set file [open $results/6_0_eco_reheld.sdc w]
+    puts $file "set ::clock_tree_built 1"
+    puts $file "source $::env(SDC_FILE)"
+    close $file
+    load_design 6_0_eco_reheld.odb 6_0_eco_reheld.sdc
 } else {
-    error "TOP_ECO_STEP must be clock, route or rehold, not $step"
+    error "TOP_ECO_STEP must be clock, route, rehold or reroute, not $step"
 }
 if {[llength $::env(CORNERS)] != 1} {
     error "the top's ECO runs one corner a session, not $::env(CORNERS)"
@@ -65,7 +74,7 @@ if {[llength $::env(CORNERS)] != 1} {
 # first repair of top run 13 used HB1xp67 delay cells as wire buffers, whose
 # nets then broke the slew limit at 0.68 ns once routed
 set_dont_use $::env(DONT_USE_CELLS)
-if {$step ne "rehold"} {
+if {$step in {clock route}} {
     # Placement estimates, until the route session's global route. A global
     # route here as well left the session's second one without routes to
     # many pins (EST-0026), on top run 29's base.
@@ -253,9 +262,14 @@ if {$step eq "rehold"} {
     check_placement -verbose
     global_connect
     puts "ECO: [dict size [eco_touched_nets $block $before]] nets on added, resized or moved cells"
+    write_db $results/6_0_eco_reheld.odb
+    exit
+}
+
+if {$step eq "reroute"} {
     # Every signal wire and global route goes, the clock tree's too, and
     # the whole top is routed globally afresh and then in detail, as the
-    # route session does. In top run 14 this session routed the touched
+    # route session does. In top run 14 the hold session routed the touched
     # nets by an incremental global route instead: begun from the guides
     # stored in the database, which claim more room than the routes they
     # came from, it finished with congestion where the route session's own
@@ -263,6 +277,17 @@ if {$step eq "rehold"} {
     # about 700 um for pins about 54 um apart (slew up to 3.2 ns, setup
     # -2351.9 ps at SS). Its incremental detailed route had passed a
     # million violations at 60% of its first pass when it was stopped.
+    #
+    # Until top run 30 this route followed in the hold session, with the
+    # fast corner alone, and no slew repair at SS came after it: in top
+    # run 29 sign-off found 5 pins over the 320 ps limit at SS (worst
+    # 339.8 ps, at u_ingress_queue/_05962_/A), on nets that the route
+    # session had repaired on its own global routes, and the last repairs'
+    # SLVT swaps of their drivers did not bring them under. So the route
+    # now has a session of its own at the slow corner, which repairs slew
+    # and capacitance on the fresh global routes, with the route session's
+    # margins, before the detailed route.
+    remove_fillers
     set destroyed 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
@@ -279,10 +304,20 @@ if {$step eq "rehold"} {
     source $::env(FASTROUTE_TCL)
     source $::env(LDC_ROOT)/flow/tcl/top_grt_layers.tcl
     global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-    # Hold, slew and capacitance on the new global routes, for the log
     estimate_parasitics -global_routing
-    report_worst_slack -min
-    report_tns -min
+    report_worst_slack -max
+    report_tns -max
+    report_check_types -max_slew -max_capacitance -violators
+    global_route -start_incremental
+    repair_design -slew_margin 40 -cap_margin 30
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental -allow_congestion
+    # Setup, slew and capacitance on the repaired global routes, for the log
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_tns -max
     report_check_types -max_slew -max_capacitance -violators
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_rehold_drc.rpt -verbose 1
     global_connect

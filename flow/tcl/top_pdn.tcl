@@ -20,7 +20,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # top may take (top run 11).
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+# M7 straps of each net every 5.4 um, the pitch of the partitions' M6 supply
+# pins. At 10.8 um each partition's current came up through half as many
+# M6-M7 via arrays, and sign-off's static drop on VSS read 2.016% against
+# the top's 2% in top run 29, at the centre of partition 3. Sign-off's
+# solve, with run 29's power per cell, on top run 30's placed base read
+# 2.01% on VSS with the 10.8 um pitch, 1.86% with M7 straps twice as wide,
+# and 1.40% with this pitch (1.35% on VDD). Signal routes use under 1% of
+# M7 (top run 29's global route: 0.17%).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
