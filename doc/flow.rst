@@ -35,7 +35,7 @@ top-cts, top-grt    the same stages for the top, on the partition's views as the
 top-route           the base's detailed route (not part of the build)
 top-final           the base to GDS (not part of the build)
 top-eco             repair of the top from its base's global route in the variant ``eco``, with its detailed routes, then its final report and GDS
-top-eco-rehold      the repair stage's hold session (hold at FF, full global and detailed route) and what follows it, on its route session's database
+top-eco-rehold      the repair stage's hold session (hold at FF) and its route session (full global route, slew repair at SS, detailed route), and what follows them, on its route session's database
 top-eco-touch       the repair stage's last repairs by threshold-voltage swaps, fill, the final report and GDS, and the GDS guard of top-gds-stubs
 eco-trial           the ECO's move of pins, registers and leg on a copy of the routed base top (``flow/eco_trial.mk``)
 =================== ==================================================================
@@ -44,7 +44,7 @@ eco-trial           the ECO's move of pins, registers and leg on a copy of the r
 
 The top's targets use the partition's views as they stand and build them only when they are missing. ``partition-abstract`` writes them again.
 
-Each stage target of the base variant runs ``scripts/stage_stamp.py`` around ORFS. ORFS decides by file dates and does not see our hook scripts, so a fresh checkout onto a kept build folder would redo every stage and a changed hook none. Before ORFS runs, stages whose inputs hash as they did when they were built (the level's RTL, constraints and configuration, the partition's views for the top, and the hook scripts that each stage runs, with the scripts that those name) are made newer than every source in their own order, and the first stage whose inputs changed loses its results with every stage after it; after ORFS, the hashes are stored in ``build/flow/stamps``. A level built before the stamps existed has none, and follows the dates. What ``flow/flow.mk`` passes to ORFS on its command line (the thread count, the cells left out and ``FLOW_ARGS``) counts as an input of synthesis, through ``FLOW_STAMP_KEY``; the text of ``flow/flow.mk`` does not, so that a new target there keeps the build. The top's repair stage runs in sessions outside ORFS's stages, and its three steps (the hold and route sessions, the second hold session, the last repairs) are stamped in the same way (``stage_stamp.py step-check`` and ``step-record``): a step is kept while the content of the database it starts from, its scripts with those they source, the partition's views, ``FLOW_STAMP_KEY`` and the repair options in the environment stay the same, so a build cut short resumes at the step that it was in. A step that is redone and comes out otherwise changes the database that the next one starts from, which is then redone too. Removing ``build/flow/stamps/step_*.json`` redoes a step by hand. The partition's repairs on its routed database and its views are two more such steps (``partition_eco`` and ``partition_views``), without the views among their own inputs, so a build on a kept partition keeps its views and the top keeps its stages. The final report and GDS of the top's repair stage are written every time.
+Each stage target of the base variant runs ``scripts/stage_stamp.py`` around ORFS. ORFS decides by file dates and does not see our hook scripts, so a fresh checkout onto a kept build folder would redo every stage and a changed hook none. Before ORFS runs, stages whose inputs hash as they did when they were built (the level's RTL, constraints and configuration, the partition's views for the top, and the hook scripts that each stage runs, with the scripts that those name) are made newer than every source in their own order, and the first stage whose inputs changed loses its results with every stage after it; after ORFS, the hashes are stored in ``build/flow/stamps``. A level built before the stamps existed has none, and follows the dates. What ``flow/flow.mk`` passes to ORFS on its command line (the thread count, the cells left out and ``FLOW_ARGS``) counts as an input of synthesis, through ``FLOW_STAMP_KEY``; the text of ``flow/flow.mk`` does not, so that a new target there keeps the build. The top's repair stage runs in sessions outside ORFS's stages, and its three steps (the hold and route sessions, the second hold session with its route, the last repairs) are stamped in the same way (``stage_stamp.py step-check`` and ``step-record``): a step is kept while the content of the database it starts from, its scripts with those they source, the partition's views, ``FLOW_STAMP_KEY`` and the repair options in the environment stay the same, so a build cut short resumes at the step that it was in. A step that is redone and comes out otherwise changes the database that the next one starts from, which is then redone too. Removing ``build/flow/stamps/step_*.json`` redoes a step by hand. The partition's repairs on its routed database and its views are two more such steps (``partition_eco`` and ``partition_views``), without the views among their own inputs, so a build on a kept partition keeps its views and the top keeps its stages. The final report and GDS of the top's repair stage are written every time.
 
 ``FLOW_ARGS`` passes further ORFS variables, for a trial run (``make -f flow/flow.mk partition-place FLOW_ARGS="PLACE_DENSITY=0.6"``), and ``FLOW_BUILD`` moves the output. The placement pictures of the run records come from ``flow/tcl/picture_boxes.tcl``, which lists cells by module, macros, blockages, pins and the overflowing gcells of a trial route, and ``flow/picture.py``, which draws them with KLayout::
 
@@ -146,7 +146,7 @@ With partitions of 171.612 x 100.98 um the die is 722.142 x 167.94 um (4.30:1): 
 
 Until top run 23 the top region was 55.08 um (die 722.142 x 162.54 um), which left 2.28 um between partition 0's pin edge and the ingress SRAMs above it. The SRAMs block M1 to M4, so every wire from the partition's pins under them crosses eastwards on M6 over the SRAMs, in that gap, or in the band of rows above the SRAMs. In run 23's repair stage the fresh global route sent 73 nets of those pins around the whole partition, through the channel to partition 1, under the partition and up the die's west edge, and the detailed route followed with 22 nets of 560 to 630 um for pins 44 to 124 um apart (``doc/images/shale_ldc_run23_detours.png``). Setup at SS read -175.0 ps on the global routes and -1,476.8 ps on the extracted wiring, with slews up to 3.2 ns. With that path closed by an obstruction west of the partition, the same global route overflowed by 126 gcells. Top run 20, with the same floorplan, had no such net, so the crossing was at its limit rather than over it. The extra 5.4 um go to the gap, which is now 7.66 um and adds about 260 horizontal tracks across the SRAMs.
 
-The top's grid (``flow/tcl/top_pdn.tcl``) has the partition's rails and M5 and M6 straps in the top region and the channels, and M7 straps (0.544 um, 10.8 um pitch) over the whole die, the partitions included. A macro grid on each partition only adds the vias from those straps to its M6 pins. Given M7 straps of its own, that grid cut the core's straps at the partition's edge and left each partition on an island of the grid, which the flow gate found (top run 3). M8 and M9 straps (1.6 um, 6.4 um pitch, 1.6 um apart) carry the supply to the bumps. V8 arrays get a cut pitch of 0.114 um, since the default arrays break the wide-metal spacing. The bumps stand on a 40 um grid from 20 um off the die's corner, VDD and VSS alternating, each a 16 um pad. ``scripts/bump_sources.tcl`` writes their source points on the M9 straps under each pad into ``signoff/shale_ldc.bumps.toml`` (36 bumps a net, 440 and 460 points), and ``make bump-sources-check`` writes it again from the floorplan and compares. The flow's own drop analysis is left out at the top (``PWR_NETS_VOLTAGES`` empty), since it would feed the grid over every M9 strap. The rows in the channels between partitions are only 5.9 um long, so at the 5.4 um M5 pitch one strap of each net crosses them and their 18 nm rails are fed from one end: the drop at the head of the centre channel is 3.3% against the top's 2% (top run 11). The top's M5 straps therefore stand at a 2.7 um pitch, so that two of each net cross every channel row: on the routed base of top run 13 the drop is 1.99%, at the partitions' own supply nodes, and the worst standard cell, at the head of the centre channel, is at 1.2%. The top routes up to M7, its clock nets on M5 to M7, where the tree builder's wire model (``set_wire_rc -clock -layer M5``) puts them: the platform's own clock range, set in a command apart from the signal range, changed nothing in a global route of top run 27's tree, whose leaves' clock then arrived up to 95 ps after their level-4 buffers at FF, and with M5 to M7 hold at FF before repair read -37.6 ps (TNS -1.19 ns) on the same tree instead of -65.2 ps (TNS -18.9 ns). Global routing holds back 10% of M5 to M7 rather than the platform's 25% (``flow/tcl/top_grt_layers.tcl``, set before global routing so that placement keeps the platform's setting); at 25% global routing after the tree overflowed by 133 gcells on M6 over the east ingress SRAM, the only horizontal layer free there (top run 11). The same hook leaves out ORFS's slew and setup repair on global routes (``SKIP_INCREMENTAL_REPAIR``), which the repair stage repeats on fresh global routes of the routed top: on the new partition views it stalled in top run 21, routing globally again after each repeater of one long net.
+The top's grid (``flow/tcl/top_pdn.tcl``) has the partition's rails and M5 and M6 straps in the top region and the channels, and M7 straps (0.544 um, 5.4 um pitch, that of the partitions' M6 pins) over the whole die, the partitions included. At a 10.8 um pitch each partition's current came up through half as many M6-M7 via arrays, and sign-off's static drop on VSS read 2.016% at the centre of partition 3 in top run 29; sign-off's solve, with run 29's power per cell, on top run 30's placed base read 2.01% with that pitch, 1.86% with M7 straps twice as wide, and 1.40% (1.35% on VDD) with the 5.4 um pitch. A macro grid on each partition only adds the vias from those straps to its M6 pins. Given M7 straps of its own, that grid cut the core's straps at the partition's edge and left each partition on an island of the grid, which the flow gate found (top run 3). M8 and M9 straps (1.6 um, 6.4 um pitch, 1.6 um apart) carry the supply to the bumps. V8 arrays get a cut pitch of 0.114 um, since the default arrays break the wide-metal spacing. The bumps stand on a 40 um grid from 20 um off the die's corner, VDD and VSS alternating, each a 16 um pad. ``scripts/bump_sources.tcl`` writes their source points on the M9 straps under each pad into ``signoff/shale_ldc.bumps.toml`` (36 bumps a net, 440 and 460 points), and ``make bump-sources-check`` writes it again from the floorplan and compares. The flow's own drop analysis is left out at the top (``PWR_NETS_VOLTAGES`` empty), since it would feed the grid over every M9 strap. The rows in the channels between partitions are only 5.9 um long, so at the 5.4 um M5 pitch one strap of each net crosses them and their 18 nm rails are fed from one end: the drop at the head of the centre channel is 3.3% against the top's 2% (top run 11). The top's M5 straps therefore stand at a 2.7 um pitch, so that two of each net cross every channel row: on the routed base of top run 13 the drop is 1.99%, at the partitions' own supply nodes, and the worst standard cell, at the head of the centre channel, is at 1.2%. The top routes up to M7, its clock nets on M5 to M7, where the tree builder's wire model (``set_wire_rc -clock -layer M5``) puts them: the platform's own clock range, set in a command apart from the signal range, changed nothing in a global route of top run 27's tree, whose leaves' clock then arrived up to 95 ps after their level-4 buffers at FF, and with M5 to M7 hold at FF before repair read -37.6 ps (TNS -1.19 ns) on the same tree instead of -65.2 ps (TNS -18.9 ns). Global routing holds back 10% of M5 to M7 rather than the platform's 25% (``flow/tcl/top_grt_layers.tcl``, set before global routing so that placement keeps the platform's setting); at 25% global routing after the tree overflowed by 133 gcells on M6 over the east ingress SRAM, the only horizontal layer free there (top run 11). The same hook leaves out ORFS's slew and setup repair on global routes (``SKIP_INCREMENTAL_REPAIR``), which the repair stage repeats on fresh global routes of the routed top: on the new partition views it stalled in top run 21, routing globally again after each repeater of one long net.
 
 The partition's views come from ``flow/tcl/abstract.tcl``: the abstract LEF and a Liberty timing model for each of the slow, typical and fast corners, each written in a session with only that corner loaded, since with several loaded the fast view gets the slow clock-to-output. The typical view serves sign-off, which reads every corner. They are written from the partition's own constraints with ``ABSTRACT_VIEW`` set, which leaves out every driving cell, since the timing model would count a driving cell's delay into each arc (for the data inputs 4.0 ps of hold on average at FF, up to 12.6 ps, on top run 20's partition). A placed partition has no clock tree, so these views have ideal clocks and estimated parasitics. Figures that rest on them are estimates.
 
@@ -179,7 +179,7 @@ Repair on the routed database
 
 ``flow/tcl/eco_partition_route.tcl`` (``make partition-eco-route``) is a routed repair that can follow in the same variant. It is not part of the build, because its detailed route did not come out clean (``runs/top_27_partition_repair.rst``). It finds the rows that end at an SRAM's halo, and the stretch of each between its end and the last M5 strap that lies wholly over it, and moves every clock buffer, inverter and dummy load standing there to a site just past that strap. It then repairs slew and capacitance with 5% margins and hold with a 4 ps margin, with both corners loaded and ORFS's cells to leave alone, and setup if that repair broke it. Only moved, added and resized cells are legalized (the others stand firm), and the added and moved ones keep a free site on each side. The nets on those cells lose their wires and are routed again, globally and then in detail. On top run 26's partition the detailed route stopped after about 16 minutes on a pin without an access point (``DRT-1231``), the scan enable of a write-buffer flop 27 um from the nearest changed cell, whose net the step had not touched. Routed again in the same session with that net's wires taken off, the partition ended at 617 spacing violations and shorts beside clock nets with the tree's non-default rule, far from any change, which 60 more passes did not reduce. The step therefore writes the pins that the router names to a file and stops, and the target starts a new session, up to three, that takes the wires off those pins' nets before its route. That second session passed the pin, counted 775 violations of the same kind after its first pass and 628 after its second, and was stopped in its third. After the route the target runs ``eco_vt_swap.tcl`` once more on the repair's own extraction (``ECO_INPUT``). The partition's repairs on its routed database (``partition-vt-eco``) and its views (``partition-abstract-final``) are stamped as steps, like the top's repair stage, and kept while their inputs stay the same.
 
-``flow/tcl/top_eco.tcl`` (``make top-eco``, part of ``make signoff``) repairs the top in the variant ``eco``, starting from its base's global route (``5_1_grt.odb``; until top run 27 from the base routed in detail, whose 86-minute route served only the parasitics of the first repair, since the route session routes the whole top again), one corner a session, since with both corners loaded the generated control clock mixes them (top run 11). Each session first sets ORFS's cells to leave alone, as ORFS's own steps do. The clock session, with the fast corner alone, puts a repeater in front of the control clock gate if the tree step left it more than 60 um from its driver, and splits every clock leaf whose loads spread more than 40 um on either axis (``flow/tcl/leaf_split.tcl``: the leaf buffer moves to the centre of one half and a buffer of the same master on the same input net takes the other), up to four times, since a half can still spread too far. Until top run 21 this session also repaired hold on the routed base's parasitics; but the route session routes every net afresh, and on run 21's base four clock nets of the detailed routing carried 89 to 114 fF (at most 46 fF on a fresh global route), against which that repair inserted 8,529 hold buffers and left -1,973 ps of setup at SS, so hold is now repaired only on the routing that stays. With the slow corner alone the route session repairs slew on placement estimates first (on the base's detailed routing until top run 27; a global route in the same session before its own fresh one left that one without routes to many pins, ``EST-0026``, on top run 29's base; the base has no repair on global routes, and its longest nets would otherwise be repaired inside the incremental global route, one reroute a repeater: on run 21's base this pass inserted 2,218 buffers on 1,686 nets and took setup from -2,546 to -1,264 ps), removes every signal wire, the clock nets' too, routes every net globally afresh, repairs slew and setup on those routes with margins of 40% and 25 ps, and routes the whole top again in detail. With the fast corner alone once more the rehold session extracts that routing, repairs hold on it with a 20 ps margin, legalizes only the cells that repair added or resized (the others stand firm meanwhile; where a cell finds no free site in the legalizer's default window of 500 sites and 100 rows, as one hold buffer did in top run 17, the cells still illegal get a second try within 60 um), removes every signal wire and global route, routes the whole top globally afresh and then in detail; ``make top-eco-rehold`` restarts from this session when its inputs changed. In top run 23 the fresh global route after that repair overflowed by 41 and read hold at -82.9 ps again after a repair to +20.0 ps, and its detailed route stood at 208 violations after 16 passes. Hold repair on fresh global routes inside an incremental route, as the route session repairs setup, was tried on run 23's routed database and stalled: from -65.7 ps it reached -38.2 ps in 670 iterations and then inserted and removed buffers for over 1,000 more with TNS unchanged, and neither ``-max_iterations`` nor ``-max_passes`` stopped that loop in a trial on placement estimates. Two options are off by default, since they failed in top run 14: ``TOP_ECO_KEEP_CLOCK=1`` keeps the clock nets' wires through the routes (the global router left those nets without routes, so they had no parasitics and repair stopped on GRT-0232), and ``PORT_CLOCK_PS`` moves port registers clocked that much after the mean one level up the tree (``flow/tcl/port_clock.tcl``; the base's arrivals do not hold after the full routes). In top run 14 this session routed the nets it touched by an incremental global route begun from the guides stored in the database, which claim more room than the routes they came from: it finished with congestion where the route session's global route had none, and sent hold-buffer nets on detours of about 700 um (setup -2.35 ns, slew up to 3.2 ns); it also legalized the whole top, which moved cells on 4,751 nets. Hence the fresh global route and the firm cells. Cheaper ways were tried in top run 13 and failed: repair on the routed parasitics (the nets that repair made had none, and the routed result was 150 ps worse than repair's own figure), on global routes read back from the routed database (they reach only some pins of many nets, ``RSZ-0074``), and on placement estimates (60 ps optimistic). ORFS's final report and GDS follow in the variant, whose database, netlist and GDS are the top's final ones.
+``flow/tcl/top_eco.tcl`` (``make top-eco``, part of ``make signoff``) repairs the top in the variant ``eco``, starting from its base's global route (``5_1_grt.odb``; until top run 27 from the base routed in detail, whose 86-minute route served only the parasitics of the first repair, since the route session routes the whole top again), one corner a session, since with both corners loaded the generated control clock mixes them (top run 11). Each session first sets ORFS's cells to leave alone, as ORFS's own steps do. The clock session, with the fast corner alone, puts a repeater in front of the control clock gate if the tree step left it more than 60 um from its driver, and splits every clock leaf whose loads spread more than 40 um on either axis (``flow/tcl/leaf_split.tcl``: the leaf buffer moves to the centre of one half and a buffer of the same master on the same input net takes the other), up to four times, since a half can still spread too far. Until top run 21 this session also repaired hold on the routed base's parasitics; but the route session routes every net afresh, and on run 21's base four clock nets of the detailed routing carried 89 to 114 fF (at most 46 fF on a fresh global route), against which that repair inserted 8,529 hold buffers and left -1,973 ps of setup at SS, so hold is now repaired only on the routing that stays. With the slow corner alone the route session repairs slew on placement estimates first (on the base's detailed routing until top run 27; a global route in the same session before its own fresh one left that one without routes to many pins, ``EST-0026``, on top run 29's base; the base has no repair on global routes, and its longest nets would otherwise be repaired inside the incremental global route, one reroute a repeater: on run 21's base this pass inserted 2,218 buffers on 1,686 nets and took setup from -2,546 to -1,264 ps), removes every signal wire, the clock nets' too, routes every net globally afresh, repairs slew and setup on those routes with margins of 40% and 25 ps, and routes the whole top again in detail. With the fast corner alone once more the rehold session extracts that routing, repairs hold on it with a 20 ps margin, legalizes only the cells that repair added or resized (the others stand firm meanwhile; where a cell finds no free site in the legalizer's default window of 500 sites and 100 rows, as one hold buffer did in top run 17, the cells still illegal get a second try within 60 um), and writes the placed database. With the slow corner alone the reroute session then removes every signal wire and global route, routes the whole top globally afresh, repairs slew and capacitance on those routes with the route session's margins (40% and 30%), and routes it in detail; ``make top-eco-rehold`` restarts from the hold session when its inputs changed. Until top run 30 the hold session made that route itself, with the fast corner alone, and nothing repaired slew at SS on it: in top run 29 sign-off found 5 pins over the 320 ps limit at SS (the worst at 339.8 ps, 297.2 ps at FF), which the last repairs' SLVT swaps of their drivers did not bring under. In top run 23 the fresh global route after that repair overflowed by 41 and read hold at -82.9 ps again after a repair to +20.0 ps, and its detailed route stood at 208 violations after 16 passes. Hold repair on fresh global routes inside an incremental route, as the route session repairs setup, was tried on run 23's routed database and stalled: from -65.7 ps it reached -38.2 ps in 670 iterations and then inserted and removed buffers for over 1,000 more with TNS unchanged, and neither ``-max_iterations`` nor ``-max_passes`` stopped that loop in a trial on placement estimates. Two options are off by default, since they failed in top run 14: ``TOP_ECO_KEEP_CLOCK=1`` keeps the clock nets' wires through the routes (the global router left those nets without routes, so they had no parasitics and repair stopped on GRT-0232), and ``PORT_CLOCK_PS`` moves port registers clocked that much after the mean one level up the tree (``flow/tcl/port_clock.tcl``; the base's arrivals do not hold after the full routes). In top run 14 this session routed the nets it touched by an incremental global route begun from the guides stored in the database, which claim more room than the routes they came from: it finished with congestion where the route session's global route had none, and sent hold-buffer nets on detours of about 700 um (setup -2.35 ns, slew up to 3.2 ns); it also legalized the whole top, which moved cells on 4,751 nets. Hence the fresh global route and the firm cells. Cheaper ways were tried in top run 13 and failed: repair on the routed parasitics (the nets that repair made had none, and the routed result was 150 ps worse than repair's own figure), on global routes read back from the routed database (they reach only some pins of many nets, ``RSZ-0074``), and on placement estimates (60 ps optimistic). ORFS's final report and GDS follow in the variant, whose database, netlist and GDS are the top's final ones.
 
 ``flow/tcl/top_touch.tcl`` (``make top-eco-touch``, the last step of ``make top-eco``) makes the last repairs on the routed top by threshold-voltage swaps alone: a cell's SLVT, LVT and RVT twins share its footprint and pins, so no cell and no wire moves, and one extraction serves its four sessions, one corner each. With the slow corner alone it extracts the routing, and the leaf buffer of a port register clocked more than 45 ps after the mean of the port registers takes its SLVT twin (one as early before the mean, its RVT twin); this comes first, since it moves those registers' clocks and so their hold. With the fast corner alone, cells on data paths that miss hold or come within 5 ps, and the registers that launch them, take their next slower twin, for up to four passes. Then, at an endpoint still missing hold, where every cell of the data path is RVT already, the capture side is tried: the capture register's SLVT twin (another hold time), kept if it meets hold there, otherwise whichever of it and the SLVT twin of its clock leaf (an earlier capture clock) gives the endpoint the most slack; a swap stands only if the design's worst hold slack is no worse and its total negative hold slack is closer to 0. With the slow corner alone again, a hold swap that now stands on a setup miss goes back (for a clock leaf, a miss at any register on it); cells on data paths that miss setup or come within 5 ps take their SLVT twin; at an endpoint still missing setup the launching register takes its SLVT twin, and its clock leaf too where the register alone does not meet setup (an earlier launch), under the same rule; and the drivers of standard-cell pins over 310 ps of slew, at their inputs or outputs, take their SLVT twin. Fill follows. A launch-side swap moves hold the other way, so a last session with the fast corner alone undoes one where a register that it concerns has a hold miss at a data pin or output. ORFS's final report and GDS follow. A detailed route of the changed nets alone around the other wires stops on this top: in top run 15 it counted over half a million violations, and in top run 20's trial of a session that put repeaters on two nets before the last repairs, it kept the other wires but stopped on pins of the east ingress SRAM without an access point (``DRT-1231``), a new pin each time one pin's net was routed again. On the trial of the second hold session on top run 14's database (hold margin 15 ps, the flow's is 20 ps; ``runs/top_15_release.rst``) its first version, in two sessions, took hold at FF from -15.0 ps to +0.4 ps (43 swaps) and setup at SS from -52.7 ps to +0.7 ps (23 swaps), swapped 3 drivers for slew, one of the two pins over the limit staying at 329 ps, and the leaf buffer of ``u_clock_reset.passed`` (49.0 ps after the mean); those figures are the session's own, on its extraction.
 
