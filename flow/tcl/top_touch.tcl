@@ -484,10 +484,17 @@ report_tns -max
 # so each is listed in 6_0_touch_setup.txt, and the session at the fast
 # corner that follows (TOP_TOUCH_STEP=recheck) undoes one that makes a
 # hold miss.
+# The endpoints and startpoints are listed before any swap: a swap updates
+# the timing, and a path found before it no longer exists. In top run 32
+# the session read the second path's endpoint after the first path's
+# swaps and stopped on an assertion inside the timer.
 set launch_swaps [dict create]
+set misses {}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
-    set name [get_full_name [get_property $path endpoint]]
-    set start [sta::sta_to_db_pin [get_property $path startpoint]]
+    lappend misses [list [get_full_name [get_property $path endpoint]] [sta::sta_to_db_pin [get_property $path startpoint]]]
+}
+foreach miss $misses {
+    lassign $miss name start
     if {$start eq "NULL" || [$start getInst] eq "NULL"} {
         continue
     }
