@@ -15,7 +15,7 @@
 #     their SLVT twins, extraction of that routing and hold repair; placed,
 #     not routed (6_0_eco_reheld.odb)
 #   TOP_ECO_STEP=reroute, CORNERS=slow: every signal wire goes, a fresh
-#     global route, slew and capacitance repair on it, and a detailed
+#     global route, slew, capacitance and setup repair on it, and a detailed
 #     route of the whole top (6_0_eco_rehold.odb), after which
 #     top_touch.tcl makes the last repairs on the routed database and
 #     fills it (6_1_fill.odb, from which ORFS's final report and GDS follow)
@@ -361,6 +361,17 @@ if {$step eq "reroute"} {
     report_check_types -max_slew -max_capacitance -violators
     global_route -start_incremental
     repair_design -slew_margin 40 -cap_margin 30
+    # Setup as well, as in the route session. In top run 32 this session
+    # repaired slew alone: the fresh global route after the hold session's
+    # 302 hold buffers read -70.5 ps at SS, where the route session's own
+    # routing had read -34.1 ps with the same SLVT clock tree, and the
+    # last repairs' swaps left -79.4 ps on long paths inside the top (into
+    # the register block's error log and the router's credit counters),
+    # all of whose data cells were SLVT already. The same repair on run
+    # 32's hold session database, on fresh global routes, took it from
+    # -70.5 ps (-81.1 ps after the slew repair) to -38.1 ps (TNS -5,339.1
+    # ps to -235.3 ps); it has not been carried through a detailed route.
+    repair_timing -setup -setup_margin 25 -skip_last_gasp -max_iterations 300 -verbose
     detailed_placement
     check_placement -verbose
     global_connect
