@@ -179,7 +179,7 @@ Repair on the routed database
 
 ``flow/tcl/eco_partition_route.tcl`` (``make partition-eco-route``) is a routed repair that can follow in the same variant. It is not part of the build, because its detailed route did not come out clean (``runs/top_27_partition_repair.rst``). It finds the rows that end at an SRAM's halo, and the stretch of each between its end and the last M5 strap that lies wholly over it, and moves every clock buffer, inverter and dummy load standing there to a site just past that strap. It then repairs slew and capacitance with 5% margins and hold with a 4 ps margin, with both corners loaded and ORFS's cells to leave alone, and setup if that repair broke it. Only moved, added and resized cells are legalized (the others stand firm), and the added and moved ones keep a free site on each side. The nets on those cells lose their wires and are routed again, globally and then in detail. On top run 26's partition the detailed route stopped after about 16 minutes on a pin without an access point (``DRT-1231``), the scan enable of a write-buffer flop 27 um from the nearest changed cell, whose net the step had not touched. Routed again in the same session with that net's wires taken off, the partition ended at 617 spacing violations and shorts beside clock nets with the tree's non-default rule, far from any change, which 60 more passes did not reduce. The step therefore writes the pins that the router names to a file and stops, and the target starts a new session, up to three, that takes the wires off those pins' nets before its route. That second session passed the pin, counted 775 violations of the same kind after its first pass and 628 after its second, and was stopped in its third. After the route the target runs ``eco_vt_swap.tcl`` once more on the repair's own extraction (``ECO_INPUT``). The partition's repairs on its routed database (``partition-vt-eco``) and its views (``partition-abstract-final``) are stamped as steps, like the top's repair stage, and kept while their inputs stay the same.
 
-``flow/tcl/top_eco.tcl`` (``make top-eco``, part of ``make signoff``) repairs the top in the variant ``eco``, starting from its base's global route (``5_1_grt.odb``; until top run 27 from the base routed in detail, whose 86-minute route served only the parasitics of the first repair, since the route session routes the whole top again), one corner a session, since with both corners loaded the generated control clock mixes them (top run 11). Each session first sets ORFS's cells to leave alone, as ORFS's own steps do. The clock session, with the fast corner alone, puts a repeater in front of the control clock gate if the tree step left it more than 60 um from its driver, and splits every clock leaf whose loads spread more than 40 um on either axis (``flow/tcl/leaf_split.tcl``: the leaf buffer moves to the centre of one half and a buffer of the same master on the same input net takes the other), up to four times, since a half can still spread too far. Until top run 21 this session also repaired hold on the routed base's parasitics; but the route session routes every net afresh, and on run 21's base four clock nets of the detailed routing carried 89 to 114 fF (at most 46 fF on a fresh global route), against which that repair inserted 8,529 hold buffers and left -1,973 ps of setup at SS, so hold is now repaired only on the routing that stays. With the slow corner alone the route session repairs slew on placement estimates first (on the base's detailed routing until top run 27; a global route in the same session before its own fresh one left that one without routes to many pins, ``EST-0026``, on top run 29's base; the base has no repair on global routes, and its longest nets would otherwise be repaired inside the incremental global route, one reroute a repeater: on run 21's base this pass inserted 2,218 buffers on 1,686 nets and took setup from -2,546 to -1,264 ps), removes every signal wire, the clock nets' too, routes every net globally afresh, repairs slew and setup on those routes with margins of 40% and 25 ps, and routes the whole top again in detail. With the fast corner alone once more the rehold session first gives the clock tree's buffers (the tree builder's ``clkbuf`` and ``delaybuf`` cells, split leaves included) their SLVT twins on the routed database, in a session that reads no constraints, since a twin shares the footprint and pins and nothing moves. The top's register tree runs through a chain of 14 delay buffers and about six levels, while the partitions' clock pins are fed through long wires, and cell delay grows more than wire delay from FF to SS: on top run 31's clock-session database, timed on fresh global routes, partition 3's internal registers were clocked about 100 ps before the top's port registers at SS and about 48 ps after them at FF. The mram read data, whose port budgets refer to those port registers and which reach the partitions through a port buffer alone, then missed setup at SS into every partition (-61.9 ps into partition 3) and hold at FF into partition 0 (-14.4 ps), and no repair at the top reaches such paths. With the SLVT twins the same estimate read +20.6 to +51.0 ps of setup at SS and +3.4 to +22.4 ps of hold at FF on those ports. The session then extracts that routing, reads the constraints on it (so that their port references are chosen on the tree as it stands), repairs hold with a 20 ps margin, legalizes only the cells that repair added or resized (the others stand firm meanwhile; where a cell finds no free site in the legalizer's default window of 500 sites and 100 rows, as one hold buffer did in top run 17, the cells still illegal get a second try within 60 um), and writes the placed database. With the slow corner alone the reroute session then removes every signal wire and global route, routes the whole top globally afresh, repairs slew, capacitance and setup on those routes with the route session's margins (40%, 30% and 25 ps), and routes it in detail; ``make top-eco-rehold`` restarts from the hold session when its inputs changed. Until top run 30 the hold session made that route itself, with the fast corner alone, and nothing repaired slew at SS on it: in top run 29 sign-off found 5 pins over the 320 ps limit at SS (the worst at 339.8 ps, 297.2 ps at FF), which the last repairs' SLVT swaps of their drivers did not bring under. In top run 32 the reroute session repaired slew alone, and the last repairs left setup at -79.4 ps at SS on long paths inside the top, all of whose data cells were SLVT already; its setup repair (commit after cb58333) took the same database on fresh global routes from -70.5 ps to -38.1 ps, and has not yet run through a detailed route. In top run 23 the fresh global route after that repair overflowed by 41 and read hold at -82.9 ps again after a repair to +20.0 ps, and its detailed route stood at 208 violations after 16 passes. Hold repair on fresh global routes inside an incremental route, as the route session repairs setup, was tried on run 23's routed database and stalled: from -65.7 ps it reached -38.2 ps in 670 iterations and then inserted and removed buffers for over 1,000 more with TNS unchanged, and neither ``-max_iterations`` nor ``-max_passes`` stopped that loop in a trial on placement estimates. Two options are off by default, since they failed in top run 14: ``TOP_ECO_KEEP_CLOCK=1`` keeps the clock nets' wires through the routes (the global router left those nets without routes, so they had no parasitics and repair stopped on GRT-0232), and ``PORT_CLOCK_PS`` moves port registers clocked that much after the mean one level up the tree (``flow/tcl/port_clock.tcl``; the base's arrivals do not hold after the full routes). In top run 14 this session routed the nets it touched by an incremental global route begun from the guides stored in the database, which claim more room than the routes they came from: it finished with congestion where the route session's global route had none, and sent hold-buffer nets on detours of about 700 um (setup -2.35 ns, slew up to 3.2 ns); it also legalized the whole top, which moved cells on 4,751 nets. Hence the fresh global route and the firm cells. Cheaper ways were tried in top run 13 and failed: repair on the routed parasitics (the nets that repair made had none, and the routed result was 150 ps worse than repair's own figure), on global routes read back from the routed database (they reach only some pins of many nets, ``RSZ-0074``), and on placement estimates (60 ps optimistic). ORFS's final report and GDS follow in the variant, whose database, netlist and GDS are the top's final ones.
+``flow/tcl/top_eco.tcl`` (``make top-eco``, part of ``make signoff``) repairs the top in the variant ``eco``, starting from its base's global route (``5_1_grt.odb``; until top run 27 from the base routed in detail, whose 86-minute route served only the parasitics of the first repair, since the route session routes the whole top again), one corner a session, since with both corners loaded the generated control clock mixes them (top run 11). Each session first sets ORFS's cells to leave alone, as ORFS's own steps do. The clock session, with the fast corner alone, puts a repeater in front of the control clock gate if the tree step left it more than 60 um from its driver, and splits every clock leaf whose loads spread more than 40 um on either axis (``flow/tcl/leaf_split.tcl``: the leaf buffer moves to the centre of one half and a buffer of the same master on the same input net takes the other), up to four times, since a half can still spread too far. Until top run 21 this session also repaired hold on the routed base's parasitics; but the route session routes every net afresh, and on run 21's base four clock nets of the detailed routing carried 89 to 114 fF (at most 46 fF on a fresh global route), against which that repair inserted 8,529 hold buffers and left -1,973 ps of setup at SS, so hold is now repaired only on the routing that stays. With the slow corner alone the route session repairs slew on placement estimates first (on the base's detailed routing until top run 27; a global route in the same session before its own fresh one left that one without routes to many pins, ``EST-0026``, on top run 29's base; the base has no repair on global routes, and its longest nets would otherwise be repaired inside the incremental global route, one reroute a repeater: on run 21's base this pass inserted 2,218 buffers on 1,686 nets and took setup from -2,546 to -1,264 ps), removes every signal wire, the clock nets' too, routes every net globally afresh, repairs slew and setup on those routes with margins of 40% and 25 ps, and routes the whole top again in detail. With the fast corner alone once more the rehold session first gives the clock tree's buffers (the tree builder's ``clkbuf`` and ``delaybuf`` cells, split leaves included) their SLVT twins on the routed database, in a session that reads no constraints, since a twin shares the footprint and pins and nothing moves. The top's register tree runs through a chain of 14 delay buffers and about six levels, while the partitions' clock pins are fed through long wires, and cell delay grows more than wire delay from FF to SS: on top run 31's clock-session database, timed on fresh global routes, partition 3's internal registers were clocked about 100 ps before the top's port registers at SS and about 48 ps after them at FF. The mram read data, whose port budgets refer to those port registers and which reach the partitions through a port buffer alone, then missed setup at SS into every partition (-61.9 ps into partition 3) and hold at FF into partition 0 (-14.4 ps), and no repair at the top reaches such paths. With the SLVT twins the same estimate read +20.6 to +51.0 ps of setup at SS and +3.4 to +22.4 ps of hold at FF on those ports. The session then extracts that routing, reads the constraints on it (so that their port references are chosen on the tree as it stands), repairs hold with a 20 ps margin, legalizes only the cells that repair added or resized (the others stand firm meanwhile; where a cell finds no free site in the legalizer's default window of 500 sites and 100 rows, as one hold buffer did in top run 17, the cells still illegal get a second try within 60 um), and writes the placed database. With the slow corner alone the reroute session then removes every signal wire and global route, routes the whole top globally afresh, repairs slew, capacitance and setup on those routes with the route session's margins (40%, 30% and 25 ps), and routes it in detail; ``make top-eco-rehold`` restarts from the hold session when its inputs changed. Until top run 30 the hold session made that route itself, with the fast corner alone, and nothing repaired slew at SS on it: in top run 29 sign-off found 5 pins over the 320 ps limit at SS (the worst at 339.8 ps, 297.2 ps at FF), which the last repairs' SLVT swaps of their drivers did not bring under. In top run 32 the reroute session repaired slew alone, and the last repairs left setup at -79.4 ps at SS on long paths inside the top, all of whose data cells were SLVT already; its setup repair (commit 549b484) took the same database on fresh global routes from -70.5 ps to -38.1 ps, and has not yet run through a detailed route. In top run 23 the fresh global route after that repair overflowed by 41 and read hold at -82.9 ps again after a repair to +20.0 ps, and its detailed route stood at 208 violations after 16 passes. Hold repair on fresh global routes inside an incremental route, as the route session repairs setup, was tried on run 23's routed database and stalled: from -65.7 ps it reached -38.2 ps in 670 iterations and then inserted and removed buffers for over 1,000 more with TNS unchanged, and neither ``-max_iterations`` nor ``-max_passes`` stopped that loop in a trial on placement estimates. Two options are off by default, since they failed in top run 14: ``TOP_ECO_KEEP_CLOCK=1`` keeps the clock nets' wires through the routes (the global router left those nets without routes, so they had no parasitics and repair stopped on GRT-0232), and ``PORT_CLOCK_PS`` moves port registers clocked that much after the mean one level up the tree (``flow/tcl/port_clock.tcl``; the base's arrivals do not hold after the full routes). In top run 14 this session routed the nets it touched by an incremental global route begun from the guides stored in the database, which claim more room than the routes they came from: it finished with congestion where the route session's global route had none, and sent hold-buffer nets on detours of about 700 um (setup -2.35 ns, slew up to 3.2 ns); it also legalized the whole top, which moved cells on 4,751 nets. Hence the fresh global route and the firm cells. Cheaper ways were tried in top run 13 and failed: repair on the routed parasitics (the nets that repair made had none, and the routed result was 150 ps worse than repair's own figure), on global routes read back from the routed database (they reach only some pins of many nets, ``RSZ-0074``), and on placement estimates (60 ps optimistic). ORFS's final report and GDS follow in the variant, whose database, netlist and GDS are the top's final ones.
 
 ``flow/tcl/top_touch.tcl`` (``make top-eco-touch``, the last step of ``make top-eco``) makes the last repairs on the routed top by threshold-voltage swaps alone: a cell's SLVT, LVT and RVT twins share its footprint and pins, so no cell and no wire moves, and one extraction serves its four sessions, one corner each. With the slow corner alone it extracts the routing, and the leaf buffer of a port register clocked more than 45 ps after the mean of the port registers takes its SLVT twin (one as early before the mean, its RVT twin); this comes first, since it moves those registers' clocks and so their hold. With the fast corner alone, cells on data paths that miss hold or come within 5 ps, and the registers that launch them, take their next slower twin, for up to four passes. Then, at an endpoint still missing hold, where every cell of the data path is RVT already, the capture side is tried: the capture register's SLVT twin (another hold time), kept if it meets hold there, otherwise whichever of it and the SLVT twin of its clock leaf (an earlier capture clock) gives the endpoint the most slack; a swap stands only if the design's worst hold slack is no worse and its total negative hold slack is closer to 0. With the slow corner alone again, a hold swap that now stands on a setup miss goes back (for a clock leaf, a miss at any register on it); cells on data paths that miss setup or come within 5 ps take their SLVT twin; at an endpoint still missing setup the launching register takes its SLVT twin, and its clock leaf too where the register alone does not meet setup (an earlier launch), under the same rule; and the drivers of standard-cell pins over 310 ps of slew, at their inputs or outputs, take their SLVT twin. Fill follows. A launch-side swap moves hold the other way, so a last session with the fast corner alone undoes one where a register that it concerns has a hold miss at a data pin or output. ORFS's final report and GDS follow. A detailed route of the changed nets alone around the other wires stops on this top: in top run 15 it counted over half a million violations, and in top run 20's trial of a session that put repeaters on two nets before the last repairs, it kept the other wires but stopped on pins of the east ingress SRAM without an access point (``DRT-1231``), a new pin each time one pin's net was routed again. On the trial of the second hold session on top run 14's database (hold margin 15 ps, the flow's is 20 ps; ``runs/top_15_release.rst``) its first version, in two sessions, took hold at FF from -15.0 ps to +0.4 ps (43 swaps) and setup at SS from -52.7 ps to +0.7 ps (23 swaps), swapped 3 drivers for slew, one of the two pins over the limit staying at 329 ps, and the leaf buffer of ``u_clock_reset.passed`` (49.0 ps after the mean); those figures are the session's own, on its extraction.
 

@@ -61,3 +61,6 @@ top_29 route,shale_ldc,repair stage route session repair on fresh global routes 
 top_29 rehold,shale_ldc,repair stage hold session on the route session's extracted wiring (before repair; +20.0 ps after 77 hold buffers),,,-60.2,,0,120316,,
 top_29 final,shale_ldc,sign-off of the final top (commit 6c2928a; partition views of run 26),0.06,0,1.7,0,0,120316,63.6,31341
 top_30 base,shale_ldc,base global route on top run 28's partition views (commit 168882e; repair stage not run),,,,0,,120316,,
+top_31 base,shale_ldc,base global route on top run 28's partition views with M7 straps every 5.4 um (commit 21f9ad2),,,,0,,120316,,
+top_31 route,shale_ldc,repair stage route session's repair on global routes (stopped at u_partition3/mram_rdata[127]; detailed route 0 violations),-53.1,-2080.7,,0,0,120316,,
+top_32 final,shale_ldc,sign-off of the final top (commits bfc21ef and cba5cfc; SLVT clock buffers; partition views of run 28),-79.4,-545.5,2.2,0,0,120316,63.8,32653
