@@ -10,7 +10,7 @@ The picture is the routed partition of run `partition_07_signoff_pass`; the rout
 
 The RTL changed after top run 24: five faults seen at the block's ports were mended (commits e36be52 to f3ce3b7, design review rows P1 to P5), so the layouts of top runs 20 and 24 are of the earlier RTL. The function figures below come from this commit's bench. Top run 26 (`runs/top_25_26_port_faults.rst`) laid out the partition on this RTL with `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` at commit f3ce3b7 on a fresh clone with an empty build folder, at 12 flow threads, and its last repairs ran again at commit 0bcbb9f (second sign-off). Top run 27 (`runs/top_27_partition_repair.rst`, commits 008078f to 495bdf7) found the cause of that partition's IR drop, tried a routed repair of it that did not route clean, and built a top on this RTL that stopped in its repair stage (`GRT-0229`). Top runs 28 and 29 (`runs/top_28_29_grid_clock.rst`) signed off the partition on this RTL with a grid that feeds the row ends beside the SRAMs (run 28, commits 7da91e8 and 018f171), and built a top on this RTL through the whole repair stage and sign-off, with its clock routed on M5 to M7 and its base ending at the global route (run 29, commits 105833d and 6c2928a, on top run 26's partition views, started while run 28's partition was being built). Top runs 31 and 32 (`runs/top_31_32_grid_clock_vt.rst`) built the top on top run 28's signed-off partition with M7 straps every 5.4 um, a route of the whole top at SS after the hold repair, and the clock tree's buffers given their SLVT twins in the hold session (run 31 at commit 21f9ad2 through its route session; run 32 from there at commits bfc21ef and cba5cfc).
 
-The last signed-off figures of both levels come from top run 20 (`runs/top_20_release.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` at commit 78e4478 on a fresh clone with an empty build folder, end to end in one go, 4 hours 19 minutes on a machine of 15 cores, with both levels' `signoff` runs made again on that build at commit 6f84068 with the lock in place. Top run 24 (`runs/top_23_24_floorplan.rst`) is the last top built through the whole repair stage, on the mended partition views and the taller floorplan, at commits 4e6dede to 938f71a. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
+The last signed-off figures of both levels come from top run 20 (`runs/top_20_release.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` at commit 78e4478 on a fresh clone with an empty build folder, end to end in one go, 4 hours 19 minutes on a machine of 15 cores, with both levels' `signoff` runs made again on that build at commit 6f84068 with the lock in place. Top run 24 (`runs/top_23_24_floorplan.rst`) is the last top of the RTL before the mends built through the whole repair stage, on the mended partition views and the taller floorplan, at commits 4e6dede to 938f71a; on this RTL top runs 29 and 32 went through it. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
 
 **The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`), but that top was timed through partition views that were optimistic at the partitions' edges, and our own flat timing of it fails (setup -152.1 ps at SS, hold -10.8 ps at FF). Top run 24, timed through the mended views, passes 27 checks of the top's sign-off and fails two: hold at FF (`fail hold/func/FF: -0.005272 ns (at least 0), mram3_rdata[236] to u_partition3/mram_rdata[236]; 148 of 9596 endpoints miss`) and port skew (64.9 ps at SS against 47.15 ps). Neither layout is of this commit's RTL. On this commit's RTL the partition of top run 28 is signed off (below). Top run 32, the top on that partition, passes 28 checks of its sign-off, among them hold at every corner, slew, port skew, static IR drop (1.42% against 2%), DRC, LVS and the levels check, and misses setup at SS by 79.4 ps at 18 endpoints inside the top (`open` in sign-off's terms, under its pending row); its figures also differ from those recorded for top run 20 (record). It was built at commits bfc21ef and cba5cfc; commit 549b484 adds the setup repair meant for that miss, which has not been run through a detailed route (table below).
 
@@ -116,7 +116,7 @@ Open (each in `signoff/pending` with its figure):
 - The top on this commit's RTL is not signed off. Top run 32 (`runs/top_31_32_grid_clock_vt.rst`), on top run 28's signed-off partition, passes every check of its sign-off but setup at SS (-79.4 ps at 18 endpoints inside the top, into the register block's error log and the router's credit counters) and the record check (figures recorded for top run 20, which only a release's sign-off with `--record` records again). The setup repair added to the reroute session in commit 549b484 took the same database from -70.5 ps to -38.1 ps on fresh global routes, and has not been run through a detailed route; further repair of those paths is still to be found. Top run 29's slew and IR misses are gone in run 32: the reroute session repairs slew at SS after the hold repair, and the top's M7 straps stand every 5.4 um.
 - The mram read data at the partitions' edges have a narrow window between setup at SS and hold at FF. Top run 28's partition puts seven hold buffers and its port buffer between `mram_rdata[127]` and its register (274 ps at SS, 130 ps at FF), where its own sign-off leaves +62.9 ps of hold at FF, so its view asks about 100 ps more at SS than top run 26's; and the top's tree clocks its registers through a chain of cells and the partitions through long wires, so the partitions' registers run about 100 ps ahead of the top's at SS and about 48 ps behind at FF. Before the clock tree's buffers took their SLVT twins, own timing of top run 31 read setup -61.9 ps at SS into partition 3 and hold -14.4 ps at FF into partition 0; with them +20.6 ps and +3.4 ps, and top run 32's sign-off passes them. Why the partition's hold repair left that much delay was not traced.
 - The routed repair of top run 27 (`flow/tcl/eco_partition_route.tcl`, `make partition-eco-route`, outside the build and CI) is not needed by top run 28's partition, whose grid reaches the row ends. It ran at commit 495bdf7 on top run 26's routed partition, and its detailed route did not come out clean (about 600 spacing violations beside clock nets with the tree's non-default rule, cause not found).
-- Partition hold margin at the MRAM read data: the partition holds `mram_rdata` and `mram_rvalid` from 20 ps ahead of its mean clock (commit 29fc148), for top run 24's hold miss at FF behind the `mram3_rdata` ports. Top run 29, on a partition with it, passes hold at FF there.
+- Partition hold margin at the MRAM read data: the partition holds `mram_rdata` and `mram_rvalid` from 20 ps ahead of its mean clock (commit 29fc148), for top run 24's hold miss at FF behind the `mram3_rdata` ports. Top runs 29 and 32, on partitions with it, pass hold at FF there.
 - Hold at FF at the top: top run 24 missed by 5.3 ps on 148 partition 3 inputs behind the `mram3_rdata` ports, in both modes; top runs 29 and 32 pass hold at every corner (the ports' delays refer to the port register nearest the mean clock arrival, which moves with each routing of the clock tree, so the margin there changes from run to run).
 - Port skew at the top: top run 24 had 64.9 ps at SS against 47.15 ps at 5 of 588 port registers of the return merge; top runs 29 and 32 pass (38.3 and 29.6 ps).
 - Flat timing of both levels (`make flat-timing`): top run 32 fails it on the top's own setup miss (-79.4 ps at SS) and by -15.8 ps at SS across the partition edges at `mram0_rdata[21]`, which the partition's view passes, so the views are that much optimistic there; hold passes (+2.2 ps at FF). Top run 29 with run 26's partition failed inside partition 3 (setup -3.2 ps, hold -2.6 ps), top run 24 by little (setup -0.0 ps at SS, hold -1.3 ps at FF), top run 20 by far (setup -152.1 ps at SS, hold -10.8 ps at FF across the edges).
