@@ -6,13 +6,20 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(LDC_ROOT)/build/flow
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on make's command
-# line. DFFHQx4 has no scan twin.
+# line. DFFHQx4 has no scan twin. The top keeps the platform's bar on the
+# small *xp* and *x1p* cells, which eases congestion.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The partition is held to its utilization target and routes with room to
+# spare, so its synthesis may take the small *xp* cells. The HB delay cells
+# stay barred everywhere except in the hold repair after the clock tree
+# (HOLD_BUFFER_CELLS in ldc_partition.mk).
+PARTITION_DONT_USE = *x1p*_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+dont_use = $(if $(filter ldc_partition,$(1)),$(PARTITION_DONT_USE),$(FLOW_DONT_USE))
 FLOW_CORES = 12
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(LDC_ROOT)/flow/$(1).mk WORK_HOME=$(FLOW_BUILD) \
-    NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+    NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(call dont_use,$(1))" \
     PARTITION_VIEWS=$(PARTITION_VIEWS) $(FLOW_ARGS)
 
 # A stage target of the base variant: content stamps first, so that a stage
@@ -21,9 +28,13 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # What this file gives ORFS on its command line counts as an input of every
 # stage; the file's own text does not.
 FLOW_STAMP_KEY = NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS=$(FLOW_DONT_USE) FLOW_ARGS=$(FLOW_ARGS)
-stamp = FLOW_BUILD=$(FLOW_BUILD) PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_STAMP_KEY="$(FLOW_STAMP_KEY)" \
+PARTITION_STAMP_KEY = NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS=$(PARTITION_DONT_USE) FLOW_ARGS=$(FLOW_ARGS)
+stamp_with = FLOW_BUILD=$(FLOW_BUILD) PARTITION_VIEWS=$(PARTITION_VIEWS) FLOW_STAMP_KEY="$(1)" \
     python3 $(LDC_ROOT)/scripts/stage_stamp.py
-orfs_stage = $(stamp) sync $(1) && $(call orfs,$(1)) $(2) && $(stamp) record $(1)
+stamp = $(call stamp_with,$(FLOW_STAMP_KEY))
+partition_stamp = $(call stamp_with,$(PARTITION_STAMP_KEY))
+stage_stamp = $(if $(filter ldc_partition,$(1)),$(partition_stamp),$(stamp))
+orfs_stage = $(call stage_stamp,$(1)) sync $(1) && $(call orfs,$(1)) $(2) && $(call stage_stamp,$(1)) record $(1)
 
 PARTITION_RESULTS = $(FLOW_BUILD)/results/asap7/ldc_partition/base
 TOP_RESULTS = $(FLOW_BUILD)/results/asap7/shale_ldc/base
@@ -122,7 +133,7 @@ PARTITION_VIEWS_STEP = partition_views $(PARTITION_ECO)/6_final.odb $(PARTITION_
     $(LDC_ROOT)/flow/view_tables.py $(LDC_ROOT)/flow/ldc_partition.mk $(LDC_ROOT)/flow/ldc_partition.sdc
 
 partition-vt-eco:
-	$(stamp) step-check $(PARTITION_ECO_STEP) || $(MAKE) --no-print-directory partition-eco-session
+	$(partition_stamp) step-check $(PARTITION_ECO_STEP) || $(MAKE) --no-print-directory partition-eco-session
 
 partition-eco-session:
 	rm -rf $(PARTITION_ECO)
@@ -132,7 +143,7 @@ partition-eco-session:
 	cp $(PARTITION_RESULTS)/6_final.spef $(PARTITION_ECO)/6_0_eco_input.spef
 	$(call orfs,ldc_partition) FLOW_VARIANT=eco run RUN_SCRIPT=$(LDC_ROOT)/flow/tcl/eco_vt_swap.tcl
 	$(call orfs,ldc_partition) FLOW_VARIANT=eco do-6_report do-gds
-	$(stamp) step-record $(PARTITION_ECO_STEP)
+	$(partition_stamp) step-record $(PARTITION_ECO_STEP)
 
 # Routed repair of the partition after the swaps, not part of the build:
 # clock cells off the weakly fed row ends beside the east SRAM, slew and
@@ -157,10 +168,10 @@ partition-eco-route: partition-vt-eco
 	rm -f $(FLOW_BUILD)/stamps/step_partition_eco.json $(FLOW_BUILD)/stamps/step_partition_views.json
 
 partition-abstract-final:
-	$(stamp) step-check $(PARTITION_VIEWS_STEP) || { \
+	$(partition_stamp) step-check $(PARTITION_VIEWS_STEP) || { \
 	    $(MAKE) --no-print-directory abstract-now PARTITION_VIEW_ODB=$(PARTITION_ECO)/6_final.odb \
 	        ABSTRACT_ARGS=ABSTRACT_PROPAGATED=1 && \
-	    $(stamp) step-record $(PARTITION_VIEWS_STEP); }
+	    $(partition_stamp) step-record $(PARTITION_VIEWS_STEP); }
 
 abstract-now:
 	$(abstract)

@@ -71,6 +71,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Hold reads a few ps worse in flat timing and after routing: with 8 ps,
 # a scan input missed hold at FF by 0.5 ps at sign-off (partition run 26).
 export HOLD_SLACK_MARGIN = 14
+# The repair after the tree may use the HB delay cells, which the flow
+# otherwise bars: on top run 28's placement it then met hold with 2,866 of
+# them (292 um2) where it had put in 5,597 buffers (408 um2).
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export SETUP_SLACK_MARGIN = 5
 
 # Slew and load repair keeps a margin, since the extracted wires of long

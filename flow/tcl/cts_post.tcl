@@ -76,8 +76,24 @@ estimate_parasitics -placement
 
 # Hold repair on the fast corner runs to a few thousand buffers (the port
 # inputs against the tree and links between clock branches), above the
-# default cap of a fifth of the cells.
+# default cap of a fifth of the cells. Where HOLD_BUFFER_CELLS names delay
+# cells, this repair alone may use them: one gives the delay of several
+# buffers in less area.
+set hold_cells {}
+if {[info exists ::env(HOLD_BUFFER_CELLS)]} {
+    foreach name $::env(HOLD_BUFFER_CELLS) {
+        set found [get_lib_cells -quiet $name]
+        if {![llength $found]} {
+            error "HOLD_BUFFER_CELLS: no library has $name"
+        }
+        lappend hold_cells {*}$found
+    }
+    unset_dont_use $hold_cells
+}
 repair_timing_helper -max_buffer_percent 40
+if {[llength $hold_cells]} {
+    set_dont_use $hold_cells
+}
 detailed_placement
 check_placement -verbose
 global_connect
