@@ -10,10 +10,12 @@ FLOW_BUILD ?= $(LDC_ROOT)/build/flow
 # small *xp* and *x1p* cells, which eases congestion.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # The partition is held to its utilization target and routes with room to
-# spare, so its synthesis may take the small *xp* cells. The HB delay cells
-# stay barred everywhere except in the hold repair after the clock tree
-# (HOLD_BUFFER_CELLS in ldc_partition.mk).
-PARTITION_DONT_USE = *x1p*_ASAP7* HB*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# spare, so its synthesis may take the *xp5*, *xp67* and *xp75* cells. The
+# weakest ones (*xp33*, *xp25*, *xp2*) stay barred, for their slow edges and
+# crowded pins. The HB delay cells stay barred everywhere except in the hold
+# repair after the clock tree (HOLD_BUFFER_CELLS in ldc_partition.mk).
+PARTITION_DONT_USE = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* HB*_ASAP7* \
+    SDF* ICG* DFFHQx4_ASAP7*
 dont_use = $(if $(filter ldc_partition,$(1)),$(PARTITION_DONT_USE),$(FLOW_DONT_USE))
 FLOW_CORES = 12
 

@@ -68,9 +68,10 @@ export PRE_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_pre.tcl
 export POST_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Hold reads a few ps worse in flat timing and after routing: with 8 ps,
-# a scan input missed hold at FF by 0.5 ps at sign-off (partition run 26).
-export HOLD_SLACK_MARGIN = 14
+# Hold at sign-off read 8.5 to 10 ps below this margin: -0.5 ps at FF on
+# a scan input with 8 ps (top run 26), +3.9 ps with 14 (top run 28). Each
+# ps of margin costs about 0.2% of utilization, so 12 ps it is.
+export HOLD_SLACK_MARGIN = 12
 # The repair after the tree may use the HB delay cells, which the flow
 # otherwise bars: on top run 28's placement it then met hold with 2,866 of
 # them (292 um2) where it had put in 5,597 buffers (408 um2).
