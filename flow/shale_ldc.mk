@@ -77,7 +77,7 @@ export POST_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/tcl/supplies.tcl
 # Clock tree
 # As in the partition. The partitions' views carry their insertion delay,
 # against which the tree builder balances their clock pins.
-export PRE_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_pre.tcl
+export PRE_CTS_TCL = $(LDC_ROOT)/flow/tcl/top_cts_pre.tcl
 export POST_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Spare leaves at the landing sites of the interface ECO's moved registers,

@@ -111,3 +111,39 @@ foreach inst $members {
     $group addInst $inst
 }
 puts "Region ingress_channel: [llength $members] cells between the ingress SRAMs"
+
+# Event log: the west event register, which the RTL puts beside the register
+# block, with the error log's registers and the cells in front of them, just
+# east of the ingress SRAMs, where the register block sits by its control
+# pins. Left free, the placer spread the west register from 99 to 517 um
+# along the strip, and in top run 32 the 310 um from evt_valid_west[2] to
+# the error log missed setup at SS by 79 ps.
+set log_pins [get_pins -hierarchical u_regs/log_*/D]
+set west_pins [get_pins -hierarchical evt_*_west*/D]
+if {![llength $log_pins] || ![llength $west_pins]} {
+    error "no error-log or west event register found"
+}
+set members {}
+foreach cell [concat [get_fanin -to $log_pins -flat -only_cells -levels 6] \
+        [get_cells -of_objects $log_pins] [get_cells -of_objects $west_pins]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] getType] eq "BLOCK"} {
+        continue
+    }
+    # The cone stops at the west register; what lies beyond it stays free
+    set name [$inst getName]
+    if {[string match u_regs/* $name] || [string match evt_*_west* $name]} {
+        lappend members $inst
+    }
+}
+set members [lsort -unique $members]
+set sram_east [tcl::mathfunc::max {*}[lmap box $srams {$box xMax}]]
+set region [odb::dbRegion_create $block event_log]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$sram_east + $margin}] [expr {$partition_top + $margin}] \
+    [expr {$sram_east + $margin + 40 * $micron}] [expr {[$core yMax] - $margin}]
+set group [odb::dbGroup_create $region event_log]
+foreach inst $members {
+    $group addInst $inst
+}
+puts "Region event_log: [llength $members] cells east of the ingress SRAMs"
