@@ -60,6 +60,8 @@ Synthesis
 
 Yosys keeps the large modules as hierarchy (``SYNTH_HIERARCHICAL = 1``), so that the write buffer, bank scheduler and encoder can be told apart in reports and pictures. The decoder is a parameterized module and is flattened into the partition, and its flops keep the prefix ``u_decoder.``. Synthesis maps for the slow corner (``CORNER = WC``) at 943 ps, with the stock adder map left out and Yosys's own ABC pass skipped (``ADDER_MAP_FILE`` empty, ``SYNTH_ARGS = -noabc``). Against the stock settings that gave the worst path 46 ps more slack after placement, for 1% more cell area (partition run 3). ``ASAP7_USE_VT = LVT RVT SLVT`` puts flops and clock buffers on LVT and lets ABC and repair choose the others. SLVT is held to at most 35% of the cells and came out at 18%.
 
+The platform bars every ``*xp*`` and ``*x1p*`` cell, to ease congestion. The top keeps that list. The partition, whose global route uses about 36% of its resources, lets synthesis and every later stage take the ``*xp5``, ``*xp67`` and ``*xp75`` cells and keeps the weakest (``*xp33``, ``*xp25``, ``*xp2``) and the HB delay cells barred (``PARTITION_DONT_USE`` in ``flow/flow.mk``). On the mended RTL that took synthesis from 8,268 to 7,740 um2 (SRAMs included) and the placed partition from 52.7% to 50.1%, with the worst setup slack on placement estimates at +65 ps instead of +35 ps; with every ``*xp*`` cell free the placed partition came out at 49.8%, under the floorplan check's 50% (``runs/top_33_34_partition_area.rst``).
+
 ``DFFHQx4`` is kept out because it has no scan twin. The flow then maps every flop to ``DFFHQNx1`` and an inverter.
 
 Both corners are loaded from the start (``CORNERS = slow fast`` with the WC and BC Liberty lists), so that every repair sees hold at the fast corner as well as setup at the slow one. The SRAM (``fakeram7_64x256``) has a typical view only, which serves both corners and is derated by 10% in the constraints.
@@ -113,7 +115,7 @@ Clock tree
 
 ``flow/tcl/cts_pre.tcl`` and ``flow/tcl/cts_post.tcl`` run around ORFS's tree step at both levels. Before the tree, clock wires are estimated on M5 (19 ohm/um rather than the platform's 51) and the SRAMs' clock pins are taken off the clock net. Left on it, the tree builder gives the SRAMs a macro tree of their own and clocks them well ahead of the registers that they talk to. The tree is built from ``BUFx12`` buffers (LVT). Afterwards each SRAM clock pin joins the ungated register leaf whose buffer is nearest, found by tracing each leaf back to the clock port through buffers only.
 
-The port budgets follow the tree. The hook sets ``::clock_tree_built``, sources the constraints again (the flow has unset ``SDC_FILE`` by then, so they come under ``LDC_SDC_FILE``), so that every input and output delay is measured from the registers' mean clock arrival, and only then repairs setup and hold (``SKIP_CTS_REPAIR_TIMING = 1``). Margins are 5 ps for setup and hold. Hold repair inserts a few thousand buffers, mostly on the port inputs, whose minimum delay of 0 ps against the mean arrival leaves the later half of the registers short, and on scan links. That is above ORFS's default cap of a fifth of the cells, so the hook allows 40%.
+The port budgets follow the tree. The hook sets ``::clock_tree_built``, sources the constraints again (the flow has unset ``SDC_FILE`` by then, so they come under ``LDC_SDC_FILE``), so that every input and output delay is measured from the registers' mean clock arrival, and only then repairs setup and hold (``SKIP_CTS_REPAIR_TIMING = 1``). The setup margin is 5 ps at both levels; the hold margin is 12 ps at the partition and 8 ps at the top, whose repair stage repairs hold again on its routed database. Sign-off read the partition's hold 8.5 to 10 ps below the margin (top runs 26 and 28), and each ps of margin costs about 0.2% of the partition's utilization. Hold repair inserts a few thousand cells, mostly on the port inputs, whose minimum delay of 0 ps against the mean arrival leaves the later half of the registers short, and on scan links. That is above ORFS's default cap of a fifth of the cells, so the hook allows 40%. At the partition this repair alone may take the HB delay cells (``HOLD_BUFFER_CELLS``), which the flow otherwise bars: it picks ``HB4xp67``, and on top run 28's placement it met hold at 14 ps with 2,866 of them (292 um2) where it had put in 5,597 ``BUFx2`` (408 um2).
 
 Clock gates whose registers the tree clocks late move up their own driver chain (``flow/tcl/clock_gate_balance.tcl``): the tree builder balances a gate's clock pin like a register's, without the tree that the gate drives. How late each gate's registers are is measured in a session of its own with the slow corner alone (``flow/tcl/clock_gate_late.tcl``), since with both corners loaded the latency of a generated clock mixes them: the control clock's registers read 767 ps at the slow corner there, and 918 ps with the slow corner alone (top run 11). Measured in the session of both corners, the control clock gate moved up 224 ps of its real 417, and the control registers stayed 190 ps late. The gate now moves up to the net that arrives 417 ps earlier on the core clock's own tree, which no generated clock touches. At the top only a gate at least 100 ps late moves (``CLOCK_GATE_LATE_PS``; the partition keeps 50): at 50 ps the tree of top run 12 moved 24 of the ingress queue's line gates, 51 to 74 ps late, onto one net high in the tree and far from most of them. A gate that lands further than 60 um from its new driver (``CLOCK_GATE_REPEATER_UM``, top only) gets a chain of ``BUFx12`` repeaters spaced evenly along the way, one for each 60 um: the control clock gate lands about 170 um from its new driver, and in top run 11, without repeaters, its clock pin had 0.38 ns of slew once routed and the gate 153 ps of delay at the fast corner.
 
@@ -140,6 +142,7 @@ The top is synthesized with the partition as a black box (its Liberty view), and
 - The four partitions stand in a row, ``u_partition0`` to ``u_partition3`` west to east by name, 10 um apart and centred on the core. Under them a band of 20 rows (5.4 um) takes the buffers of the ``mram<p>`` ports: 12 rows for the buffers and 8 that the 2 um macro halo cuts.
 - The two ingress SRAMs stand at the west end of the top region with their pins facing each other across a 30 um channel, the west one mirrored, each with a 10 um soft band in front of its pins. ``flow/tcl/top_regions.tcl`` holds the write-data port register, the west bus register and the cells between them and the SRAMs in the channel during global placement, and releases them afterwards. 6 um of rows between the SRAMs and the north edge (4 um once the halo is cut) take the write-channel port registers. Side by side with both pins facing east, the west SRAM's data crossed the east one on M6 and overflowed (top runs 6 to 8). With a 60 um channel the east SRAM stood over partition 0's return pins and global routing after the tree overflowed there by 561 gcells (top run 9); at 30 um a trial route after placement gave 37 (top run 10).
 - ``flow/tcl/top_regions.tcl`` holds the return merge (the merge register and the 930 cells in front of it, found as the fan-in of the ``merge_*`` flops) in a 60 um wide region at the centre of the top region, before global placement. ``improve_placement`` does not keep cells in their regions, so the top runs detailed placement without it (``ENABLE_DPO = 0``). The region is released before the clock tree (``flow/tcl/cts_pre.tcl``): the tree's buffers join no group and must leave it, and in top run 27 a dummy load that the tree builder put 28 um inside found no site within the legalizer's reach (``DPL-0036``).
+- ``flow/tcl/top_regions.tcl`` holds the west event register (``evt_*_west``), the error log's registers and their fan-in of six levels inside the register block (225 cells) in a region 40 um wide just east of the ingress SRAMs, where the register block sits by its control pins, and the top's own pre-CTS hook (``flow/tcl/top_cts_pre.tcl``) releases it before the tree. The RTL puts that register beside the register block, so that the error log's capture logic gets a short wire; left free, the placer spread it from 99 to 517 um along the strip, and in top runs 32 and 33 the 310 um from ``evt_valid_west[2]`` to the error log missed setup at SS by 79 to 80 ps. Placed again with the region on top run 31's floorplan, the error log had +145 ps of setup on placement estimates instead of -207 ps (``runs/top_33_34_partition_area.rst``).
 - ``flow/tcl/top_pins.tcl`` then puts the write channel over the ingress SRAMs and the channel, the write responses, credits and read requests from there to the centre of the north edge, ``clk`` at its centre and the responses over its east 200 um. Each ``mram<p>`` port stands on M5 straight under the matching pin of partition *p*. Control, reset and scan pins go on M6 on the west edge, above the west partition, so that they cross the SRAMs on a layer that the SRAMs leave free.
 
 With partitions of 171.612 x 100.98 um the die is 722.142 x 167.94 um (4.30:1): 4 x 171.612 + 3 x 10 = 716.4 um of partitions plus 2.3 um at each end and the 0.54 um core margin, and 0.54 + 5.4 + 100.98 + 60.48 + 0.54 um from south to north. The top region above the partitions is 60.48 um.

@@ -64,3 +64,9 @@ top_30 base,shale_ldc,base global route on top run 28's partition views (commit 
 top_31 base,shale_ldc,base global route on top run 28's partition views with M7 straps every 5.4 um (commit 21f9ad2),,,,0,,120316,,
 top_31 route,shale_ldc,repair stage route session's repair on global routes (stopped at u_partition3/mram_rdata[127]; detailed route 0 violations),-53.1,-2080.7,,0,0,120316,,
 top_32 final,shale_ldc,sign-off of the final top (commits bfc21ef and cba5cfc; SLVT clock buffers; partition views of run 28),-79.4,-545.5,2.2,0,0,120316,63.8,32653
+top_33 reroute,shale_ldc,repair stage reroute session setup repair on fresh global routes (commit 549b484's top flow; top run 32's build and route session),-38.1,-235.3,,0,,120316,,
+top_33 final,shale_ldc,last repairs on the reroute session's extraction (own timing; not signed off),-79.9,-520.5,3.8,0,0,120316,,
+top_33 trial event log,shale_ldc,trial: top run 31's floorplan placed with the event log's region (6 threads); ideal clocks and placement estimates at SS,-57.0,-109.5,,,,120316,,
+top_33 trial event log tree,shale_ldc,trial: the same after the tree's repair,-32.3,-458.8,,0,,120316,,
+top_34 trial all xp,ldc_partition,trial: synthesis with every *xp* cell but HB (3 threads) 3_5_place_dp; floorplan check below 50%,-13.6,-20.5,,,,17036,49.8,
+top_34 partition,ldc_partition,sign-off of the final partition (commit 159a1c2 flow; small *xp* cells; HB hold cells at 12 ps),18.2,0,8.0,0,0,17036,53.7,39404

@@ -2,30 +2,30 @@
 
 Shale-LDC is the write-buffered ECC line controller of one 2 MB MRAM last-level-cache slice. It takes reads, dirty writebacks and fills from the slice's tag pipeline, buffers writes, protects every 256-bit beat with a BCH code that corrects two errors and detects three (a 275-bit codeword), schedules the slice's 32 MRAM banks, restores lines read with a corrected error and returns read data. It is built in ASAP7 at 1.06 GHz with OpenROAD-flow-scripts and our own Tcl, as four identical hardened partitions (`ldc_partition`, one bank group each) under a top (`shale_ldc`) that holds the ingress write queue, request router, return merge, patrol scrubber, AXI4-Lite registers and clock and reset generation. Ten 64x256 SRAMs: two in each partition's write buffer, two in the ingress queue.
 
-![Routed partition: write buffer red, bank scheduler blue, decoder orange, encoder purple, SRAMs dark blue](doc/images/ldc_partition_routed.png)
+![Final partition of top run 34: bank scheduler red, write buffer green, encoder yellow, decoder purple, flops of the partition's own level grey, SRAMs dark blue](doc/images/ldc_partition_run34_routed.png)
 
-The picture is the routed partition of run `partition_07_signoff_pass`; the routed top of run `top_20_release` is further down.
+The picture is the final partition of top run 34, on this commit's RTL and signed off; the routed tops of runs 32 and 20 are further down.
 
 ## Targets and results
 
-The RTL changed after top run 24: five faults seen at the block's ports were mended (commits e36be52 to f3ce3b7, design review rows P1 to P5), so the layouts of top runs 20 and 24 are of the earlier RTL. The function figures below come from this commit's bench. Top run 26 (`runs/top_25_26_port_faults.rst`) laid out the partition on this RTL with `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` at commit f3ce3b7 on a fresh clone with an empty build folder, at 12 flow threads, and its last repairs ran again at commit 0bcbb9f (second sign-off). Top run 27 (`runs/top_27_partition_repair.rst`, commits 008078f to 495bdf7) found the cause of that partition's IR drop, tried a routed repair of it that did not route clean, and built a top on this RTL that stopped in its repair stage (`GRT-0229`). Top runs 28 and 29 (`runs/top_28_29_grid_clock.rst`) signed off the partition on this RTL with a grid that feeds the row ends beside the SRAMs (run 28, commits 7da91e8 and 018f171), and built a top on this RTL through the whole repair stage and sign-off, with its clock routed on M5 to M7 and its base ending at the global route (run 29, commits 105833d and 6c2928a, on top run 26's partition views, started while run 28's partition was being built). Top runs 31 and 32 (`runs/top_31_32_grid_clock_vt.rst`) built the top on top run 28's signed-off partition with M7 straps every 5.4 um, a route of the whole top at SS after the hold repair, and the clock tree's buffers given their SLVT twins in the hold session (run 31 at commit 21f9ad2 through its route session; run 32 from there at commits bfc21ef and cba5cfc).
+The RTL changed after top run 24: five faults seen at the block's ports were mended (commits e36be52 to f3ce3b7, design review rows P1 to P5), so the layouts of top runs 20 and 24 are of the earlier RTL. The function figures below come from this commit's bench. Top run 26 (`runs/top_25_26_port_faults.rst`) laid out the partition on this RTL with `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` at commit f3ce3b7 on a fresh clone with an empty build folder, at 12 flow threads, and its last repairs ran again at commit 0bcbb9f (second sign-off). Top run 27 (`runs/top_27_partition_repair.rst`, commits 008078f to 495bdf7) found the cause of that partition's IR drop, tried a routed repair of it that did not route clean, and built a top on this RTL that stopped in its repair stage (`GRT-0229`). Top runs 28 and 29 (`runs/top_28_29_grid_clock.rst`) signed off the partition on this RTL with a grid that feeds the row ends beside the SRAMs (run 28, commits 7da91e8 and 018f171), and built a top on this RTL through the whole repair stage and sign-off, with its clock routed on M5 to M7 and its base ending at the global route (run 29, commits 105833d and 6c2928a, on top run 26's partition views, started while run 28's partition was being built). Top runs 31 and 32 (`runs/top_31_32_grid_clock_vt.rst`) built the top on top run 28's signed-off partition with M7 straps every 5.4 um, a route of the whole top at SS after the hold repair, and the clock tree's buffers given their SLVT twins in the hold session (run 31 at commit 21f9ad2 through its route session; run 32 from there at commits bfc21ef and cba5cfc). Top runs 33 and 34 (`runs/top_33_34_partition_area.rst`) carried the setup repair of commit 549b484 through the repair stage on run 32's build (run 33, which ended at the same setup miss), traced that miss to the placement of the west event register, which commit 4eb7442 now holds beside the register block, and rebuilt the partition with the small `*xp*` cells in synthesis and HB delay cells in its hold repair at a 12 ps margin (run 34, commits 3250451 and 159a1c2): its final database counts 53.4% by the final-floorplan check, against run 28's 57.1%, and its sign-off passes. No top has been finished on run 34's partition.
 
 The last signed-off figures of both levels come from top run 20 (`runs/top_20_release.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=8` at commit 78e4478 on a fresh clone with an empty build folder, end to end in one go, 4 hours 19 minutes on a machine of 15 cores, with both levels' `signoff` runs made again on that build at commit 6f84068 with the lock in place. Top run 24 (`runs/top_23_24_floorplan.rst`) is the last top of the RTL before the mends built through the whole repair stage, on the mended partition views and the taller floorplan, at commits 4e6dede to 938f71a; on this RTL top runs 29 and 32 went through it. All timing at SS, 0.63 V, 100 C, with 5% OCV and 30 ps setup uncertainty, and hold also at FF and TT, unless stated.
 
-**The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`), but that top was timed through partition views that were optimistic at the partitions' edges, and our own flat timing of it fails (setup -152.1 ps at SS, hold -10.8 ps at FF). Top run 24, timed through the mended views, passes 27 checks of the top's sign-off and fails two: hold at FF (`fail hold/func/FF: -0.005272 ns (at least 0), mram3_rdata[236] to u_partition3/mram_rdata[236]; 148 of 9596 endpoints miss`) and port skew (64.9 ps at SS against 47.15 ps). Neither layout is of this commit's RTL. On this commit's RTL the partition of top run 28 is signed off (below). Top run 32, the top on that partition, passes 28 checks of its sign-off, among them hold at every corner, slew, port skew, static IR drop (1.42% against 2%), DRC, LVS and the levels check, and misses setup at SS by 79.4 ps at 18 endpoints inside the top (`open` in sign-off's terms, under its pending row); its figures also differ from those recorded for top run 20 (record). It was built at commits bfc21ef and cba5cfc; commit 549b484 adds the setup repair meant for that miss, which has not been run through a detailed route (table below).
+**The block is not signed off.** The `signoff` command passed both levels of top run 20 (`SIGNOFF PASS ldc_partition: 27 passed`, `SIGNOFF PASS shale_ldc: 29 passed`), but that top was timed through partition views that were optimistic at the partitions' edges, and our own flat timing of it fails (setup -152.1 ps at SS, hold -10.8 ps at FF). Top run 24, timed through the mended views, passes 27 checks of the top's sign-off and fails two: hold at FF (`fail hold/func/FF: -0.005272 ns (at least 0), mram3_rdata[236] to u_partition3/mram_rdata[236]; 148 of 9596 endpoints miss`) and port skew (64.9 ps at SS against 47.15 ps). Neither layout is of this commit's RTL. On this commit's RTL the partition of top run 34 is signed off (below), as was top run 28's before it. Top run 32, the top on that partition, passes 28 checks of its sign-off, among them hold at every corner, slew, port skew, static IR drop (1.42% against 2%), DRC, LVS and the levels check, and misses setup at SS by 79.4 ps at 18 endpoints inside the top (`open` in sign-off's terms, under its pending row); its figures also differ from those recorded for top run 20 (record). It was built at commits bfc21ef and cba5cfc. Top run 33 ran the repair stage again with commit 549b484's setup repair on the reroute session's global routes: -38.1 ps there, -84.4 ps on the detailed route's extraction and -79.9 ps after the last repairs (its own timing; not signed off), all at the error log. Commit 4eb7442 holds the west event register and the error log in a region beside the register block, which on placement estimates took the error log from -207.1 ps to +145.2 ps; no top with it has been routed.
 
-Partition of top run 28, on this commit's RTL (`runs/top_28_29_grid_clock.rst`): `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=6` at commit 7da91e8 on a fresh clone with an empty build folder, at 12 flow threads, its top half stopped once the partition's views were written; the partition's sign-off made again on that build at commit 018f171 (`signoff run signoff/ldc_partition.toml -j 6 --record`), after the pending rows of top run 26's three misses went, passed: `SIGNOFF PASS ldc_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record`. The figures are the sign-off's; top run 26 built the same RTL before the grid's strap pairs at the row ends and the larger hold and slew margins of commit 7da91e8.
+Partition of top run 34, on this commit's RTL (`runs/top_33_34_partition_area.rst`): `make partition-views` at commit 159a1c2 on a fresh clone with an empty build folder, at 12 flow threads; its sign-off on that build at commit 4eb7442, whose partition flow is the same (`signoff run signoff/ldc_partition.toml -j 6 --record`), passed: `SIGNOFF PASS ldc_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record`. Top run 28 built the same RTL with the platform's list of barred cells, `BUFx2` hold buffers and a 14 ps hold margin (`runs/top_28_29_grid_clock.rst`, sign-off at commit 018f171).
 
-| target | specification | top run 28 | top run 26 (second sign-off) |
+| target | specification | top run 34 | top run 28 |
 |---|---|---|---|
-| setup at SS | no violation | WNS +10.8 ps (TT +193.1 ps, FF +258.5 ps) | +0.4 ps |
-| hold at FF (and SS, TT) | no violation | +3.9 ps at FF (`wr_last`), +24.0 ps at SS, +13.6 ps at TT | **miss: -0.5 ps at FF** on `scan_in[0]` |
-| slew | 320 ps | 280.6 ps at SS, 250.3 ps at FF | **miss: 322.6 ps at FF**, 4 pins |
-| static IR drop | 0.5% | 0.36% (2.25 mV on VDD; VSS 0.34%) | **miss: 0.74%**, at a row end beside the east SRAM fed from one side |
-| utilization as `signoff` counts (taps included) | 52% | **miss**: 57.3% (5,597 hold buffers after the tree) | **miss**: 56.3% (3,793) |
-| cells | | 34,052 synthesized, 42,303 placed | 34,052, 40,029 |
-| power, workload at SS | | 26.8 mW | 26.5 mW |
-| clock | | insertion 293 ps at SS, skew 66 ps, port skew 25.4 ps, slew 42.1 ps | 290 ps, 63 ps, 21.5 ps, 49.3 ps |
+| setup at SS | no violation | WNS +18.2 ps (TT +218.8 ps, FF +278.4 ps) | +10.8 ps (TT +193.1 ps, FF +258.5 ps) |
+| hold at FF (and SS, TT) | no violation | +8.0 ps at FF (a write-buffer stage link), +20.5 ps at SS, +13.5 ps at TT | +3.9 ps at FF (`wr_last`), +24.0 ps at SS, +13.6 ps at TT |
+| slew | 320 ps | 301.8 ps at SS, 280.5 ps at FF | 280.6 ps at SS, 250.3 ps at FF |
+| static IR drop | 0.5% | 0.30% (1.92 mV) | 0.36% (2.25 mV on VDD; VSS 0.34%) |
+| utilization, final-floorplan check (taps left out) | 52% within 2 points | 53.4% (53.7% with taps as `signoff` counts) | **miss**: 57.1% (57.3%; 5,597 hold buffers after the tree) |
+| cells | | 33,614 synthesized, 39,404 placed; 5,987.6 um2 | 34,052, 42,303; 6,606.9 um2 |
+| power, workload at SS | | 25.6 mW | 26.8 mW |
+| clock | | insertion 289 ps at SS, skew 77 ps, port skew 20.5 ps, slew 54.2 ps (at most 60) | 293 ps, 66 ps, 25.4 ps, 42.1 ps |
 | routing, DRC, LVS | clean | 0 router violations, 0 opens and shorts; DRC and LVS pass | the same |
 
 ![Row end beside the east SRAM of top run 28's partition: cells grey, clock cells red, row end green, M5 straps yellow (VDD) and orange (VSS), M2 to M5 via stacks blue, SRAM dark blue](doc/images/ldc_partition_run28_row_end.png)
@@ -47,7 +47,7 @@ Top run 32, on this commit's RTL and top run 28's partition views (`make top-eco
 | record | the figures recorded in `runs/signoff.csv` | **fails**: recorded for top run 20 (die and core area, cell area, power, setup slack, bench cycles) | fails, the same |
 | flat timing, own check | no violation | **miss**: setup -79.4 ps at SS (the top's own miss), and -15.8 ps across the partition edges at `mram0_rdata[21]` into partition 0, which the view passes; hold +2.2 ps at FF, +19.3 ps across the edges | **miss**: setup -3.2 ps at SS, hold -2.6 ps at FF, inside partition 3 |
 
-The setup miss is on long paths inside the top whose data cells are all SLVT: the repair stage repaired setup in its route session, on the clock tree before its buffers took their SLVT twins, and the reroute session after the hold repair repaired slew alone. Commit 549b484 adds setup repair to the reroute session; on run 32's hold-session database, on fresh global routes, it took setup from -70.5 ps to -38.1 ps (own run, `runs/top_31_32_grid_clock_vt.rst`), and it has not been carried through a detailed route.
+The setup miss is on long paths inside the top whose data cells are all SLVT. Top run 33 added setup repair on the reroute session's global routes (commit 549b484): it read -38.1 ps there and -84.4 ps on the detailed route's extraction, and the last repairs left -79.9 ps (TNS -520.5 ps), every endpoint in the register block's error log, from `evt_valid_west[2]` and `evt_uncorrectable_west[2]`. The RTL puts that west event register beside the register block, but the placer had spread it from 99 to 517 um along the 722 um strip, 310 um from the error log at its worst. Commit 4eb7442 holds it, the error log's registers and the cells between them in a region 40 um wide east of the ingress SRAMs until the clock tree; on top run 31's floorplan placed again with it, the error log had +145.2 ps of setup on placement estimates instead of -207.1 ps, and the worst path of the top -57.0 ps (TNS -0.11 ns) instead of -207.1 ps (TNS -2.87 ns) (`runs/top_33_34_partition_area.rst`). Top run 35, on run 34's partition with the region, met setup in its route session's repair on fresh global routes (+25.7 ps); it had not finished its repair stage when this README was written.
 
 ![Top run 32 after its repair stage: partitions and SRAMs dark blue, ingress queue yellow, register block red, return merge orange](doc/images/shale_ldc_run32_routed.png)
 
@@ -101,27 +101,27 @@ The views now follow flat timing to within 3 to 7 ps. The worst hold crossing is
 Closed, as of the commit that carries this README:
 - Specification, plan, ECC code and design review (`doc/`), Murphi models (`make model`), the whole RTL, the self-checking bench and reference model.
 - RTL freeze at commit 6eba026 (`runs/rtl_freeze.rst`), with two changes after it: `current_declined` in the ingress queue is reset (commit 814b5a5), for the reset simulation's report, and the mends of five faults seen at the ports (commits e36be52 to f3ce3b7, design review P1 to P5). The router now serves scrub and tag-pipeline reads in turn, the write buffer's drain and the scheduler's bind pick serve every request within a bounded wait, a visible restore supersedes only reads that have read MRAM, and the drain overlaps its staging, so that the sustained load keeps at least 0.98 write beats a cycle: 1.0000 in the worst of the bench workload's three 10,000-cycle windows, though a window of another random stream can still decline a few lines. Each fault has a bench case that fails on the RTL before its mend (`runs/top_25_26_port_faults.rst`).
-- `ldc_partition` on this commit's RTL (top run 28, `runs/top_28_29_grid_clock.rst`): SIGNOFF PASS in both modes at every corner, with a strap pair of the core's grid 0.5 um inside each row end beside an SRAM (IR drop 0.36% against 0.5%, where run 26 dropped 0.74% at a row end fed from one side) and hold and slew margins of 14 ps and 30% in the flow's repairs.
+- `ldc_partition` on this commit's RTL (top run 34, `runs/top_33_34_partition_area.rst`): SIGNOFF PASS in both modes at every corner, at 53.4% utilization by the final-floorplan check (50.1% after placement), with a strap pair of the core's grid 0.5 um inside each row end beside an SRAM (IR drop 0.30% against 0.5%), the small `*xp*` cells in synthesis (the weakest barred), HB delay cells in the hold repair after the tree, and hold and slew margins of 12 ps and 30%. Top run 28's partition, signed off before it on the same RTL, counted 57.1%.
 - `shale_ldc` on this commit's RTL, on top run 28's partition (top run 32, `runs/top_31_32_grid_clock_vt.rst`): every check of the top's sign-off passes but setup at SS and the record, among them hold at every corner, slew (273.8 ps at SS, where top run 29 had 339.8 ps), static IR drop (1.42% on VSS, where run 29 had 2.016%), port skew, the levels check, routing, DRC and LVS. The grid's M7 straps stand every 5.4 um, the repair stage routes the whole top at SS after its hold repair, and the clock tree's buffers take their SLVT twins in the hold session.
 - `ldc_partition` from RTL to GDS on the RTL before the mends, with scan (four chains), clock tree, routing, fill, an SLVT swap stage on the routed database, and its views for the top, one Liberty a corner from the routed database: SIGNOFF PASS in both modes at every corner (partition run 7's figures, repeated in top runs 14 and 17 to 20).
 - `shale_ldc` from RTL to GDS on the RTL before the mends (top run 20): the ingress SRAMs facing a 30 um channel, scan (20 chains through both levels), the tree with the control clock gate moved up its driver chain, leaf buffers moved to registers that the tree builder left across an SRAM, spare clock leaves for the interface ECO, M5 straps at 2.7 um, global routing with 0 overflow, detailed routing with 0 violations, fill and GDS with the partitions' GDS merged in, then the repair stage on the routed database (`make top-eco` as run 20 ran it: hold at FF; clock leaves whose loads spread over 40 um split, slew and setup at SS on fresh global routes and the whole top routed again; hold at FF again and the whole top routed again; then the last repairs by threshold-voltage swaps). SIGNOFF PASS in both modes at every corner, timed through the partitions' single-value views.
 - `make signoff` from a clean checkout, end to end in one go (top run 20 at commit 78e4478, 4 hours 19 minutes on 15 cores). At this commit the top's flow differs. Top run 24 went through all of it, from a fresh clone with the partition's build copied, but in four attempts as its faults were mended (commits 4e6dede to 938f71a), not in one go.
 - The bench passes on this commit's RTL; sign-off's gate-level runs of every bench test from three random starts and all ones pass on the synthesized and final netlists of top run 32 (and of top run 20 on the RTL before the mends). Mutants and coverage are in CI. The mutants check passes its bars with two survivors on this RTL: the rotating restore pick's mask and the reset value of the drain's pass count (the first of the 30 drawn over all modules, the second of the 20 drawn in control logic). The bench drives `scan_in` at random in every functional run, the assertion behind the scan multicycle paths in functional mode.
-- Own checks on the final netlists and layouts of top run 32 and top run 28's partition (`doc/own_checks.rst`, `make -k own-checks`): scan shift through all 20 chains of both levels (35,051 flops at the top), clean-read latency (6 register stages), the four-state reset simulation and the IR sum (0.36% + 1.42% = 1.78% against 2.5%) pass; channels, SLVT shares and pin sides pass; partition utilization (57.1%) and flat timing miss (below).
+- Own checks on the final netlists and layouts of top run 32 and top run 28's partition (`doc/own_checks.rst`, `make -k own-checks`): scan shift through all 20 chains of both levels (35,051 flops at the top), clean-read latency (6 register stages), the four-state reset simulation and the IR sum (0.36% + 1.42% = 1.78% against 2.5%) pass; channels, SLVT shares and pin sides pass; partition utilization (57.1%) and flat timing miss (below). On top run 34's partition, with top run 33's final top (no top has been finished on it), the final-floorplan check, scan shift, clean-read latency and the reset simulation pass: partition utilization 53.4%, SLVT 21.2% of the partition's cells, channels and pin sides as before.
 - Partition views that follow flat timing at the edges to within 3 to 7 ps: setup and hold tables by the input's and the clock pin's slew, shifted by the derates that the timing model leaves out (`flow/view_tables.py`, with its faults in `tests/cases/view_tables`).
 - The ECO trial on a routed top: pins, registers and the leg moved on top run 20's routed base and the whole top routed again with 0 overflow and 0 violations; the spare leaves keep the moved registers' clock slew at 47.5 ps at typical.
 - Flow stages, and the steps of the top's repair stage, are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
-- The top on this commit's RTL is not signed off. Top run 32 (`runs/top_31_32_grid_clock_vt.rst`), on top run 28's signed-off partition, passes every check of its sign-off but setup at SS (-79.4 ps at 18 endpoints inside the top, into the register block's error log and the router's credit counters) and the record check (figures recorded for top run 20, which only a release's sign-off with `--record` records again). The setup repair added to the reroute session in commit 549b484 took the same database from -70.5 ps to -38.1 ps on fresh global routes, and has not been run through a detailed route; further repair of those paths is still to be found. Top run 29's slew and IR misses are gone in run 32: the reroute session repairs slew at SS after the hold repair, and the top's M7 straps stand every 5.4 um.
-- The mram read data at the partitions' edges have a narrow window between setup at SS and hold at FF. Top run 28's partition puts seven hold buffers and its port buffer between `mram_rdata[127]` and its register (274 ps at SS, 130 ps at FF), where its own sign-off leaves +62.9 ps of hold at FF, so its view asks about 100 ps more at SS than top run 26's; and the top's tree clocks its registers through a chain of cells and the partitions through long wires, so the partitions' registers run about 100 ps ahead of the top's at SS and about 48 ps behind at FF. Before the clock tree's buffers took their SLVT twins, own timing of top run 31 read setup -61.9 ps at SS into partition 3 and hold -14.4 ps at FF into partition 0; with them +20.6 ps and +3.4 ps, and top run 32's sign-off passes them. Why the partition's hold repair left that much delay was not traced.
+- The top on this commit's RTL is not signed off, and no top has been finished on top run 34's partition, so the block is not yet laid out once on both levels' present flows. Top run 32 (`runs/top_31_32_grid_clock_vt.rst`), on top run 28's signed-off partition, passes every check of its sign-off but setup at SS (-79.4 ps at 18 endpoints inside the top, into the register block's error log and the router's credit counters) and the record check (figures recorded for top run 20, which only a release's sign-off with `--record` records again). Top run 33, with the setup repair on the reroute session's global routes, ended at -79.9 ps at the error log alone (own timing after the last repairs; the global routes read those paths 46 ps optimistic). The cause is the west event register's placement; commit 4eb7442 holds it by the register block, which met the error log's paths on placement estimates. Top run 35, the top on run 34's partition with that region, was started at commit 4eb7442: its route session's repair on fresh global routes met setup at SS (+25.7 ps, own timing, where top run 31 on run 28's views ended at -53.1 ps), and its repair stage had not finished when this README was written, so no top with the region has been routed in full or signed off. Top run 29's slew and IR misses are gone in run 32: the reroute session repairs slew at SS after the hold repair, and the top's M7 straps stand every 5.4 um.
+- The mram read data at the partitions' edges have a narrow window between setup at SS and hold at FF. Top run 28's partition puts seven hold buffers and its port buffer between `mram_rdata[127]` and its register (274 ps at SS, 130 ps at FF), where its own sign-off leaves +62.9 ps of hold at FF, so its view asks about 100 ps more at SS than top run 26's; and the top's tree clocks its registers through a chain of cells and the partitions through long wires, so the partitions' registers run about 100 ps ahead of the top's at SS and about 48 ps behind at FF. Before the clock tree's buffers took their SLVT twins, own timing of top run 31 read setup -61.9 ps at SS into partition 3 and hold -14.4 ps at FF into partition 0; with them +20.6 ps and +3.4 ps, and top run 32's sign-off passes them. Why the partition's hold repair left that much delay was not traced; top run 34's partition repairs hold with HB delay cells at a 12 ps margin, and its views have not yet been timed at the top.
 - The routed repair of top run 27 (`flow/tcl/eco_partition_route.tcl`, `make partition-eco-route`, outside the build and CI) is not needed by top run 28's partition, whose grid reaches the row ends. It ran at commit 495bdf7 on top run 26's routed partition, and its detailed route did not come out clean (about 600 spacing violations beside clock nets with the tree's non-default rule, cause not found).
 - Partition hold margin at the MRAM read data: the partition holds `mram_rdata` and `mram_rvalid` from 20 ps ahead of its mean clock (commit 29fc148), for top run 24's hold miss at FF behind the `mram3_rdata` ports. Top runs 29 and 32, on partitions with it, pass hold at FF there.
 - Hold at FF at the top: top run 24 missed by 5.3 ps on 148 partition 3 inputs behind the `mram3_rdata` ports, in both modes; top runs 29 and 32 pass hold at every corner (the ports' delays refer to the port register nearest the mean clock arrival, which moves with each routing of the clock tree, so the margin there changes from run to run).
 - Port skew at the top: top run 24 had 64.9 ps at SS against 47.15 ps at 5 of 588 port registers of the return merge; top runs 29 and 32 pass (38.3 and 29.6 ps).
 - Flat timing of both levels (`make flat-timing`): top run 32 fails it on the top's own setup miss (-79.4 ps at SS) and by -15.8 ps at SS across the partition edges at `mram0_rdata[21]`, which the partition's view passes, so the views are that much optimistic there; hold passes (+2.2 ps at FF). Top run 29 with run 26's partition failed inside partition 3 (setup -3.2 ps, hold -2.6 ps), top run 24 by little (setup -0.0 ps at SS, hold -1.3 ps at FF), top run 20 by far (setup -152.1 ps at SS, hold -10.8 ps at FF across the edges).
 - The top's floorplan grew 5.4 um in height (die 722.142 x 167.94 um), after top run 23's global route sent 73 nets from partition 0's pins under the ingress SRAMs around the whole partition (`doc/images/shale_ldc_run23_detours.png`, `runs/top_23_24_floorplan.rst`). On the taller floorplan run 24's routes stay in the gap under the SRAMs (`doc/images/shale_ldc_run24_p0_write_data.png`), its base reads -112.2 ps of setup at SS instead of -2,588.2 ps, and the routed repair stage meets setup (+0.4 ps at SS).
-- Partition utilization against 52% within 2 points: 57.1% by the final-floorplan check and 57.3% with taps as `signoff` counts on top run 28's final partition (54.3% on partition run 7's final database, before the mends). The tree's hold repair adds buffers after the outline was sized at placement: 5,597 in run 28 at a 14 ps hold margin.
+- Partition utilization against 52% within 2 points is met by top run 34's partition (53.4% final, 50.1% placed), on which no top has been finished yet; top run 32's build, on run 28's partition, counts 57.1%. The floorplan check holds the placed partition to the same 52% within 2 points, and run 34's tree, hold repair and later repairs add 3.3 points, so the window is narrow at both ends: with every `*xp*` cell free the placed partition came out at 49.8%.
 - Design review R8: the ECO trial on top run 20's routed base, with the response pins, the 530 registers and the leg's buffers moved and the top routed afresh (0 overflow, 0 violations), shows the spare leaves driving the moved registers at 47.5 ps of clock slew at typical against 60 ps. Sign-off's clocks check of that database still fails: port skew 55.5 ps at SS against 47.15 ps, at unmoved ingress registers, with the mean 10 ps later than in the base, and 85.5 ps of clock slew at register-block pins whose clock wires the trial routed afresh. Its electrical check fails on the moved registers' scan enables and scan links, which the ECO has to rebuffer (`runs/top_eco_move_trial.rst`).
 - Cell counts are above the plan's estimates; the locked cell ceilings (46,000 and 26,000) are met.
 - Two mutants of the draw survive on this RTL: the rotating restore pick's mask and the reset value of the drain's pass count. They change only orders that ordering rules 4 and 5 leave free, and no check from the specification was found for them. The third survivor of commit f3ce3b7, the forward pointer's update, is caught by the pressure run's forward-turns case (commit 3ea6e0e).
