@@ -189,3 +189,13 @@ Run 35: the top on run 34's partition
     route session, fresh global route              -163.7 ps                            -52.0 ps, TNS -928.0 ps
     route session, repair on it                    -53.1 ps, TNS -2,080.7 ps            +25.7 ps, TNS 0 (82 endpoints
                                                                                         repaired)
+    route session, detailed route                  0 violations (46 minutes)            0 violations (12,878 after the first
+                                                                                        pass), 59 minutes
+    hold session, on the route's extraction        -19.8 ps at FF (run 33), 302 hold    -62.8 ps at FF, TNS -27,713 ps, 2,904
+                                                   buffers to +20.0 ps                  endpoints, mostly the mram read data
+                                                                                        into the partitions; 2,690 hold
+                                                                                        buffers to +20.0 ps
+
+The hold session's misses moved from the partition's side of the mram read data to the top's. Run 28's partition left about 49 ps more hold delay than its budget asked at ``mram_rdata[127]``; run 34's partition meets the same budget with less, and the top's tree clocks the partitions' registers after its own port registers at FF (about 48 ps in top run 31), so the top's hold session now makes up the difference with 2,690 buffers where run 33 needed 302. Whether those buffers cost setup at SS on the same paths is for the reroute session and the last repairs to show.
+
+The repair stage was in its reroute session when this record was written (08:55, after a start at 07:03); its last repairs, the top's sign-off and the own checks that need both levels (flat timing, the IR sum) have not been run on this pair of partition and top.
