@@ -196,6 +196,12 @@ Run 35: the top on run 34's partition
                                                                                         into the partitions; 2,690 hold
                                                                                         buffers to +20.0 ps
 
-The hold session's misses moved from the partition's side of the mram read data to the top's. Run 28's partition left about 49 ps more hold delay than its budget asked at ``mram_rdata[127]``; run 34's partition meets the same budget with less, and the top's tree clocks the partitions' registers after its own port registers at FF (about 48 ps in top run 31), so the top's hold session now makes up the difference with 2,690 buffers where run 33 needed 302. Whether those buffers cost setup at SS on the same paths is for the reroute session and the last repairs to show.
+    reroute session, fresh global route            -124.0 ps at SS (run 31)             -94.3 ps at SS, TNS -37,516.9 ps
+    reroute session, setup repair on it            -38.1 ps, TNS -235.3 ps (run 33)     -48.7 ps, TNS -15,351.3 ps at 556
+                                                                                        endpoints, the worst
+                                                                                        u_partition3/mram_rdata[202]; 518
+                                                                                        buffers removed, 982 cells resized
 
-The repair stage was in its reroute session when this record was written (08:55, after a start at 07:03); its last repairs, the top's sign-off and the own checks that need both levels (flat timing, the IR sum) have not been run on this pair of partition and top.
+The hold session's misses moved from the partition's side of the mram read data to the top's. Run 28's partition left about 49 ps more hold delay than its budget asked at ``mram_rdata[127]``; run 34's partition meets the same budget with less, and the top's tree clocks the partitions' registers after its own port registers at FF (about 48 ps in top run 31), so the top's hold session now makes up the difference with 2,690 buffers where run 33 needed 302. Those buffers cost setup at SS on the same paths: the reroute session's repair on fresh global routes ended at -48.7 ps on the mram read data into the partitions, TNS -15.4 ns, removing 518 buffers on the way. The window between setup at SS and hold at FF on these paths is the top's cross-corner skew: its tree reaches its own registers through a chain of cells and the partitions' registers through long wires, so the partitions run ahead of the top at SS and behind it at FF (about 100 ps and 48 ps in top run 31). Run 28's partition hid the FF side with surplus hold delay, and paid for it at SS and in area. The next step is the top's tree, so that the partitions' registers and the top's own agree at both corners, rather than more hold delay on either side.
+
+The repair stage was in its reroute session's detailed route when this record was written (09:05, after a start at 07:03); its last repairs, the top's sign-off and the own checks that need both levels (flat timing, the IR sum) have not been run on this pair of partition and top.

@@ -113,7 +113,7 @@ Closed, as of the commit that carries this README:
 - Flow stages, and the steps of the top's repair stage, are redone when the content of their inputs changes, hook scripts included, rather than by file dates (`scripts/stage_stamp.py`, `doc/flow.rst`).
 
 Open (each in `signoff/pending` with its figure):
-- The top on this commit's RTL is not signed off, and no top has been finished on top run 34's partition, so the block is not yet laid out once on both levels' present flows. Top run 32 (`runs/top_31_32_grid_clock_vt.rst`), on top run 28's signed-off partition, passes every check of its sign-off but setup at SS (-79.4 ps at 18 endpoints inside the top, into the register block's error log and the router's credit counters) and the record check (figures recorded for top run 20, which only a release's sign-off with `--record` records again). Top run 33, with the setup repair on the reroute session's global routes, ended at -79.9 ps at the error log alone (own timing after the last repairs; the global routes read those paths 46 ps optimistic). The cause is the west event register's placement; commit 4eb7442 holds it by the register block, which met the error log's paths on placement estimates. Top run 35, the top on run 34's partition with that region, was started at commit 4eb7442: its route session's repair on fresh global routes met setup at SS (+25.7 ps, own timing, where top run 31 on run 28's views ended at -53.1 ps) and its detailed route came out with 0 violations; its hold session found -62.8 ps at FF on the mram read data into the partitions and put in 2,690 hold buffers (302 in top run 33), since run 34's partition no longer carries the surplus hold delay of run 28's there. Its repair stage had not finished when this README was written, so no top with the region has been routed in full or signed off. Top run 29's slew and IR misses are gone in run 32: the reroute session repairs slew at SS after the hold repair, and the top's M7 straps stand every 5.4 um.
+- The top on this commit's RTL is not signed off, and no top has been finished on top run 34's partition, so the block is not yet laid out once on both levels' present flows. Top run 32 (`runs/top_31_32_grid_clock_vt.rst`), on top run 28's signed-off partition, passes every check of its sign-off but setup at SS (-79.4 ps at 18 endpoints inside the top, into the register block's error log and the router's credit counters) and the record check (figures recorded for top run 20, which only a release's sign-off with `--record` records again). Top run 33, with the setup repair on the reroute session's global routes, ended at -79.9 ps at the error log alone (own timing after the last repairs; the global routes read those paths 46 ps optimistic). The cause is the west event register's placement; commit 4eb7442 holds it by the register block, which met the error log's paths on placement estimates. Top run 35, the top on run 34's partition with that region, was started at commit 4eb7442: its route session's repair on fresh global routes met setup at SS (+25.7 ps, own timing, where top run 31 on run 28's views ended at -53.1 ps) and its detailed route came out with 0 violations; its hold session found -62.8 ps at FF on the mram read data into the partitions and put in 2,690 hold buffers (302 in top run 33), since run 34's partition no longer carries the surplus hold delay of run 28's there, and the reroute session's repair on fresh global routes then ended at -48.7 ps of setup at SS on those same paths (TNS -15.4 ns). The top's cross-corner skew between its own registers and the partitions' (next bullet) leaves those paths too narrow a window, and is the next thing to mend. Its repair stage had not finished when this README was written, so no top with the region has been routed in full or signed off. Top run 29's slew and IR misses are gone in run 32: the reroute session repairs slew at SS after the hold repair, and the top's M7 straps stand every 5.4 um.
 - The mram read data at the partitions' edges have a narrow window between setup at SS and hold at FF. Top run 28's partition puts seven hold buffers and its port buffer between `mram_rdata[127]` and its register (274 ps at SS, 130 ps at FF), where its own sign-off leaves +62.9 ps of hold at FF, so its view asks about 100 ps more at SS than top run 26's; and the top's tree clocks its registers through a chain of cells and the partitions through long wires, so the partitions' registers run about 100 ps ahead of the top's at SS and about 48 ps behind at FF. Before the clock tree's buffers took their SLVT twins, own timing of top run 31 read setup -61.9 ps at SS into partition 3 and hold -14.4 ps at FF into partition 0; with them +20.6 ps and +3.4 ps, and top run 32's sign-off passes them. Why the partition's hold repair left that much delay was not traced; top run 34's partition repairs hold with HB delay cells at a 12 ps margin, and its views have not yet been timed at the top.
 - The routed repair of top run 27 (`flow/tcl/eco_partition_route.tcl`, `make partition-eco-route`, outside the build and CI) is not needed by top run 28's partition, whose grid reaches the row ends. It ran at commit 495bdf7 on top run 26's routed partition, and its detailed route did not come out clean (about 600 spacing violations beside clock nets with the tree's non-default rule, cause not found).
 - Partition hold margin at the MRAM read data: the partition holds `mram_rdata` and `mram_rvalid` from 20 ps ahead of its mean clock (commit 29fc148), for top run 24's hold miss at FF behind the `mram3_rdata` ports. Top runs 29 and 32, on partitions with it, pass hold at FF there.
