@@ -76,9 +76,14 @@ export POST_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/tcl/supplies.tcl
 
 # Clock tree
 # As in the partition. The partitions' views carry their insertion delay,
-# against which the tree builder balances their clock pins.
+# against which the tree builder balances their clock pins. Afterwards each
+# partition's clock pin goes onto a chain of the tree's buffer from the
+# root, one stage at least every 40 um of the way, with as many stages as
+# bring its registers nearest the top's mean at SS and FF alike
+# (flow/tcl/partition_clock.tcl).
 export PRE_CTS_TCL = $(LDC_ROOT)/flow/tcl/top_cts_pre.tcl
-export POST_CTS_TCL = $(LDC_ROOT)/flow/tcl/cts_post.tcl
+export POST_CTS_TCL = $(LDC_ROOT)/flow/tcl/top_cts_post.tcl
+export PARTITION_CLOCK_REACH_UM = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 # Spare leaves at the landing sites of the interface ECO's moved registers,
 # one for each 24 of them (flow/tcl/spare_leaves.tcl). With 30, five of the

@@ -11,9 +11,8 @@
 #     parasitics, every signal wire goes (the clock tree's too, unless
 #     TOP_ECO_KEEP_CLOCK=1), a fresh global route, slew and setup repair
 #     on it, and a detailed route of the whole top (6_0_eco_routed.odb)
-#   TOP_ECO_STEP=rehold, CORNERS=fast: the clock tree's buffers take
-#     their SLVT twins, extraction of that routing and hold repair; placed,
-#     not routed (6_0_eco_reheld.odb)
+#   TOP_ECO_STEP=rehold, CORNERS=fast: extraction of that routing and
+#     hold repair; placed, not routed (6_0_eco_reheld.odb)
 #   TOP_ECO_STEP=reroute, CORNERS=slow: every signal wire goes, a fresh
 #     global route, slew, capacitance and setup repair on it, and a detailed
 #     route of the whole top (6_0_eco_rehold.odb), after which
@@ -37,60 +36,10 @@ if {$step eq "clock"} {
     # tree rather than the base's. In top run 24 the base's choice left 276
     # partition inputs behind the mram ports 15.4 ps short of hold at FF in
     # sign-off, where this session had met them.
-    #
-    # First, in a session of its own that reads no constraints, the clock
-    # tree's buffers (the tree builder's clkbuf and delaybuf cells, the
-    # leaves that the clock session split included) take their SLVT twins,
-    # which share their footprint and pins, so no cell or wire moves. The
-    # top's register tree runs through a chain of 14 delay buffers and
-    # about 6 levels, while the partitions' clock pins are fed through
-    # long wires, and cell delay grows more than wire delay from FF to SS:
-    # on top run 31's routed clock session, timed on fresh global routes,
-    # partition 3's internal registers were clocked about 100 ps before
-    # the top's port registers at SS and about 48 ps after them at FF. The
-    # mram read data, whose port budgets refer to those port registers,
-    # then missed setup at SS into every partition (-61.9 ps at
-    # partition 3, -9.4 ps at partition 0) while partition 0's missed hold
-    # at FF (-14.4 ps), and no repair at the top reaches those paths (a
-    # port buffer into a partition pin). With SLVT twins, whose delay
-    # grows less from FF to SS, the same estimate read setup +20.6 to
-    # +51.0 ps at SS and hold +3.4 to +22.4 ps at FF on those ports.
-    # The constraints are read after the swap, so that their port
-    # references are chosen on the tree as it stands.
-    set script $results/6_0_eco_swap.tcl
-    set file [open $script w]
-    puts $file [string map [list @RESULTS@ $results] {
-read_db @RESULTS@/6_0_eco_routed.odb
-set swapped 0
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(delaybuf|clkbuf)} [$inst getName]] &&
-            [regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] -> base]} {
-        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-        if {$twin eq "NULL"} {
-            error "no SLVT twin of [[$inst getMaster] getName]"
-        }
-        $inst swapMaster $twin
-        incr swapped
-    }
-}
-puts "ECO: $swapped clock buffers take their SLVT twins"
-if {!$swapped} {
-    error "no clock buffer to swap"
-}
-write_db @RESULTS@/6_0_eco_swapped.odb
-}]
-    close $file
-    file delete $results/6_0_eco_swapped.odb
     set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-    if {[catch {exec $openroad -exit -no_splash $script >& $results/6_0_eco_swap.log} message]} {
-        error "clock buffer swap failed, see $results/6_0_eco_swap.log: $message"
-    }
-    if {![file exists $results/6_0_eco_swapped.odb]} {
-        error "the clock buffer swap wrote no $results/6_0_eco_swapped.odb"
-    }
     set script $results/6_0_eco_routed_extract.tcl
     set file [open $script w]
-    puts $file "read_db $results/6_0_eco_swapped.odb"
+    puts $file "read_db $results/6_0_eco_routed.odb"
     puts $file "define_process_corner -ext_model_index 0 X"
     puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
     puts $file "write_spef $results/6_0_eco_routed.spef"
@@ -107,7 +56,7 @@ write_db @RESULTS@/6_0_eco_swapped.odb
     puts $file "set ::clock_tree_built 1"
     puts $file "source $::env(SDC_FILE)"
     close $file
-    load_design 6_0_eco_swapped.odb 6_0_eco_routed.sdc
+    load_design 6_0_eco_routed.odb 6_0_eco_routed.sdc
 } elseif {$step eq "reroute"} {
     # No wiring stays, so the constraints are read without parasitics
     set file [open $results/6_0_eco_reheld.sdc w]
