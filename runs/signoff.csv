@@ -16,20 +16,20 @@ ldc_partition,synth_cells,33614
 ldc_partition,timed_endpoints,34118
 ldc_partition,wire_length_um,392758
 shale_ldc,bench_clean_read_latency_cycles,6
-shale_ldc,bench_cycles,12494
-shale_ldc,bench_read_beats_per_cycle,0.9994
+shale_ldc,bench_cycles,33208
+shale_ldc,bench_read_beats_per_cycle,0.9996
 shale_ldc,bench_write_beats_per_cycle,1
-shale_ldc,cell_area_um2,3884.02
-shale_ldc,core_area_um2,116423
-shale_ldc,die_area_um2,117377
+shale_ldc,cell_area_um2,4221.96
+shale_ldc,core_area_um2,120316
+shale_ldc,die_area_um2,121277
 shale_ldc,excepted_endpoints,250
 shale_ldc,exceptions,10
-shale_ldc,hold_slack_ns,0.000786
+shale_ldc,hold_slack_ns,0.010261
 shale_ldc,max_delays_ns,0.943
 shale_ldc,multicycles,19
 shale_ldc,period_ns,0.943
-shale_ldc,power_mw,141.222
-shale_ldc,setup_slack_ns,0.003699
-shale_ldc,synth_cells,13805
-shale_ldc,timed_endpoints,22200
-shale_ldc,wire_length_um,801146
+shale_ldc,power_mw,141.877
+shale_ldc,setup_slack_ns,0.009034
+shale_ldc,synth_cells,13816
+shale_ldc,timed_endpoints,22204
+shale_ldc,wire_length_um,848259
