@@ -90,24 +90,20 @@ The final netlists did not exist yet when these checks were written. They were r
 Results on the final netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the final netlists of top run 20 (``make signoff`` from a clean checkout; ``make -k scan-shift reset-xsim read-latency``)::
+On the final netlists of top run 36 (``make -k scan-shift reset-xsim read-latency``)::
 
-    SCAN SHIFT PASS: partition 4 chains of 1941 to 1942 flops (2 inverting, 7766 flops), 2050 bits compared; top 20 chains of 837 to 1942 flops (10 inverting, 34414 flops), 14666 bits compared; 174 s
-    RESET XSIM PASS: 912 port samples in and after reset, 0 unknown, 45 s
-    READ LATENCY PASS: 6 to 6 register stages from mram<p>_rdata to tp_rsp_data over 1024 data bits of 4 partitions (limit 7), 0 over, 0 unreached; partition alone 3 to 3 stages; 12 s
+    SCAN SHIFT PASS: partition 4 chains of 1981 to 1982 flops (3 inverting, 7925 flops), 2051 bits compared; top 20 chains of 837 to 1982 flops (13 inverting, 35051 flops), 14829 bits compared; 207 s
+    RESET XSIM PASS: 912 port samples in and after reset, 0 unknown, 65 s
+    READ LATENCY PASS: 6 to 6 register stages from mram<p>_rdata to tp_rsp_data over 1024 data bits of 4 partitions (limit 7), 0 over, 0 unreached; partition alone 3 to 3 stages; 17 s
 
-The layout checks on the final databases of top run 20 and their ``signoff`` runs (``make flat-timing final-floorplan ir-sum``)::
+The layout checks on the final databases of top run 36 and their ``signoff`` runs (``make final-floorplan``, ``make -k -j 3 ir-sum flat-timing``)::
 
-    flat timing slow FAIL (3 misses): setup WNS -152.1 ps TNS -1079.1 ps, hold WNS -8.0 ps TNS -8.0 ps, across partition edges setup -152.1 ps hold 23.3 ps, propagated clocks (125 s)
-    flat timing fast FAIL (2 misses): setup WNS 164.5 ps TNS 0.0 ps, hold WNS -10.8 ps TNS -1067.8 ps, across partition edges setup 164.5 ps hold -10.8 ps, propagated clocks (130 s)
-    final floorplan FAIL (1 misses): partition utilization 54.3 %, channels 10.02 9.97 10.02 um, SLVT 14.6 % partition, 7.6 % top, 13.3 % whole block, 4155 pins (3 s)
-    IR sum PASS: worst net 0.35 + 1.99 = 2.34 % (limit 2.5 %) (0 s)
+    final floorplan PASS: partition utilization 53.4 %, channels 10.02 9.97 10.02 um, SLVT 21.2 % partition, 8.7 % top, 19.1 % whole block, 4155 pins (4 s)
+    IR sum PASS: worst net 0.30 + 1.36 = 1.66 % (limit 2.5 %) (1 s)
+    flat timing slow PASS: setup WNS 8.4 ps TNS 0.0 ps, hold WNS 27.1 ps TNS 0.0 ps, across partition edges setup 8.4 ps hold 35.2 ps, propagated clocks (174 s)
+    flat timing fast PASS: setup WNS 251.3 ps TNS 0.0 ps, hold WNS 8.0 ps TNS 0.0 ps, across partition edges setup 251.3 ps hold 15.6 ps, propagated clocks (180 s)
 
-In top run 20 the worst setup crossing at SS, ``u_request_router.out_line[7]`` into ``u_partition3/rd_line_q[7]``, is the path that the top's sign-off passes by 3.7 ps through the partition's views: ``rd_line[7]`` of partition 3 sees 1.07 ns of slew at SS on a net that runs to all four partitions. Top run 19 had read setup -67.5 ps at SS (TNS -514.1 ps) and hold -25.0 ps at FF across the edges. The views written at six input slews and merged into tables (``flow/view_tables.py``) read -146.1 ps of setup on run 20's top (``runs/top_20_release.rst``).
-
-On top run 13 the flat sessions had read setup -65.9 ps at SS and hold -36.1 ps at FF across the partition edges. Up to top run 17 both flat-timing sessions also reported 2,876 loaded drivers without parasitics (``clkload0/Y`` first). Traced on top run 17's netlists and parasitics: 2,875 of them are output pins on no net, the outputs of the clock tree's dummy loads (``clkload*``), which the timer lists as unannotated and whose fanout it gives as the pin itself. The check now passes over a pin on no net and counts a driver only if it reaches an endpoint other than itself (commit 085eade); on the same files it counts none, and with the partition's SPEF cut to one net it still fails (155,623 loaded drivers without parasitics). In top run 18 the flat-timing misses are those of timing alone, with the figures of run 17 (setup -67.5 ps at SS across the partition edges, TNS -545.6 ps; hold -2.1 ps at SS, -25.0 ps at FF). The worst crossing at SS, ``g_write_bus[1].payload[93]`` into ``u_partition3/wr_data_q[93]``, has 501 ps from the output of the top's ``place13831`` (BUFx4, LVT, 75.6 fF to two partitions' pins) to the output of the partition's first hold buffer; the partitions' views pass the same pins. Their setup and hold at each input pin are single values (``write_timing_model`` on the partition with its constraint of a BUFx4 driver at every input), so the top's sign-off does not see what the slew on the top's net costs inside the partition, and this check does.
-
-On the final netlists of top run 11, before the reset change, the reset simulation failed with ``tp_wrsp_declined`` unknown in 30 of 912 samples (``runs/rtl_freeze.rst``).
+Flat timing reads setup at SS 0.6 ps below the top's sign-off through the partition's views (+9.0 ps), and hold at FF 2.3 ps below it (+10.3 ps). The flat check counts a driver without parasitics only if it reaches an endpoint other than itself, since the outputs of the clock tree's dummy loads (``clkload*``) stand on no net and the timer lists them as unannotated.
 
 Self-test
 ~~~~~~~~~

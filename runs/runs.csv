@@ -29,14 +29,14 @@ top_14_release base,shale_ldc,6_final (signoff --only slack clocks electrical),-
 top_14_release eco,shale_ldc,eco 6_final (signoff),-2351.9,-164500,-6.1,0,0,116423,65.6,29223
 top_15_release trial,shale_ldc,second hold session with a fresh global route on run 14's route-session database (signoff --only slack clocks electrical routing),-52.7,,-15.0,0,,116423,,
 top_16_release base,shale_ldc,6_final (signoff --only slack clocks electrical routing),0.5,,-61.1,0,,116423,,
-top_17_release eco,shale_ldc,eco 6_final (signoff; make signoff on run 16's build stopped in the second hold session, resumed by make top-eco-rehold),-18.7,-18.7,-2.9,,,116423,,
+top_17_release eco,shale_ldc,"eco 6_final (signoff; make signoff on run 16's build stopped in the second hold session, resumed by make top-eco-rehold)",-18.7,-18.7,-2.9,,,116423,,
 top_18_release eco,shale_ldc,eco 6_final (signoff; make signoff end to end on run 17's build),-18.7,-18.7,-2.9,0,0,116423,,
 top_19_release eco,shale_ldc,eco 6_final (signoff; make signoff end to end on run 18's build),6.9,0,0.1,0,0,116423,,
 top_20_release partition,ldc_partition,eco 6_final (signoff; make signoff from a clean checkout),16.5,0.0,4.4,0,0,17036,54.3,37449
 top_20_release eco,shale_ldc,eco 6_final (signoff; make signoff from a clean checkout),3.7,0.0,0.8,0,0,116423,,
 top_20_release flat,shale_ldc,eco 6_final flat with the partitions' netlists (own check),-152.1,-1079.1,-10.8,,,116423,,
 top_20_release mend,shale_ldc,mend session trial on the second hold session's database (stopped on DRT-1231),,,,,,116423,,
-top_eco_move_trial routed_leg,shale_ldc,ECO trial on top run 20's routed base: pins and leg moved, whole top routed again (clock checks only),,,,0,0,116423,,
+top_eco_move_trial routed_leg,shale_ldc,"ECO trial on top run 20's routed base: pins and leg moved, whole top routed again (clock checks only)",,,,0,0,116423,,
 top_21_partial partition,ldc_partition,eco 6_final (signoff; as in run 20),16.5,0.0,4.4,0,0,17036,54.3,37449
 top_21_partial base,shale_ldc,base 6_final (new views; before repair; stopped in the repair stage's hold session),-2546.2,-99110.5,-1196.6,0,0,116423,,
 top_21_partial third,shale_ldc,5_1_grt with leaves split in the tree step (overflow 9; stopped on GRT-0116),,,,9,,116423,,
@@ -70,3 +70,8 @@ top_33 trial event log,shale_ldc,trial: top run 31's floorplan placed with the e
 top_33 trial event log tree,shale_ldc,trial: the same after the tree's repair,-32.3,-458.8,,0,,120316,,
 top_34 trial all xp,ldc_partition,trial: synthesis with every *xp* cell but HB (3 threads) 3_5_place_dp; floorplan check below 50%,-13.6,-20.5,,,,17036,49.8,
 top_34 partition,ldc_partition,sign-off of the final partition (commit 159a1c2 flow; small *xp* cells; HB hold cells at 12 ps),18.2,0,8.0,0,0,17036,53.7,39404
+top_35 reroute,shale_ldc,repair stage reroute session setup repair on fresh global routes after 2690 hold buffers (commit 4eb7442; not finished),-48.7,-15400,,0,,120316,,
+top_36 trial tree,shale_ldc,trial: this commit's flow to the tree (3 threads) with partition views from a clock-tree database; tree builder alone; mram read data at SS on placement estimates,-7.7,,,,,120316,,
+top_36 trial chains,shale_ldc,trial: the same with the partitions' clock chains and the post-tree repair,46.0,,,,,120316,,
+top_36 partition,ldc_partition,sign-off of the final partition (flow of commit 159a1c2 at 89ef35b; the same as top run 34's),18.2,0,8.0,0,0,17036,53.7,39404
+top_36,shale_ldc,sign-off of the repair stage's database (partitions' clock chains; commit 4cd69ca),9.0,0,10.3,0,0,120316,63.9,32110
