@@ -54,7 +54,7 @@ The top sees each partition through an abstract LEF and one Liberty view a corne
 
 ## Open items and weaknesses
 
-Each open item is also in `signoff/pending` with its figure.
+The first item also stands in `signoff/pending`, with its figures.
 
 - The interface ECO's trial (design review R8) ran on top run 20's routed base and has not been run on a later layout. There the spare leaves kept the moved registers' clock slew at 47.5 ps at typical, but sign-off's clocks check of the trial failed on port skew (55.5 ps at SS against 47.15 ps) and clock slew (85.5 ps at register-block pins that the trial routed afresh), and its electrical check on the moved registers' scan wiring (`runs/top_eco_move_trial.rst`).
 - Two mutants survive: the rotating restore pick's mask and the reset value of the drain's pass count. They change only orders that ordering rules 4 and 5 leave free, and no check from the specification was found for them.
