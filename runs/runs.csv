@@ -71,7 +71,7 @@ top_33 trial event log tree,shale_ldc,trial: the same after the tree's repair,-3
 top_34 trial all xp,ldc_partition,trial: synthesis with every *xp* cell but HB (3 threads) 3_5_place_dp; floorplan check below 50%,-13.6,-20.5,,,,17036,49.8,
 top_34 partition,ldc_partition,sign-off of the final partition (commit 159a1c2 flow; small *xp* cells; HB hold cells at 12 ps),18.2,0,8.0,0,0,17036,53.7,39404
 top_35 reroute,shale_ldc,repair stage reroute session setup repair on fresh global routes after 2690 hold buffers (commit 4eb7442; not finished),-48.7,-15400,,0,,120316,,
-top_36 trial tree,shale_ldc,trial: this commit's flow to the tree (3 threads) with partition views from a clock-tree database; tree builder alone; mram read data at SS on placement estimates,-7.7,,,,,120316,,
+top_36 trial tree,shale_ldc,trial: commit 89ef35b's flow to the tree (3 threads) with partition views from a clock-tree database; tree builder alone; mram read data at SS on placement estimates,-7.7,,,,,120316,,
 top_36 trial chains,shale_ldc,trial: the same with the partitions' clock chains and the post-tree repair,46.0,,,,,120316,,
 top_36 partition,ldc_partition,sign-off of the final partition (flow of commit 159a1c2 at 89ef35b; the same as top run 34's),18.2,0,8.0,0,0,17036,53.7,39404
 top_36,shale_ldc,sign-off of the repair stage's database (partitions' clock chains; commit 4cd69ca),9.0,0,10.3,0,0,120316,63.9,32110

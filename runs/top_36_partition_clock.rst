@@ -6,7 +6,7 @@ Top run 35 put 2,690 hold buffers on the mram read data into the partitions at F
 Cause
 -----
 
-The tree builder puts the four partitions' clock pins, with the 66 clock gates, on a macro tree of three levels with long wires (about 214 um of wire a sink), and balances that tree against the register tree by a chain of delay buffers in front of the registers. The partitions' path is therefore mostly wire and the registers' path mostly cells, and cell delay grows more than wire delay from FF to SS. On a trial top (this commit's flow up to the tree, placed at 3 threads, with views written from a partition's clock-tree database; placement estimates with both corners loaded) the path to ``u_partition0/clk`` was::
+The tree builder puts the four partitions' clock pins, with the 66 clock gates, on a macro tree of three levels with long wires (about 214 um of wire a sink), and balances that tree against the register tree by a chain of delay buffers in front of the registers. The partitions' path is therefore mostly wire and the registers' path mostly cells, and cell delay grows more than wire delay from FF to SS. On a trial top (commit 89ef35b's flow up to the tree, placed at 3 threads, with views written from a partition's clock-tree database; placement estimates with both corners loaded) the path to ``u_partition0/clk`` was::
 
     wire21747  BUFx12f_SL  (178.6, 106.9)  slow=272.4 fast=182.4
     wire21748  BUFx16f_SL  (317.4, 109.1)  slow=215.1 fast=135.5    <- 139 um of wire to the next stage
